@@ -1,0 +1,275 @@
+Integration notes
+=================
+
+Flathead-PME is built as three levels. The top ``flathead_pme`` holds the
+I/O registers, the dispatcher, the flow table and the ring node, and places
+four copies of the hardened scan lane ``pme_lane`` (``u_lane0`` to
+``u_lane3``) and one hardened mask partition ``pme_mask`` (``u_mask``).
+A hardened block takes no parameter override, so every size is set in the
+block's own source.
+
+Every partition port is registered at the partition boundary, inside the
+partition, on both inputs and outputs. The top adds one register stage in
+the band on each lane signal that runs further than about 300 um. Because
+these stages add latency, the streams between levels use credits instead of
+a ready signal: a sender keeps a credit count, spends one per transfer, and
+gets one back for each ``*_credit`` pulse. After reset every sender starts
+with the credits listed below. All signals are in ``clk``, and ``rst_n`` at
+a partition is synchronous, active low, registered by the top.
+
+Common ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low.
+   * - ``scan_en``
+     - in
+     - Scan shift enable.
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - Four scan chains; ``scan_out`` is tied low in the RTL.
+
+Scan lane ``pme_lane``
+----------------------
+
+Context load and save:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``work_valid``
+     - out
+     - One-cycle pulse: context ``work_ctx`` is free and asks for a packet.
+       Each context asks once and waits for its load.
+   * - ``work_ctx[1:0]``
+     - out
+     - The free context.
+   * - ``load_valid``
+     - in
+     - One-cycle pulse: load context ``load_ctx`` with a packet.
+   * - ``load_ctx[1:0]``
+     - in
+     -
+   * - ``load_tag[5:0]``
+     - in
+     - The packet's tag, returned in its spans.
+   * - ``load_start[10:0]``
+     - in
+     - Buffer beat address of the packet's first byte (a multiple of 8).
+   * - ``load_bytes[13:0]``
+     - in
+     - Packet length, 1 to 9,216.
+   * - ``load_state[33:0]``
+     - in
+     - The flow's saved state.
+   * - ``save_valid``
+     - out
+     - One-cycle pulse: the context has finished its packet; its last span
+       and packet-done record are already queued.
+   * - ``save_ctx[1:0]``
+     - out
+     -
+   * - ``save_state[33:0]``
+     - out
+     - The flow's new state.
+   * - ``guard_event``
+     - out
+     - One-cycle pulse for each guard entry.
+
+Packet fetch: a context asks for one beat at a time and has at most one
+request outstanding, so a lane has at most four, and the mask partition
+queues them without back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``fetch_valid``
+     - out
+     - One-cycle request for the beat at ``fetch_addr``.
+   * - ``fetch_ctx[1:0]``
+     - out
+     - Requesting context.
+   * - ``fetch_addr[10:0]``
+     - out
+     - Buffer beat address.
+   * - ``feed_valid``
+     - in
+     - The beat on ``feed_data`` answers this lane's request for
+       ``feed_ctx``.
+   * - ``feed_ctx[1:0]``
+     - in
+     -
+   * - ``feed_data[127:0]``
+     - in
+     - Beat, bytes in stream order.
+
+Requests of one lane are answered in the order in which they were made.
+
+Span return:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``span_valid``
+     - out
+     - Span record on ``span_data``; costs one credit. Eight credits at
+       reset.
+   * - ``span_data[39:0]``
+     - out
+     - Span record.
+   * - ``span_credit``
+     - in
+     - Returns one credit.
+
+Table access, broadcast to all lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``tbl_valid``
+     - in
+     - One-cycle table access.
+   * - ``tbl_write``
+     - in
+     - Write; otherwise read-back.
+   * - ``tbl_sel[1:0]``
+     - in
+     - 0 transition, 1 associated, 2 root.
+   * - ``tbl_addr[9:0]``
+     - in
+     - Word index, as ``TABLE_INDEX``.
+   * - ``tbl_wdata[31:0]``
+     - in
+     - Word.
+   * - ``tbl_rvalid``
+     - out
+     - One-cycle pulse with the read-back word, at most 8 cycles after
+       ``tbl_valid``.
+   * - ``tbl_rdata[31:0]``
+     - out
+     -
+
+Accesses come at most one every 8 cycles and only while every context is
+idle (load mode). A transition row is written to both copies.
+
+Span record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 39:38
+     - ``record``
+     - 0 span, 1 packet done.
+   * - 37:36
+     - ``kind``
+     - 0 card, 1 identifier, 2 guard, 3 open at packet end.
+   * - 35:30
+     - ``tag``
+     - Packet tag.
+   * - 29:15
+     - ``first``
+     - Buffer byte address of the first masked byte.
+   * - 14:0
+     - ``last``
+     - Buffer byte address of the last masked byte, at or after ``first``
+       in buffer order (it may wrap past 32,767).
+
+A packet-done record has ``kind``, ``first`` and ``last`` zero. It follows
+every span of its packet on the lane's return.
+
+Mask partition ``pme_mask``
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ing_valid``, ``ing_data[127:0]``, ``ing_sop``, ``ing_eop``,
+       ``ing_bytes[4:0]``, ``ing_flow[10:0]``
+     - in
+     - Ingress beat, as at the top's ``in_*`` ports; costs one credit.
+   * - ``ing_credit``
+     - out
+     - Returns one ingress credit. Eight at reset.
+   * - ``egr_valid``, ``egr_data[127:0]``, ``egr_sop``, ``egr_eop``,
+       ``egr_bytes[4:0]``, ``egr_flow[10:0]``
+     - out
+     - Egress beat; costs one credit.
+   * - ``egr_credit``
+     - in
+     - Returns one egress credit. Eight at reset.
+   * - ``desc_valid``
+     - out
+     - Descriptor of a packet whose last beat is in the buffer; costs one
+       credit.
+   * - ``desc_tag[5:0]``, ``desc_start[10:0]``, ``desc_bytes[13:0]``,
+       ``desc_flow[10:0]``
+     - out
+     - Tag, first beat address, length and flow.
+   * - ``desc_credit``
+     - in
+     - Returns one descriptor credit. Eight at reset.
+   * - ``fetchN_valid``, ``fetchN_ctx[1:0]``, ``fetchN_addr[10:0]``
+     - in
+     - Fetch requests of lane N (0 to 3).
+   * - ``feed_valid[3:0]``, ``feed_ctx[1:0]``, ``feed_data[127:0]``
+     - out
+     - Shared feed bus; bit N of ``feed_valid`` addresses lane N.
+   * - ``spanN_valid``, ``spanN_data[39:0]``
+     - in
+     - Span return of lane N.
+   * - ``spanN_credit``
+     - out
+     - Credit for lane N.
+   * - ``reg_empty``
+     - out
+     - The buffer holds no packet, and no beat is in flight.
+   * - ``reg_drop``
+     - out
+     - One-cycle pulse for each dropped beat.
+   * - ``reg_cut``
+     - out
+     - One-cycle pulse for each cut packet.
+
+Tags are given in arrival order (the packet's sequence number modulo 64),
+and a tag is free again once its packet has left. The buffer takes no new
+``sop`` while 64 packets are held, and no beat while it is full.
+
+Top level
+---------
+
+The top drives each lane's ``work``, ``load``, ``save``, ``tbl`` and
+``guard_event`` ports, connects the lanes' fetch and span ports to the mask
+partition's ``fetchN`` and ``spanN`` ports, and fans the feed bus out to the
+lanes (``feed_valid`` bit N to lane N). It passes ``scan_in[15:0]`` to the
+lanes (four chains each, lane 0 lowest), ``scan_in[19:16]`` to the mask
+partition, and keeps ``scan_in[23:20]`` for its own chains (20 to 22 in
+``clk``, 23 in ``ring_clk``).

@@ -1,0 +1,122 @@
+Match tracking
+==============
+
+Each lane context keeps ``MATCH_SLOTS`` pending-match slots, a guard flag
+and the addresses of the last five digits it has seen in the current packet.
+The DFA's selected word gives the byte's ``type`` (card part and identifier
+part, see the interface page); the slot logic reads the byte itself for its
+digit value. This page gives the exact order of work for one byte. The
+reference model and the RTL follow it step by step.
+
+Slot contents
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Description
+   * - ``active``
+     - 1
+     - The slot holds an open candidate.
+   * - ``kind``
+     - 1
+     - Card or identifier.
+   * - ``first``
+     - 15
+     - Byte address of the candidate's first digit in this packet.
+   * - ``count``
+     - 5
+     - Digits so far.
+   * - ``luhn_a``, ``luhn_b``
+     - 4 + 4
+     - Luhn sums modulo 10: ``luhn_a`` if the last digit is the check
+       digit, ``luhn_b`` if it is doubled.
+   * - ``prov_valid``, ``prov_end``, ``prov_mask``
+     - 1 + 15 + 1
+     - Provisional accepting point: the last byte to mask, and whether that
+       range lies in this packet.
+   * - ``conf_valid``, ``conf_end``, ``conf_mask``
+     - 1 + 15 + 1
+     - Confirmed accepting point.
+
+For a digit ``d``, with ``dbl(d)`` = ``2d`` for ``d < 5`` and ``2d - 9``
+otherwise, the sums step as ``luhn_a' = (luhn_b + d) mod 10`` and
+``luhn_b' = (luhn_a + dbl(d)) mod 10``, both from 0 before the first digit.
+A reading of ``n`` digits passes Luhn when ``luhn_a`` is 0 after digit
+``n``.
+
+Closing a slot
+--------------
+
+A slot that closes sends a span of its kind from ``first`` to ``conf_end``
+if ``conf_valid`` and ``conf_mask`` are set, and is then free. A slot that
+closes without a confirmed point sends nothing.
+
+One byte
+--------
+
+For byte ``b`` at buffer address ``p``, whose selected word has card part
+``tc`` and identifier part ``ti``, the context does the following, in this
+order:
+
+1. Points: in every active slot with ``prov_valid``, if ``b`` is a digit the
+   provisional point is dropped; otherwise it becomes the confirmed point
+   and ``prov_valid`` clears.
+2. Kind ends: every active card slot closes if ``tc`` is 0, and every active
+   identifier slot closes if ``ti`` is 0.
+3. Guard end: if the context is in guard and both ``tc`` and ``ti`` are 0,
+   it sends a guard span from the guard's first address to ``p - 1`` and
+   leaves guard.
+4. If ``b`` is a digit:
+
+   a. The digit history shifts in ``p``.
+   b. Every active slot counts the digit and steps its Luhn sums.
+   c. A card slot with ``count`` from 13 to 19 and ``luhn_a`` of 0 sets a
+      provisional point. An identifier slot with ``count`` 9 sets one if
+      ``ti`` is 3. The point's end is the fifth-latest digit address (the
+      digit before the last four); ``prov_mask`` is clear if that digit
+      lies before the packet.
+   d. A card slot whose ``count`` reaches 20, or an identifier slot whose
+      ``count`` reaches 10, closes.
+   e. Opens: if ``tc`` is 2 a card slot opens, then if ``ti`` is 2 an
+      identifier slot opens, each with ``first`` = ``p``, ``count`` 1 and
+      sums ``luhn_a = d``, ``luhn_b = dbl(d)``, in the lowest free slot.
+      If no slot is free and the context is not in guard, it enters guard
+      with first address ``p`` and pulses ``guard_event``.
+
+Slots freed in steps 2 and 4d can be used again by step 4e of the same
+byte.
+
+Packet start
+------------
+
+The context starts from the flow's saved state: DFA state and attach, and
+the carry field. With carry clear, no slot is active and guard is clear.
+With carry set and count 31, the context starts in guard with first address
+equal to the packet's first byte. With carry set and a count below 31, it
+opens a card slot if the saved state's associated entry has ``card_live``
+and the count is at most 19, and an identifier slot if it has
+``ident_live`` and the count is at most 9, each with ``first`` at the
+packet's first byte and the saved count and sums. The digit history starts
+empty, so a point whose fifth-latest digit lies in the earlier packet has
+``prov_mask`` clear.
+
+Packet end
+----------
+
+After the packet's last byte (address ``e``):
+
+1. Every active slot sends a span of kind 3 from ``first`` to ``e``.
+2. A context in guard sends a guard span from the guard's first address to
+   ``e``.
+3. The saved state gets the DFA state and attach. Carry is set when any
+   slot is active or the context is in guard. If it is in guard, or the
+   active slots have different ``first`` addresses, the count is 31 and
+   the sums 0. Otherwise the count and sums are those of the active slots,
+   which are equal because they began at the same digit.
+4. The packet-done record follows, then ``save_valid``.
+
+Spans of one byte and of the packet end may be sent in any order, and a
+context waits while its spans cannot be queued.

@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+
+module pme_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  // Reset is synchronous, as on every functional flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      q      <= 1'b0;
+    end else begin
+      stage1 <= d;
+      q      <= stage1;
+    end
+  end
+
+endmodule
