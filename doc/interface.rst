@@ -129,9 +129,10 @@ Card
    is valid when the Luhn sum of its ``n`` digits is 0 modulo 10.
 
 Identifier
-   Nine digits in the form ``ddd-dd-dddd``, ``ddd dd dddd`` or
-   ``ddddddddd``, with a first digit of 0 to 8. Either separator may be
-   used at each of the two places.
+   Nine digits with a first digit of 0 to 8, either as groups of three,
+   two and four digits with a separator after the first and the second
+   group (``123-45-6789``, ``123 45-6789``), or as one group of nine
+   (``123456789``).
 
 A reading is *accepting* when its last digit completes a valid card or
 identifier. An accepting point is provisional until the next byte: it is
@@ -151,9 +152,8 @@ Guard
    enters guard: every digit from that candidate's first digit until the
    pattern state next becomes quiet (no candidate of either kind is live)
    is masked, and ``GUARD`` counts the event. Data is then over-masked,
-   never leaked. The shipped pattern set never holds more than 8 candidates
-   open (see the specification), so guard needs a run that the set does not
-   describe, or a table set of your own.
+   never leaked. The shipped pattern set never holds more than six candidates
+   open (see the specification), so guard needs a table set of your own.
 
 Packet ends
    Every candidate still open at the end of a packet is masked from its

@@ -1,0 +1,250 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and
+the plan alone. Concrete cases were worked through it step by step: area and
+pins against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could
+be shown with a failing case were kept. Rows R1 to R15 are that review's
+findings. Rows S1 to S5 come from a second reading of the plan, and all five
+held for it. Every fix is in the specification or the pages it refers to. A
+later change to the architecture is reviewed the same way and adds its rows
+here.
+
+Bench runs are named by their plusarg, and the model tests stand in
+``tests/test_model.py``. The status reads "Not run yet" until the cover has
+run, and a cover that does not exist yet is marked open with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 23 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - A packet of a flow ends with ``5500 4111``, and the next one starts
+       with a space and ``1111 1111 1111 x``. Card candidates that began at two
+       different digits are open at the packet end, and the saved state
+       holds one. If the candidate from ``5500`` is carried, digits 5 to 12
+       of the valid card from ``4111`` can leave in clear.
+     - high
+     - With open candidates of different starts, or in guard, the saved digit
+       count 31 carries guard. The next packet masks every digit until the
+       pattern state is quiet.
+     - ``+test=split``, with two open candidates at a packet end in both
+       orders and a card split at every group boundary.
+     - Not run yet
+   * - R2
+     - With ``MATCH_SLOTS`` at 4 and grouped cards, four groups hold four open
+       card candidates when a real card starts at the fifth group. Masking
+       only to the end of the digit run stops at the first separator, so
+       digits 5 to 12 of that card leave in clear.
+     - high
+     - Guard masks from the untracked candidate's first digit until the
+       pattern state is quiet. The specification bounds the shipped set at
+       six open candidates, against ``MATCH_SLOTS`` of 8.
+     - ``+test=overflow``, on a table set that opens a card candidate at
+       every digit. No digit of the run may leave in clear, and ``GUARD``
+       must count.
+     - Not run yet
+   * - R3
+     - In ``Card 4111 1111 1111 1111 exp 12/25`` the space after the 16th
+       digit is a legal separator, because 19-digit cards exist. The run
+       ends in a state that does not accept, the slot is dropped, and all 16
+       digits leave in clear.
+     - high
+     - Each slot keeps its latest accepting point, which decides the match
+       when the candidate can no longer grow.
+     - ``+test=separators``, with a space, a hyphen, a further digit group
+       and a packet end after a valid card, and a card whose 19-digit
+       reading fails Luhn while its 16-digit reading passes. Also the model
+       tests.
+     - Not run yet
+   * - R4
+     - The plan registered every macro output, yet formed D1 + c in the cycle
+       of the associated read. Registering it makes the loop five cycles and
+       caps 16 flows at 3.2 bytes per cycle, below 3.6.
+     - high
+     - The associated entry's default field drives copy 1's adder in the
+       same cycle. This is the lane's one SRAM-to-SRAM path, estimated at
+       about 610 ps at SS with derates, and the associated macro stands
+       beside copy 1.
+     - The lane's placed timing report under runs/, which names the path and
+       its slack at SS. ``+test=workload`` shows a rate that a five-cycle
+       loop cannot reach.
+     - Open until the lane is placed
+   * - R5
+     - With ``ENABLE`` clear, a table write lands in the 9 cycles between one
+       flow's write-back and the restore of its next packet, which is then
+       scanned on mixed tables. After a full reload, flow 5 resumes in a
+       state of the old numbering, and a carried card's remaining digits
+       follow a wrong path unmasked.
+     - high
+     - Load mode, entered only with ``ENABLE`` clear, the buffer empty and no
+       flow busy, holds dispatch. The load-done command clears the flow
+       table before ``ENABLE`` can be set, and table writes outside load mode
+       are refused.
+     - ``+test=reload``, with a card split across two packets of flow 5 and a
+       reload between them, and a table write while traffic runs.
+     - Not run yet
+   * - R6
+     - The 256-cycle clear ends about 259 ns after the core reset is
+       released, but an ``ENABLE`` write can land at about 40 ns. A packet on
+       flow 2047 is then restored at about 50 ns from its state before the
+       reset, and a card at its start is read as part of an old run.
+     - high
+     - ``in_ready`` stays low and ``ENABLE`` writes are refused until
+       ``CLEAR_DONE`` is set.
+     - ``+test=core_reset``, which writes ``ENABLE`` in the first ``ring_clk``
+       cycle after the core reset ends and offers a packet in the first
+       ``clk`` cycle, and checks that both are refused.
+     - Not run yet
+   * - R7
+     - One rule kept traffic running through a ring reset, another held
+       packets until ``ENABLE`` was set again, though ``ENABLE`` is in the
+       core domain. The ring input has no ready, so words sent during the
+       ring reset were taken and lost.
+     - medium
+     - A ring reset leaves the core domain and ``ENABLE`` as they are. The
+       sender holds ``ring_in_valid`` low during the reset and for the two
+       ``ring_clk`` cycles after it, and a frame in the third cycle is taken.
+     - ``+test=ring_reset``, which pulses ``ring_rst_n`` alone in
+       mid-traffic, sends a frame in the first cycle allowed, and asserts
+       that ``ring_in_valid`` stays low during the reset.
+     - Not run yet
+   * - R8
+     - A packet ends with two open candidates, so two spans that end at its
+       last byte reach one bitmap word in consecutive cycles. Without
+       forwarding, the second read misses the first write and erases its
+       bits. Without overlap the port sustains 0.31 spans per cycle, against
+       0.36 needed.
+     - medium
+     - A pipelined read-modify-write at two port slots a span, with the word
+       being written forwarded to a following read of the same word, for at
+       least 0.45 spans per cycle.
+     - ``+test=adjacent``, with adjacent spans in one word from one lane and
+       from different lanes. The sustained span rate is open, because no
+       bench case is dense enough in spans to measure it.
+     - Not run yet, span rate open
+   * - R9
+     - At 3.6 bytes per cycle over 16 flows, two packets of one flow in a row
+       hold egress behind the second for about 12,000 cycles, in which about
+       28 packets (43 KB) arrive against room for 21. A random choice among
+       16 flows keeps about 12 contexts busy, about 3.0 bytes per cycle.
+     - high
+     - None in the hardware, since one context per flow, the 32 KB buffer and
+       arrival order are all required. The specification reads "spread over
+       at least 16 flows" as two packets of one flow at least 16 packets
+       apart.
+     - ``+test=workload`` measures the target on round-robin traffic.
+       ``+test=random_flows`` reports random order as a measured limit, not a
+       target.
+     - Not run yet
+   * - R10
+     - At about 1.5 W/mm2 over the lanes, single feed points on M9 every
+       50 um read about 2.7% at the top, plus 0.2 to 0.5% inside a lane,
+       against 3%.
+     - medium
+     - Each bump is modelled as the M9 strap points under a 16 um pad, one
+       bump per rail on a 50 um pitch. The drop is shared out as 0.5% in
+       each partition and 2.5% at the top.
+     - The first IR run at every level, which records the drop on each rail.
+     - Open, no IR run yet, since it needs the placed top with its grid
+   * - R11
+     - The flow-table macros, 42 um tall, do not fit in the 20 um of pocket
+       above the band.
+     - low
+     - They stand across the band's height, which they block on M1 to M4
+       only, and the band's wires pass over them on M6.
+     - The floorplan picture and the top's global-route congestion map under
+       runs/.
+     - Open until the top is placed
+   * - R12
+     - The table bus from the ring node at the west end to lane 3 is about
+       550 um long.
+     - low
+     - The core half of the crossing stands in the pocket, and the bus is
+       registered once in the band.
+     - The top's placed timing report under runs/, with the longest
+       top-level hops and their slack.
+     - Open until the top is placed
+   * - R13
+     - The 8-bit label identifies a state only if no two states with labelled
+       edges share a base modulo 1,024.
+     - low
+     - The specification states the address rule, and the table compiler
+       checks it.
+     - The model tests, in which the compiler rejects a table set that breaks
+       the rule.
+     - Not run yet
+   * - R14
+     - Beats before a start of packet, and a packet without an end, were
+       undefined.
+     - low
+     - Such beats are dropped and counted, and a packet is cut at 9,216
+       bytes.
+     - ``+test=malformed``, with the ``BEAT_DROP`` and ``PKT_CUT`` counters.
+     - Not run yet
+   * - R15
+     - A ring write to the state of a flow in scan would be overwritten by its
+       write-back.
+     - low
+     - Flow-table writes are taken only in load mode.
+     - ``+test=reload``, which checks ``FLOW_REFUSED`` for a write outside
+       load mode.
+     - Not run yet
+   * - S1
+     - In ``4111111111111111 123;`` the valid card is followed by a separator
+       and more digits. Each accepting digit overwrote the latched point, and
+       the 19-digit reading fails Luhn, so the card left unmasked.
+     - high
+     - A card's new accepting point replaces the latched one only when its
+       own Luhn sum is zero.
+     - The model tests and ``+test=separators``.
+     - Not run yet
+   * - S2
+     - A nine-digit identifier matched inside every longer number, so
+       ``4111111111111112`` followed by a space had digits 1 to 5 masked. This
+       defeats the Luhn check and the later rule that keeps a card's first six
+       digits visible.
+     - high
+     - An accepting point is provisional until the next byte. It is dropped
+       if that byte is a digit and confirmed otherwise. The rule at packet
+       end is unchanged.
+     - The model tests and ``+test=separators``.
+     - Not run yet
+   * - S3
+     - A card split between packets within its first nine digits, as in
+       ``4111111`` then ``111111111`` followed by a space, normally has a card
+       and an identifier candidate open. The plan carried them as guard, which
+       masked the card's last four digits, or every digit of a number that
+       fails Luhn.
+     - high
+     - When every open candidate began at the same digit, their common count
+       and Luhn sums are carried, and their kinds are recovered from the saved
+       state's associated entry. Guard is carried only for different starts.
+     - The model tests and ``+test=split``.
+     - Not run yet
+   * - S4
+     - A core reset shorter than a ``ring_clk`` period let the core half of
+       the ring crossing see a stale request after its release and run an
+       access that the reset had cancelled.
+     - high
+     - Each half of the crossing stays in reset until it has seen, through a
+       synchronizer, that the other half has been reset and is idle.
+     - ``+test=short_reset``, which pulses ``rst_n`` for 3 ns while a
+       ``CTRL`` write that sets ``LOAD_MODE`` is pending, and checks that
+       ``LOAD_MODE`` reads clear afterwards.
+     - Not run yet
+   * - S5
+     - The root, or a state without labelled edges, that shared the low 10
+       bits of a state with edges took that state's transition.
+     - medium
+     - The address rule covers every state, and the table compiler checks it.
+     - The model tests, in which the compiler rejects such a table set, the
+       root case included.
+     - Not run yet

@@ -1,0 +1,14 @@
+Flathead-PME
+============
+
+Flathead-PME masks card numbers and national identifiers in the packets of
+one 25GbE port, on their way from the MAC to the traffic manager.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   match_tracking
+   design_review

@@ -1,0 +1,692 @@
+Flathead-PME specification
+==========================
+
+Flathead-PME masks card numbers and national identifiers in the payload of
+one 25GbE port. Packets arrive from the MAC on a 128-bit stream and wait in a
+32 KB buffer while four scan lanes run a compressed DFA over their payload.
+The lanes return span records, which are patched into a mask of one bit for
+each buffered byte, and every packet then leaves for the traffic manager in
+arrival order with the matched digits replaced by ``*``. The block runs at
+1.0 GHz in ASAP7 and is built as three levels with 33 SRAM macros and about
+113,000 placed cells.
+
+What you see at the ports and registers is specified in *Flathead-PME
+interface*, the ports between the levels in *Integration notes*, and the work
+of the pending-match slots for each byte in *Match tracking*. The faults found
+in the plan and the runs that cover them are listed in *Design review*.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - ``pme_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000
+     - Two ``fakeram_256x128`` (transition copies 0 and 1), one
+       ``fakeram_256x64`` (associated entries), one ``fakeram7_256x32``
+       (root table)
+   * - ``pme_mask``
+     - ``u_mask``
+     - 22,000
+     - Nine ``fakeram_256x128`` (eight buffer banks, one mask bitmap)
+   * - ``flathead_pme``
+     - the top level
+     - 11,000
+     - Eight ``fakeram7_256x34`` (flow table)
+
+Every macro is reached through a wrapper (``pme_sram_256x128``,
+``pme_sram_256x64``, ``pme_sram_256x32``, ``pme_sram_256x34``), and so are
+the synchronizers (``pme_sync``, ``pme_reset_sync``) and the clock gates
+(``pme_clock_gate``). The partitions are hardened once and placed as
+abstracts, so they take no parameter override. The lane's one sizing
+parameter, ``MATCH_SLOTS``, is set to 8 in the lane's own source (see "Slot
+count" below).
+
+The cell counts are first estimates. They are replaced by the synthesized
+counts at RTL freeze, which also fixes the outline. The SRAM Liberty views
+are typical only, so every figure that rests on them is an estimate.
+
+Data flow
+---------
+
+#. Ingress. The top registers the MAC stream at the south edge and passes
+   each beat to the mask partition, which writes the packet into the buffer
+   from a 128-byte boundary. At the packet's last beat the mask partition
+   gives the top a descriptor with the packet's tag, first beat, length and
+   flow.
+#. Dispatch. The top holds up to eight waiting descriptors. When a lane asks
+   for work for a free context, the top takes the oldest waiting packet whose
+   flow is not busy, reads the flow's 34-bit state and loads the context.
+#. Scan. The context fetches the packet's beats over the shared feed bus and
+   makes one pass of the DFA loop for each byte. Matches leave the lane as
+   span records on its own span return.
+#. Back-patch. The mask partition ORs every span into the bitmap. A
+   packet-done record follows the packet's last span and marks the packet as
+   scanned. The lane returns the flow's new state, and the top writes it back
+   before the flow can be dispatched again.
+#. Egress. The mask partition sends the packets in arrival order, each once
+   it is scanned, with every digit whose bitmap bit is set replaced by
+   ``*``. The top registers the stream at the north edge.
+
+Scan lane
+---------
+
+The four-cycle loop
+~~~~~~~~~~~~~~~~~~~
+
+A lane interleaves four packet contexts through a loop of four cycles. Each
+macro serves one context in each cycle, so the contexts never compete for a
+macro, and the lane scans one byte per cycle while all four contexts are
+busy. The table gives the work for context k in state S, with attach a, on
+byte c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work for context k
+   * - 0
+     - Form (S + c) mod 1024 for transition copy 0, a for the associated
+       macro and c for the root table.
+   * - 1
+     - Read copy 0, the associated entry and the root word together. Form
+       (D1 + c) mod 1024 from the associated entry's default field and drive
+       it to copy 1.
+   * - 2
+     - Read copy 1.
+   * - 3
+     - Compare and select as "Pattern tables" in *Flathead-PME interface*
+       describes, and register the next state, attach and type.
+
+Read data is valid only in the cycle after an enabled access. Every macro
+output is registered before use, except the associated entry's default field
+in cycle 1.
+
+A context issues a byte only when the byte is in its two-beat line buffer and
+its spans can be queued. It requests the packet's beats in order, with at most
+one request outstanding. A beat lasts a context 64 cycles, so the fetch round
+trip, band registers and feed contention included, must stay below 64 cycles
+for the scan never to wait. Sixteen busy contexts take at most 0.25 beats a
+cycle from the feed bus.
+
+The SRAM-to-SRAM path
+~~~~~~~~~~~~~~~~~~~~~
+
+The associated entry's default field feeds the 10-bit adder for copy 1 in
+the cycle in which it is read, and bits 9:2 of the sum drive copy 1's row
+address. This is the lane's only path from a macro output to a macro input.
+It is estimated at about 610 ps of the 970 ps left after uncertainty at SS:
+about 250 ps of derated clock-to-output, the add and the wire, and 55 ps of
+derated setup. Registering the default field instead would make the loop five
+cycles and cap sixteen contexts at 3.2 bytes per cycle, below the target
+(see "Throughput"). The associated macro therefore stands directly beside
+copy 1, with the adder between their pins, and no other logic is placed in
+that path.
+
+Transition addresses
+~~~~~~~~~~~~~~~~~~~~
+
+State S reads its labelled edges at (S + c) mod 1024. A transition row holds
+words 4r to 4r+3, with word w in bits 32w+31:32w, and row r is bits 9:2 of
+the address. Because every state reads the table on every byte, a state
+without labelled edges, the root included, takes the transition of any state
+with edges that shares its low 10 bits. The address rule in "Pattern tables"
+of *Flathead-PME interface* therefore covers every state, so that a matching
+label can belong only to the state that reads it. The table compiler refuses
+a table set that breaks the rule.
+
+Match tracking
+~~~~~~~~~~~~~~
+
+The selected word's type drives the context's pending-match slots in the
+cycles after the select, off the loop, in the order that *Match tracking*
+gives for each byte. Because a context gets a byte only every fourth cycle,
+the slot logic can be pipelined over those cycles. Candidates still open at
+packet end are carried in the flow's state as "Packet ends" in *Flathead-PME
+interface* and "Packet start" in *Match tracking* describe.
+
+Slot count
+~~~~~~~~~~
+
+``MATCH_SLOTS`` must cover the most candidates that the shipped pattern set
+can hold open at once, because a candidate that finds no free slot sends the
+context into guard, which over-masks. The bound follows from "Masking rules"
+in *Flathead-PME interface* and from the closing rules of *Match tracking*.
+
+- A candidate opens only at the first digit of a group, since it needs a
+  non-digit before it.
+- Every group of a card except its last holds at least four digits, so two
+  open card candidates began at least four digits apart. A separator after a
+  shorter group ends every card candidate at once, because all of them
+  contain that group. A card slot closes at its 20th digit, so at most five
+  card slots are open, with counts such as 17, 13, 9, 5 and 1.
+- An identifier slot closes at its 10th digit, or at a byte after which no
+  identifier is live. An identifier has a separator at both of its places or
+  at neither, so it is live across a separator only after a group of three
+  digits, or after a group of two that follows one of three. Every completed
+  group that an open identifier slot spans therefore holds two or three
+  digits, and at most four identifier slots began within nine digits (groups
+  of three, two and three, then the current digit). Note that such a slot can
+  stay open after its own reading has failed, while another identifier is
+  live, and the bound counts it.
+- A card slot that began before the current group needs completed groups of
+  at least four digits, and an identifier slot that began before it needs
+  completed groups of two or three. Slots from earlier groups are therefore
+  all of one kind, and the other kind holds at most the slot that opened at
+  the current group's first digit.
+
+The most is six, reached by five card slots and the identifier slot that
+opens with the fifth, at the 17th digit of ``4111 4111 4111 4111 4``. Four
+identifier slots and one card slot make five. A carried candidate adds
+nothing, because a packet starts with at most one card and one identifier
+slot, both begun at the same digit, and continues as an unbroken run would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Most slots open at once, shipped pattern set
+   * - Derivation above
+     - 6 (five card, one identifier)
+   * - The model's search
+     - Not run yet
+   * - ``MATCH_SLOTS`` in this build
+     - 8
+
+``MATCH_SLOTS`` may be set from 4 to 12 once synthesis gives the lane's area.
+A value below 6 would let the densest card runs of the shipped set enter
+guard.
+
+Table loading
+~~~~~~~~~~~~~
+
+The ring writes the tables into all four lanes at once, only in load mode,
+while every context is idle. The macros have no write mask, so a lane
+assembles full rows as "Table writes" in *Flathead-PME interface* describes,
+and it writes every transition row to both copies.
+
+Mask partition
+--------------
+
+Buffer and tags
+~~~~~~~~~~~~~~~
+
+The buffer is a circular store of 2,048 beats in arrival order, interleaved
+over the eight banks by beat address bits 2:0, with the row in bits 10:3.
+Every packet starts on a 128-byte (eight-beat) boundary, so each 128-byte
+region, and each bitmap row, belongs to one packet. A 1,500-byte packet
+therefore takes 1,536 bytes, and 21 such packets fit. The tag is the
+packet's arrival number modulo 64, so at most 64 packets are held. While 64
+packets are held, or while the next beat would reach the oldest packet's
+first beat, ingress waits and its credits hold the top back. No beat is
+dropped for lack of room.
+
+Each bank serves one access a cycle among the ingress write, the egress read
+and the feed read. At 3.6 bytes per cycle, ingress and egress each need
+0.225 beats a cycle and the feed at most 0.25, about 0.7 beats a cycle
+spread over eight banks. The order of priority is free, provided that no
+requester waits without bound and no ingress beat is lost.
+
+Bitmap and back-patch
+~~~~~~~~~~~~~~~~~~~~~
+
+The ninth macro holds one bit for each buffer byte, with the row in byte
+address bits 14:7 and the bit in bits 6:0. A region's row is cleared when its
+packet's first beat in that region is written. That is before any beat of the
+region can be fed to a lane, so no span reaches a row before it is cleared.
+
+Spans are applied by a pipelined read-modify-write, in arrival order on each
+span return, one for each row that the span covers. A span can cross a region
+boundary, and it wraps past byte address 32,767. Each read-modify-write takes
+two port slots, a read and, two cycles later, a write. The word being written
+is forwarded to a read of the same row that follows it, so back-to-back spans
+in one row keep each other's bits. The four span returns are served in
+rotation. A packet-done record marks its packet as scanned only after the
+writes of every span ahead of it on that return have landed.
+
+The bitmap port must sustain at least 0.45 spans a cycle for the four lanes
+together. The need comes from the densest payload that the throughput target
+allows, a 9-digit identifier every 10 bytes at 3.6 bytes per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port use at 3.6 bytes per cycle (estimate)
+     - Per cycle
+   * - Row clears, one for each 128 bytes in
+     - 0.028 slots
+   * - Egress reads, one row for each 128 bytes out
+     - 0.028 slots
+   * - Slots left for spans
+     - 0.944 slots
+   * - Spans at two slots each
+     - 0.47 spans
+   * - Spans, with about 4% crossing a region boundary
+     - 0.45 spans
+   * - Need, a 9-digit identifier every 10 bytes
+     - 0.36 spans
+
+Feed and egress
+~~~~~~~~~~~~~~~
+
+The feed unit queues each lane's requests, at most four, without
+back-pressure, takes the lanes in rotation, and returns each beat on the
+shared bus with the lane's valid bit and the context number. Requests of one
+lane are answered in order.
+
+Egress waits at the oldest packet until it is scanned. It then reads the
+packet's beats and the bitmap row of each region, replaces every digit whose
+bit is set, and sends the beats. The packet's tag and buffer space are free
+after its last beat.
+
+Drop and cut
+~~~~~~~~~~~~
+
+Beats outside a packet are dropped and packets are cut as "Malformed input"
+in *Flathead-PME interface* describes. The cut at 9,216 bytes (576 beats)
+keeps a packet to less than a third of the buffer, so one packet can never
+outgrow it.
+
+Top
+---
+
+Dispatcher
+~~~~~~~~~~
+
+Descriptors arrive from the mask partition into a window of eight, against
+eight descriptor credits. Work requests from the lanes, one for each free
+context and possibly from several lanes in one cycle, are queued. Each is
+answered with the oldest waiting descriptor whose flow is not busy. A window
+whose packets all belong to busy flows waits for a write-back, which always
+comes, because those flows are being scanned.
+
+Without contention a context is loaded within 9 cycles. The count runs from
+the cycle in which ``work_valid`` leaves the lane's port to the cycle in which
+``load_valid`` arrives at it, band registers included. Without contention
+means that an eligible descriptor is waiting, no other work request is
+queued, and no other access is waiting for the flow's macro. The top carries
+an assertion of this rule.
+
+Flow busy and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow is busy from its dispatch until its new state has been written to the
+flow table. The top records which flow each lane context is scanning, so that
+the saved state finds its flow. A later packet of a busy flow waits in the
+window, which keeps a flow's packets in order and its state exact.
+
+Flow table
+~~~~~~~~~~
+
+The 2,048 flow states of 34 bits are spread over the eight macros by flow bits
+2:0, with the row in bits 10:3. Each macro serves one access a cycle, in the
+order that "Order where requests meet" in *Flathead-PME interface* gives. A
+clear writes zero to all eight macros in parallel in 256 cycles and then sets
+``CLEAR_DONE``. It runs after the load-done command and after every release of
+the core reset.
+
+Ring node and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node runs in ``ring_clk`` at the west end of the band. It passes
+every word on two ``ring_clk`` cycles later and acts on frames addressed to
+the block, as "Register ring" in *Flathead-PME interface* describes. A
+register access crosses to the core domain by a request and acknowledge
+handshake with two-flop synchronizers. The ring half holds the address, data
+and write flag stable while its request is up, and the core half samples them
+only after its synchronized request. The core half holds the read data stable
+while its acknowledge is up.
+
+The core half stands in the pocket beside the register file, and the table
+bus leaves it with one register stage in the band, so no top-level hop is
+longer than about 300 um.
+
+Each half of the crossing is reset by its own domain's reset and by the other
+domain's, synchronized into its own clock. A reset shorter than a period of
+the other clock can pass a synchronizer unseen, so each half also stays in
+reset until it has seen, through a synchronizer, that the other half has
+been reset and is idle. Without that rule, a core reset shorter than a
+``ring_clk`` period could let the core half see a stale request after its
+release and run an access that the reset cancelled. A half in reset drives
+its request or acknowledge low, so its peer sees it idle two cycles of the
+peer's clock later, whatever the peer's own state. Both resets together
+therefore release both halves, and the handshake cannot deadlock.
+
+Register file and load mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file is in ``clk``, beside the core half of the crossing. The
+registers and the rules of ``CTRL`` are given in "Registers" and "Control and
+load mode" of *Flathead-PME interface*.
+
+Load mode exists because tables can change only while no flow state depends
+on them. A table write between one packet's write-back and the restore of the
+flow's next packet would scan that packet on mixed tables, and a state saved
+under the old tables would lead a carried candidate down a wrong path. Load
+mode is therefore entered only with ``ENABLE`` clear, the buffer empty and
+every flow idle, and dispatch is held throughout. The load-done command
+clears the flow table, and ``ENABLE`` can be set only after the clear.
+Flow-table writes are refused outside load mode because a write-back would
+overwrite them.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+a synchronizer in their own clock. Functional flops use the synchronized
+reset synchronously, because the kit's scan flops have no asynchronous reset.
+The top registers the core reset once more in the band for each partition.
+Each domain can be reset alone. What you see at the ports is given in "Reset
+behaviour" of *Flathead-PME interface*, and the table gives what each reset
+does inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the block
+   * - Core reset alone
+     - Every lane context returns to idle, the span queues empty and every
+       sender between the levels gets its reset credits back. The mask
+       partition drops every packet and treats the buffer as empty. The top
+       drops its window, clears its registers and counters, and clears the
+       flow table once the reset is released. The tables keep their contents,
+       and bitmap rows are cleared again as their regions are written. The
+       ring node keeps passing frames. Both halves of the crossing are
+       reset, and each stays in reset until it has seen the other idle.
+   * - Ring reset alone
+     - The frame in the node is dropped and both halves of the crossing return
+       to idle. The core domain, ``ENABLE`` and the traffic go on.
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` stays low from the core reset until ``CLEAR_DONE``, the ring's
+sender holds ``ring_in_valid`` low as the interface requires, and between the
+levels the credits are restored by the same reset on both sides.
+
+Scan
+----
+
+Scan uses mux-D flops. They replace the functional flops after the
+floorplan, and the chains are stitched by placement after a first global
+placement. Every chain holds flops of one clock, with at most about 1,200
+flops a chain. Every synchronizer, the reset synchronizers included, stays
+out of the chains. Clock gates, where any are added, take ``scan_en`` on
+their test enable.
+
+The top has 24 scan ports in each direction, shared out as "Top level" in
+*Integration notes* lists: four chains for each partition, three for the
+top's ``clk`` flops and one for its ``ring_clk`` flops. A partition can
+therefore hold at most about 4,800 scan flops, and the top about 3,600 in
+``clk``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 1.0 GHz
+     - 125 MHz, asynchronous to ``clk``
+     - 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1
+
+The partitions use ``clk`` alone. The top builds a trunk for ``clk`` from its
+south pin along the band, balanced to each partition's clock pin with the
+latency from the partition's timing views. The flow-table macros are clocked
+from the register tree, and the top's port registers stay within the port
+skew limit of the mean arrival. ``ring_clk`` has a small tree at the west end.
+
+Every path between ``clk`` and ``ring_clk`` starts or ends at the ring
+crossing. Such a path is not timed between the clocks for setup or hold, and
+is held instead to a maximum delay of one ``clk`` period (1.0 ns), clock
+latency excluded. Data held stable by the handshake then settles well before
+the synchronized request or acknowledge that qualifies it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing condition
+     - Value
+   * - Setup and hold corner
+     - SS, 0.63 V, 100 C
+   * - Further hold corner
+     - FF
+   * - On-chip variation
+     - 5% early and late, on cells and nets
+   * - SRAM macros, typical-only views
+     - A further 10% derate
+   * - Uncertainty, every clock and mode
+     - 30 ps setup, 8 ps hold
+   * - Parasitics
+     - Extracted, with flat timing across both levels
+
+Port budgets
+~~~~~~~~~~~~
+
+Top-level port budgets are taken from the mean clock arrival. Every port is
+driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``in_*``
+     - south
+     - ``clk``
+     - 400 ps
+   * - ``out_*``
+     - north
+     - ``clk``
+     - 450 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - ``ring_clk``
+     - 4 ns
+
+Every partition port is registered at the partition boundary, inside the
+partition. Each partition gets 0.7 ns of outside delay on every input and
+output, from the mean clock arrival. A path from a flop in one partition to
+a flop in another then splits the period as the table shows, and each side
+sees the other two parts, 0.7 ns, as outside delay. Uncertainty comes out of
+each level's own part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a partition-to-partition path
+     - Budget
+   * - Sending partition, clock to port
+     - 300 ps
+   * - Top-level hop, port to port or to a band register
+     - 400 ps
+   * - Receiving partition, port to flop
+     - 300 ps
+   * - Clock period
+     - 1,000 ps
+
+The top-level hop of 400 ps carries a buffered wire of up to about 300 um,
+which is why every lane signal that runs further is registered once in the
+band. The budgets shape each partition's own closure. Flat timing across
+both levels with extracted parasitics is the final check.
+
+Floorplan
+---------
+
+The block is a strip three times as wide as it is tall, between the MAC on
+the south side and the traffic manager on the north side. The partitions
+stand in one row from west to east: lane 0, lane 1, the mask partition,
+lane 2, lane 3. Plain channels between them are at most 12 um, and 8 um is
+planned.
+
+M7 is vertical in ASAP7, and M8 and M9 carry power, so the top cannot route
+across a partition horizontally. All horizontal top-level wiring therefore
+runs in a band along the south edge: the feed bus, the four span returns and
+the fetch, work, load, save and table buses. Every lane has its ports on its
+south edge, and the outer lanes get the longest hops, about 260 um.
+
+Under the mask partition a pocket rises from the south edge through the band.
+It holds the flow-table macros, the dispatcher, the register file, the core
+half of the ring crossing and the ingress registers. The flow-table macros
+are 42 um tall and stand across the band's height. They block M1 to M4 only,
+so the band's wires pass over them on M6. A strip above the mask partition
+holds the egress registers, and the ring node stands at the west end of the
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Pins
+   * - Top
+     - south
+     - ``clk``, ``rst_n``, ``in_*``
+   * - Top
+     - north
+     - ``out_*``
+   * - Top
+     - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+   * - Top
+     - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - Lane
+     - south
+     - Every port
+   * - Mask partition
+     - north
+     - ``egr_*``
+   * - Mask partition
+     - south
+     - Every other port
+
+A lane's macros stand in two columns at its west and east sides, with their
+pins facing the logic between them. All of a macro's pins lie on one edge, so
+the west column is mirrored. Copy 0 stands above the root table on one side,
+and copy 1 above the associated macro on the other, so the SRAM-to-SRAM path
+runs along one side of the logic only. The mask partition's nine macros stand
+in a row across its middle, in facing pairs that share a pin channel. The
+ingress, feed and span logic lies below them and the egress logic above.
+
+The sizes below are derived from the estimates, with 0.14 um2 for each placed
+cell (scan, clock tree and repair included). Utilization counts cells, taps
+and macros over the core. The measured synthesized areas replace these
+figures at RTL freeze, when the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size in um (estimate)
+     - Derivation
+   * - Lane
+     - 78 x 158
+     - 3,862 um2 of macros and 2,800 um2 of cells at 54%, 12,340 um2
+   * - Mask partition
+     - 232 x 130
+     - 12,640 um2 of macros and 3,080 um2 of cells at 52%, 30,230 um2
+   * - Band
+     - 576 x 35
+     - The core's width, along the south edge
+   * - Pocket
+     - 232 x 55
+     - Under the mask partition, from the south edge, so it spans the band
+   * - Top strip
+     - 232 x 8
+     - Above the mask partition, 55 + 130 + 8 = 193
+   * - Core
+     - 576 x 193
+     - Width 4 x 78 + 232 + 4 x 8 with 8 um channels, height 35 + 158
+   * - Die
+     - 590 x 197
+     - The core with 7 um at each side and 2 um above and below, three
+       times as wide as it is tall
+
+Power grid and IR drop
+----------------------
+
+Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M7 straps over the partitions and a mesh on M8 and M9. The block
+is fed at bumps on a 50 um pitch for each rail. Each bump is modelled as the
+M9 strap points under a 16 um pad, which stand for the chip's bump array
+above the block.
+
+Static IR drop is held to 3% on each rail. Because the drops of the two
+levels add, the limit is shared out as 0.5% inside each partition and 2.5% at
+the top. The split is to be confirmed by the first IR run on the placed top,
+with the macro power below and the cells' power from the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Power each
+     - Count
+   * - Lane macros
+     - 3 mW
+     - 16
+   * - Mask partition macros
+     - 2 mW
+     - 9
+   * - Flow-table macros
+     - 1 mW
+     - 8
+
+Signal routing stays on M6 and below in the partitions and on M7 and below at
+the top. SLVT cells are held to at most 35% of the cells at each level.
+
+Throughput
+----------
+
+Sixteen contexts at a quarter of a byte per cycle give a peak of 4.0 bytes
+per cycle, so the target of 3.6 payload bytes per cycle on 1,500-byte
+packets needs 90% occupancy. One flow is scanned by one context at a time, at
+0.25 bytes per cycle, egress keeps arrival order, and the buffer holds 21
+packets of this size. This specification therefore reads "spread over at
+least 16 flows" as traffic in which two packets of one flow are at least 16
+packets apart, as in round-robin order. Two packets of one flow in a row
+would hold egress behind the second until both scans are done, about 12,000
+cycles, more than the buffer can absorb at 3.6 bytes per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Peak, sixteen contexts
+     - 4.0 bytes per cycle
+   * - Target, round-robin order over 16 flows
+     - 3.6 bytes per cycle
+   * - Time a packet is held (estimate)
+     - about 6,500 cycles
+   * - Buffer held at the target (estimate)
+     - about 16 packets, 24 KB of 32 KB
+   * - Random order over 16 flows (estimate)
+     - about 12 busy contexts, about 3.0 bytes per cycle
+
+The testbench's workload run measures the target on round-robin traffic, and
+its activity gives the power. A second run with random flow order reports
+its figure as a measured limit, not a target.
+
+Tools
+-----
+
+This specification speaks of synthesis, the router and the simulator. The
+tool that runs each step, with its version, is listed in tools/.
