@@ -215,7 +215,9 @@ Associated entry (64 bits), one per attach value:
      - The state's default is D1; when clear it is the root.
    * - 13
      - ``card_live``
-     - A card candidate is live in this state.
+     - A card candidate is live in this state, and either no identifier
+       is live or the latest candidate to open was a card. Only the restore
+       at a packet's start reads it.
    * - 14
      - ``ident_live``
      - An identifier candidate is live in this state.

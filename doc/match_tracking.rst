@@ -68,7 +68,8 @@ order:
    identifier slot closes if ``ti`` is 0.
 3. Guard end: if the context is in guard and both ``tc`` and ``ti`` are 0,
    it sends a guard span from the guard's first address to ``p - 1`` and
-   leaves guard.
+   leaves guard. A guard carried into the packet that ends at its first
+   byte covers nothing and sends no span.
 4. If ``b`` is a digit:
 
    a. The digit history shifts in ``p``.
@@ -113,9 +114,11 @@ After the packet's last byte (address ``e``):
    ``e``.
 3. The saved state gets the DFA state and attach. Carry is set when any
    slot is active or the context is in guard. If it is in guard, or the
-   active slots have different ``first`` addresses, the count is 31 and
-   the sums 0. Otherwise the count and sums are those of the active slots,
-   which are equal because they began at the same digit.
+   active slots have different digit counts, the count is 31 and the sums
+   0. Otherwise the count and sums are those of the active slots, which
+   are equal because they began at the same digit. Counts are compared
+   rather than ``first`` addresses, because a restored slot and a
+   candidate that opens at the packet's first byte share that address.
 4. The packet-done record follows, then ``save_valid``.
 
 Spans of one byte and of the packet end may be sent in any order, and a

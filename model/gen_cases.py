@@ -1,0 +1,381 @@
+# Bench vector generator
+
+import os
+import random
+import sys
+
+import tablec
+from pme_model import Beat, Block, Tables, double, packet_beats
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+PACKET = 1500
+FLOWS16 = [(index * 131 + 5) % 2048 for index in range(16)]
+PAD = b"9"
+
+WORDS = ("order ref invoice total paid card acct id exp cvv ship to from qty unit price "
+         "note call ext zip date time batch item code ssn tax name payee memo").split()
+
+
+# Numbers
+
+def luhn_digits(rng, length, valid=True):
+    body = [rng.randint(2, 6)] + [rng.randint(0, 9) for _ in range(length - 2)]
+    total = sum(double(d) if i % 2 == 0 else d for i, d in enumerate(reversed(body)))
+    check = (10 - total % 10) % 10
+    if not valid:
+        check = (check + rng.randint(1, 9)) % 10
+    return "".join(str(d) for d in body + [check])
+
+
+GROUPINGS = {13: [(4, 4, 5), (13,)], 15: [(4, 6, 5), (15,)],
+             16: [(4, 4, 4, 4), (16,), (8, 8)], 19: [(4, 4, 4, 4, 3), (19,), (4, 15)]}
+
+
+def grouped(rng, digits, groups, separator=None):
+    parts, position = [], 0
+    for size in groups:
+        parts.append(digits[position:position + size])
+        position += size
+    text = parts[0]
+    for part in parts[1:]:
+        text += (separator or rng.choice(" -")) + part
+    return text
+
+
+def card(rng, valid=True, length=None, separator=None):
+    length = length or rng.choice([13, 15, 16, 16, 16, 19])
+    return grouped(rng, luhn_digits(rng, length, valid=valid),
+                   rng.choice(GROUPINGS[length]), separator)
+
+
+def identifier(rng, valid=True):
+    digits = str(rng.randint(0, 8)) + "".join(str(rng.randint(0, 9)) for _ in range(8))
+    if not valid:
+        return rng.choice([
+            "9" + digits[1:],
+            digits[:2] + "-" + digits[2:5] + "-" + digits[5:],
+            digits + str(rng.randint(0, 9)),
+        ])
+    return rng.choice([
+        digits,
+        grouped(rng, digits, (3, 2, 4)),
+        grouped(rng, digits, (3, 2, 4), " "),
+        grouped(rng, digits, (3, 2, 4), "-"),
+    ])
+
+
+def plain_number(rng):
+    return rng.choice([
+        str(rng.randint(0, 999999)),
+        f"{rng.randint(1, 12):02d}/{rng.randint(20, 35)}",
+        f"${rng.randint(1, 9999)}.{rng.randint(0, 99):02d}",
+        f"555-{rng.randint(0, 9999):04d}",
+        f"{rng.randint(10, 23)}:{rng.randint(0, 59):02d}",
+        "".join(str(rng.randint(0, 9)) for _ in range(rng.randint(10, 24))),
+    ])
+
+
+def token(rng):
+    pick = rng.random()
+    if pick < 0.50:
+        return rng.choice(WORDS)
+    if pick < 0.64:
+        return plain_number(rng)
+    if pick < 0.76:
+        return card(rng)
+    if pick < 0.82:
+        return card(rng, valid=False)
+    if pick < 0.93:
+        return identifier(rng)
+    return identifier(rng, valid=False)
+
+
+def filler_text(rng, size, straddle=()):
+    """Random text of exactly size bytes, with a card across each straddle offset."""
+    text = ""
+    pending = sorted(straddle)
+    while len(text) < size:
+        if pending and len(text) >= pending[0] - 40:
+            number = card(rng, length=16)
+            offset = pending.pop(0)
+            start = max(offset - rng.randint(1, 15), len(text) + 2)
+            text += " " + "." * (start - 2 - len(text)) + " " + number
+        text += rng.choice([" ", " ", ", ", ". ", "\n", ": "]) + token(rng)
+    return text[:size].encode()
+
+
+# Output files
+
+def write_lines(path, values, digits):
+    with open(path, "w") as out:
+        for value in values:
+            out.write(f"{value:0{digits}x}\n")
+
+
+def write_phase(case, phase, beats_in, beats_out):
+    base = os.path.join(CASES, f"{case}.p{phase}")
+    write_lines(base + ".in.hex", [b.pack() for b in beats_in], 40)
+    write_lines(base + ".out.hex", [b.pack() for b in beats_out], 40)
+    return len(beats_in), len(beats_out)
+
+
+def stream(packets):
+    beats = []
+    for flow, payload in packets:
+        beats += packet_beats(flow, payload, PAD)
+    return beats
+
+
+class Case:
+    """Phases of one bench run, with the flow table cleared before each."""
+
+    def __init__(self, name, tables):
+        self.name = name
+        self.block = Block(tables)
+        self.phases = []
+
+    def phase(self, beats, tables=None):
+        if tables is not None:
+            self.block.load_tables(tables)
+        self.block.clear_flows()
+        before = dict(self.block.counters)
+        egress = self.block.run(beats)
+        counted = {k: self.block.counters[k] - before[k] for k in before}
+        sizes = write_phase(self.name, len(self.phases), beats, egress)
+        self.phases.append((sizes, counted, sum(b.count for b in egress)))
+        print(f"  {self.name}.p{len(self.phases) - 1}: {sizes[0]} beats in, {sizes[1]} out, "
+              f"{self.phases[-1][2]} bytes, " + " ".join(f"{k}={v}" for k, v in counted.items()))
+
+
+# Cases
+
+def workload(tables, rng):
+    texts = {f: filler_text(rng, 4 * PACKET, [PACKET * k for k in (1, 2, 3)] if i % 2 else [])
+             for i, f in enumerate(FLOWS16)}
+    packets = [(f, texts[f][k * PACKET:(k + 1) * PACKET]) for k in range(4) for f in FLOWS16]
+    case = Case("workload", tables)
+    case.phase(stream(packets))
+
+
+def random_flows(tables, rng):
+    order = [rng.choice(FLOWS16) for _ in range(64)]
+    texts = {f: filler_text(rng, order.count(f) * PACKET) for f in FLOWS16}
+    taken = dict.fromkeys(FLOWS16, 0)
+    packets = []
+    for flow in order:
+        packets.append((flow, texts[flow][taken[flow] * PACKET:(taken[flow] + 1) * PACKET]))
+        taken[flow] += 1
+    case = Case("random_flows", tables)
+    case.phase(stream(packets))
+
+
+def split_cases(rng):
+    """Packets of one flow each, split around every group boundary."""
+    flows = []
+    cards = ["4111 1111 1111 1111", "4000-9000-9000-9005", "3782 822463 10005",
+             card(rng, length=16, separator=" "), card(rng, length=19, separator="-")]
+    for number in cards:
+        text = "ref " + number + " ok"
+        for index, byte in enumerate(text):
+            if byte in " -" and 4 <= index < 4 + len(number):
+                flows.append([text[:index], text[index:]])
+                flows.append([text[:index + 1], text[index + 1:]])
+
+    # Two open candidates with different starts, the card second and then first
+    flows.append(["ref 2234 4111", " 1111 1111 1111 x"])
+    flows.append(["ref 2234 4111", ". ok 123-45-6789 x"])
+    flows.append(["ref 4111 1111", " 1111 1111 x"])
+    flows.append(["id 123 45", " 6789 ok"])
+    flows.append(["id 123", "-45-6789 ok"])
+    flows.append(["call 4111 1111 1111 1111", " 123 ok"])
+    flows.append(["sum 4111111111111111", "1 ok"])
+
+    # A carried card and an identifier opening at the next packet's first byte
+    flows.append(["x 4111 1111 ", "0123", "45678 ok"])
+    flows.append(["ref 4111 1111 1111", " 1111", " ok"])
+    return flows
+
+
+def split(tables, rng):
+    flows = split_cases(rng)
+    numbers = [(index * 37 + 1) % 2048 for index in range(len(flows))]
+    packets = []
+    for round_index in range(max(len(f) for f in flows)):
+        packets += [(n, f[round_index].encode()) for n, f in zip(numbers, flows)
+                    if round_index < len(f)]
+    case = Case("split", tables)
+    case.phase(stream(packets))
+
+
+SEPARATOR_TEXTS = [
+    "Card 4111 1111 1111 1111 exp 12/25",
+    "Card 4111-1111-1111-1111-exp",
+    "Card 4111 1111 1111 1111 123 cvv",
+    "Card 4111111111111111 123;",
+    "Card 4111111111111112 end.",
+    "Card 4111 1111 1111 1111",
+    "ssn 123-45-6789 ok",
+    "ssn 123 45 6789.",
+    "ssn 123456789;",
+    "ssn 1234567890;",
+    "ssn 923-45-6789 ok",
+    "ssn 12-345-6789 ok",
+    "ssn 123-45 6789 ok",
+    "amex 3782 822463 10005 ok",
+    "amex 3782 8224 6310 005 ok",
+    "short 4111 111 1111 1111 ok",
+    "double 4111  1111 1111 1111 ok",
+    "mixed 4111-1111 1111-1111 ok",
+    "glued 4111111111111111x",
+    "x4111111111111111 ok",
+    "run 94111111111111111 ok",
+    "nineteen 4000 0000 0000 0000 006 ok",
+    "thirteen 4222222222222 ok",
+    "two 4111 1111 1111 1111 5500 0000 0000 0004 ok",
+    "ids 123-45-6789 234-56-7890 x",
+    "late 4111 1111 1111 1111-",
+]
+
+
+def separators(tables, rng):
+    texts = SEPARATOR_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
+                               f"{rng.choice(['x', ' 12/25', '-', ' 123 x'])}"
+                               for _ in range(16)]
+    packets = [((index * 73 + 2) % 2048, t.encode()) for index, t in enumerate(texts)]
+    case = Case("separators", tables)
+    case.phase(stream(packets))
+
+
+def overflow(tables, rng):
+    texts = [
+        "digits 12345678901234567890123456789 end",
+        "grouped 4111 1111 1111 1111 2222 3333 end",
+        "short 12345678 end",
+        "nine 123456789 end",
+        "card 4111111111111111 in 000000004111111111111111 x",
+    ]
+    for _ in range(8):
+        texts.append(" ".join("".join(str(rng.randint(0, 9)) for _ in range(rng.randint(1, 30)))
+                              for _ in range(rng.randint(2, 6))) + " .")
+    packets = [((index * 91 + 3) % 2048, t.encode()) for index, t in enumerate(texts)]
+
+    # Runs across packet ends of one flow
+    packets += [(77, b"tail 1234567890123"), (77, b"4567890 end"),
+                (78, b"x 12345"), (78, b"678901234 5678 y")]
+    case = Case("overflow", tables)
+    case.phase(stream(packets))
+
+
+def adjacent(tables, rng):
+    packets = []
+    for index in range(12):
+        flow = (index * 5 + 9) % 2048
+        body = " ".join(identifier(rng) if rng.random() < 0.8 else card(rng, length=16)
+                        for _ in range(rng.randint(4, 14)))
+        if index % 3 == 0:
+            body += " 4111 1111 1111 1111"
+        elif index % 3 == 1:
+            body += " 123-45-678"
+        packets.append((flow, body.encode()))
+    packets.append((500, ("123456789 " * 13)[:128].encode()))
+    packets.append((501, b"123-45-6789 234-56-7890 345-67-8901 456-78-9012 4111111111111111"))
+    case = Case("adjacent", tables)
+    case.phase(stream(packets))
+
+
+def malformed(tables, rng):
+    beats = []
+
+    # Beats before any start of packet
+    beats.append(Beat(b"4111111111111111", 3, 16, False, False))
+    beats.append(Beat(b"1234567890123456", 3, 5, False, True))
+    beats += packet_beats(4, b"ref 4111 1111 1111 1111 ok, then 123-45-6789 done.", PAD)
+    beats.append(Beat(b"stray beat 12345", 4, 16, False, False))
+
+    # Start of packet inside a packet
+    body = b"card 4111 1111 1111 1111 and more text to fill three beats."
+    inside = packet_beats(6, body, PAD)
+    inside[1] = Beat(inside[1].data, 1999, inside[1].count, True, inside[1].eop)
+    beats += inside
+
+    # A packet cut at 9,216 bytes
+    long_text = filler_text(rng, 9216 + 300)
+    beats += packet_beats(8, long_text, PAD)
+
+    # Bad byte counts on the last beat
+    for flow, count in ((10, 0), (11, 17), (12, 31)):
+        for beat in packet_beats(flow, b"id 123-45-6789 card 4111111111111111 tail", PAD)[:-1]:
+            beats.append(beat)
+        beats.append(Beat(b"5500000000000004", flow, count, False, True))
+    beats += packet_beats(13, b"last 4111-1111-1111-1111 ok", PAD)
+    case = Case("malformed", tables)
+    case.phase(beats)
+
+
+def reload(tables, alt, rng):
+    first = [(flow, filler_text(rng, 300)) for flow in (1, 2, 3, 4)]
+    first.append((5, b"split card 4111 1111"))
+    second = [(5, b" 1111 1111 ok and 5500 0000 0000 0004 x")]
+    second += [(flow, filler_text(rng, 300)) for flow in (1, 2, 3, 4)]
+    case = Case("reload", tables)
+    case.phase(stream(first))
+    case.phase(stream(second), alt)
+
+
+def core_reset(tables, rng):
+    flows = [2047, 3, 1024, 700, 2046, 8, 515, 9]
+    first = [(flows[i % 8], filler_text(rng, 256)) for i in range(24)]
+    first += [(2047, b"open 4111 1111 1111"), (3, b"ref 4000 9000")]
+    second = [(2047, b"1111 2222 3333 4444 x"), (3, b" 9000 9005 x")]
+    second += [(flows[i % 8], filler_text(rng, 256)) for i in range(8)]
+    case = Case("core_reset", tables)
+    case.phase(stream(first))
+    case.phase(stream(second))
+
+
+def ring_reset(tables, rng):
+    packets = [((i * 3) % 16, filler_text(rng, 400)) for i in range(16)]
+    case = Case("ring_reset", tables)
+    case.phase(stream(packets))
+
+
+def short_reset(tables, rng):
+    packets = [(i, filler_text(rng, 100)) for i in range(4)]
+    case = Case("short_reset", tables)
+    case.phase(stream(packets))
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    images = {}
+    for name, pattern_set, variant in (("shipped", "shipped", "main"), ("alt", "shipped", "alt"),
+                                       ("overflow", "overflow", "main")):
+        compiled = tablec.compile_set(pattern_set, variant)
+        path = os.path.join(CASES, f"tables_{name}.hex")
+        tablec.write_ring_image(path, tablec.compiled_writes(compiled))
+        images[name] = Tables.from_writes(tablec.read_ring_image(path))
+        print(f"wrote tables_{name}.hex: " + ", ".join(
+            f"{k} {v}" for k, v in compiled.statistics().items()))
+
+    shipped = images["shipped"]
+    steps = [
+        ("workload", lambda rng: workload(shipped, rng)),
+        ("random_flows", lambda rng: random_flows(shipped, rng)),
+        ("split", lambda rng: split(shipped, rng)),
+        ("separators", lambda rng: separators(shipped, rng)),
+        ("overflow", lambda rng: overflow(images["overflow"], rng)),
+        ("adjacent", lambda rng: adjacent(shipped, rng)),
+        ("malformed", lambda rng: malformed(shipped, rng)),
+        ("reload", lambda rng: reload(shipped, images["alt"], rng)),
+        ("core_reset", lambda rng: core_reset(shipped, rng)),
+        ("ring_reset", lambda rng: ring_reset(shipped, rng)),
+        ("short_reset", lambda rng: short_reset(shipped, rng)),
+    ]
+    for seed, (name, generate) in enumerate(steps):
+        print(f"generating {name}")
+        generate(random.Random(1000 + seed))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,480 @@
+# Reference model tests
+
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import time
+
+MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model")
+sys.path.insert(0, MODEL)
+
+import gen_cases
+import patterns
+import pme_model
+import tablec
+from pme_model import Beat, Block, FlowState, Tables, mask_flow_packets
+from tablec import TableError, make_word
+
+SHIPPED = Tables.from_compiled(tablec.compile_set("shipped"))
+OVERFLOW = Tables.from_compiled(tablec.compile_set("overflow"))
+TESTS = []
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def masked(text, tables=SHIPPED):
+    return mask_flow_packets(tables, [text.encode()])[0][0].decode()
+
+
+def masked_flow(texts, tables=SHIPPED):
+    result, block = mask_flow_packets(tables, [t.encode() for t in texts])
+    return [r.decode() for r in result], block
+
+
+def digits_in_clear(before, after):
+    return [i for i, (b, a) in enumerate(zip(before, after)) if b.isdigit() and a == b]
+
+
+# Review cases
+
+@test
+def separator_after_card():
+    for text, expected in (
+            ("4111 1111 1111 1111 exp 12/25.", "**** **** **** 1111 exp 12/25."),
+            ("4111-1111-1111-1111-x", "****-****-****-1111-x"),
+            ("4111 1111 1111 1111 123 cvv", "**** **** **** 1111 123 cvv")):
+        got = masked(text)
+        expect(got == expected, f"{text!r} gave {got!r}")
+
+
+@test
+def failing_long_reading_keeps_passing_one():
+    got = masked("4111111111111111 123;")
+    expect(got == "************1111 123;", f"gave {got!r}")
+
+
+@test
+def identifier_inside_longer_number():
+    got = masked("4111111111111112 ok")
+    expect(got == "4111111111111112 ok", f"gave {got!r}")
+
+
+@test
+def identifier_forms():
+    for text, expected in (("123-45-6789 ok", "***-**-6789 ok"),
+                           ("123 45-6789.", "*** **-6789."),
+                           ("123456789;", "*****6789;"),
+                           ("1234567890;", "1234567890;"),
+                           ("923-45-6789 ok", "923-45-6789 ok"),
+                           ("12-345-6789 ok", "12-345-6789 ok")):
+        got = masked(text)
+        expect(got == expected, f"{text!r} gave {got!r}")
+
+
+def luhn_sum(digits):
+    total = 0
+    for position, digit in enumerate(reversed(digits)):
+        total += (0, 2, 4, 6, 8, 1, 3, 5, 7, 9)[digit] if position % 2 else digit
+    return total % 10
+
+
+@test
+def luhn_both_parities():
+    rng = random.Random(7)
+    for length in range(13, 20):
+        body = [rng.randint(2, 6)] + [rng.randint(0, 9) for _ in range(length - 2)]
+        check = next(c for c in range(10) if luhn_sum(body + [c]) == 0)
+        number = "".join(map(str, body + [check]))
+        got = masked(f"n {number} x")
+        expected = f"n {'*' * (length - 4)}{number[-4:]} x"
+        expect(got == expected, f"length {length}: {got!r}")
+        wrong = number[:-1] + str((check + 1) % 10)
+        expect(masked(f"n {wrong} x") == f"n {wrong} x", f"length {length} bad Luhn masked")
+
+
+@test
+def card_split_at_every_group_boundary():
+    text = "ref 4000 9000 9000 9005 ok"
+    whole = masked(text)
+    expect(whole == "ref **** **** **** 9005 ok", f"unsplit gave {whole!r}")
+    for cut in range(5, 23):
+        if text[cut] != " " and text[cut - 1] != " ":
+            continue
+        parts, block = masked_flow([text[:cut], text[cut:]])
+        expect("".join(parts) == whole, f"cut at {cut}: {parts}")
+
+    # Identifiers open at every group of this card, so a cut carries guard
+    text = "ref 4111 1111 1111 1111 ok"
+    for cut in range(5, 23):
+        parts, _ = masked_flow([text[:cut], text[cut:]])
+        leaks = [i for i in digits_in_clear(text, "".join(parts)) if i < 18]
+        expect(not leaks, f"cut at {cut}: digits {leaks} in clear")
+
+
+@test
+def two_open_candidates_carry_guard():
+    for first, second in (("ref 2234 4111", " 1111 1111 1111 x"),
+                          ("ref 4111 1111", " 1111 1111 x")):
+        _, saved, _ = pme_model.scan_packet(SHIPPED, FlowState(), first.encode())
+        expect(saved.carry == 1 and saved.count == pme_model.GUARD_COUNT,
+               f"{first!r}: saved {saved}")
+        parts, _ = masked_flow([first, second])
+        expect(not digits_in_clear(second, parts[1]), f"{second!r} gave {parts[1]!r}")
+
+
+@test
+def carried_card_and_identifier_at_packet_start():
+    parts, _ = masked_flow(["x 4111 1111 ", "0123", "45678 ok"])
+    expect(parts[2] == "***** ok", f"third packet gave {parts[2]!r}")
+
+
+@test
+def overflow_set_guards_every_digit():
+    rng = random.Random(3)
+    guard_total = 0
+    for _ in range(300):
+        text = "".join(rng.choice("0123456789" * 4 + " -x") for _ in range(rng.randint(5, 70)))
+        cuts = sorted(rng.sample(range(1, len(text)), rng.randint(0, 2)))
+        parts = [text[a:b] for a, b in zip([0] + cuts, cuts + [len(text)])]
+        got, block = masked_flow(parts, OVERFLOW)
+        ideal = pme_model.direct_masks(patterns.PATTERN_SETS["overflow"],
+                                       [p.encode() for p in parts])
+        guard_total += block.counters["GUARD"]
+        for part, model_part, ideal_part in zip(parts, got, ideal):
+            leaks = [i for i, (m, d) in enumerate(zip(model_part, ideal_part.decode()))
+                     if d == "*" and m != "*"]
+            expect(not leaks, f"{parts}: model leaves {leaks} of {part!r} in clear")
+
+        # Every digit of a run from its ninth digit on is masked
+        joined = "".join(got)
+        run = 0
+        for index, byte in enumerate(text):
+            if byte.isdigit():
+                run += 1
+                expect(run < 9 or joined[index] == "*", f"{parts}: digit {index} in clear")
+            elif byte not in " -" or (index and text[index - 1] in " -"):
+                run = 0
+    expect(guard_total > 0, "no guard entry")
+
+
+@test
+def model_matches_direct_rules():
+    rng = random.Random(11)
+    alphabet = "0123456789" * 4 + "  --x."
+    checked = 0
+    for trial in range(4000):
+        if trial % 2:
+            text = "".join(rng.choice(alphabet) for _ in range(rng.randint(1, 80)))
+        else:
+            text = gen_cases.filler_text(rng, rng.randint(20, 200)).decode()
+        cuts = sorted(rng.sample(range(1, len(text)), min(len(text) - 1, rng.randint(0, 4))))
+        parts = [text[a:b].encode() for a, b in zip([0] + cuts, cuts + [len(text)])]
+        got, _ = mask_flow_packets(SHIPPED, parts)
+        direct = pme_model.direct_masks(patterns.PATTERN_SETS["shipped"], parts)
+        expect(got == direct, f"{parts}\n model  {got}\n direct {direct}")
+        checked += len(text)
+    print(f"    {checked} bytes in 4000 flows agree")
+
+
+@test
+def most_open_candidates_fit_slots():
+    most, steps, nodes = pme_model.most_open_candidates(SHIPPED, packet_ends=False)
+    carried, _, carried_nodes = pme_model.most_open_candidates(SHIPPED)
+    print(f"    most open {most} in one packet ({nodes} nodes), {carried} across packet "
+          f"ends ({carried_nodes} nodes), MATCH_SLOTS {pme_model.MATCH_SLOTS}")
+    expect(max(most, carried) <= pme_model.MATCH_SLOTS, "shipped set overflows the slots")
+
+    # Replay the example and count open slots
+    example = bytes(steps)
+    context = pme_model.Context(SHIPPED, FlowState(), match_slots=16)
+    for address, byte in enumerate(example):
+        context.byte(address, byte)
+    expect(len(context.active()) == most, f"example {example!r} holds {len(context.active())}")
+    _, _, events = pme_model.scan_packet(SHIPPED, FlowState(), example + b".")
+    expect(events == 0, "example enters guard with MATCH_SLOTS slots")
+
+
+@test
+def spans_stay_inside_packets():
+    rng = random.Random(13)
+    for _ in range(500):
+        text = gen_cases.filler_text(rng, rng.randint(10, 120))
+        cuts = sorted(rng.sample(range(1, len(text)), rng.randint(0, 3)))
+        saved = FlowState()
+        for a, b in zip([0] + cuts, cuts + [len(text)]):
+            spans, saved, _ = pme_model.scan_packet(SHIPPED, saved, text[a:b])
+            bad = [s for s in spans if not 0 <= s[1] <= s[2] < b - a]
+            expect(not bad, f"{text[a:b]!r}: spans {bad}")
+
+    # A carried guard that ends at the packet's first byte masks nothing
+    parts, _ = masked_flow(["ref 2234 4111", ". ok 123"])
+    expect(parts[1] == ". ok ***", f"gave {parts[1]!r}")
+
+
+# Table compiler
+
+def shipped_image():
+    compiled = tablec.compile_set("shipped")
+    return compiled, list(compiled.transition), list(compiled.associated), list(compiled.root)
+
+
+def renumber(words, old, new):
+    result = []
+    for word in words:
+        if tablec.word_type(word) and tablec.word_target(word) == old:
+            word = (word & ~(0xFFF << 12)) | (new << 12)
+        result.append(word)
+    return result
+
+
+def expect_rejected(transition, associated, root, reason):
+    try:
+        tablec.check_tables(transition, associated, root)
+    except TableError as error:
+        print(f"    rejected {reason}: {error}")
+        return
+    raise AssertionError(f"accepted a table with {reason}")
+
+
+@test
+def compiled_images_pass_and_load():
+    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main")):
+        compiled = tablec.compile_set(name, variant)
+        writes = tablec.compiled_writes(compiled)
+        expect(len(writes) == 1795, f"{name}: {len(writes)} writes")
+        loaded = tablec.apply_ring_writes(writes)
+        expect(loaded == (compiled.transition, compiled.associated, compiled.root),
+               f"{name} {variant}: ring image does not load back")
+        tablec.check_tables(*loaded)
+
+
+@test
+def alt_numbering_masks_alike():
+    alt = Tables.from_compiled(tablec.compile_set("shipped", "alt"))
+    expect(alt.root != SHIPPED.root, "alt numbering equals the shipped one")
+    rng = random.Random(5)
+    for _ in range(200):
+        text = gen_cases.filler_text(rng, 120)
+        expect(mask_flow_packets(SHIPPED, [text])[0] == mask_flow_packets(alt, [text])[0],
+               f"{text!r}")
+
+
+@test
+def address_rule_edgeless_state():
+    compiled, transition, associated, root = shipped_image()
+    edge_state = next(s for s in range(1, len(compiled.dfa)) if compiled.edges[s])
+    edgeless = next(s for s in range(1, len(compiled.dfa)) if not compiled.edges[s])
+    clash = compiled.number[edge_state] + 1024
+    transition = renumber(transition, compiled.number[edgeless], clash)
+    root = renumber(root, compiled.number[edgeless], clash)
+    expect_rejected(transition, associated, root, "an edge-less state on an edge base")
+
+
+@test
+def address_rule_root():
+    transition = [0] * 1024
+    associated = [0] * 256
+    root = [make_word(b, 0, 1, 0) for b in range(256)]
+    root[0x31] = make_word(0x31, 1024, 5, 0)
+    transition[0x31] = make_word(0x31, 1024, 5, 0)
+    expect_rejected(transition, associated, root, "a state with edges on the root's base")
+
+
+@test
+def address_rule_two_edge_states():
+    transition = [0] * 1024
+    associated = [0] * 256
+    root = [make_word(b, 0, 1, 0) for b in range(256)]
+    root[0x31] = make_word(0x31, 5, 5, 0)
+    root[0x32] = make_word(0x32, 1029, 5, 0)
+    transition[5 + 0x20] = make_word(0x20, 0, 1, 0)
+    transition[5 + 0x2D] = make_word(0x2D, 0, 1, 0)
+    expect_rejected(transition, associated, root, "two states on one edge base")
+
+
+@test
+def default_depth_and_entries():
+    compiled, transition, associated, root = shipped_image()
+    user = next(a for a, e in enumerate(associated) if tablec.entry_has_default(e))
+    target = tablec.entry_default(associated[user])
+    target_state = compiled.number.index(target)
+    deep = list(associated)
+    deep[compiled.attach[target_state]] |= 1 << 12 | compiled.number[1]
+    expect_rejected(transition, deep, root, "a D1 with its own default")
+
+    bad = list(associated)
+    bad[0] = tablec.make_entry(0, 0, 1, 0)
+    expect_rejected(transition, bad, root, "a non-zero entry 0")
+
+    empty = list(root)
+    empty[0x41] = 0
+    expect_rejected(transition, associated, empty, "an empty root word")
+
+
+@test
+def capacity_limits():
+    edges = [[]] + [[0x20, 0x2D] + list(range(0x30, 0x3A)) for _ in range(100)]
+    try:
+        tablec.pack_bases(edges, range(1, len(edges)), 1)
+    except TableError as error:
+        print(f"    rejected 1,200 edges: {error}")
+    else:
+        raise AssertionError("packed 1,200 edges into 1,024 words")
+
+
+@test
+def checker_command_exits_non_zero():
+    compiled, transition, associated, root = shipped_image()
+    edgeless = next(s for s in range(1, len(compiled.dfa)) if not compiled.edges[s])
+    edge_state = next(s for s in range(1, len(compiled.dfa)) if compiled.edges[s])
+    clash = compiled.number[edge_state] + 3072
+    transition = renumber(transition, compiled.number[edgeless], clash)
+    root = renumber(root, compiled.number[edgeless], clash)
+    with tempfile.TemporaryDirectory() as folder:
+        good = os.path.join(folder, "good.hex")
+        bad = os.path.join(folder, "bad.hex")
+        tablec.write_ring_image(good, tablec.compiled_writes(compiled))
+        tablec.write_ring_image(bad, tablec.ring_writes(transition, associated, root))
+        command = [sys.executable, os.path.join(MODEL, "tablec.py"), "--check"]
+        passed = subprocess.run(command + [good], capture_output=True)
+        failed = subprocess.run(command + [bad], capture_output=True)
+    expect(passed.returncode == 0, f"good image: {passed.stderr.decode()}")
+    expect(failed.returncode != 0, "bad image passed the command")
+
+
+def case_packets(path):
+    with open(path) as lines:
+        beats = [Beat.unpack(int(line, 16)) for line in lines]
+    return Block(SHIPPED).take(beats)
+
+
+@test
+def vectors_are_current():
+    cases = os.path.join(MODEL, "..", "tests", "cases")
+    with tempfile.TemporaryDirectory() as folder:
+        print("    regenerating vectors into a scratch folder")
+        kept_folder, gen_cases.CASES = gen_cases.CASES, folder
+        with open(os.devnull, "w") as quiet:
+            stdout, sys.stdout = sys.stdout, quiet
+            try:
+                gen_cases.main()
+            finally:
+                sys.stdout = stdout
+                gen_cases.CASES = kept_folder
+        names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
+        expect(len(names) == 29, f"{len(names)} files generated")
+        for name in names:
+            with open(os.path.join(folder, name)) as fresh:
+                with open(os.path.join(cases, name)) as kept:
+                    expect(fresh.read() == kept.read(), f"{name} differs from the model")
+
+
+@test
+def vectors_match_direct_rules():
+    cases = os.path.join(MODEL, "..", "tests", "cases")
+    shipped = patterns.PATTERN_SETS["shipped"]
+    overflow = patterns.PATTERN_SETS["overflow"]
+    checked = 0
+    for name in sorted(os.listdir(cases)):
+        if not name.endswith(".in.hex"):
+            continue
+        base = os.path.join(cases, name[:-len(".in.hex")])
+        ingress = case_packets(base + ".in.hex")
+        egress = case_packets(base + ".out.hex")
+        expect([f for f, _ in ingress] == [f for f, _ in egress], f"{name}: flow order")
+        flows = {}
+        for index, (flow, payload) in enumerate(ingress):
+            flows.setdefault(flow, []).append(index)
+        for flow, indices in flows.items():
+            payloads = [ingress[i][1] for i in indices]
+            pattern_set = overflow if name.startswith("overflow") else shipped
+            direct = pme_model.direct_masks(pattern_set, payloads)
+            for i, ideal in zip(indices, direct):
+                got = egress[i][1]
+                if pattern_set is overflow:
+                    leaks = [k for k in range(len(got)) if ideal[k] == 0x2A and got[k] != 0x2A]
+                    expect(not leaks, f"{name} packet {i}: {leaks} in clear")
+                else:
+                    expect(got == ideal, f"{name} packet {i}:\n {got!r}\n {ideal!r}")
+                checked += len(got)
+    print(f"    {checked} egress bytes agree with the direct rules")
+
+
+# Block model
+
+@test
+def malformed_input():
+    beats = [Beat(b"4111111111111111", 3), Beat(b"stray", 3, 5, False, True)]
+    beats += pme_model.packet_beats(4, b"x 4111 1111 1111 1111 and so on to two beats")
+    beats[3] = Beat(beats[3].data, 9, 16, True, beats[3].eop)
+    beats += pme_model.packet_beats(5, b"a" * 9300)
+    beats.append(Beat(b"0123456789abcdef", 6, 0, True, True))
+    beats.append(Beat(b"0123456789abcdef", 7, 17, True, True))
+    block = Block(SHIPPED)
+    egress = block.run(beats)
+    counters = block.counters
+    expect(counters["BEAT_DROP"] == 3, f"BEAT_DROP {counters['BEAT_DROP']}")
+    expect(counters["PKT_CUT"] == 1, f"PKT_CUT {counters['PKT_CUT']}")
+    expect(counters["PKT_IN"] == 4 and counters["PKT_OUT"] == 4, f"{counters}")
+    lengths = []
+    for beat in egress:
+        if beat.sop:
+            lengths.append((beat.flow, 0))
+        lengths[-1] = (lengths[-1][0], lengths[-1][1] + beat.count)
+    expect(lengths == [(4, 44), (5, 9216), (6, 16), (7, 16)], f"{lengths}")
+    expect(egress[0].data.startswith(b"x **** ****"), f"{egress[0].data!r}")
+
+
+@test
+def flows_are_kept_apart_and_cleared():
+    block = Block(SHIPPED)
+    beats = pme_model.packet_beats(1, b"a 4000 9000") + pme_model.packet_beats(2, b"b 123")
+    beats += pme_model.packet_beats(1, b" 9000 9005 x") + pme_model.packet_beats(2, b"-45-6789 y")
+    beats += pme_model.packet_beats(1, b"c 4000 9000")
+    egress = block.run(beats)
+    text = b"".join(b.data[:b.count] for b in egress)
+    expect(text == b"a **** ****b *** **** 9005 x-**-6789 yc **** ****", f"{text!r}")
+    block.clear_flows()
+    egress = block.run(pme_model.packet_beats(1, b" 9000 9005 x"))
+    expect(egress[0].data[:12] == b" 9000 9005 x", "flow not cleared")
+
+
+@test
+def flow_state_round_trip():
+    rng = random.Random(2)
+    for _ in range(1000):
+        value = rng.getrandbits(34)
+        expect(FlowState.unpack(value).pack() == value, f"{value:#x}")
+    expect(FlowState().pack() == 0, "cleared flow is not zero")
+
+
+def main():
+    failures = 0
+    started = time.time()
+    print(f"running {len(TESTS)} model tests")
+    for function in TESTS:
+        name = function.__name__
+        print(f"  {name} ...", flush=True)
+        try:
+            function()
+        except Exception as error:
+            failures += 1
+            print(f"  {name} FAILED: {type(error).__name__}: {error}")
+        else:
+            print(f"  {name} ok")
+    print(f"{len(TESTS) - failures} passed, {failures} failed in {time.time() - started:.1f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
