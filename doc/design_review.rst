@@ -46,7 +46,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - high
      - Guard masks from the untracked candidate's first digit until the
        pattern state is quiet. The specification bounds the shipped set at
-       six open candidates, against ``MATCH_SLOTS`` of 8.
+       six open candidates, against ``MATCH_SLOTS`` of 11.
      - ``+test=overflow``, on a table set that opens a card candidate at
        every digit. No digit of the run may leave in clear, and ``GUARD``
        must count.

@@ -148,7 +148,7 @@ matches may overlap, and the mask is their union.
 
 Guard
    A scan lane tracks at most ``MATCH_SLOTS`` open candidates per packet
-   (8 in this build). If a candidate opens while all are in use, the packet
+   (11 in this build). If a candidate opens while all are in use, the packet
    enters guard: every digit from that candidate's first digit until the
    pattern state next becomes quiet (no candidate of either kind is live)
    is masked, and ``GUARD`` counts the event. Data is then over-masked,

@@ -45,7 +45,7 @@ Every macro is reached through a wrapper (``pme_sram_256x128``,
 the synchronizers (``pme_sync``, ``pme_reset_sync``) and the clock gates
 (``pme_clock_gate``). The partitions are hardened once and placed as
 abstracts, so they take no parameter override. The lane's one sizing
-parameter, ``MATCH_SLOTS``, is set to 8 in the lane's own source (see "Slot
+parameter, ``MATCH_SLOTS``, is set to 11 in the lane's own source (see "Slot
 count" below).
 
 The cell counts are first estimates. They are replaced by the synthesized
@@ -194,14 +194,16 @@ slot, both begun at the same digit, and continues as an unbroken run would.
      - Most slots open at once, shipped pattern set
    * - Derivation above
      - 6 (five card, one identifier)
-   * - The model's search
-     - Not run yet
+   * - The model's search (``model/pme_model.py --slots``, exhaustive over
+       DFA state and open slots, packet ends and restores included)
+     - 6
    * - ``MATCH_SLOTS`` in this build
-     - 8
+     - 11
 
-``MATCH_SLOTS`` may be set from 4 to 12 once synthesis gives the lane's area.
-A value below 6 would let the densest card runs of the shipped set enter
-guard.
+``MATCH_SLOTS`` may be set from 4 to 12. It is 11 because that brings the
+lane nearest to its planned 20,000 cells at first synthesis (17,879 cells at
+8 slots, 20,154 at 11, 20,943 at 12, each slot about 870 cells). A value
+below 6 would let the densest card runs of the shipped set enter guard.
 
 Table loading
 ~~~~~~~~~~~~~

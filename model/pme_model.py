@@ -11,7 +11,7 @@ from patterns import is_digit, is_separator
 from tablec import (entry_card_live, entry_default, entry_has_default, entry_ident_live,
                     type_parts, word_attach, word_label, word_target, word_type)
 
-MATCH_SLOTS = 8
+MATCH_SLOTS = 11
 CARD, IDENT, GUARD, OPEN_AT_END = 0, 1, 2, 3
 GUARD_COUNT = 31
 PACKET_LIMIT = 9216

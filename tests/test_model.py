@@ -155,13 +155,14 @@ def overflow_set_guards_every_digit():
                      if d == "*" and m != "*"]
             expect(not leaks, f"{parts}: model leaves {leaks} of {part!r} in clear")
 
-        # Every digit of a run from its ninth digit on is masked
+        # Every digit of a run past the slots' reach is masked
         joined = "".join(got)
         run = 0
         for index, byte in enumerate(text):
             if byte.isdigit():
                 run += 1
-                expect(run < 9 or joined[index] == "*", f"{parts}: digit {index} in clear")
+                expect(run <= pme_model.MATCH_SLOTS or joined[index] == "*",
+                       f"{parts}: digit {index} in clear")
             elif byte not in " -" or (index and text[index - 1] in " -"):
                 run = 0
     expect(guard_total > 0, "no guard entry")

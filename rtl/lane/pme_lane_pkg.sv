@@ -1,0 +1,71 @@
+// Scan lane types
+
+package pme_lane_pkg;
+
+  localparam int CONTEXTS = 4;
+
+  // Span record kinds
+  localparam logic [1:0] KIND_CARD  = 2'd0;
+  localparam logic [1:0] KIND_IDENT = 2'd1;
+  localparam logic [1:0] KIND_GUARD = 2'd2;
+  localparam logic [1:0] KIND_OPEN  = 2'd3;
+
+  // Span record types
+  localparam logic [1:0] RECORD_SPAN = 2'd0;
+  localparam logic [1:0] RECORD_DONE = 2'd1;
+
+  // Transition word
+  typedef struct packed {
+    logic [7:0]  label;
+    logic [11:0] target;
+    logic [3:0]  type_code;
+    logic [7:0]  attach;
+  } edge_t;
+
+  // Low 14 bits of the flow state
+  typedef struct packed {
+    logic       carry;
+    logic [4:0] count;
+    logic [3:0] luhn_a;
+    logic [3:0] luhn_b;
+  } carry_t;
+
+  // Pending-match slot
+  //
+  // A slot that closes with a span keeps the span in prov_end (first byte)
+  // and conf_end (last byte) until it is queued. Both fields are unused by a
+  // candidate that opens in the slot meanwhile, because it needs at least
+  // nine digits before it sets a point, and its context stops issuing after
+  // one more byte while a span waits.
+  typedef struct packed {
+    logic        active;
+    logic        ident;
+    logic [14:0] first;
+    logic [4:0]  count;
+    logic [3:0]  luhn_a;
+    logic [3:0]  luhn_b;
+    logic        prov_valid;
+    logic [14:0] prov_end;
+    logic        prov_mask;
+    logic        conf_valid;
+    logic [14:0] conf_end;
+    logic        conf_mask;
+    logic        span_pending;
+    logic        span_open;
+    logic        span_ident;
+  } slot_t;
+
+  // Context tracking state besides the slots
+  typedef struct packed {
+    logic             guard;
+    logic [14:0]      guard_first;
+    logic             guard_span_pending;
+    logic [14:0]      guard_span_first;
+    logic [14:0]      guard_span_last;
+    logic [2:0]       history_count;
+    logic [4:0][14:0] history;
+    logic             done_pending;
+    carry_t           saved;
+  } track_t;
+
+endpackage
