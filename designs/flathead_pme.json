@@ -1,0 +1,120 @@
+{
+  "top": "flathead_pme",
+  "files": [
+    "rtl/lane/pme_lane_pkg.sv",
+    "rtl/common/pme_reset_sync.sv",
+    "rtl/common/pme_sram_256x128.sv",
+    "rtl/common/pme_sram_256x32.sv",
+    "rtl/common/pme_sram_256x34.sv",
+    "rtl/common/pme_sram_256x64.sv",
+    "rtl/common/pme_sync.sv",
+    "rtl/lane/pme_lane.sv",
+    "rtl/lane/pme_lane_context.sv",
+    "rtl/lane/pme_lane_loop.sv",
+    "rtl/lane/pme_lane_slot.sv",
+    "rtl/lane/pme_lane_span_fifo.sv",
+    "rtl/lane/pme_lane_table.sv",
+    "rtl/lane/pme_lane_track.sv",
+    "rtl/mask/pme_mask.sv",
+    "rtl/mask/pme_mask_bitmap.sv",
+    "rtl/mask/pme_mask_buffer.sv",
+    "rtl/mask/pme_mask_descriptor.sv",
+    "rtl/mask/pme_mask_egress.sv",
+    "rtl/mask/pme_mask_feed.sv",
+    "rtl/mask/pme_mask_fifo.sv",
+    "rtl/mask/pme_mask_ingress.sv",
+    "rtl/mask/pme_mask_span.sv",
+    "rtl/mask/pme_mask_tag_table.sv",
+    "rtl/top/flathead_pme.sv",
+    "rtl/top/pme_top_arbiter.sv",
+    "rtl/top/pme_top_band.sv",
+    "rtl/top/pme_top_cross_core.sv",
+    "rtl/top/pme_top_cross_ring.sv",
+    "rtl/top/pme_top_dispatch.sv",
+    "rtl/top/pme_top_egress.sv",
+    "rtl/top/pme_top_flow_table.sv",
+    "rtl/top/pme_top_ingress.sv",
+    "rtl/top/pme_top_regs.sv",
+    "rtl/top/pme_top_ring_node.sv",
+    "rtl/top/pme_top_save_queue.sv",
+    "rtl/top/pme_top_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flathead_pme_tb",
+    "files": [
+      "tb/pme_tb_pkg.sv",
+      "tb/flathead_pme_tb.sv",
+      "tb/pme_egress_sink.sv",
+      "tb/pme_mac_source.sv",
+      "tb/pme_ring_master.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_flows",
+      "+test=split",
+      "+test=separators",
+      "+test=overflow",
+      "+test=adjacent",
+      "+test=malformed",
+      "+test=reload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=short_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pme_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "pme_lane",
+    "pme_mask"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flathead_pme/config.mk",
+    "sdc": [
+      "constraints/flathead_pme.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
