@@ -69,14 +69,14 @@
     "plusargs": [
       "+test=workload",
       "+test=random_flows",
-      "+test=split",
-      "+test=separators",
+      "+test=split +backpressure=30",
+      "+test=separators +gap=3",
       "+test=overflow",
-      "+test=adjacent",
-      "+test=malformed",
+      "+test=adjacent +gap=2 +backpressure=50",
+      "+test=malformed +backpressure=20",
       "+test=reload",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset +gap=24",
+      "+test=ring_reset +backpressure=25",
       "+test=short_reset"
     ],
     "instance": "dut.u_mask"

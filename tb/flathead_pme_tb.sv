@@ -1,0 +1,764 @@
+// Flathead-PME testbench
+
+module flathead_pme_tb;
+
+  import pme_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD_NS = 8.0;
+  localparam real RING_PHASE_NS  = 2.3;
+  localparam int  STATUS_POLLS   = 64;
+  localparam int  ERROR_LIMIT    = 50;
+
+  // Clocks and resets
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real  period_ns  = 1.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ring clock edges never meet clk edges
+  initial begin
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Design ports
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic         in_sop;
+  logic         in_eop;
+  logic [4:0]   in_bytes;
+  logic [10:0]  in_flow;
+  logic         out_valid;
+  logic         out_ready;
+  logic [127:0] out_data;
+  logic         out_sop;
+  logic         out_eop;
+  logic [4:0]   out_bytes;
+  logic [10:0]  out_flow;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+
+  flathead_pme dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_sop         (in_sop),
+    .in_eop         (in_eop),
+    .in_bytes       (in_bytes),
+    .in_flow        (in_flow),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_sop        (out_sop),
+    .out_eop        (out_eop),
+    .out_bytes      (out_bytes),
+    .out_flow       (out_flow),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  pme_ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  pme_mac_source source (
+    .clk      (clk),
+    .in_valid (in_valid),
+    .in_data  (in_data),
+    .in_sop   (in_sop),
+    .in_eop   (in_eop),
+    .in_bytes (in_bytes),
+    .in_flow  (in_flow),
+    .in_ready (in_ready)
+  );
+
+  pme_egress_sink sink (
+    .clk       (clk),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .out_sop   (out_sop),
+    .out_eop   (out_eop),
+    .out_bytes (out_bytes),
+    .out_flow  (out_flow)
+  );
+
+  // Run settings
+  string test_name   = "";
+  string case_name   = "";
+  string cases_dir   = "tests/cases";
+  string tables_name = "shipped";
+  int    seed        = 1;
+  real   watchdog_us = 600.0;
+  real   stall_us    = 100.0;
+  int    errors      = 0;
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR [%0.3f ns] %s: %s", $realtime, test_name, message);
+  endtask
+
+  task automatic note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + ring.errors + sink.errors;
+    $display("SUMMARY %s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy), %0d mismatched beats, %0d errors",
+             test_name, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames,
+             sink.mismatched_beats, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog and progress
+  initial begin
+    int      last_progress;
+    int      progress;
+    realtime last_change;
+    realtime last_report;
+    last_progress = -1;
+    last_change   = 0.0;
+    last_report   = 0.0;
+    forever begin
+      #(1000.0);
+      progress = source.beats_taken + sink.beats_received + ring.frames;
+      if (progress != last_progress) begin
+        last_progress = progress;
+        last_change   = $realtime;
+      end else if ($realtime - last_change > stall_us * 1000.0) begin
+        fail($sformatf("watchdog: no beat and no ring frame for %0.0f us", stall_us));
+        finish_run();
+      end
+      if ($realtime > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: run longer than %0.0f us", watchdog_us));
+        finish_run();
+      end
+      if (errors + ring.errors + sink.errors > ERROR_LIMIT) begin
+        fail($sformatf("stopped after more than %0d errors", ERROR_LIMIT));
+        finish_run();
+      end
+      if ($realtime - last_report >= 25000.0) begin
+        last_report = $realtime;
+        note($sformatf("progress: %0d ingress beats, egress beat %0d of %0d, %0d ring frames",
+                       source.beats_taken, sink.position, sink.expected_count, ring.frames));
+      end
+    end
+  end
+
+  // Register access
+  task automatic expect_register(string name, logic [15:0] address, logic [31:0] wanted,
+                                 logic [31:0] mask = '1);
+    logic [31:0] value;
+    ring.read(address, value);
+    if ((value & mask) !== (wanted & mask))
+      fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, value, wanted, mask));
+  endtask
+
+  task automatic wait_status(string what, logic [31:0] bits);
+    logic [31:0] value;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      ring.read(REG_STATUS, value);
+      if ((value & bits) == bits)
+        return;
+    end
+    fail($sformatf("STATUS %08h: %s not set after %0d reads", value, what, STATUS_POLLS));
+  endtask
+
+  task automatic set_enable();
+    ring.write(REG_CTRL, 32'd1 << CTRL_ENABLE);
+    expect_register("STATUS after ENABLE", REG_STATUS, 32'h5, 32'h7);
+    expect_register("ERROR after ENABLE", REG_ERROR, 32'd0);
+  endtask
+
+  // Tables, with a copy of every word written. A line holds 48 bits, so bit 48 marks
+  // the entries that the file did not fill.
+  logic [48:0] table_writes [MAX_WRITES];
+  logic [31:0] shadow [3][1024];
+  bit          shadow_written [3][1024];
+  logic [31:0] shadow_index = '0;
+
+  task automatic play_tables(string name);
+    string path;
+    int    handle;
+    int    count;
+    int    words [3];
+    logic [15:0] address;
+    logic [31:0] value;
+    int    table_select;
+    path = {cases_dir, "/tables_", name, ".hex"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("table file %s is missing", path));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < MAX_WRITES; i++)
+      table_writes[i] = 49'd1 << 48;
+    $readmemh(path, table_writes);
+    count = 0;
+    while (count < MAX_WRITES && !table_writes[count][48])
+      count++;
+    foreach (shadow_written[t, w])
+      shadow_written[t][w] = 1'b0;
+    words = '{0, 0, 0};
+    note($sformatf("loading tables_%s: %0d ring writes", name, count));
+    for (int i = 0; i < count; i++) begin
+      address = table_writes[i][47:32];
+      value   = table_writes[i][31:0];
+      if (address == REG_TABLE_INDEX) begin
+        shadow_index = value;
+      end else if (address == REG_TABLE_DATA) begin
+        table_select = int'(shadow_index[13:12]);
+        if (table_select < 3) begin
+          shadow[table_select][shadow_index[9:0]] = value;
+          shadow_written[table_select][shadow_index[9:0]] = 1'b1;
+          words[table_select]++;
+        end
+        shadow_index[9:0] = shadow_index[9:0] + 10'd1;
+      end
+      ring.write(address, value);
+      if (i % 512 == 511)
+        note($sformatf("tables_%s: %0d of %0d writes", name, i + 1, count));
+    end
+    note($sformatf("tables_%s loaded: %0d transition, %0d associated, %0d root words; %0d ring frames so far, %0d busy, frames %0d cycles apart",
+                   name, words[0], words[1], words[2], ring.frames, ring.busy_frames, 4 + ring.idle_cycles));
+  endtask
+
+  task automatic load_tables(string name);
+    ring.write(REG_CTRL, 32'd1 << CTRL_LOAD_MODE);
+    expect_register("STATUS in load mode", REG_STATUS, 32'h2, 32'h3);
+    play_tables(name);
+    ring.write(REG_CTRL, 32'd0);
+    wait_status("CLEAR_DONE after load-done", 32'd1 << STATUS_CLEAR_DONE);
+  endtask
+
+  // Both resets at power-up
+  task automatic power_up();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    #(50.0);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(3.0);
+    ring_rst_n = 1'b1;
+    ring.check_enable = 1'b1;
+    sink.checking     = 1'b1;
+    note("resets released");
+
+    // Ring stays quiet while its reset release is synchronized
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  task automatic bring_up(string tables, bit enable);
+    ring.pass_checks();
+    wait_status("CLEAR_DONE after power-up", 32'd1 << STATUS_CLEAR_DONE);
+    expect_register("STATUS after reset", REG_STATUS, 32'h1c, 32'h1f);
+    expect_register("ERROR after reset", REG_ERROR, 32'd0);
+    expect_register("PKT_IN after reset", REG_PKT_IN, 32'd0);
+    load_tables(tables);
+    if (enable) begin
+      set_enable();
+      note($sformatf("bring-up done with tables_%s, ENABLE set", tables));
+    end else begin
+      note($sformatf("bring-up done with tables_%s", tables));
+    end
+  endtask
+
+  // Vector streams
+  function automatic string vector_path(int phase, string direction);
+    return $sformatf("%s/%s.p%0d.%s.hex", cases_dir, case_name, phase, direction);
+  endfunction
+
+  task automatic load_phase(int phase, output bit present);
+    int in_count;
+    int out_count;
+    sink.load(vector_path(phase, "out"), out_count);
+    source.load(vector_path(phase, "in"), in_count);
+    present = in_count > 0 && out_count > 0;
+    if (in_count > 0 && out_count == 0)
+      fail($sformatf("%s is missing", vector_path(phase, "out")));
+    if (out_count > 0 && in_count == 0)
+      fail($sformatf("%s is missing", vector_path(phase, "in")));
+    if (present)
+      note($sformatf("%s.p%0d: %0d ingress beats, %0d egress beats in %0d packets",
+                     case_name, phase, in_count, out_count, sink.expected_packets));
+  endtask
+
+  task automatic wait_phase(int phase);
+    while (!source.finished() || !sink.finished())
+      repeat (16) @(posedge clk);
+    note($sformatf("%s.p%0d done: %0d egress beats, %0d mismatched in this run so far", case_name, phase,
+                   sink.expected_count, sink.mismatched_beats));
+  endtask
+
+  // A third of the egress stream sent, inside an egress packet and, while ingress runs, inside an ingress packet
+  task automatic wait_mid_traffic();
+    int target;
+    target = sink.expected_count / 3 > 1 ? sink.expected_count / 3 : 1;
+    while (!(sink.position >= target && sink.inside_packet() && (source.finished() || source.inside_packet()))) begin
+      if (sink.finished()) begin
+        fail("traffic ended before a point inside a packet was reached");
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic final_checks(logic [31:0] error_expected);
+    logic [31:0] value;
+    wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+    expect_register("PKT_IN", REG_PKT_IN, source.packets_taken);
+    expect_register("PKT_OUT", REG_PKT_OUT, sink.packets_received);
+    expect_register("BEAT_DROP", REG_BEAT_DROP, source.expected_drops);
+    expect_register("PKT_CUT", REG_PKT_CUT, source.expected_cuts);
+    expect_register("ERROR", REG_ERROR, error_expected);
+    ring.read(REG_GUARD, value);
+    note($sformatf("counters: PKT_IN %0d, PKT_OUT %0d, BEAT_DROP %0d, PKT_CUT %0d, GUARD %0d",
+                   source.packets_taken, sink.packets_received, source.expected_drops, source.expected_cuts, value));
+  endtask
+
+  // Payload throughput over whole rounds of the steady window
+  task automatic report_throughput(string figure, bit whole_rounds);
+    int      packets;
+    int      first;
+    int      count;
+    longint  bytes;
+    realtime start;
+    realtime stop;
+    real     cycles;
+    real     value;
+    packets = sink.expected_packets;
+    if (packets < 8) begin
+      fail($sformatf("%0d packets are too few to measure %s", packets, figure));
+      return;
+    end
+    first = packets >= 48 ? 16 : packets / 4;
+    count = packets >= 48 ? packets - 16 - first : packets / 2;
+    if (whole_rounds && count >= 16)
+      count = count / 16 * 16;
+    void'($value$plusargs("measure_from=%d", first));
+    void'($value$plusargs("measure_count=%d", count));
+    if (first + count >= packets)
+      count = packets - 1 - first;
+    bytes = 0;
+    for (int packet = first; packet < first + count; packet++)
+      bytes += sink.packet_length[packet];
+    start  = sink.packet_start[first];
+    stop   = sink.packet_start[first + count];
+    cycles = (stop - start) / period_ns;
+    value  = cycles > 0.0 ? real'(bytes) / cycles : 0.0;
+    note($sformatf("%s: packets %0d to %0d, %0d bytes in %0.0f cycles (%0.1f to %0.1f ns)",
+                   figure, first, first + count - 1, bytes, cycles, start, stop));
+    note($sformatf("%s: %0.3f from the first to the last beat of those packets, for comparison", figure,
+                   real'(bytes) / ((sink.packet_end[first + count - 1] - start) / period_ns + 1.0)));
+    $display("FIGURE %s %0.3f", figure, value);
+    $display("FIGURE %s_from_ns %0.1f", figure, start);
+    $display("FIGURE %s_to_ns %0.1f", figure, stop);
+  endtask
+
+  // Flow table back to the root between phases, through load mode
+  task automatic clear_flows();
+    ring.write(REG_CTRL, 32'd0);
+    wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+    ring.write(REG_CTRL, 32'd1 << CTRL_LOAD_MODE);
+    ring.write(REG_CTRL, 32'd0);
+    wait_status("CLEAR_DONE after load-done", 32'd1 << STATUS_CLEAR_DONE);
+    set_enable();
+  endtask
+
+  // Every phase of the case, one after the other, each from cleared flows
+  task automatic run_phases();
+    bit present;
+    int phase;
+    phase = 0;
+    forever begin
+      load_phase(phase, present);
+      if (!present)
+        break;
+      if (phase > 0)
+        clear_flows();
+      source.start();
+      wait_phase(phase);
+      if (phase == 0 && test_name == "workload")
+        report_throughput("payload_bytes_per_cycle", 1'b1);
+      if (phase == 0 && test_name == "random_flows")
+        report_throughput("random_flow_bytes_per_cycle", 1'b0);
+      phase++;
+    end
+    if (phase == 0) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    final_checks(32'd0);
+  endtask
+
+  // Runs
+  task automatic run_overflow();
+    logic [31:0] value;
+    run_phases();
+    ring.read(REG_GUARD, value);
+    if (value == 0)
+      fail("GUARD is 0 after the overflow vectors");
+  endtask
+
+  task automatic run_malformed();
+    run_phases();
+    if (source.expected_drops == 0 || source.expected_cuts == 0)
+      fail($sformatf("the vectors hold %0d dropped beats and %0d cut packets; both must occur",
+                     source.expected_drops, source.expected_cuts));
+  endtask
+
+  // Reload: refusals, load mode rules, new tables, exact traffic on them
+  task automatic run_reload();
+    bit          present;
+    int          spare_flow;
+    logic [31:0] value;
+    int          word;
+    load_phase(0, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    spare_flow = 2047;
+    while (spare_flow > 0 && source.flow_offered[spare_flow])
+      spare_flow--;
+    source.start();
+
+    // Table and flow writes outside load mode, while p0 runs
+    ring.write(REG_TABLE_INDEX, table_index(0, 2, 'h30));
+    ring.write(REG_TABLE_DATA, shadow[2]['h30]);
+    if (sink.finished())
+      fail("p0 traffic ended before the TABLE_DATA write was done");
+    else
+      note($sformatf("TABLE_DATA written while p0 runs, at egress beat %0d of %0d",
+                     sink.position, sink.expected_count));
+    expect_register("ERROR after TABLE_DATA outside load mode", REG_ERROR, ERROR_TABLE_REFUSED);
+    ring.write(REG_FLOW_INDEX, spare_flow);
+    ring.write(REG_FLOW_LO, 32'h1234_5678);
+    expect_register("ERROR after FLOW_LO outside load mode", REG_ERROR, ERROR_TABLE_REFUSED | ERROR_FLOW_REFUSED);
+    ring.write(REG_ERROR, ERROR_TABLE_REFUSED);
+    expect_register("ERROR after clearing TABLE_REFUSED", REG_ERROR, ERROR_FLOW_REFUSED);
+    ring.write(REG_ERROR, ERROR_FLOW_REFUSED);
+    expect_register("ERROR after clearing FLOW_REFUSED", REG_ERROR, 32'd0);
+    ring.write(REG_FLOW_HI, 32'd0);
+    expect_register("ERROR after FLOW_HI outside load mode", REG_ERROR, ERROR_FLOW_REFUSED);
+    expect_register("FLOW_LO of an unused flow", REG_FLOW_LO, 32'd0);
+    expect_register("FLOW_HI of an unused flow", REG_FLOW_HI, 32'd0);
+    ring.write(REG_ERROR, 32'h1f);
+    expect_register("TABLE_DATA read outside load mode", REG_TABLE_DATA, 32'd0);
+    expect_register("ERROR after a TABLE_DATA read outside load mode", REG_ERROR, ERROR_TABLE_REFUSED);
+    ring.write(REG_ERROR, 32'h1f);
+
+    wait_phase(0);
+    wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+
+    // Load mode entry rules
+    ring.write(REG_CTRL, 32'h3);
+    expect_register("ERROR after LOAD_MODE with ENABLE kept", REG_ERROR, ERROR_LOAD_REFUSED);
+    expect_register("STATUS after LOAD_MODE with ENABLE kept", REG_STATUS, 32'h1, 32'h3);
+    ring.write(REG_ERROR, 32'h1f);
+    ring.write(REG_CTRL, 32'd1 << CTRL_LOAD_MODE);
+    expect_register("ERROR after LOAD_MODE while ENABLE was set", REG_ERROR, ERROR_LOAD_REFUSED);
+    expect_register("STATUS after LOAD_MODE while ENABLE was set", REG_STATUS, 32'h0, 32'h3);
+    ring.write(REG_ERROR, 32'h1f);
+    ring.write(REG_CTRL, 32'd1 << CTRL_LOAD_MODE);
+    expect_register("STATUS in load mode", REG_STATUS, 32'h2, 32'h3);
+    ring.write(REG_CTRL, 32'h3);
+    expect_register("ERROR after ENABLE in load mode", REG_ERROR, ERROR_ENABLE_REFUSED);
+    expect_register("CTRL after ENABLE in load mode", REG_CTRL, 32'h2, 32'h3);
+    ring.write(REG_ERROR, 32'h1f);
+
+    // Unlisted address
+    ring.write(REG_UNLISTED, 32'hffff_ffff);
+    expect_register("ERROR after a write to an unlisted address", REG_ERROR, ERROR_BAD_ADDRESS);
+    expect_register("unlisted address", REG_UNLISTED, 32'd0);
+    ring.write(REG_ERROR, 32'h1f);
+    expect_register("ERROR cleared in load mode", REG_ERROR, 32'd0);
+
+    // Flow entry in load mode
+    ring.write(REG_FLOW_INDEX, spare_flow);
+    ring.write(REG_FLOW_LO, 32'h9abc_def0);
+    ring.write(REG_FLOW_HI, 32'h2);
+    expect_register("FLOW_INDEX", REG_FLOW_INDEX, spare_flow, 32'h7ff);
+    expect_register("FLOW_LO written in load mode", REG_FLOW_LO, 32'h9abc_def0);
+    expect_register("FLOW_HI written in load mode", REG_FLOW_HI, 32'h2, 32'h3);
+
+    // New tables and a read-back from lane 2
+    play_tables("alt");
+    for (int table_select = 0; table_select < 3; table_select++) begin
+      word = 0;
+      while (word < 1023 && !(shadow_written[table_select][word] && shadow[table_select][word] != 0))
+        word++;
+      ring.write(REG_TABLE_INDEX, table_index(2, table_select, word));
+      expect_register($sformatf("TABLE_DATA of table %0d word %0d from lane 2", table_select, word),
+                      REG_TABLE_DATA, shadow[table_select][word]);
+      note($sformatf("lane 2 read-back of table %0d word %0d, expected %08h", table_select, word,
+                     shadow[table_select][word]));
+      if (table_select == 0)
+        expect_register("TABLE_INDEX after a TABLE_DATA read", REG_TABLE_INDEX,
+                        table_index(2, table_select, word + 1), 32'h3_33ff);
+    end
+    expect_register("ERROR after table reads in load mode", REG_ERROR, 32'd0);
+
+    // Load-done, then ENABLE before CLEAR_DONE
+    ring.write(REG_CTRL, 32'd0);
+    ring.write(REG_CTRL, 32'd1 << CTRL_ENABLE);
+    expect_register("ERROR after ENABLE during the flow-table clear", REG_ERROR, ERROR_ENABLE_REFUSED);
+    expect_register("STATUS after ENABLE during the flow-table clear", REG_STATUS, 32'h0, 32'h3);
+    wait_status("CLEAR_DONE after load-done", 32'd1 << STATUS_CLEAR_DONE);
+    ring.write(REG_FLOW_INDEX, spare_flow);
+    expect_register("FLOW_LO after the clear", REG_FLOW_LO, 32'd0);
+    expect_register("FLOW_HI after the clear", REG_FLOW_HI, 32'd0, 32'h3);
+    ring.write(REG_ERROR, 32'h1f);
+    set_enable();
+
+    // Traffic on the new tables
+    load_phase(1, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(1, "in")));
+      return;
+    end
+    source.start();
+    wait_phase(1);
+    final_checks(32'd0);
+  endtask
+
+  // Core reset alone, in mid-traffic
+  bit quiet_check = 0;
+  bit quiet_in_reported = 0;
+  bit quiet_out_reported = 0;
+
+  always @(posedge clk) begin
+    if (quiet_check && in_ready && !quiet_in_reported) begin
+      quiet_in_reported = 1'b1;
+      fail("in_ready high during the core reset or before ENABLE was written after it");
+    end
+    if (quiet_check && out_valid && !quiet_out_reported) begin
+      quiet_out_reported = 1'b1;
+      fail("out_valid high during the core reset or before ENABLE was written after it");
+    end
+  end
+
+  task automatic run_core_reset();
+    bit          present;
+    logic [31:0] head_back;
+    logic [31:0] data_back;
+    int          attempts;
+    int          prefix;
+    load_phase(0, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    source.start();
+    wait_mid_traffic();
+
+    // Assert between clk edges
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    source.abort();
+    sink.hold_check = 1'b0;
+    if (source.inside_packet())
+      note($sformatf("core reset asserted at egress beat %0d of %0d, inside ingress packet %0d",
+                     sink.position, sink.expected_count, source.packets_taken));
+    else
+      note($sformatf("core reset asserted at egress beat %0d of %0d, between ingress packets",
+                     sink.position, sink.expected_count));
+    @(posedge clk);
+    #(period_ns / 4.0);
+    quiet_check = 1'b1;
+
+    // Ring while the core is in reset
+    repeat (3) @(posedge ring_clk);
+    ring.frame(header(8'd0, COMMAND_READ, REG_STATUS), 32'd0, head_back, data_back);
+    if (!head_back[HEADER_DONE] || !head_back[HEADER_ERROR])
+      fail($sformatf("read during the core reset came back %08h, expected done and error", head_back));
+    ring.frame(header(8'd2, COMMAND_WRITE, REG_CTRL), 32'd1, head_back, data_back);
+    if (head_back !== header(8'd1, COMMAND_WRITE, REG_CTRL) || data_back !== 32'd1)
+      fail($sformatf("frame for another block during the core reset came back %08h/%08h", head_back, data_back));
+    prefix = sink.position;
+
+    // Next stream, offered from the first cycle after the reset
+    load_phase(1, present);
+    sink.clear_counts();
+    source.clear_counts();
+    if (!present)
+      fail($sformatf("no vectors %s", vector_path(1, "in")));
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    source.start();
+    note($sformatf("core reset released; %0d egress beats before it matched the expected stream", prefix));
+
+    // ENABLE in the first ring cycle after the reset
+    attempts = 0;
+    do begin
+      ring.frame(header(8'd0, COMMAND_WRITE, REG_CTRL), 32'd1 << CTRL_ENABLE, head_back, data_back);
+      attempts++;
+    end while (head_back[HEADER_ERROR] && attempts < 8);
+    if (head_back[HEADER_ERROR])
+      fail("ENABLE write after the core reset came back with error 8 times");
+    else
+      note($sformatf("ENABLE write after the core reset answered at frame %0d", attempts));
+    expect_register("ERROR after ENABLE before CLEAR_DONE", REG_ERROR, ERROR_ENABLE_REFUSED);
+    expect_register("STATUS after ENABLE before CLEAR_DONE", REG_STATUS, 32'h0, 32'h3);
+    wait_status("CLEAR_DONE after the core reset", 32'd1 << STATUS_CLEAR_DONE);
+    expect_register("CTRL after the core reset", REG_CTRL, 32'h0, 32'h3);
+    expect_register("PKT_IN after the core reset", REG_PKT_IN, 32'd0);
+    expect_register("PKT_OUT after the core reset", REG_PKT_OUT, 32'd0);
+    ring.write(REG_ERROR, 32'h1f);
+    quiet_check = 1'b0;
+    sink.hold_check = 1'b1;
+    set_enable();
+    wait_phase(1);
+    final_checks(32'd0);
+  endtask
+
+  // Ring reset alone, in mid-traffic
+  task automatic run_ring_reset();
+    bit          present;
+    logic [31:0] head;
+    logic [31:0] head_back;
+    logic [31:0] data_back;
+    logic [31:0] value;
+    load_phase(0, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    source.start();
+    wait_mid_traffic();
+
+    // Cut a frame after its header
+    ring.header_only(header(8'd0, COMMAND_READ, REG_STATUS));
+    #(RING_PERIOD_NS / 4.0);
+    ring_rst_n = 1'b0;
+    note($sformatf("ring reset asserted at egress beat %0d of %0d", sink.position, sink.expected_count));
+    repeat (3) @(posedge ring_clk);
+    #(3.0);
+    ring_rst_n = 1'b1;
+    note("ring reset released");
+
+    // Read in the third cycle after the release
+    repeat (3) @(negedge ring_clk);
+    head = header(8'd0, COMMAND_READ, REG_STATUS);
+    ring.frame(head, 32'd0, head_back, data_back);
+    if (!ring.acted_on(head, head_back) || head_back[HEADER_ERROR]) begin
+      fail($sformatf("STATUS read sent in the third ring_clk cycle after the ring reset came back %08h, expected done without error",
+                     head_back));
+      for (int attempt = 1; attempt <= 8 && head_back[HEADER_ERROR]; attempt++) begin
+        ring.frame(head, 32'd0, head_back, data_back);
+        if (!head_back[HEADER_ERROR])
+          note($sformatf("the same read was first answered without error at retry %0d, frames %0d ring_clk cycles apart",
+                         attempt, 4 + ring.idle_cycles));
+      end
+      ring.poll_read(REG_STATUS, value);
+    end else begin
+      ring.poll_read(REG_STATUS, value);
+    end
+    if (value[2:0] !== 3'b101)
+      fail($sformatf("STATUS after the ring reset reads %08h, expected ENABLE and CLEAR_DONE set", value));
+    wait_phase(0);
+    final_checks(32'd0);
+  endtask
+
+  // Core reset of 3 ns while a LOAD_MODE write is pending
+  task automatic run_short_reset();
+    logic [31:0] head_back;
+    logic [31:0] data_back;
+    fork
+      ring.frame(header(8'd0, COMMAND_WRITE, REG_CTRL), 32'd1 << CTRL_LOAD_MODE, head_back, data_back);
+      begin
+        repeat (2) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #(1.3);
+        rst_n = 1'b0;
+        #(3.0);
+        rst_n = 1'b1;
+      end
+    join
+    note($sformatf("3 ns core reset during a LOAD_MODE write; its header came back %08h", head_back));
+    wait_status("CLEAR_DONE after the short reset", 32'd1 << STATUS_CLEAR_DONE);
+    expect_register("STATUS after the short reset", REG_STATUS, 32'h1c, 32'h1f);
+    expect_register("ERROR after the short reset", REG_ERROR, 32'd0);
+    set_enable();
+    run_phases();
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      errors++;
+      finish_run();
+    end
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    if (test_name == "overflow")
+      tables_name = "overflow";
+    void'($value$plusargs("tables=%s", tables_name));
+    void'($value$plusargs("gap=%d", source.gap));
+    void'($value$plusargs("backpressure=%d", sink.backpressure));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("stall_us=%f", stall_us));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    source.random_state = 2 * seed + 1;
+    sink.random_state   = 2 * seed + 2;
+    note($sformatf("test %s, case %s, tables_%s, clk %0.3f ns, gap %0d, back-pressure %0d%%",
+                   test_name, case_name, tables_name, period_ns, source.gap, sink.backpressure));
+
+    power_up();
+    bring_up(tables_name, test_name != "short_reset");
+    case (test_name)
+      "reload":      run_reload();
+      "core_reset":  run_core_reset();
+      "ring_reset":  run_ring_reset();
+      "short_reset": run_short_reset();
+      "overflow":    run_overflow();
+      "malformed":   run_malformed();
+      default:       run_phases();
+    endcase
+    finish_run();
+  end
+
+endmodule
