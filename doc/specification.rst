@@ -42,8 +42,8 @@ Levels
 
 Every macro is reached through a wrapper (``pme_sram_256x128``,
 ``pme_sram_256x64``, ``pme_sram_256x32``, ``pme_sram_256x34``), and so are
-the synchronizers (``pme_sync``, ``pme_reset_sync``) and the clock gates
-(``pme_clock_gate``). The partitions are hardened once and placed as
+the synchronizers (``pme_sync``, ``pme_reset_sync``). This build has no
+clock gates. The partitions are hardened once and placed as
 abstracts, so they take no parameter override. The lane's one sizing
 parameter, ``MATCH_SLOTS``, is set to 11 in the lane's own source (see "Slot
 count" below).
