@@ -284,8 +284,10 @@ frame with ``done`` set. A read starts a read of the register; its result
 arrives later in the ring's read buffer. Every frame that the block acts on
 returns the read buffer in its data word. To read a register, send a read and
 then status frames until ``read_valid`` is set. An access takes about five
-``ring_clk`` cycles; a frame that arrives while one is pending returns with
-``error`` and changes nothing. Frames that pass through the block are
+``ring_clk`` cycles. A frame that arrives while one is pending, or while
+the crossing is still held after a core reset (about three ``ring_clk``
+cycles after the core half is released), returns with ``error`` and changes
+nothing; this holds for status frames too. Frames that pass through the block are
 untouched apart from ``hops``.
 
 Registers
@@ -370,8 +372,9 @@ A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
 
 - ``LOAD_MODE`` 0 to 1 is taken only when ``ENABLE`` is clear and stays
   clear in this write, ``BUFFER_EMPTY`` and ``FLOWS_IDLE`` are set, and no
-  flow-table clear runs. Otherwise the write changes nothing and sets
-  ``LOAD_REFUSED``.
+  flow-table clear runs. Otherwise ``LOAD_MODE`` stays clear,
+  ``LOAD_REFUSED`` is set, and of the ``ENABLE`` field only a clear is
+  taken.
 - ``LOAD_MODE`` 1 to 0 is the load-done command: ``CLEAR_DONE`` falls and
   the flow table is cleared, which takes 256 ``clk`` cycles, after which
   ``CLEAR_DONE`` rises.

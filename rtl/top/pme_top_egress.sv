@@ -1,0 +1,117 @@
+// Egress registers
+
+module pme_top_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Mask partition, one credit a beat
+  input  logic         egr_valid,
+  input  logic [127:0] egr_data,
+  input  logic         egr_sop,
+  input  logic         egr_eop,
+  input  logic [4:0]   egr_bytes,
+  input  logic [10:0]  egr_flow,
+  output logic         egr_credit,
+
+  // Traffic-manager stream
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic [4:0]   out_bytes,
+  output logic [10:0]  out_flow,
+
+  output logic         packet_sent
+);
+
+  // Seven entries and the output register hold the partition's eight credits
+  localparam int BEAT_BITS = 146;
+  localparam int DEPTH = 7;
+
+  logic [BEAT_BITS-1:0] fifo_entry [DEPTH];
+  logic [BEAT_BITS-1:0] head;
+  logic [DEPTH-1:0]     write_slot;
+  logic [DEPTH-1:0]     read_slot;
+  logic [2:0]           fifo_count;
+  logic                 push;
+  logic                 load;
+  logic                 send;
+
+  assign push = egr_valid;
+  assign send = out_valid && out_ready;
+  assign load = (fifo_count != 3'd0) && (!out_valid || out_ready);
+
+  // Advance one-hot slot pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
+      fifo_count <= '0;
+    end else begin
+      if (push)
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      if (load)
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      fifo_count <= fifo_count + {2'b0, push} - {2'b0, load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_slot[i])
+        fifo_entry[i] <= {egr_flow, egr_bytes, egr_eop, egr_sop, egr_data};
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | ({BEAT_BITS{read_slot[i]}} & fifo_entry[i]);
+    end
+  end
+
+  // Fill the output register
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (load)
+      out_valid <= 1'b1;
+    else if (send)
+      out_valid <= 1'b0;
+  end
+
+  // Sideband fields are reset so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_sop <= 1'b0;
+      out_eop <= 1'b0;
+      out_bytes <= '0;
+      out_flow <= '0;
+    end else if (load) begin
+      out_sop <= head[128];
+      out_eop <= head[129];
+      out_bytes <= head[134:130];
+      out_flow <= head[145:135];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load)
+      out_data <= head[127:0];
+  end
+
+  // Return a credit for every beat sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egr_credit <= 1'b0;
+      packet_sent <= 1'b0;
+    end else begin
+      egr_credit <= send;
+      packet_sent <= send && out_sop;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && (fifo_count == 3'(DEPTH)) && !load));
+
+endmodule
