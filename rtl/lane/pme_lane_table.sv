@@ -62,10 +62,17 @@ module pme_lane_table (
     endcase
   end
 
-  // Assemble rows, since the macros have no write mask
+  // Assemble rows, since the macros have no write mask. Each word has its
+  // own case arm because a variable part-select on the left-hand side of a
+  // register was read differently by the simulator and by synthesis.
   always_ff @(posedge clk) begin
     if (access_valid && access_write) begin
-      row_data[32 * position +: 32] <= access_data;
+      case (position)
+        2'd0: row_data[31:0] <= access_data;
+        2'd1: row_data[63:32] <= access_data;
+        2'd2: row_data[95:64] <= access_data;
+        default: row_data[127:96] <= access_data;
+      endcase
     end
   end
 
