@@ -1,0 +1,39 @@
+# Team tools
+
+# Synthesis
+SYNTH_EXE  := $(shell command -v gatesyn)
+SYNTHESIZE  = $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl
+
+# Layout: the stock flow runs on the router in place of openroad
+LAYOUT_EXE := $(shell command -v laypnr)
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# Equivalence
+EQUIV_EXE  := $(shell command -v eqcheck)
+
+# Slow-corner libraries, three thresholds, macros last: the first sets the units
+LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS  = $(foreach vt,R L SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+               INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \
+               OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+               SEQ_$(vt)VT_SS_nldm_220123.lib))
+MACRO_LIBS = $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_256x32.lib \
+               fakeram7_256x34.lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Equivalence of a level's placed netlist (in/netlist.v) against its RTL ($(2)).
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with the inputs one below, scan outputs off both sides.
+define EQUIVALENCE
+	cd $(BUILD_DIR)/$(1)/equivalence && $(SYNTH_EXE) ref --top $(1) \
+	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$($(1)_BOXES)) \
+	  --remove-port scan_out -o in/reference.v $(2) > reference.log 2>&1
+	cp -r $(BUILD_DIR)/$(1)/synth_stages $(BUILD_DIR)/$(1)/equivalence/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(or $($(1)_CLOCKS),clk))|' \
+	  -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))|' \
+	  $(PROJECT_DIR)/tools/equivalence.yaml > $(BUILD_DIR)/$(1)/equivalence/job.yaml
+	cd $$(realpath $(BUILD_DIR)/$(1)/equivalence) && $(EQUIV_EXE) --config job.yaml
+endef
