@@ -1,0 +1,63 @@
+# Top level layout settings
+
+export DESIGN_NAME     = flathead_pme
+export DESIGN_NICKNAME = flathead_pme
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+LEVEL_DIR  = $(PROJECT_DIR)/flow/flathead_pme
+COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/flathead_pme/synth.v
+export SDC_FILE            = $(BUILD_DIR)/flathead_pme/synth.sdc
+export FLOW_SDC            = $(BUILD_DIR)/flathead_pme/synth.sdc
+
+# Libraries, with the placed partitions' abstracts at each corner
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+PARTITIONS             = $(BUILD_DIR)/pme_lane/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask
+MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(addsuffix .lef,$(PARTITIONS))
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(addsuffix _slow.lib,$(PARTITIONS))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _slow.lib,$(PARTITIONS))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _fast.lib,$(PARTITIONS))
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# DFFHQx4 has no scan twin, so no repair may bring it back
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Floorplan: 622.08 x 207.36 um, three times as wide as tall
+export DIE_AREA              = 0 0 622.08 207.36
+export CORE_AREA             = 1.08 1.08 621.0 206.28
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = $(COMMON_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL    = $(COMMON_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# Partitions, flow-state macros and the keep-outs around them
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Taps and power grid
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
+
+# Placement; chains 0 to 19 run through the partitions, and the
+# synchronizers stay out of the chains
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export DONT_BUFFER_PORTS             = 0
+export TNS_END_PERCENT               = 100
+export SCAN_CHAIN_FIRST              = 20
+export SCAN_CHAIN_CLOCKS             = clk clk clk ring_clk
+export SCAN_EXCLUDE                  = *_sync.stage1* *_sync.q*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl

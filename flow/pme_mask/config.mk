@@ -1,0 +1,60 @@
+# Mask partition layout settings
+
+export DESIGN_NAME     = pme_mask
+export DESIGN_NICKNAME = pme_mask
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+LEVEL_DIR  = $(PROJECT_DIR)/flow/pme_mask
+COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pme_mask/synth.v
+export SDC_FILE            = $(BUILD_DIR)/pme_mask/synth.sdc
+export FLOW_SDC            = $(BUILD_DIR)/pme_mask/synth.sdc
+
+# Libraries; the first threshold gives flops, clock buffers, taps and fill
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+MACRO_LIBS             = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+                           fakeram_256x128.lib)
+export ADDITIONAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/, \
+                           fakeram_256x128.lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# DFFHQx4 has no scan twin, so no repair may bring it back
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Floorplan: 239.60 x 134.46 um at 52%, egress ports north, the rest south
+export DIE_AREA              = 0 0 239.598 134.46
+export CORE_AREA             = 1.08 1.08 238.518 133.38
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = $(COMMON_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL    = $(COMMON_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_V           = M5
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2.16 2.16
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# Taps and power grid
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL     = $(COMMON_DIR)/pdn_partition.tcl
+
+# Placement: chains stitched after the first pass
+export PLACE_DENSITY                 = 0.66
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export DONT_BUFFER_PORTS             = 0
+export TNS_END_PERCENT               = 100
+export SCAN_CHAIN_CLOCKS             = clk clk clk clk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl

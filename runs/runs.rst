@@ -1,0 +1,159 @@
+Runs
+====
+
+Every level has been taken through synthesis, floorplan, scan swap and
+stitching, and placement with post-placement timing repair. The top has
+also been routed globally, to read its congestion and its longest hops.
+Nothing has yet been through clock tree synthesis, so all timing below is
+with ideal clocks at SS (0.63 V, 100 C) and FF, with 5% OCV, 10% on the
+memories' typical-only views, 30 ps setup and 8 ps hold uncertainty, and
+wires estimated from placement or from the global routes. Figures that rest
+on the memories' views are estimates.
+
+Synthesized netlists
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL state
+     - Cells
+     - Registers
+     - Cell area (um2, macros apart)
+     - SLVT share
+   * - ``pme_lane``
+     - ``MATCH_SLOTS`` = 8, first landing
+     - 16,935
+     - 5,516
+     - 2,583
+     - under 1%
+   * - ``pme_lane``
+     - ``MATCH_SLOTS`` = 11
+     - 20,154
+     - 6,414
+     - 3,022
+     - 0.3%
+   * - ``pme_mask``
+     -
+     - 22,389
+     - 6,164
+     - 3,045
+     - 0.2%
+   * - ``flathead_pme``
+     - partitions as black boxes
+     - 14,991
+     - 5,018
+     - 5,301 with the flow-state macros
+     - 0.1%
+
+Counts include the macros and, at the top, the five partition instances.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS SS (ps)
+     - TNS (ps)
+     - Hold WNS FF (ps)
+     - Route overflow (gcell edges)
+     - DRC
+     - Cells, taps apart
+     - Record
+   * - lane, 84.94 x 158.22 um, 8 slots
+     - placement
+     - +85.0
+     - 0
+     - +1.7
+     - not routed
+     - not routed
+     - 18,666
+     - :doc:`floorplan_sizes`
+   * - lane, 85.05 x 169.29 um, 11 slots
+     - placement
+     - +94.7
+     - 0
+     - +1.9
+     - not routed
+     - not routed
+     - 22,470
+     - :doc:`floorplan_sizes`
+   * - mask, 239.60 x 134.46 um
+     - placement
+     - +55.0
+     - 0
+     - +2.5
+     - not routed
+     - not routed
+     - 24,589
+     - :doc:`floorplan_sizes`
+   * - top, pocket 55 um
+     - global route
+     - +111.2 placed, -32.1 routed
+     - 0 placed
+     - +14.6 placed
+     - 1,734
+     - not routed
+     - 20,736
+     - :doc:`top_pocket`
+   * - top, pocket 58.6 um
+     - global route
+     - +105.3 placed, +4.6 routed
+     - 0
+     - +11.6 routed
+     - 154
+     - not routed
+     - 19,101
+     - :doc:`top_pocket`
+   * - top, band stages held under their lanes
+     - global route
+     - -9.8 routed
+     - -21.8
+     - +3.2 routed
+     - 861
+     - not routed
+     - 19,304
+     - :doc:`top_band_regions`
+   * - top, 622.08 x 207.36 um, pocket 63.7 um
+     - global route
+     - +135.8 placed, +93.2 routed
+     - 0
+     - +1.9 routed
+     - 24
+     - not routed
+     - 19,127
+     - :doc:`top_pocket`
+
+The last run of each level is the current one. Its placed DEF is
+``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
+and the top's routed timing and hops ``build/flathead_pme/route_timing.txt``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Constraints
+     - Floorplan and scan targets
+     - RTL check of the placed netlist
+   * - ``pme_lane``
+     - pass
+     - fail: chains of 1,603 and 1,604 flops (:doc:`scan_chains`)
+     - equivalent, with ``scan_en`` held at 0
+   * - ``pme_mask``
+     - pass
+     - fail: chains of 1,541 flops
+     - not run
+   * - ``flathead_pme``
+     - fail: no input delay on ``rst_n`` and ``ring_rst_n``
+     - fail: chains 20 to 22 of 1,598 and 1,599 flops
+     - not run
+
+The floorplan check was seen to fail on a broken database
+(:doc:`check_floorplan_bad_input`).
