@@ -1,0 +1,99 @@
+// Packet tag table
+
+module pme_mask_tag_table (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Closed packet
+  input  logic        close_valid,
+  input  logic [5:0]  close_tag,
+  input  logic [13:0] close_bytes,
+  input  logic [10:0] close_flow,
+
+  // Scan complete
+  input  logic        scanned_valid,
+  input  logic [5:0]  scanned_tag,
+
+  // Oldest packet
+  input  logic [5:0]  egress_tag,
+  input  logic        release_valid,
+  output logic        egress_scanned,
+
+  // Lookup requests, egress first
+  input  logic        egress_lookup,
+  input  logic        descriptor_lookup,
+  input  logic [5:0]  descriptor_tag,
+  output logic        descriptor_grant,
+
+  // Lookup result, one cycle after the grant
+  output logic        result_egress,
+  output logic        result_descriptor,
+  output logic [5:0]  result_tag,
+  output logic [13:0] result_bytes,
+  output logic [10:0] result_flow,
+
+  input  logic [6:0]  held_count
+);
+
+  logic [24:0] entries [64];
+  logic [63:0] scanned;
+  logic [5:0]  scanned_distance;
+
+  // Length and flow of each closed packet
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      entries[close_tag] <= {close_bytes, close_flow};
+    end
+  end
+
+  // Scanned flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scanned <= '0;
+    end else begin
+      if (scanned_valid) begin
+        scanned[scanned_tag] <= 1'b1;
+      end
+      if (release_valid) begin
+        scanned[egress_tag] <= 1'b0;
+      end
+    end
+  end
+
+  assign egress_scanned = scanned[egress_tag];
+
+  // Shared lookup port
+  assign descriptor_grant = descriptor_lookup && !egress_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_egress <= 1'b0;
+      result_descriptor <= 1'b0;
+    end else begin
+      result_egress <= egress_lookup;
+      result_descriptor <= descriptor_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_lookup) begin
+      result_tag <= egress_tag;
+    end else begin
+      result_tag <= descriptor_tag;
+    end
+  end
+
+  assign result_bytes = entries[result_tag][24:11];
+  assign result_flow = entries[result_tag][10:0];
+
+  // Packet-done records name a held packet that is not yet scanned
+  assign scanned_distance = scanned_tag - egress_tag;
+
+  done_held: assert property (@(posedge clk) disable iff (!rst_n)
+    scanned_valid |-> {1'b0, scanned_distance} < held_count);
+  done_once: assert property (@(posedge clk) disable iff (!rst_n)
+    scanned_valid |-> !scanned[scanned_tag]);
+  release_scanned: assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> scanned[egress_tag]);
+
+endmodule
