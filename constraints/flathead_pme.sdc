@@ -102,10 +102,10 @@ if {$mode eq "shift"} {
   set scan_budget 100
 }
 
-# Chains 0 to 22 shift in clk, chain 23 in ring_clk
+# Chains 0 to 34 shift in clk, chain 35 in ring_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -113,10 +113,10 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[23]}]
-set_input_delay {*}$ring_outside -max $scan_budget [get_ports {scan_in[23]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[23]}]
-set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[23]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[35]}]
+set_input_delay {*}$ring_outside -max $scan_budget [get_ports {scan_in[35]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[35]}]
 
 # Scan enable, to both clocks
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

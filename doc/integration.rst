@@ -35,9 +35,9 @@ Common ports
    * - ``scan_en``
      - in
      - Scan shift enable.
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
-     - Four scan chains; ``scan_out`` is tied low in the RTL.
+     - Six scan chains; ``scan_out`` is tied low in the RTL.
 
 Scan lane ``pme_lane``
 ----------------------
@@ -269,7 +269,7 @@ Top level
 The top drives each lane's ``work``, ``load``, ``save``, ``tbl`` and
 ``guard_event`` ports, connects the lanes' fetch and span ports to the mask
 partition's ``fetchN`` and ``spanN`` ports, and fans the feed bus out to the
-lanes (``feed_valid`` bit N to lane N). It passes ``scan_in[15:0]`` to the
-lanes (four chains each, lane 0 lowest), ``scan_in[19:16]`` to the mask
-partition, and keeps ``scan_in[23:20]`` for its own chains (20 to 22 in
-``clk``, 23 in ``ring_clk``).
+lanes (``feed_valid`` bit N to lane N). It passes ``scan_in[23:0]`` to the
+lanes (six chains each, lane 0 lowest), ``scan_in[29:24]`` to the mask
+partition, and keeps ``scan_in[35:30]`` for its own chains (30 to 34 in
+``clk``, 35 in ``ring_clk``).

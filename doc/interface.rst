@@ -34,7 +34,7 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. Hold it low in functional mode.
-   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - in, out
      - Scan chains. In the RTL ``scan_out`` is tied low; chains are stitched
        in the layout.

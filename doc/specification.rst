@@ -421,11 +421,12 @@ flops a chain. Every synchronizer, the reset synchronizers included, stays
 out of the chains. Clock gates, where any are added, take ``scan_en`` on
 their test enable.
 
-The top has 24 scan ports in each direction, shared out as "Top level" in
-*Integration notes* lists: four chains for each partition, three for the
-top's ``clk`` flops and one for its ``ring_clk`` flops. A partition can
-therefore hold at most about 4,800 scan flops, and the top about 3,600 in
-``clk``.
+The top has 36 scan ports in each direction, shared out as "Top level" in
+*Integration notes* lists: six chains for each partition, five for the top's
+``clk`` flops and one for its ``ring_clk`` flops. A partition can therefore
+hold at most about 7,200 scan flops, and the top about 6,000 in ``clk``.
+First synthesis gave 6,414 flops in a lane, 6,164 in the mask partition and
+about 5,000 at the top, so every chain stays near 1,070 flops.
 
 Clocks and modes
 ----------------

@@ -33,8 +33,8 @@ module flathead_pme_tb;
 
   // Design ports
   logic         scan_en = 1'b0;
-  logic [23:0]  scan_in = '0;
-  logic [23:0]  scan_out;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
   logic         in_valid;
   logic         in_ready;
   logic [127:0] in_data;

@@ -56,6 +56,6 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export DONT_BUFFER_PORTS             = 0
 export TNS_END_PERCENT               = 100
-export SCAN_CHAIN_CLOCKS             = clk clk clk clk
+export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/spares.tcl

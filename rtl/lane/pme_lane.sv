@@ -9,9 +9,9 @@ module pme_lane
   // Scan chains are stitched in the layout, so the RTL leaves them open
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
+  input  logic [5:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]   scan_out,
+  output logic [5:0]   scan_out,
 
   // Context load and save
   output logic         work_valid,
@@ -53,7 +53,7 @@ module pme_lane
   localparam int MATCH_SLOTS = 11;
   localparam int SPAN_DEPTH  = 8;
 
-  assign scan_out = 4'd0;
+  assign scan_out = '0;
 
   // Input registers
 

@@ -5,9 +5,9 @@ module pme_mask (
   input  logic         rst_n,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
+  input  logic [5:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]   scan_out,
+  output logic [5:0]   scan_out,
 
   // Ingress
   input  logic         ing_valid,

@@ -34,9 +34,9 @@ module flathead_pme (
   // Scan, chains 20 to 23 are the top's own and are stitched in the layout
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [23:0]  scan_in,
+  input  logic [35:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [23:0]  scan_out
+  output logic [35:0]  scan_out
 );
 
   // Resets
@@ -218,8 +218,8 @@ module flathead_pme (
     .clk          (clk),
     .rst_n        (lane_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (scan_in[5:0]),
+    .scan_out     (scan_out[5:0]),
     .work_valid   (lane_work_valid[0]),
     .work_ctx     (lane_work_ctx[0]),
     .load_valid   (lane_load_valid[0]),
@@ -254,8 +254,8 @@ module flathead_pme (
     .clk          (clk),
     .rst_n        (lane_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (scan_in[11:6]),
+    .scan_out     (scan_out[11:6]),
     .work_valid   (lane_work_valid[1]),
     .work_ctx     (lane_work_ctx[1]),
     .load_valid   (lane_load_valid[1]),
@@ -290,8 +290,8 @@ module flathead_pme (
     .clk          (clk),
     .rst_n        (lane_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (scan_in[17:12]),
+    .scan_out     (scan_out[17:12]),
     .work_valid   (lane_work_valid[2]),
     .work_ctx     (lane_work_ctx[2]),
     .load_valid   (lane_load_valid[2]),
@@ -326,8 +326,8 @@ module flathead_pme (
     .clk          (clk),
     .rst_n        (lane_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (scan_in[23:18]),
+    .scan_out     (scan_out[23:18]),
     .work_valid   (lane_work_valid[3]),
     .work_ctx     (lane_work_ctx[3]),
     .load_valid   (lane_load_valid[3]),
@@ -606,8 +606,8 @@ module flathead_pme (
     .clk            (clk),
     .rst_n          (mask_rst_n),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16]),
+    .scan_in        (scan_in[29:24]),
+    .scan_out       (scan_out[29:24]),
     .ing_valid      (ing_valid),
     .ing_data       (ing_data),
     .ing_sop        (ing_sop),
@@ -660,7 +660,7 @@ module flathead_pme (
     .reg_cut        (reg_cut)
   );
 
-  assign scan_out[23:20] = '0;
+  assign scan_out[35:30] = '0;
 
   // Ingress and egress registers
   pme_top_ingress u_ingress (
