@@ -37,3 +37,11 @@ define EQUIVALENCE
 	  $(PROJECT_DIR)/tools/equivalence.yaml > $(BUILD_DIR)/$(1)/equivalence/job.yaml
 	cd $$(realpath $(BUILD_DIR)/$(1)/equivalence) && $(EQUIV_EXE) --config job.yaml
 endef
+
+# Confirm the team tools are installed
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulator and equivalence tools found"
