@@ -110,7 +110,7 @@ $(1)-abstract: $(1)-place
 do-$(1)-abstract:
 	mkdir -p $(BUILD_DIR)/$(2)/abstract
 	grep -v set_driving_cell $(BUILD_DIR)/$(2)/synth.sdc > $(BUILD_DIR)/$(2)/abstract/abstract.sdc
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $$(call LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner \
 	    ABSTRACT_SDC=$(BUILD_DIR)/$(2)/abstract/abstract.sdc ABSTRACT_DIR=$(BUILD_DIR)/$(2)/abstract \
@@ -178,4 +178,42 @@ ci-flow:
 	status=0; \
 	$(MAKE) --no-print-directory lane-check || status=1; \
 	$(MAKE) --no-print-directory lane-equivalence || status=1; \
+	exit $$status
+
+# Model tests and the sign-off checks that need no layout
+CI_DIR = $(BUILD_DIR)/ci
+LEVELS = pme_lane pme_mask flathead_pme
+
+.PHONY: ci model-test function mutants early
+model-test:
+	python3 tests/test_model.py
+
+function:
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_DIR)/$$level-function || status=1; \
+	done; \
+	exit $$status
+
+mutants:
+	signoff run signoff/flathead_pme.toml --only coverage,mutants --out $(CI_DIR)/mutants
+
+# Early checks: the lane on its placed database, the others on their netlists
+early:
+	status=0; \
+	signoff run signoff/pme_lane.toml --early $(BUILD_DIR)/pme_lane/placed.def \
+	  --out $(CI_DIR)/pme_lane-early || status=1; \
+	signoff run signoff/pme_mask.toml --early $(BUILD_DIR)/pme_mask/synth.v \
+	  --out $(CI_DIR)/pme_mask-early || status=1; \
+	signoff run signoff/flathead_pme.toml -D views=none --early $(BUILD_DIR)/flathead_pme/synth.v \
+	  --out $(CI_DIR)/flathead_pme-early || status=1; \
+	exit $$status
+
+# Everything CI runs, each part run even when an earlier one fails
+ci:
+	status=0; \
+	for target in model-test function mutants ci-flow mask-synth top-synth early; do \
+	  echo "ci: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
+	done; \
 	exit $$status

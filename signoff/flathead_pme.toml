@@ -1,7 +1,13 @@
 # Flathead-PME top sign-off
 
-include = "signoff/flathead_pme.limits.toml"
+include = ["signoff/flathead_pme.limits.toml", "signoff/flathead_pme.views_$views.toml"]
+
 design = "designs/flathead_pme.json"
+
+# Partition views: "built" takes the placed partitions' abstracts, "none"
+# leaves the partitions as their RTL ports for an early run without layouts
+[vars]
+views = "built"
 
 [files]
 synth = "build/flathead_pme/synth.v"
@@ -71,18 +77,6 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# Hardened partitions
-[[macro]]
-name = "pme_lane"
-lef = "build/pme_lane/abstract/pme_lane.lef"
-gds = "build/pme_lane/final.gds"
-lib = { slow = "build/pme_lane/abstract/pme_lane_slow.lib", typical = "build/pme_lane/abstract/pme_lane_typical.lib", fast = "build/pme_lane/abstract/pme_lane_fast.lib" }
-
-[[macro]]
-name = "pme_mask"
-lef = "build/pme_mask/abstract/pme_mask.lef"
-gds = "build/pme_mask/final.gds"
-lib = { slow = "build/pme_mask/abstract/pme_mask_slow.lib", typical = "build/pme_mask/abstract/pme_mask_typical.lib", fast = "build/pme_mask/abstract/pme_mask_fast.lib" }
 
 # Resets
 [[crossing]]

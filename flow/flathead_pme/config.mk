@@ -61,3 +61,6 @@ export SCAN_CHAIN_FIRST              = 30
 export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk ring_clk
 export SCAN_EXCLUDE                  = *_sync.stage1* *_sync.q*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Inputs bounded by set_max_delay in place of an input delay
+export ASYNC_INPUTS                  = rst_n ring_rst_n

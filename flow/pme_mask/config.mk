@@ -24,6 +24,7 @@ export ADDITIONAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/, \
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
 # DFFHQx4 has no scan twin, so no repair may bring it back

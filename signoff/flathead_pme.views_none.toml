@@ -1,0 +1,7 @@
+# Hardened partitions before their layouts exist
+
+[[macro]]
+name = "pme_lane"
+
+[[macro]]
+name = "pme_mask"
