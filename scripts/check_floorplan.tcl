@@ -32,17 +32,17 @@ set targets {
   pme_lane {
     utilization {0.54 0.06} signal_layer M6 supply_layer M6
     sides {* bottom}
-    chains {0 4} chain_limit 1200 aspect {}
+    chains {0 6} chain_limit 1200 aspect {}
   }
   pme_mask {
     utilization {0.52 0.06} signal_layer M6 supply_layer M6
     sides {egr_* top * bottom}
-    chains {0 4} chain_limit 1200 aspect {}
+    chains {0 6} chain_limit 1200 aspect {}
   }
   flathead_pme {
     utilization {} signal_layer M7 supply_layer M9
     sides {ring_* left in_* bottom clk bottom rst_n bottom out_* top scan_* right * bottom}
-    chains {20 4} chain_limit 1200 aspect {3.0 0.05}
+    chains {30 6} chain_limit 1200 aspect {3.0 0.05}
   }
 }
 if {![dict exists $targets $design]} {
