@@ -37,7 +37,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        pattern state is quiet.
      - ``+test=split``, with two open candidates at a packet end in both
        orders and a card split at every group boundary.
-     - Not run yet
+     - Passes: bench run ``split`` and the model's carry tests
    * - R2
      - With ``MATCH_SLOTS`` at 4 and grouped cards, four groups hold four open
        card candidates when a real card starts at the fifth group. Masking
@@ -50,7 +50,8 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=overflow``, on a table set that opens a card candidate at
        every digit. No digit of the run may leave in clear, and ``GUARD``
        must count.
-     - Not run yet
+     - Passes: bench run ``overflow`` (``GUARD`` counts) and the model's
+       overflow test
    * - R3
      - In ``Card 4111 1111 1111 1111 exp 12/25`` the space after the 16th
        digit is a legal separator, because 19-digit cards exist. The run
@@ -63,7 +64,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        and a packet end after a valid card, and a card whose 19-digit
        reading fails Luhn while its 16-digit reading passes. Also the model
        tests.
-     - Not run yet
+     - Passes: bench run ``separators`` and the model's separator tests
    * - R4
      - The plan registered every macro output, yet formed D1 + c in the cycle
        of the associated read. Registering it makes the loop five cycles and
@@ -76,7 +77,9 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The lane's placed timing report under runs/, which names the path and
        its slack at SS. ``+test=workload`` shows a rate that a five-cycle
        loop cannot reach.
-     - Open until the lane is placed
+     - Met after placement with 135 ps of slack (784.8 ps arrival, ideal
+       clock, typical-only SRAM views, an estimate); the throughput run
+       shows a byte a cycle per lane. Signed-off timing is open
    * - R5
      - With ``ENABLE`` clear, a table write lands in the 9 cycles between one
        flow's write-back and the restore of its next packet, which is then
@@ -90,7 +93,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        are refused.
      - ``+test=reload``, with a card split across two packets of flow 5 and a
        reload between them, and a table write while traffic runs.
-     - Not run yet
+     - Passes: bench run ``reload``
    * - R6
      - The 256-cycle clear ends about 259 ns after the core reset is
        released, but an ``ENABLE`` write can land at about 40 ns. A packet on
@@ -102,7 +105,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=core_reset``, which writes ``ENABLE`` in the first ``ring_clk``
        cycle after the core reset ends and offers a packet in the first
        ``clk`` cycle, and checks that both are refused.
-     - Not run yet
+     - Passes: bench run ``core_reset``
    * - R7
      - One rule kept traffic running through a ring reset, another held
        packets until ``ENABLE`` was set again, though ``ENABLE`` is in the
@@ -115,7 +118,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=ring_reset``, which pulses ``ring_rst_n`` alone in
        mid-traffic, sends a frame in the first cycle allowed, and asserts
        that ``ring_in_valid`` stays low during the reset.
-     - Not run yet
+     - Passes: bench run ``ring_reset``
    * - R8
      - A packet ends with two open candidates, so two spans that end at its
        last byte reach one bitmap word in consecutive cycles. Without
@@ -129,7 +132,8 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=adjacent``, with adjacent spans in one word from one lane and
        from different lanes. The sustained span rate is open, because no
        bench case is dense enough in spans to measure it.
-     - Not run yet, span rate open
+     - Passes: bench run ``adjacent``. The sustained span rate is still
+       open
    * - R9
      - At 3.6 bytes per cycle over 16 flows, two packets of one flow in a row
        hold egress behind the second for about 12,000 cycles, in which about
@@ -143,7 +147,8 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=workload`` measures the target on round-robin traffic.
        ``+test=random_flows`` reports random order as a measured limit, not a
        target.
-     - Not run yet
+     - Passes: 3.968 bytes a cycle in ``workload``; ``random_flows``
+       measures 2.005
    * - R10
      - At about 1.5 W/mm2 over the lanes, single feed points on M9 every
        50 um read about 2.7% at the top, plus 0.2 to 0.5% inside a lane,
@@ -153,7 +158,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        bump per rail on a 50 um pitch. The drop is shared out as 0.5% in
        each partition and 2.5% at the top.
      - The first IR run at every level, which records the drop on each rail.
-     - Open, no IR run yet, since it needs the placed top with its grid
+     - Open, no IR run yet, since the top's grid is not built
    * - R11
      - The flow-table macros, 42 um tall, do not fit in the 20 um of pocket
        above the band.
@@ -162,7 +167,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        only, and the band's wires pass over them on M6.
      - The floorplan picture and the top's global-route congestion map under
        runs/.
-     - Open until the top is placed
+     - Partly: the pocket is 63.7 um tall with the flow-state macros
+       across the band (floorplan picture); global route still overflows
+       on 36 gcell edges in the pocket
    * - R12
      - The table bus from the ring node at the west end to lane 3 is about
        550 um long.
@@ -171,7 +178,8 @@ run, and a cover that does not exist yet is marked open with the reason.
        registered once in the band.
      - The top's placed timing report under runs/, with the longest
        top-level hops and their slack.
-     - Open until the top is placed
+     - Open: the longest hops are 350 to 520 um with at least 213 ps of
+       slack at global route; the plan's 300 um is not reached
    * - R13
      - The 8-bit label identifies a state only if no two states with labelled
        edges share a base modulo 1,024.
@@ -180,7 +188,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        checks it.
      - The model tests, in which the compiler rejects a table set that breaks
        the rule.
-     - Not run yet
+     - Passes: the model's address-rule tests
    * - R14
      - Beats before a start of packet, and a packet without an end, were
        undefined.
@@ -188,7 +196,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - Such beats are dropped and counted, and a packet is cut at 9,216
        bytes.
      - ``+test=malformed``, with the ``BEAT_DROP`` and ``PKT_CUT`` counters.
-     - Not run yet
+     - Passes: bench run ``malformed``
    * - R15
      - A ring write to the state of a flow in scan would be overwritten by its
        write-back.
@@ -196,7 +204,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - Flow-table writes are taken only in load mode.
      - ``+test=reload``, which checks ``FLOW_REFUSED`` for a write outside
        load mode.
-     - Not run yet
+     - Passes: bench run ``reload``
    * - S1
      - In ``4111111111111111 123;`` the valid card is followed by a separator
        and more digits. Each accepting digit overwrote the latched point, and
@@ -205,7 +213,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - A card's new accepting point replaces the latched one only when its
        own Luhn sum is zero.
      - The model tests and ``+test=separators``.
-     - Not run yet
+     - Passes: bench run ``separators`` and the model's test
    * - S2
      - A nine-digit identifier matched inside every longer number, so
        ``4111111111111112`` followed by a space had digits 1 to 5 masked. This
@@ -216,7 +224,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        if that byte is a digit and confirmed otherwise. The rule at packet
        end is unchanged.
      - The model tests and ``+test=separators``.
-     - Not run yet
+     - Passes: bench run ``separators`` and the model's test
    * - S3
      - A card split between packets within its first nine digits, as in
        ``4111111`` then ``111111111`` followed by a space, normally has a card
@@ -228,7 +236,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        and Luhn sums are carried, and their kinds are recovered from the saved
        state's associated entry. Guard is carried only for different starts.
      - The model tests and ``+test=split``.
-     - Not run yet
+     - Passes: bench run ``split`` and the model's carry tests
    * - S4
      - A core reset shorter than a ``ring_clk`` period let the core half of
        the ring crossing see a stale request after its release and run an
@@ -239,7 +247,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - ``+test=short_reset``, which pulses ``rst_n`` for 3 ns while a
        ``CTRL`` write that sets ``LOAD_MODE`` is pending, and checks that
        ``LOAD_MODE`` reads clear afterwards.
-     - Not run yet
+     - Passes: bench run ``short_reset``
    * - S5
      - The root, or a state without labelled edges, that shared the low 10
        bits of a state with edges took that state's transition.
@@ -247,4 +255,4 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The address rule covers every state, and the table compiler checks it.
      - The model tests, in which the compiler rejects such a table set, the
        root case included.
-     - Not run yet
+     - Passes: the model's address-rule tests
