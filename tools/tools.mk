@@ -45,3 +45,10 @@ tools-check:
 	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: synthesis, layout, simulator and equivalence tools found"
+
+# Simulation: testbench $(1) from the file list $(2), in four states
+SIM_EXE := $(shell command -v poppy)
+SIMULATE = $(SIM_EXE) sim --top $(1) -f $(2) --seed 1
+
+# Netlists with the kit's cell models run without specify blocks
+SIMULATE_GATES = $(SIMULATE) -nospecify
