@@ -214,16 +214,16 @@ module pme_lane_context
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_request |-> !fetch_pending)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_request |-> !fetch_pending)
     else $error("second fetch outstanding");
 
-  assert property (@(posedge clk) disable iff (!rst_n) feed |-> fetch_pending)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) feed |-> fetch_pending)
     else $error("beat without a request");
 
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> status == WAIT && load_bytes != 14'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> status == WAIT && load_bytes != 14'd0)
     else $error("load of a context that did not ask, or of an empty packet");
 
-  assert property (@(posedge clk) disable iff (!rst_n) issue_byte |-> byte_ready && issue_slot)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue_byte |-> byte_ready && issue_slot)
     else $error("byte issued out of turn");
 
 endmodule

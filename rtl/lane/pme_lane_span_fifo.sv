@@ -105,10 +105,10 @@ module pme_lane_span_fifo
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_BITS'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != COUNT_BITS'(DEPTH))
     else $error("span queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit && !pop |-> credits != CREDIT_BITS'(CREDITS))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit && !pop |-> credits != CREDIT_BITS'(CREDITS))
     else $error("more credits returned than spent");
 
 endmodule

@@ -456,18 +456,18 @@ module pme_lane_track
 
   // A waiting span keeps its fields through the one byte that may follow it
   for (genvar i = 0; i < MATCH_SLOTS; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       byte_step && start_slots[i].span_pending |->
         stepped_slots[i].span_pending && stepped_slots[i].span_open == start_slots[i].span_open &&
         stepped_slots[i].prov_end == start_slots[i].prov_end && stepped_slots[i].conf_end == start_slots[i].conf_end)
       else $error("slot %0d changes a waiting span", i);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     byte_step && start_track.guard_span_pending |-> !(start_track.guard && event_card_part == 2'd0 && event_ident_part == 2'd0))
     else $error("guard ends while its previous span waits");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     end_step |-> !start_track.guard_span_pending && !start_track.done_pending && !(|start_waiting))
     else $error("packet end while a record waits");
 

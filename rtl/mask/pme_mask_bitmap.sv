@@ -167,7 +167,7 @@ module pme_mask_bitmap (
   assign scanned_valid = write_done;
   assign scanned_tag = write_tag;
 
-  clear_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_valid && write_row_valid));
 
 endmodule

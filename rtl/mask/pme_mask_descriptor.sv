@@ -76,9 +76,9 @@ module pme_mask_descriptor (
     end
   end
 
-  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit |-> credits < 4'd8 || lookup_grant);
-  pending_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  pending_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_valid |-> pending < 7'd64 || lookup_grant);
 
 endmodule

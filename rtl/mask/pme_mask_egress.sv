@@ -245,9 +245,9 @@ module pme_mask_egress (
 
   assign idle = (state == WAIT) && !read_valid && !mask_valid && !egr_valid;
 
-  credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credit |-> credits < 4'd8 || send);
-  lookup_result: assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state == LOOKUP |-> result_valid);
 
 endmodule

@@ -54,7 +54,7 @@ module pme_mask_fifo #(
   end
 
   // Credit discipline
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full);
-  underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !full);
+  underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
 
 endmodule

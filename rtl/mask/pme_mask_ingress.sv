@@ -191,7 +191,7 @@ module pme_mask_ingress (
   assign idle = fifo_empty && !beat_valid && !write_valid && !close_valid;
 
   // Tag and space limits
-  tag_limit: assert property (@(posedge clk) disable iff (!rst_n) admit |-> held_count < 7'd64);
-  release_limit: assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> held_count != 7'd0);
+  tag_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) admit |-> held_count < 7'd64);
+  release_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> held_count != 7'd0);
 
 endmodule

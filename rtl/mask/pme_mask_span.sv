@@ -124,7 +124,7 @@ module pme_mask_span (
   assign operation_low = at_first ? first_offset : 7'd0;
   assign operation_high = at_last ? last_offset : 7'd127;
 
-  record_type: assert property (@(posedge clk) disable iff (!rst_n)
+  record_type: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     load && pick_valid |-> !pick_record[37]);
 
 endmodule

@@ -89,11 +89,11 @@ module pme_mask_tag_table (
   // Packet-done records name a held packet that is not yet scanned
   assign scanned_distance = scanned_tag - egress_tag;
 
-  done_held: assert property (@(posedge clk) disable iff (!rst_n)
+  done_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     scanned_valid |-> {1'b0, scanned_distance} < held_count);
-  done_once: assert property (@(posedge clk) disable iff (!rst_n)
+  done_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     scanned_valid |-> !scanned[scanned_tag]);
-  release_scanned: assert property (@(posedge clk) disable iff (!rst_n)
+  release_scanned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     release_valid |-> scanned[egress_tag]);
 
 endmodule

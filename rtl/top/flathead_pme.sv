@@ -31,7 +31,7 @@ module flathead_pme (
   output logic         ring_out_valid,
   output logic [31:0]  ring_out_data,
 
-  // Scan, chains 20 to 23 are the top's own and are stitched in the layout
+  // Scan, chains 30 to 35 are the top's own and are stitched in the layout
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]  scan_in,
@@ -854,7 +854,7 @@ module flathead_pme (
     u_dispatch.select_valid;
 
   property restore_in_time(logic request, logic loaded);
-    @(posedge clk) disable iff (!core_reset_n)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1)
     $past(request, 9) && $past(core_reset_n, 8) && $past(core_reset_n, 6) && $past(core_reset_n, 4) && $past(core_reset_n, 2)
     |->
     loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) ||

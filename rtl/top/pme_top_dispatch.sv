@@ -333,9 +333,9 @@ module pme_top_dispatch (
 
   // Check queue limits
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_save_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(save_valid[lane] && save_full[lane]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(save_valid[lane] && save_full[lane]));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(arrival_valid && window_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival_valid && window_full));
 
 endmodule

@@ -112,6 +112,6 @@ module pme_top_egress (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && (fifo_count == 3'(DEPTH)) && !load));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && (fifo_count == 3'(DEPTH)) && !load));
 
 endmodule

@@ -83,6 +83,6 @@ module pme_top_ingress (
 
   assign idle = !ing_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) credit_count <= 4'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 4'(CREDITS));
 
 endmodule
