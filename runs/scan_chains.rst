@@ -47,4 +47,13 @@ under 1,200. Six chains in each partition and four core chains at the top
 would give 24 + 6 + 4 + 1 = 35 chains of 1,100 flops or fewer. That needs
 wider ``scan_in`` and ``scan_out`` ports in the interface specification and
 in the partitions' and the top's RTL; the stitching takes any count from
-the ports. Until then, a shift of the longest chain takes 1,604 cycles.
+the ports.
+
+The ports were widened to six chains in each partition and six at the top
+(five in ``clk``, one in ``ring_clk``), 36 in all. The next placement
+(:doc:`placement_scan36`) stitched chains of at most 1,069 flops, and the
+floorplan check passed at every level::
+
+   PASS: pme_lane meets its floorplan and scan targets
+   PASS: pme_mask meets its floorplan and scan targets
+   PASS: flathead_pme meets its floorplan and scan targets
