@@ -76,6 +76,8 @@ module pme_mask (
   output logic         reg_cut
 );
 
+  logic             reset_n;
+
   // Input port registers
   logic             ing_valid_q;
   logic [127:0]     ing_data_q;
@@ -139,6 +141,15 @@ module pme_mask (
 
   assign scan_out = '0;
 
+  // Partition reset
+  //
+  // The reset is registered once here, so its tree gets a whole cycle. The
+  // input port registers take rst_n directly, so a transfer in the first cycle
+  // after reset is still taken.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_valid_q <= 1'b0;
@@ -171,7 +182,7 @@ module pme_mask (
 
   pme_mask_ingress u_ingress (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .beat_valid        (ing_valid_q),
     .beat_data         (ing_data_q),
     .beat_sop          (ing_sop_q),
@@ -197,7 +208,7 @@ module pme_mask (
 
   pme_mask_tag_table u_tag_table (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .close_valid       (close_valid),
     .close_tag         (close_tag),
     .close_bytes       (close_bytes),
@@ -221,7 +232,7 @@ module pme_mask (
 
   pme_mask_descriptor u_descriptor (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .close_valid    (close_valid),
     .credit         (desc_credit_q),
     .lookup_request (descriptor_lookup),
@@ -240,7 +251,7 @@ module pme_mask (
 
   pme_mask_egress u_egress (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .credit         (egr_credit_q),
     .tag            (egress_tag),
     .scanned        (egress_scanned),
@@ -269,7 +280,7 @@ module pme_mask (
 
   pme_mask_feed u_feed (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .fetch_valid  (fetch_valid_q),
     .fetch_ctx    (fetch_ctx_q),
     .fetch_addr   (fetch_addr_q),
@@ -282,7 +293,7 @@ module pme_mask (
 
   pme_mask_buffer u_buffer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .write_valid    (ingress_write_valid),
     .write_address  (ingress_write_address),
     .write_data     (ingress_write_data),
@@ -298,7 +309,7 @@ module pme_mask (
 
   pme_mask_bitmap u_bitmap (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .span_valid     (span_valid_q),
     .span_record    (span_record_q),
     .span_credit    (span_credit),
@@ -320,7 +331,7 @@ module pme_mask (
 
   // Empty flag
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reg_empty <= 1'b1;
     end else begin
       reg_empty <= (held_count == 7'd0) && ingress_idle && egress_idle;

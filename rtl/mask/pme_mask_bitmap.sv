@@ -42,6 +42,12 @@ module pme_mask_bitmap (
   logic [7:0]   read_row;
   logic [6:0]   read_low;
   logic [6:0]   read_high;
+  logic [7:0]   group_above;
+  logic [7:0]   group_first;
+  logic [7:0]   group_below;
+  logic [7:0]   group_last;
+  logic [15:0]  byte_from;
+  logic [15:0]  byte_to;
   logic [127:0] read_mask;
 
   logic         write_row_valid;
@@ -133,9 +139,23 @@ module pme_mask_bitmap (
     read_high <= operation_high;
   end
 
+  // Byte range to mask, decoded by 16-byte group and byte
   always_comb begin
-    for (int index = 0; index < 128; index++) begin
-      read_mask[index] = (7'(index) >= read_low) && (7'(index) <= read_high);
+    for (int group = 0; group < 8; group++) begin
+      group_above[group] = 3'(group) > read_low[6:4];
+      group_first[group] = 3'(group) == read_low[6:4];
+      group_below[group] = 3'(group) < read_high[6:4];
+      group_last[group] = 3'(group) == read_high[6:4];
+    end
+    for (int index = 0; index < 16; index++) begin
+      byte_from[index] = 4'(index) >= read_low[3:0];
+      byte_to[index] = 4'(index) <= read_high[3:0];
+    end
+    for (int group = 0; group < 8; group++) begin
+      for (int index = 0; index < 16; index++) begin
+        read_mask[16 * group + index] = (group_above[group] || (group_first[group] && byte_from[index]))
+                                        && (group_below[group] || (group_last[group] && byte_to[index]));
+      end
     end
   end
 

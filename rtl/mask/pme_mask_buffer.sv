@@ -36,9 +36,10 @@ module pme_mask_buffer (
   logic [127:0] bank_data [8];
 
   logic         feed_read;
-  logic [2:0]   feed_read_bank;
-  logic         egress_read;
-  logic [2:0]   egress_read_bank;
+  logic [7:0]   feed_select;
+  logic [7:0]   egress_select;
+  logic [127:0] feed_word;
+  logic [127:0] egress_word;
 
   assign write_bank = write_address[2:0];
   assign feed_bank = feed_address[2:0];
@@ -47,10 +48,10 @@ module pme_mask_buffer (
   // Bank arbitration
   //
   // The ingress write always takes its bank, so a decided beat is never held
-  // back. Ingress walks the banks in order, and only a run of one-beat packets
-  // keeps it on one bank, for at most 64 cycles before the tags run out. The
-  // feed and egress reads take turns when they meet on a bank, so neither
-  // waits on the other twice in a row.
+  // back. Ingress walks the banks in order and only returns to a bank at once
+  // when a packet starts, which 64 tags bound. The feed and egress reads take
+  // turns when they meet on a bank, so neither waits on the other twice in a
+  // row.
   assign feed_blocked = write_valid && (write_bank == feed_bank);
   assign egress_blocked = write_valid && (write_bank == egress_bank);
   assign collision = feed_request && egress_request && (feed_bank == egress_bank) && !feed_blocked;
@@ -60,7 +61,9 @@ module pme_mask_buffer (
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_write[bank] = write_valid && (write_bank == 3'(bank));
-      bank_enable[bank] = bank_write[bank] || (feed_grant && feed_bank == 3'(bank)) || (egress_grant && egress_bank == 3'(bank));
+      bank_enable[bank] = bank_write[bank]
+                          || (feed_grant && feed_bank == 3'(bank))
+                          || (egress_grant && egress_bank == 3'(bank));
       if (bank_write[bank]) begin
         bank_row[bank] = write_address[10:3];
       end else if (feed_grant && feed_bank == 3'(bank)) begin
@@ -87,29 +90,41 @@ module pme_mask_buffer (
     if (!rst_n) begin
       egress_turn <= 1'b0;
       feed_read <= 1'b0;
-      egress_read <= 1'b0;
     end else begin
       if (collision) begin
         egress_turn <= !egress_turn;
       end
       feed_read <= feed_grant;
-      egress_read <= egress_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    feed_read_bank <= feed_bank;
-    egress_read_bank <= egress_bank;
+    feed_select <= feed_grant ? 8'd1 << feed_bank : 8'd0;
+    egress_select <= egress_grant ? 8'd1 << egress_bank : 8'd0;
+  end
+
+  // Bank outputs, selected one-hot
+  always_comb begin
+    feed_word = '0;
+    egress_word = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      feed_word = feed_word | (bank_data[bank] & {128{feed_select[bank]}});
+      egress_word = egress_word | (bank_data[bank] & {128{egress_select[bank]}});
+    end
   end
 
   // Read data registers
+  //
+  // The feed register holds its beat to keep the bus quiet. The egress
+  // register needs no enable, since egress takes it only after its own read.
   always_ff @(posedge clk) begin
     if (feed_read) begin
-      feed_data <= bank_data[feed_read_bank];
+      feed_data <= feed_word;
     end
-    if (egress_read) begin
-      egress_data <= bank_data[egress_read_bank];
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    egress_data <= egress_word;
   end
 
 endmodule

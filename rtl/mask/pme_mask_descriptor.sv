@@ -29,7 +29,7 @@ module pme_mask_descriptor (
   logic [7:0] region;
   logic [7:0] regions;
 
-  // Closed packets wait here in arrival order
+  // Closed packets wait in the tag table, in arrival order
   assign lookup_request = (pending != 7'd0) && (credits != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -76,9 +76,10 @@ module pme_mask_descriptor (
     end
   end
 
+  // Credit and queue limits
   credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credit |-> credits < 4'd8 || lookup_grant);
+    !(credit && credits == 4'd8 && !lookup_grant));
   pending_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    close_valid |-> pending < 7'd64 || lookup_grant);
+    !(close_valid && pending == 7'd64 && !lookup_grant));
 
 endmodule

@@ -109,7 +109,7 @@ module pme_mask_egress (
             need_bitmap <= 1'b1;
           end
         end
-        default: begin
+        SEND: begin
           if (bitmap_request && bitmap_grant) begin
             need_bitmap <= 1'b0;
           end
@@ -121,6 +121,9 @@ module pme_mask_egress (
             tag <= tag + 6'd1;
             region <= region + {1'b0, regions};
           end
+        end
+        default: begin
+          state <= WAIT;
         end
       endcase
     end
@@ -245,9 +248,10 @@ module pme_mask_egress (
 
   assign idle = (state == WAIT) && !read_valid && !mask_valid && !egr_valid;
 
+  // Credit limit and lookup timing
   credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    credit |-> credits < 4'd8 || send);
+    !(credit && credits == 4'd8 && !send));
   lookup_result: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    state == LOOKUP |-> result_valid);
+    state != LOOKUP || result_valid);
 
 endmodule

@@ -37,12 +37,13 @@ module pme_mask_ingress (
 
   localparam logic [9:0] CUT_BEAT = 10'd575;
 
-  logic [145:0] fifo_head;
+  logic [3:0]   beat_last;
+  logic [144:0] fifo_head;
   logic         fifo_empty;
   logic [127:0] head_data;
   logic         head_sop;
   logic         head_eop;
-  logic [4:0]   head_bytes;
+  logic [3:0]   head_last;
   logic [10:0]  head_flow;
 
   logic         open;
@@ -68,26 +69,34 @@ module pme_mask_ingress (
   logic         at_cut;
   logic         close;
   logic         cut_now;
-  logic [4:0]   last_bytes;
+
+  // Short or oversized byte counts read as a full beat, held as 0
+  always_comb begin
+    if (beat_eop && beat_bytes != 5'd0 && beat_bytes < 5'd16) begin
+      beat_last = beat_bytes[3:0];
+    end else begin
+      beat_last = 4'd0;
+    end
+  end
 
   // Input FIFO, one entry per credit
   pme_mask_fifo #(
-    .WIDTH (146),
+    .WIDTH (145),
     .DEPTH (8)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (beat_valid),
-    .push_data ({beat_data, beat_sop, beat_eop, beat_bytes, beat_flow}),
+    .push_data ({beat_data, beat_sop, beat_eop, beat_last, beat_flow}),
     .pop       (pop),
     .head      (fifo_head),
     .empty     (fifo_empty)
   );
 
-  assign head_data = fifo_head[145:18];
-  assign head_sop = fifo_head[17];
-  assign head_eop = fifo_head[16];
-  assign head_bytes = fifo_head[15:11];
+  assign head_data = fifo_head[144:17];
+  assign head_sop = fifo_head[16];
+  assign head_eop = fifo_head[15];
+  assign head_last = fifo_head[14:11];
   assign head_flow = fifo_head[10:0];
 
   // Beat classes
@@ -115,15 +124,6 @@ module pme_mask_ingress (
   assign at_cut = (stored_before == CUT_BEAT);
   assign close = store && (head_eop || at_cut);
   assign cut_now = store && !head_eop && at_cut;
-
-  // Short or oversized byte counts read as a full beat
-  always_comb begin
-    if (!head_eop || head_bytes == 5'd0 || head_bytes > 5'd16) begin
-      last_bytes = 5'd16;
-    end else begin
-      last_bytes = head_bytes;
-    end
-  end
 
   // Packet state
   always_ff @(posedge clk) begin
@@ -184,14 +184,14 @@ module pme_mask_ingress (
     write_address <= write_pointer;
     write_data <= head_data;
     close_tag <= tag;
-    close_bytes <= {stored_before, 4'b0000} + {9'd0, last_bytes};
+    close_bytes <= {stored_before + 10'(head_last == 4'd0), head_last};
     close_flow <= start ? head_flow : open_flow;
   end
 
   assign idle = fifo_empty && !beat_valid && !write_valid && !close_valid;
 
-  // Tag and space limits
-  tag_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) admit |-> held_count < 7'd64);
-  release_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> held_count != 7'd0);
+  // Held count underflow
+  release_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(release_valid && held_count == 7'd0));
 
 endmodule

@@ -20,14 +20,15 @@ module pme_mask_span (
   input  logic             operation_accept
 );
 
-  logic [3:0][37:0] queue_head;
+  logic [3:0][31:0] queue_head;
+  logic [3:0][31:0] queue_entry;
   logic [3:0]       queue_empty;
   logic [3:0]       queue_pop;
 
   logic [1:0]       last_lane;
   logic             pick_valid;
   logic [1:0]       pick_lane;
-  logic [37:0]      pick_record;
+  logic [31:0]      pick_record;
   logic             load;
   logic             at_last;
   logic             finish;
@@ -43,15 +44,22 @@ module pme_mask_span (
   logic             at_first;
 
   // Return queues, one entry per credit
+  //
+  // A span needs only its byte range and a packet-done record only its tag,
+  // so an entry holds the record type and one of the two.
   for (genvar lane = 0; lane < 4; lane++) begin : g_queue
+    assign queue_entry[lane][31:30] = span_record[lane][37:36];
+    assign queue_entry[lane][29:0] = (span_record[lane][37:36] == 2'd1) ? {24'd0, span_record[lane][35:30]}
+                                                                        : span_record[lane][29:0];
+
     pme_mask_fifo #(
-      .WIDTH (38),
+      .WIDTH (32),
       .DEPTH (8)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
       .push      (span_valid[lane]),
-      .push_data (span_record[lane]),
+      .push_data (queue_entry[lane]),
       .pop       (queue_pop[lane]),
       .head      (queue_head[lane]),
       .empty     (queue_empty[lane])
@@ -101,9 +109,9 @@ module pme_mask_span (
   // Record types 2 and 3 are undefined and pass as no-ops
   always_ff @(posedge clk) begin
     if (load) begin
-      current_span <= (pick_record[37:36] == 2'd0);
-      current_done <= (pick_record[37:36] == 2'd1);
-      current_tag <= pick_record[35:30];
+      current_span <= (pick_record[31:30] == 2'd0);
+      current_done <= (pick_record[31:30] == 2'd1);
+      current_tag <= pick_record[5:0];
       current_row <= pick_record[29:22];
       first_offset <= pick_record[21:15];
       last_row <= pick_record[14:7];
@@ -124,7 +132,8 @@ module pme_mask_span (
   assign operation_low = at_first ? first_offset : 7'd0;
   assign operation_high = at_last ? last_offset : 7'd127;
 
+  // Undefined record types
   record_type: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    load && pick_valid |-> !pick_record[37]);
+    !(load && pick_valid && pick_record[31]));
 
 endmodule

@@ -37,6 +37,9 @@ module pme_mask_tag_table (
 
   logic [24:0] entries [64];
   logic [63:0] scanned;
+  logic [5:0]  lookup_tag;
+  logic [63:0] result_select;
+  logic [24:0] result_entry;
   logic [5:0]  scanned_distance;
 
   // Length and flow of each closed packet
@@ -75,25 +78,33 @@ module pme_mask_tag_table (
     end
   end
 
+  assign lookup_tag = egress_lookup ? egress_tag : descriptor_tag;
+
   always_ff @(posedge clk) begin
-    if (egress_lookup) begin
-      result_tag <= egress_tag;
-    end else begin
-      result_tag <= descriptor_tag;
+    result_tag <= lookup_tag;
+    result_select <= 64'd1 << lookup_tag;
+  end
+
+  always_comb begin
+    result_entry = '0;
+    for (int entry = 0; entry < 64; entry++) begin
+      result_entry = result_entry | (entries[entry] & {25{result_select[entry]}});
     end
   end
 
-  assign result_bytes = entries[result_tag][24:11];
-  assign result_flow = entries[result_tag][10:0];
+  assign result_bytes = result_entry[24:11];
+  assign result_flow = result_entry[10:0];
 
   // Packet-done records name a held packet that is not yet scanned
   assign scanned_distance = scanned_tag - egress_tag;
 
   done_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    scanned_valid |-> {1'b0, scanned_distance} < held_count);
+    !scanned_valid || {1'b0, scanned_distance} < held_count);
   done_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    scanned_valid |-> !scanned[scanned_tag]);
+    !(scanned_valid && scanned[scanned_tag]));
+  tag_reuse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(close_valid && scanned[close_tag]));
   release_scanned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    release_valid |-> scanned[egress_tag]);
+    !release_valid || scanned[egress_tag]);
 
 endmodule
