@@ -26,3 +26,24 @@ output delays to ``span_data`` alone. It found five problems: the missing
 pin, the false path that therefore did nothing, the missing port, and 93
 outputs without a delay, which are also 93 unconstrained endpoints. It
 ended with exit 1.
+
+SLVT share and partition channels
+---------------------------------
+
+Two targets were added to the floorplan check later: the SLVT share of each
+level's standard cells (at most 35%) and the channels between neighbouring
+partitions of the top's row (at most 12 um). Both were seen to fail on a
+damaged copy of a placed database. A copy of the placed top with ``u_lane3``
+moved 10 um east gave::
+
+   MISS  channel 18.02 um between u_lane2 and u_lane3, the limit is 12 um
+   FAIL: 5 misses in flathead_pme
+
+and a copy of the placed lane with every RVT cell swapped for its SLVT twin
+gave::
+
+   MISS  SLVT share 96.4% of 22327 cells, the limit is 35%
+   FAIL: 1 misses in pme_lane
+
+On the real databases the lane has 0.1% SLVT cells, the top 4.0%, and the
+four channels measure 7.97 to 8.02 um.

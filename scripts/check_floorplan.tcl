@@ -119,6 +119,47 @@ foreach inst $macros {
   }
 }
 
+# SLVT share of the standard cells, taps and fill apart
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr standard
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$standard ? double($slvt) / $standard : 0.0}]
+if {$slvt_share <= 0.35} {
+  pass [format "SLVT share %.1f%% of %d cells (limit 35%%)" [expr {100 * $slvt_share}] $standard]
+} else {
+  miss [format "SLVT share %.1f%% of %d cells, the limit is 35%%" [expr {100 * $slvt_share}] $standard]
+}
+
+# Channels between neighbouring partitions in the row, at most 12 um
+set partitions {}
+foreach inst $macros {
+  if {[string match pme_* [[$inst getMaster] getName]]} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set previous ""
+foreach item [lsort -integer -index 0 $partitions] {
+  set inst [lindex $item 1]
+  if {$previous ne ""} {
+    set gap [expr {double([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / $dbu}]
+    if {$gap <= 12.0} {
+      pass [format "channel %.2f um between %s and %s" $gap [$previous getName] [$inst getName]]
+    } else {
+      miss [format "channel %.2f um between %s and %s, the limit is 12 um" $gap [$previous getName] [$inst getName]]
+    }
+  }
+  set previous $inst
+}
+
 # Pins of a macro face the logic: in front of the edge that holds the signal
 # pins lies at least a channel of 3 um before any other macro or the core's
 # edge. Only macros with all signal pins on one edge are judged.
