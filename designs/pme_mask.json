@@ -69,14 +69,14 @@
     "plusargs": [
       "+test=workload",
       "+test=random_flows",
-      "+test=split +backpressure=30",
+      "+test=split +backpressure=30 +ring_gap=2",
       "+test=separators +gap=3",
       "+test=overflow",
       "+test=adjacent +gap=2 +backpressure=50",
       "+test=malformed +backpressure=20",
       "+test=reload",
-      "+test=core_reset +gap=24",
-      "+test=ring_reset +backpressure=25",
+      "+test=core_reset +gap=1",
+      "+test=ring_reset +backpressure=25 +ring_gap=1",
       "+test=short_reset"
     ],
     "instance": "dut.u_mask"

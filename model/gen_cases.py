@@ -5,7 +5,7 @@ import random
 import sys
 
 import tablec
-from pme_model import Beat, Block, Tables, double, packet_beats
+from pme_model import GUARD_COUNT, Beat, Block, FlowState, Tables, apply_spans, double, packet_beats, scan_packet
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 PACKET = 1500
@@ -196,8 +196,48 @@ def split_cases(rng):
     return flows
 
 
+def masked_after(tables, saved, payload):
+    spans, _, _ = scan_packet(tables, saved, payload)
+    return apply_spans(payload, spans)
+
+
+def carried_sum_cases(tables, rng):
+    """Valid cards split so that the next packet holds an even number of their digits,
+    six or more. Its mask then rests on the carried sum for a check digit, which
+    takes every value, those with bit 2 clear more often. In every other case an
+    identifier that dies inside the card holds the lowest slot when the card opens,
+    so the card is carried from a higher slot."""
+    wanted = [value for value in range(10) for _ in range(4)]
+    wanted += [value for value in (0, 1, 2, 3, 8, 9) for _ in range(2)]
+    flows = []
+    for index, value in enumerate(wanted):
+        prefix = "ref " if index % 2 == 0 else "id 123 "
+        while True:
+            text = card(rng, length=rng.choice([13, 15, 16, 16, 19]))
+            places = [position for position, byte in enumerate(text) if byte.isdigit()]
+            later = rng.choice(range(6, len(places), 2))
+            cut = places[len(places) - later]
+
+            # Split mid-group, or before the separator ahead of the group
+            if text[cut - 1] in " -" and rng.random() < 0.5:
+                cut -= 1
+            first = (prefix + text[:cut]).encode()
+            second = (text[cut:] + rng.choice([" ok", ".", " exp 12/25"])).encode()
+            _, saved, _ = scan_packet(tables, FlowState(), first)
+            if not saved.carry or saved.count == GUARD_COUNT or saved.luhn_a != value:
+                continue
+
+            # Keep the split only if a sum that is off by four changes the mask
+            wrong = FlowState(saved.state, saved.attach, 1, saved.count, (value + 4) % 10, saved.luhn_b)
+            if masked_after(tables, saved, second) == masked_after(tables, wrong, second):
+                continue
+            flows.append([first.decode(), second.decode()])
+            break
+    return flows
+
+
 def split(tables, rng):
-    flows = split_cases(rng)
+    flows = split_cases(rng) + carried_sum_cases(tables, rng)
     numbers = [(index * 37 + 1) % 2048 for index in range(len(flows))]
     packets = []
     for round_index in range(max(len(f) for f in flows)):
@@ -322,12 +362,21 @@ def reload(tables, alt, rng):
     case.phase(stream(second), alt)
 
 
+def rate_rounds(rng):
+    """Four rounds of 1,000-byte packets over sixteen flows. The bench measures
+    the first three, 48 packets, which twelve contexts take in four turns."""
+    return [(flow, filler_text(rng, 1000)) for _ in range(4) for flow in FLOWS16]
+
+
 def core_reset(tables, rng):
-    flows = [2047, 3, 1024, 700, 2046, 8, 515, 9]
-    first = [(flows[i % 8], filler_text(rng, 256)) for i in range(24)]
-    first += [(2047, b"open 4111 1111 1111"), (3, b"ref 4000 9000")]
+    # Flows 2047 and 3 are saved with open candidates first, then sixteen flows of
+    # long packets keep every context busy when the reset lands
+    first = [(2047, b"open 4111 1111 1111"), (3, b"ref 4000 9000")]
+    first += [(flow, filler_text(rng, PACKET)) for _ in range(3) for flow in FLOWS16]
+
+    # After the reset, rounds over sixteen flows for the throughput check
     second = [(2047, b"1111 2222 3333 4444 x"), (3, b" 9000 9005 x")]
-    second += [(flows[i % 8], filler_text(rng, 256)) for i in range(8)]
+    second += rate_rounds(rng)
     case = Case("core_reset", tables)
     case.phase(stream(first))
     case.phase(stream(second))
@@ -341,6 +390,7 @@ def ring_reset(tables, rng):
 
 def short_reset(tables, rng):
     packets = [(i, filler_text(rng, 100)) for i in range(4)]
+    packets += rate_rounds(rng)
     case = Case("short_reset", tables)
     case.phase(stream(packets))
 

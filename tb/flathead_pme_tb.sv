@@ -11,6 +11,10 @@ module flathead_pme_tb;
   localparam real RING_PHASE_NS  = 2.3;
   localparam int  STATUS_POLLS   = 64;
   localparam int  ERROR_LIMIT    = 50;
+  localparam int  FLOW_MACROS    = 8;
+
+  // Sixteen contexts peak at 4.0 payload bytes per cycle and fifteen at 3.75
+  localparam real RESET_RATE_MIN = 3.8;
 
   // Clocks and resets
   logic clk        = 1'b0;
@@ -135,8 +139,8 @@ module flathead_pme_tb;
   task automatic finish_run();
     int total;
     total = errors + ring.errors + sink.errors;
-    $display("SUMMARY %s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy), %0d mismatched beats, %0d errors",
-             test_name, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames,
+    $display("SUMMARY %s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy, %0d with a gap), %0d mismatched beats, %0d errors",
+             test_name, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames, ring.gap_frames,
              sink.mismatched_beats, total);
     if (total == 0)
       $display("BENCH PASS");
@@ -269,9 +273,13 @@ module flathead_pme_tb;
 
   // Both resets at power-up
   task automatic power_up();
+    // Keep the design's assertions off until its reset has acted, since
+    // gate-level runs start from random and all-ones states
+    $assertoff;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     #(50.0);
+    $asserton;
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
@@ -356,14 +364,10 @@ module flathead_pme_tb;
 
   // Payload throughput over whole rounds of the steady window
   task automatic report_throughput(string figure, bit whole_rounds);
-    int      packets;
-    int      first;
-    int      count;
-    longint  bytes;
-    realtime start;
-    realtime stop;
-    real     cycles;
-    real     value;
+    int  packets;
+    int  first;
+    int  count;
+    real value;
     packets = sink.expected_packets;
     if (packets < 8) begin
       fail($sformatf("%0d packets are too few to measure %s", packets, figure));
@@ -375,6 +379,16 @@ module flathead_pme_tb;
       count = count / 16 * 16;
     void'($value$plusargs("measure_from=%d", first));
     void'($value$plusargs("measure_count=%d", count));
+    measure_throughput(figure, first, count, value);
+  endtask
+
+  task automatic measure_throughput(string figure, int first, int count, output real value);
+    int      packets;
+    longint  bytes;
+    realtime start;
+    realtime stop;
+    real     cycles;
+    packets = sink.expected_packets;
     if (first + count >= packets)
       count = packets - 1 - first;
     bytes = 0;
@@ -445,12 +459,114 @@ module flathead_pme_tb;
                      source.expected_drops, source.expected_cuts));
   endtask
 
+  // Flow entries at row 0 and at every single row bit of every macro, so that a
+  // stuck row bit makes two entries share a row
+  function automatic logic [31:0] flow_low_value(int flow);
+    return {5'h15, 11'(flow), 5'h0a, ~11'(flow)};
+  endfunction
+
+  function automatic logic [31:0] flow_high_value(int flow);
+    return {30'd0, 2'(flow) ^ 2'(flow >> 3)};
+  endfunction
+
+  function automatic int sweep_flow(int index);
+    int row;
+    row = index % 9 == 0 ? 0 : 1 << (index % 9 - 1);
+    return index / 9 + FLOW_MACROS * row;
+  endfunction
+
+  task automatic sweep_flow_table();
+    int flow;
+    int entries;
+    int errors_at_start;
+    errors_at_start = errors;
+    entries = 9 * FLOW_MACROS;
+
+    // Write them all, then read them all
+    for (int index = 0; index < entries; index++) begin
+      flow = sweep_flow(index);
+      ring.write(REG_FLOW_INDEX, flow);
+      ring.write(REG_FLOW_LO, flow_low_value(flow));
+      ring.write(REG_FLOW_HI, flow_high_value(flow));
+    end
+    for (int index = 0; index < entries; index++) begin
+      flow = sweep_flow(index);
+      ring.write(REG_FLOW_INDEX, flow);
+      expect_register($sformatf("FLOW_LO of flow %0d", flow), REG_FLOW_LO, flow_low_value(flow));
+      expect_register($sformatf("FLOW_HI of flow %0d", flow), REG_FLOW_HI, flow_high_value(flow));
+    end
+    note($sformatf("flow table: %0d entries over %0d macros written and read back, %0d errors",
+                   entries, FLOW_MACROS, errors - errors_at_start));
+  endtask
+
+  // Check one swept entry in each macro after the flow-table clear
+  task automatic check_swept_flows_clear();
+    int flow;
+    for (int macro = 0; macro < FLOW_MACROS; macro++) begin
+      flow = macro + FLOW_MACROS * (1 << macro);
+      ring.write(REG_FLOW_INDEX, flow);
+      expect_register($sformatf("FLOW_LO of flow %0d after the clear", flow), REG_FLOW_LO, 32'd0);
+      expect_register($sformatf("FLOW_HI of flow %0d after the clear", flow), REG_FLOW_HI, 32'd0);
+    end
+  endtask
+
+  // Read consecutive words of one table from one lane
+  task automatic read_back_words(int lane, int table_select, int first, int count);
+    ring.write(REG_TABLE_INDEX, table_index(lane, table_select, first));
+    for (int word = first; word < first + count; word++)
+      expect_register($sformatf("TABLE_DATA of lane %0d table %0d word %0d", lane, table_select, word),
+                      REG_TABLE_DATA, shadow[table_select][word]);
+  endtask
+
+  // Every lane reads back whole transition rows, both words of associated entries
+  // and root words. Rows are taken from those whose four words all differ.
+  task automatic read_back_tables();
+    int rows [$];
+    int entries [$];
+    int distinct;
+    int errors_at_start;
+    int words;
+    errors_at_start = errors;
+    words = 0;
+    for (int row = 0; row < 256; row++) begin
+      distinct = 1;
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++)
+          if (shadow[0][4 * row + i] == shadow[0][4 * row + j])
+            distinct = 0;
+      if (distinct && shadow_written[0][4 * row] && shadow_written[0][4 * row + 3])
+        rows.push_back(row);
+    end
+    for (int entry = 0; entry < 512; entry++)
+      if (shadow_written[1][2 * entry] && shadow[1][2 * entry] != 0)
+        entries.push_back(entry);
+    if (rows.size() < 12 || entries.size() < 8) begin
+      fail($sformatf("the tables hold %0d rows with four different words and %0d associated entries in use, too few to read back",
+                     rows.size(), entries.size()));
+      return;
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int pick = 0; pick < 3; pick++) begin
+        read_back_words(lane, 0, 4 * rows[rows.size() * (3 * lane + pick) / 12], 4);
+        words += 4;
+      end
+      for (int pick = 0; pick < 2; pick++) begin
+        read_back_words(lane, 1, 2 * entries[entries.size() * (2 * lane + pick) / 8], 2);
+        words += 2;
+      end
+      read_back_words(lane, 2, 'h30 + 2 * lane, 2);
+      words += 2;
+      expect_register($sformatf("TABLE_INDEX after lane %0d read-back", lane), REG_TABLE_INDEX,
+                      table_index(lane, 2, 'h32 + 2 * lane), 32'h3_33ff);
+    end
+    note($sformatf("table read-back: %0d words from each of 4 lanes, %0d errors", words / 4, errors - errors_at_start));
+  endtask
+
   // Reload: refusals, load mode rules, new tables, exact traffic on them
   task automatic run_reload();
     bit          present;
     int          spare_flow;
-    logic [31:0] value;
-    int          word;
     load_phase(0, present);
     if (!present) begin
       fail($sformatf("no vectors %s", vector_path(0, "in")));
@@ -520,21 +636,14 @@ module flathead_pme_tb;
     expect_register("FLOW_LO written in load mode", REG_FLOW_LO, 32'h9abc_def0);
     expect_register("FLOW_HI written in load mode", REG_FLOW_HI, 32'h2, 32'h3);
 
-    // New tables and a read-back from lane 2
+    // Flow table across every macro and row bit
+    sweep_flow_table();
+    ring.write(REG_FLOW_INDEX, spare_flow);
+    expect_register("FLOW_LO after the flow-table sweep", REG_FLOW_LO, 32'h9abc_def0);
+
+    // New tables and a read-back from every lane
     play_tables("alt");
-    for (int table_select = 0; table_select < 3; table_select++) begin
-      word = 0;
-      while (word < 1023 && !(shadow_written[table_select][word] && shadow[table_select][word] != 0))
-        word++;
-      ring.write(REG_TABLE_INDEX, table_index(2, table_select, word));
-      expect_register($sformatf("TABLE_DATA of table %0d word %0d from lane 2", table_select, word),
-                      REG_TABLE_DATA, shadow[table_select][word]);
-      note($sformatf("lane 2 read-back of table %0d word %0d, expected %08h", table_select, word,
-                     shadow[table_select][word]));
-      if (table_select == 0)
-        expect_register("TABLE_INDEX after a TABLE_DATA read", REG_TABLE_INDEX,
-                        table_index(2, table_select, word + 1), 32'h3_33ff);
-    end
+    read_back_tables();
     expect_register("ERROR after table reads in load mode", REG_ERROR, 32'd0);
 
     // Load-done, then ENABLE before CLEAR_DONE
@@ -546,6 +655,7 @@ module flathead_pme_tb;
     ring.write(REG_FLOW_INDEX, spare_flow);
     expect_register("FLOW_LO after the clear", REG_FLOW_LO, 32'd0);
     expect_register("FLOW_HI after the clear", REG_FLOW_HI, 32'd0, 32'h3);
+    check_swept_flows_clear();
     ring.write(REG_ERROR, 32'h1f);
     set_enable();
 
@@ -558,6 +668,20 @@ module flathead_pme_tb;
     source.start();
     wait_phase(1);
     final_checks(32'd0);
+  endtask
+
+  // Four rounds over sixteen flows close the stream after a core reset. Measure
+  // the first three, which twelve contexts would take in four bursts.
+  task automatic check_rate_after_reset();
+    real value;
+    if (sink.expected_packets < 64) begin
+      fail($sformatf("%0d packets after the reset are too few for four rounds", sink.expected_packets));
+      return;
+    end
+    measure_throughput("after_reset_bytes_per_cycle", sink.expected_packets - 64, 48, value);
+    if (value < RESET_RATE_MIN)
+      fail($sformatf("%0.3f payload bytes per cycle after the core reset, below %0.1f, so some contexts no longer serve",
+                     value, RESET_RATE_MIN));
   endtask
 
   // Core reset alone, in mid-traffic
@@ -649,6 +773,7 @@ module flathead_pme_tb;
     sink.hold_check = 1'b1;
     set_enable();
     wait_phase(1);
+    check_rate_after_reset();
     final_checks(32'd0);
   endtask
 
@@ -702,6 +827,7 @@ module flathead_pme_tb;
 
   // Core reset of 3 ns while a LOAD_MODE write is pending
   task automatic run_short_reset();
+    bit          present;
     logic [31:0] head_back;
     logic [31:0] data_back;
     fork
@@ -720,7 +846,17 @@ module flathead_pme_tb;
     expect_register("STATUS after the short reset", REG_STATUS, 32'h1c, 32'h1f);
     expect_register("ERROR after the short reset", REG_ERROR, 32'd0);
     set_enable();
-    run_phases();
+
+    // Every context asked for work before the reset, and must ask again after it
+    load_phase(0, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    source.start();
+    wait_phase(0);
+    check_rate_after_reset();
+    final_checks(32'd0);
   endtask
 
   // Main sequence
@@ -742,10 +878,12 @@ module flathead_pme_tb;
     void'($value$plusargs("stall_us=%f", stall_us));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_gap=%d", ring.gap));
     source.random_state = 2 * seed + 1;
     sink.random_state   = 2 * seed + 2;
-    note($sformatf("test %s, case %s, tables_%s, clk %0.3f ns, gap %0d, back-pressure %0d%%",
-                   test_name, case_name, tables_name, period_ns, source.gap, sink.backpressure));
+    ring.random_state   = 2 * seed + 3;
+    note($sformatf("test %s, case %s, tables_%s, clk %0.3f ns, gap %0d, back-pressure %0d%%, ring gap %0d",
+                   test_name, case_name, tables_name, period_ns, source.gap, sink.backpressure, ring.gap));
 
     power_up();
     bring_up(tables_name, test_name != "short_reset");
@@ -758,6 +896,8 @@ module flathead_pme_tb;
       "malformed":   run_malformed();
       default:       run_phases();
     endcase
+    if (ring.gap > 0 && ring.gap_frames == 0)
+      fail("no ring frame had a gap between header and data word");
     finish_run();
   end
 

@@ -22,6 +22,9 @@ module pme_ring_master
   int frames = 0;
   int busy_frames = 0;
   int idle_cycles = 1;
+  int gap = 0;
+  int random_state = 3;
+  int gap_frames = 0;
   bit check_enable = 0;
 
   initial begin
@@ -35,24 +38,37 @@ module pme_ring_master
   endtask
 
   // One frame, out and back. Words change and are read at the falling edge, half a
-  // cycle away from the rising edge at which the block samples them.
+  // cycle away from the rising edge at which the block samples them. With a gap,
+  // 0 to gap idle cycles stand between the header and the data word.
   task automatic send_frame(input  logic [31:0] head,
                             input  logic [31:0] data,
                             output logic [31:0] head_back,
                             output logic [31:0] data_back);
+    int pause;
+    pause = gap > 0 ? int'($unsigned($random(random_state)) % (gap + 1)) : 0;
+    if (pause > 0)
+      gap_frames++;
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data  = head;
-    @(negedge ring_clk);
-    ring_in_data  = data;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data  = $urandom;
-    head_back = ring_out_data;
-    if (!ring_out_valid)
-      fail($sformatf("header %08h did not come back after two cycles", head));
-    @(negedge ring_clk);
-    data_back = ring_out_data;
+    for (int step = 1; step <= pause + 3; step++) begin
+      @(negedge ring_clk);
+
+      // Each word is back two cycles after it went in
+      if (step == 2) begin
+        head_back = ring_out_data;
+        if (!ring_out_valid)
+          fail($sformatf("header %08h did not come back after two cycles", head));
+      end
+      if (step == pause + 3) begin
+        data_back = ring_out_data;
+        if (!ring_out_valid)
+          fail($sformatf("data word %08h did not come back after two cycles", data));
+      end
+
+      ring_in_valid = step == pause + 1;
+      ring_in_data  = step == pause + 1 ? data : $urandom;
+    end
     frames++;
     if (head_back[HEADER_ERROR])
       busy_frames++;

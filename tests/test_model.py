@@ -133,6 +133,21 @@ def two_open_candidates_carry_guard():
 
 
 @test
+def carried_luhn_sum_decides_next_packet():
+    cases = gen_cases.carried_sum_cases(SHIPPED, random.Random(11))
+    sums = set()
+    for first, second in cases:
+        _, saved, _ = pme_model.scan_packet(SHIPPED, FlowState(), first.encode())
+        sums.add(saved.luhn_a)
+        right = gen_cases.masked_after(SHIPPED, saved, second.encode()).decode()
+        expect("*" in right, f"{first!r} then {second!r}: nothing masked in the second packet")
+        wrong = FlowState(saved.state, saved.attach, 1, saved.count, (saved.luhn_a + 4) % 10, saved.luhn_b)
+        got = gen_cases.masked_after(SHIPPED, wrong, second.encode()).decode()
+        expect(got != right, f"{first!r} then {second!r}: a sum off by four masks alike")
+    expect(sums == set(range(10)), f"carried sums {sorted(sums)}")
+
+
+@test
 def carried_card_and_identifier_at_packet_start():
     parts, _ = masked_flow(["x 4111 1111 ", "0123", "45678 ok"])
     expect(parts[2] == "***** ok", f"third packet gave {parts[2]!r}")
