@@ -423,7 +423,8 @@ Flow state
    * - 3:0
      - Luhn sum if the last digit is doubled
 
-A cleared flow holds 0 (the root, nothing carried).
+A cleared flow holds 0 (the root, nothing carried). With carry clear, the
+digit count and both Luhn sums are 0.
 
 Reset behaviour
 ---------------

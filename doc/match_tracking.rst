@@ -113,7 +113,8 @@ After the packet's last byte (address ``e``):
 2. A context in guard sends a guard span from the guard's first address to
    ``e``.
 3. The saved state gets the DFA state and attach. Carry is set when any
-   slot is active or the context is in guard. If it is in guard, or the
+   slot is active or the context is in guard; with carry clear, the count
+   and sums are 0. If it is in guard, or the
    active slots have different digit counts, the count is 31 and the sums
    0. Otherwise the count and sums are those of the active slots, which
    are equal because they began at the same digit. Counts are compared
