@@ -52,3 +52,15 @@ SIMULATE = $(SIM_EXE) sim --top $(1) -f $(2) --seed 1
 
 # Netlists with the kit's cell models run without specify blocks
 SIMULATE_GATES = $(SIMULATE) -nospecify
+
+# Overflow, wire length and routing violation lines of the router's logs
+ROUTE_SUMMARY = grep -hE 'GRT-9038|GRT-9010|GRT-0018|DRT-0199'
+
+# Clock tree of a partition: the tree builder spends skew on timing unless
+# the skew is bounded, and the port registers must stay near the mean arrival
+PARTITION_LAYOUT_VARS = CTS_ARGS="-max_skew 30 -max_slew 50"
+
+# Clock trees of the top: the skew bound is tighter than the partitions',
+# since the port registers, the flow-state memories and the partitions'
+# clock pins hang on one tree
+TOP_LAYOUT_VARS = CTS_ARGS="-max_skew 25 -max_slew 50"
