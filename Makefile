@@ -151,8 +151,11 @@ $(1)-equivalence:
 endef
 
 # Global route of the placed top, for its congestion map and the hops
-.PHONY: top-route top-congestion
+.PHONY: top-route do-top-route top-congestion
 top-route: top-place
+	$(MAKE) --no-print-directory do-top-route
+
+do-top-route:
 	$(call LAYOUT,flathead_pme) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/global_route.tcl \
 	  RUN_LOG_NAME_STEM=global_route ROUTE_GUIDES=$(BUILD_DIR)/flathead_pme/route.guide \
 	  ROUTE_CONGESTION=$(BUILD_DIR)/flathead_pme/congestion.rpt \
@@ -167,6 +170,202 @@ top-congestion: top-route
 $(eval $(call check_rules,lane,pme_lane))
 $(eval $(call check_rules,mask,pme_mask))
 $(eval $(call check_rules,top,flathead_pme))
+
+# Clock tree, routing, views and sign-off of a partition. These stages read
+# the level's route.mk, which adds their settings to its config.mk.
+ROUTE_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
+               PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
+               $(PARTITION_LAYOUT_VARS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/route.mk
+ROUTE_HOOKS  = flow/$(1)/config.mk flow/$(1)/route.mk $(wildcard flow/$(1)/route_*.tcl) \
+               $(wildcard flow/common/route/*) $($(1)_SDC) tools/tools.mk
+ROUTE_LOGS   = $(BUILD_DIR)/orfs/logs/asap7/$(1)/base
+
+define route_rules
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-route-picture
+.PHONY: do-$(1)-cts do-$(1)-route do-$(1)-final do-$(1)-views
+
+$(1)-cts: $(1)-place
+	@$(STAGE) $(1)-cts $(BUILD_DIR)/$(2)/stamps/cts \
+	  $$(call RESULTS,$(2))/3_place.odb $$(call ROUTE_HOOKS,$(2)) scripts/report_cts.tcl -- \
+	  $(MAKE) --no-print-directory do-$(1)-cts
+
+do-$(1)-cts:
+	$$(call ROUTE_LAYOUT,$(2)) do-cts
+	$$(call ROUTE_LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_cts.tcl \
+	  RUN_LOG_NAME_STEM=report_cts CTS_REPORT=$(BUILD_DIR)/$(2)/cts_timing.txt
+
+$(1)-route: $(1)-cts
+	@$(STAGE) $(1)-route $(BUILD_DIR)/$(2)/stamps/route \
+	  $$(call RESULTS,$(2))/4_cts.odb $$(call ROUTE_HOOKS,$(2)) -- \
+	  $(MAKE) --no-print-directory do-$(1)-route
+
+# Print the global route's overflow and the last count of routing violations
+do-$(1)-route:
+	$$(call ROUTE_LAYOUT,$(2)) do-grt
+	$(ROUTE_SUMMARY) $$(call ROUTE_LOGS,$(2))/5_1_grt.log | tail -3
+	$$(call ROUTE_LAYOUT,$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_SUMMARY) $$(call ROUTE_LOGS,$(2))/5_2_route.log | tail -1
+
+$(1)-final: $(1)-route
+	@$(STAGE) $(1)-final $(BUILD_DIR)/$(2)/stamps/final \
+	  $$(call RESULTS,$(2))/5_route.odb $$(call ROUTE_HOOKS,$(2)) scripts/report_route.tcl \
+	  scripts/write_gds.py -- \
+	  $(MAKE) --no-print-directory do-$(1)-final
+
+do-$(1)-final:
+	$$(call ROUTE_LAYOUT,$(2)) do-finish do-gds
+	$$(call ROUTE_LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_route.tcl \
+	  RUN_LOG_NAME_STEM=report_route ROUTE_REPORT=$(BUILD_DIR)/$(2)/route_timing.txt \
+	  FINAL_DEF=$(BUILD_DIR)/$(2)/final.def
+	cp $$(call RESULTS,$(2))/6_final.odb $(BUILD_DIR)/$(2)/final.odb
+	klayout -zz -r $(PROJECT_DIR)/scripts/write_gds.py -rd source=$$(call RESULTS,$(2))/6_final.gds \
+	  -rd target=$(BUILD_DIR)/$(2)/final.gds
+
+# The routed views replace the placed abstract's files, so they follow it
+$(1)-views: $(1)-final $(1)-abstract
+	@$(STAGE) $(1)-views $(BUILD_DIR)/$(2)/stamps/views \
+	  $(BUILD_DIR)/$(2)/final.odb $$($(2)_SDC) scripts/write_views.tcl \
+	  $(BUILD_DIR)/$(2)/stamps/abstract -- \
+	  $(MAKE) --no-print-directory do-$(1)-views
+
+do-$(1)-views:
+	mkdir -p $(BUILD_DIR)/$(2)/abstract
+	grep -hv set_driving_cell $$($(2)_SDC) > $(BUILD_DIR)/$(2)/abstract/views.sdc
+	for corner in slow fast typical; do \
+	  $$(call ROUTE_LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
+	    VIEW_SDC=$(BUILD_DIR)/$(2)/abstract/views.sdc VIEW_DIR=$(BUILD_DIR)/$(2)/abstract \
+	    || exit 1; \
+	done
+
+# A whole sign-off run takes over 20 minutes and much memory: one at a time
+$(1)-signoff: $(1)-views
+	signoff run signoff/$(2).toml --out $(BUILD_DIR)/signoff-$(2)
+
+$(1)-route-picture:
+	IMAGE_DEF=$(BUILD_DIR)/$(2)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/$(2)_route.png \
+	  IMAGE_PIXELS=$$($(2)_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
+endef
+
+$(eval $(call route_rules,lane,pme_lane))
+$(eval $(call route_rules,mask,pme_mask))
+
+# Clock tree, routing, merged layout and sign-off of the top. These stages
+# read flow/flathead_pme/route.mk, which adds their settings to config.mk,
+# and the merge takes the routed partitions' layouts.
+TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
+             PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) $(TOP_LAYOUT_VARS) \
+             DESIGN_CONFIG=$(PROJECT_DIR)/flow/flathead_pme/route.mk
+TOP_HOOKS  = flow/flathead_pme/config.mk flow/flathead_pme/route.mk flow/flathead_pme/clock_*.tcl \
+             $(wildcard flow/common/route/*.tcl) $(flathead_pme_SDC)
+TOP_LOGS   = $(BUILD_DIR)/orfs/logs/asap7/flathead_pme/base
+TOP_GDS    = $(BUILD_DIR)/pme_lane/final.gds $(BUILD_DIR)/pme_mask/final.gds
+
+.PHONY: top-cts top-detail-route top-final top-signoff top-route-picture
+.PHONY: do-top-cts do-top-detail-route do-top-final
+
+top-cts: top-place
+	@$(STAGE) top-cts $(BUILD_DIR)/flathead_pme/stamps/cts \
+	  $(call RESULTS,flathead_pme)/3_place.odb $(TOP_HOOKS) scripts/report_cts.tcl \
+	  scripts/report_top_clock.tcl -- \
+	  $(MAKE) --no-print-directory do-top-cts
+
+do-top-cts:
+	$(TOP_LAYOUT) do-cts
+	$(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_cts.tcl \
+	  RUN_LOG_NAME_STEM=report_cts CTS_REPORT=$(BUILD_DIR)/flathead_pme/cts_timing.txt
+	rm -f $(BUILD_DIR)/flathead_pme/clock_arrival.txt
+	for corner in slow fast; do \
+	  $(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_top_clock.tcl \
+	    RUN_LOG_NAME_STEM=report_top_clock_$$corner CORNERS=$$corner \
+	    CLOCK_REPORT=$(BUILD_DIR)/flathead_pme/clock_arrival.txt || exit 1; \
+	done
+
+top-detail-route: top-cts
+	@$(STAGE) top-detail-route $(BUILD_DIR)/flathead_pme/stamps/route \
+	  $(call RESULTS,flathead_pme)/4_cts.odb $(TOP_HOOKS) -- \
+	  $(MAKE) --no-print-directory do-top-detail-route
+
+do-top-detail-route:
+	$(TOP_LAYOUT) do-grt
+	$(ROUTE_SUMMARY) $(TOP_LOGS)/5_1_grt.log | tail -2
+	$(TOP_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_SUMMARY) $(TOP_LOGS)/5_2_route.log | tail -1
+
+top-final: top-detail-route lane-final mask-final
+	@$(STAGE) top-final $(BUILD_DIR)/flathead_pme/stamps/final \
+	  $(call RESULTS,flathead_pme)/5_route.odb $(TOP_HOOKS) $(TOP_GDS) scripts/report_route.tcl -- \
+	  $(MAKE) --no-print-directory do-top-final
+
+do-top-final:
+	$(TOP_LAYOUT) do-finish do-gds
+	$(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_route.tcl \
+	  RUN_LOG_NAME_STEM=report_route ROUTE_REPORT=$(BUILD_DIR)/flathead_pme/route_final.txt \
+	  FINAL_DEF=$(BUILD_DIR)/flathead_pme/final.def
+	cp $(call RESULTS,flathead_pme)/6_final.odb $(BUILD_DIR)/flathead_pme/final.odb
+	cp $(call RESULTS,flathead_pme)/6_final.gds $(BUILD_DIR)/flathead_pme/final.gds
+
+# A whole sign-off run of the top takes about 36 GB: never beside another
+top-signoff: top-final
+	signoff run signoff/flathead_pme.toml -j $(THREADS) --out $(BUILD_DIR)/signoff-top
+
+# Sign-off's supply sources at the bumps, from the top's M9 straps
+.PHONY: top-bumps
+top-bumps:
+	BUMP_LEFS="$(IMAGE_LEFS)" BUMP_DEF=$(BUILD_DIR)/flathead_pme/final.def \
+	  BUMP_TOML=$(PROJECT_DIR)/signoff/flathead_pme.bumps.toml \
+	  openroad -no_init -exit $(PROJECT_DIR)/signoff/flathead_pme_bumps.tcl
+
+top-route-picture:
+	IMAGE_DEF=$(BUILD_DIR)/flathead_pme/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/flathead_pme_route.png \
+	  IMAGE_PIXELS=$(flathead_pme_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
+
+# Flat timing across the hierarchy in both modes at both corners: each
+# level's final netlist and each instance's parasitics under its path,
+# taken from a level's sign-off run where one has left both, else from its
+# flow. Report and log: build/flathead_pme/flat/MODE_CORNER.*
+FLAT_DIR     = $(BUILD_DIR)/flathead_pme/flat
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs    = $(foreach vt,R L SL,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_, \
+                 AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                 OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
+               $(addprefix $(FLAT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib \
+                 fakeram7_256x32.lib fakeram7_256x34.lib)
+flat_signoff = $(BUILD_DIR)/signoff-$(if $(filter flathead_pme,$(1)),top,$(1))
+flat_sources = $(and $(wildcard $(call flat_signoff,$(1))/layout/final.v), \
+                 $(wildcard $(call flat_signoff,$(1))/parasitics/SS.spef))
+flat_netlist = $(if $(call flat_sources,$(1)),$(call flat_signoff,$(1))/layout/final.v, \
+                 $(call RESULTS,$(1))/6_final.v)
+flat_spef    = $(if $(call flat_sources,$(1)),$(call flat_signoff,$(1))/parasitics/$(2).spef, \
+                 $(call RESULTS,$(1))/6_final.spef)
+flat_paths   = - $(call flat_spef,flathead_pme,$(1)) \
+               $(foreach lane,0 1 2 3,u_lane$(lane) $(call flat_spef,pme_lane,$(1))) \
+               u_mask $(call flat_spef,pme_mask,$(1))
+
+define flat_run
+	@echo "flat timing: $(1) mode, $(2) corner"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
+	  FLAT_NETLISTS="$(foreach level,flathead_pme pme_lane pme_mask,$(call flat_netlist,$(level)))" \
+	  FLAT_PARASITICS="$(call flat_paths,$(2))" \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^flat timing: setup' $(FLAT_DIR)/$(1)_$(2).log
+endef
+
+.PHONY: flat-timing do-flat-timing
+flat-timing: top-final
+	$(MAKE) --no-print-directory do-flat-timing
+
+do-flat-timing:
+	mkdir -p $(FLAT_DIR)
+	$(call flat_run,func,SS)
+	$(call flat_run,func,FF)
+	$(call flat_run,shift,SS)
+	$(call flat_run,shift,FF)
 
 # Continuous integration: the lane from a clean build through placement,
 # then its checks and the RTL check of the placed netlist, all of them run
@@ -212,8 +411,60 @@ early:
 # Everything CI runs, each part run even when an earlier one fails
 ci:
 	status=0; \
-	for target in model-test function mutants ci-flow mask-synth top-synth early; do \
+	for target in model-test function mutants xprop-check latency-check ci-flow lane-scan-check mask-synth top-synth early; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Own checks: scan shift through each level's netlist, unknown control
+# outputs in four states, and the restore latency bound
+CHECKS_DIR  = $(BUILD_DIR)/checks
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_STAGE ?= 3_place
+XPROP_FILES = $(sort $(wildcard tb/models/*.v)) $(flathead_pme_RTL) tb/pme_tb_pkg.sv \
+              tb/pme_ring_master.sv tests/xprop/xprop_tb.sv
+
+define scan_rules
+.PHONY: $(1)-scan-check
+$(1)-scan-check:
+	rm -rf $(CHECKS_DIR)/scan/$(2)
+	mkdir -p $(CHECKS_DIR)/scan/$(2)
+	$$(call LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_scan_netlist.tcl \
+	  RUN_LOG_NAME_STEM=scan_netlist CHECK_DB=$$(call RESULTS,$(2))/$$(SCAN_STAGE).odb \
+	  SCAN_NETLIST=$(CHECKS_DIR)/scan/$(2)/netlist.v
+	python3 tests/scan/scan_check.py $(CHECKS_DIR)/scan/$(2) --cells $(CELL_MODELS) \
+	  --boxes "$$($(2)_BOXES)" \
+	  --simulate "$$(call SIMULATE_GATES,scan_shift_tb,$(CHECKS_DIR)/scan/$(2)/files.f)"
+endef
+
+$(eval $(call scan_rules,lane,pme_lane))
+$(eval $(call scan_rules,mask,pme_mask))
+$(eval $(call scan_rules,top,flathead_pme))
+
+.PHONY: scan-check xprop-check latency-check own-checks
+scan-check:
+	status=0; \
+	for level in lane mask top; do \
+	  $(MAKE) --no-print-directory $$level-scan-check || status=1; \
+	done; \
+	exit $$status
+
+xprop-check:
+	mkdir -p $(CHECKS_DIR)/xprop
+	printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(XPROP_FILES)) > $(CHECKS_DIR)/xprop/files.f
+	cd $(CHECKS_DIR)/xprop && $(PROJECT_DIR)/scripts/run_check.sh xprop simulation.log 'XPROP PASS' \
+	  $(call SIMULATE,xprop_tb,files.f)
+
+latency-check:
+	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency \
+	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
+
+# Every own check, each run even when an earlier one fails
+own-checks:
+	status=0; \
+	for target in scan-check xprop-check latency-check; do \
+	  echo "own-checks: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

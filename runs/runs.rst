@@ -4,11 +4,14 @@ Runs
 Every level has been taken through synthesis, floorplan, scan swap and
 stitching, and placement with post-placement timing repair. The top has
 also been routed globally, to read its congestion and its longest hops.
-Nothing has yet been through clock tree synthesis, so all timing below is
-with ideal clocks at SS (0.63 V, 100 C) and FF, with 5% OCV, 10% on the
-memories' typical-only views, 30 ps setup and 8 ps hold uncertainty, and
-wires estimated from placement or from the global routes. Figures that rest
-on the memories' views are estimates.
+The two partitions have been taken on through the clock tree, routing,
+fill and the GDS, and through whole sign-off runs (:doc:`partition_route`).
+Timing at placement and global route is with ideal clocks at SS (0.63 V,
+100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
+setup and 8 ps hold uncertainty, and wires estimated from placement or from
+the global routes. Routed timing is the sign-off runs', with propagated
+clocks and extracted wires. Figures that rest on the memories' views are
+estimates.
 
 Synthesized netlists
 --------------------
@@ -62,7 +65,7 @@ Layout runs
      - Hold WNS FF (ps)
      - Route overflow (gcell edges)
      - DRC
-     - Cells, taps apart
+     - Cells, taps and fill apart (cell area)
      - Record
    * - lane, 84.94 x 158.22 um, 8 slots
      - placement
@@ -127,10 +130,33 @@ Layout runs
      - not routed
      - 19,127
      - :doc:`top_pocket`
+   * - lane, 11 slots, 36 chains, RTL of ``ab20b58``
+     - GDS, sign-off
+     - +65.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 23,907 (3,855.6 um2)
+     - :doc:`pme_lane_signoff`
+   * - mask, RTL of ``2af6135``
+     - GDS, sign-off
+     - +44.1
+     - 0
+     - +9.0
+     - 4, a track over the reserve
+     - 0
+     - 23,612 (3,877.4 um2)
+     - :doc:`pme_mask_signoff`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
 and the top's routed timing and hops ``build/flathead_pme/route_timing.txt``.
+A routed partition's reports are ``build/LEVEL/cts_timing.txt`` and
+``build/LEVEL/route_timing.txt``, its layout ``build/LEVEL/final.def`` and
+``final.gds``, and its sign-off report ``build/signoff-LEVEL/report.json``.
+The routed partitions are pictured in ``pme_lane_route.png`` and
+``pme_mask_route.png``.
 
 Checks
 ------

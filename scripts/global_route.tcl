@@ -23,8 +23,9 @@ foreach corner {slow fast} {
 puts $out [format "setup tns %.1f ps" [total_negative_slack -max]]
 
 # Longest hops: the wire that each endpoint's worst path runs through, from
-# driver to load, added over its nets; a block's own arcs add nothing. Scan
-# paths are left out, since they shift at 10 ns.
+# driver to load, added over its nets, and the distance between its two
+# ends; a block's own arcs add nothing. Scan paths are left out, since they
+# shift at 10 ns.
 proc pin_centre {pin} {
   set object [lindex [sta::sta_to_db_pin $pin] 0]
   if {$object eq "" || $object eq "NULL"} {
@@ -41,7 +42,8 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   set length 0
   set previous ""
   set previous_owner ""
-  foreach point [get_property $path points] {
+  set points [get_property $path points]
+  foreach point $points {
     set pin [get_property $point pin]
     set owner [get_full_name [get_cells -quiet -of_objects $pin]]
     set centre [pin_centre $pin]
@@ -59,12 +61,19 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   if {[regexp {scan_(in|out)|/SI$} "$start $end"]} {
     continue
   }
-  lappend hops [list [expr {$length / double($dbu)}] [get_property $path slack] $start $end]
+  set first [pin_centre [get_property [lindex $points 0] pin]]
+  set last [pin_centre [get_property [lindex $points end] pin]]
+  set direct 0
+  if {$first ne "" && $last ne ""} {
+    set direct [expr {abs([lindex $first 0] - [lindex $last 0]) + abs([lindex $first 1] - [lindex $last 1])}]
+  }
+  lappend hops [list [expr {$length / double($dbu)}] [expr {$direct / double($dbu)}] \
+    [get_property $path slack] $start $end]
 }
-puts $out "longest functional hops: wire length, slack, start, end"
+puts $out "longest functional hops: wire length, distance between the ends, slack, start, end"
 foreach hop [lrange [lsort -real -decreasing -index 0 $hops] 0 24] {
-  lassign $hop length slack start end
-  puts $out [format "%7.1f um %7.1f ps  %s -> %s" $length $slack $start $end]
+  lassign $hop length direct slack start end
+  puts $out [format "%7.1f um %7.1f um %7.1f ps  %s -> %s" $length $direct $slack $start $end]
 }
 close $out
 

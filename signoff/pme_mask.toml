@@ -41,3 +41,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# Span record fields the bitmap does not need
+[[allow]]
+what = "unread_input"
+names = ["span0_data[36]", "span0_data[37]", "span1_data[36]", "span1_data[37]",
+         "span2_data[36]", "span2_data[37]", "span3_data[36]", "span3_data[37]"]
+reason = "the record's kind field (card, identifier, guard, open at packet end) travels with every span for the record format, and the bitmap patch masks every kind alike"

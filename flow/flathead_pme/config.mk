@@ -60,6 +60,7 @@ export TNS_END_PERCENT               = 100
 export SCAN_CHAIN_FIRST              = 30
 export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk ring_clk
 export SCAN_EXCLUDE                  = *_sync.stage1* *_sync.q*
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # Inputs bounded by set_max_delay in place of an input delay

@@ -64,22 +64,44 @@ foreach inst $row {
   set x [expr {$x + $width + $channel}]
 }
 
-# Flow-state macros: four facing pairs in the middle of the pocket, standing
-# across the band, each pair sharing its pin channel. Pairs stand back to
-# back, since rows under 14 um between macros get no taps.
+# Flow-state macros: two groups of two facing pairs, one group flush with
+# each side of the pocket, standing across the band, each pair sharing its
+# pin channel. Under a macro only M6 runs horizontally above the band's
+# lower 20 um, so the middle of the pocket is left free of macros: there the
+# dispatcher's logic and the wires that cross the pocket keep every
+# horizontal layer over the pocket's full height. Pairs stand back to back,
+# and the groups flush with the pocket's sides, since rows under 14 um
+# between macros get no taps.
 lassign [size_of [lindex $flow_state 0]] macro_width macro_height
 set pair_channel 14.04
-set pair_gap 0.0
-set group_width [expr {8 * $macro_width + 4 * $pair_channel + 3 * $pair_gap}]
-set x [expr {$mask_x + ($mask_width - $group_width) / 2.0}]
+set group_width [expr {4 * $macro_width + 2 * $pair_channel}]
 set y [expr {$pocket - $macro_height - 2.16}]
+set group_left [list $mask_x [expr {$mask_x + $mask_width - $group_width}]]
 foreach {west east} $flow_state {
+  set index [lsearch $flow_state $west]
+  set x [lindex $group_left [expr {$index / 4}]]
+  if {$index % 4 == 2} {
+    set x [expr {$x + 2 * $macro_width + $pair_channel}]
+  }
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   set x [expr {$x + $macro_width + $pair_channel}]
   place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0
-  set x [expr {$x + $macro_width + $pair_gap}]
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM
+}
+
+# Keep the placer's logic a little away from the groups' inner sides, where
+# the wires that cross the groups on M6 come down into the pocket's middle.
+# The blockages are soft, so repair buffers may still stand there.
+set landing 5.0
+set bottom [expr {round($y * $dbu)}]
+set top [expr {round(($y + $macro_height) * $dbu)}]
+set inner_west [expr {[lindex $group_left 0] + $group_width}]
+set inner_east [lindex $group_left 1]
+foreach {x0 x1} [list $inner_west [expr {$inner_west + $landing}] [expr {$inner_east - $landing}] $inner_east] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $bottom \
+    [expr {round($x1 * $dbu)}] $top]
+  $blockage setSoft
 }
 
 # Keep cells out of the channels and the margins beside and above the

@@ -1,0 +1,25 @@
+# Top level clock tree and route settings
+
+include $(PROJECT_DIR)/flow/flathead_pme/config.mk
+
+export LEVEL_SDC_FILES = $(PROJECT_DIR)/constraints/flathead_pme.sdc
+
+# Clock tree. The flow-state memories come off the clock net before the
+# tree and hang on the register tree after it; timing is repaired in the
+# post-tree hook, against the constraints with the tree's latencies.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_pre.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock_post.tcl
+export SHARED_POST_CTS_TCL    = $(COMMON_DIR)/route/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
+
+# Routing, with antenna repair after each router
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report with the flow's own drop analysis
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report_pre.tcl
+
+# Layout merged with the routed partitions
+export ADDITIONAL_GDS = $(BUILD_DIR)/pme_lane/final.gds $(BUILD_DIR)/pme_mask/final.gds

@@ -1,0 +1,43 @@
+name,figure,value
+pme_lane,bench_after_reset_bytes_per_cycle,3.954
+pme_lane,bench_after_reset_bytes_per_cycle_from_ns,130504
+pme_lane,bench_after_reset_bytes_per_cycle_to_ns,142644
+pme_lane,bench_payload_bytes_per_cycle,3.968
+pme_lane,bench_payload_bytes_per_cycle_from_ns,128944
+pme_lane,bench_payload_bytes_per_cycle_to_ns,141040
+pme_lane,bench_random_flow_bytes_per_cycle,2.005
+pme_lane,bench_random_flow_bytes_per_cycle_from_ns,135536
+pme_lane,bench_random_flow_bytes_per_cycle_to_ns,159478
+pme_lane,cell_area_um2,3855.56
+pme_lane,core_area_um2,13853.4
+pme_lane,die_area_um2,14398.1
+pme_lane,excepted_endpoints,0
+pme_lane,exceptions,1
+pme_lane,hold_slack_ns,0.006045
+pme_lane,period_ns,1
+pme_lane,power_mw,34.6284
+pme_lane,setup_slack_ns,0.065244
+pme_lane,synth_cells,20197
+pme_lane,timed_endpoints,33122
+pme_lane,wire_length_um,144451
+pme_mask,bench_after_reset_bytes_per_cycle,3.954
+pme_mask,bench_after_reset_bytes_per_cycle_from_ns,130504
+pme_mask,bench_after_reset_bytes_per_cycle_to_ns,142644
+pme_mask,bench_payload_bytes_per_cycle,3.968
+pme_mask,bench_payload_bytes_per_cycle_from_ns,128944
+pme_mask,bench_payload_bytes_per_cycle_to_ns,141040
+pme_mask,bench_random_flow_bytes_per_cycle,2.005
+pme_mask,bench_random_flow_bytes_per_cycle_from_ns,135536
+pme_mask,bench_random_flow_bytes_per_cycle_to_ns,159478
+pme_mask,cell_area_um2,3877.39
+pme_mask,core_area_um2,31413
+pme_mask,die_area_um2,32216.3
+pme_mask,excepted_endpoints,0
+pme_mask,exceptions,1
+pme_mask,hold_slack_ns,0.008952
+pme_mask,period_ns,1
+pme_mask,power_mw,54.4355
+pme_mask,setup_slack_ns,0.044069
+pme_mask,synth_cells,19485
+pme_mask,timed_endpoints,33680
+pme_mask,wire_length_um,273672

@@ -1,0 +1,109 @@
+# Flat timing across the hierarchy
+
+# One mode and one corner a session (FLAT_MODE, FLAT_CORNER). The top's and
+# the partitions' final netlists are linked into one design, and each
+# instance's parasitics are read under its own path, so that every path,
+# inside a partition or across its edge, is timed with extracted wires.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+puts "flat timing: $mode mode, $corner corner"
+
+# Read the cells and memories of the corner, never the partitions' views
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# Link the netlists
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design flathead_pme
+
+# Read the top's constraints against the built trees
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# Read each level's parasitics under its path
+foreach {path spef} $::env(FLAT_PARASITICS) {
+  puts "flat timing: parasitics of [expr {$path eq "-" ? "the top" : $path}] from $spef"
+  if {$path eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $path $spef
+  }
+}
+
+# Level of a pin: the partition instance that holds it, or the top
+proc level_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_lane\d|u_mask)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc worst {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+set out [open $report w]
+puts $out "flat timing, $mode mode, $corner corner"
+puts $out "setup worst slack [worst max] ps, hold worst slack [worst min] ps"
+puts $out "setup tns [format %.1f [total_negative_slack -max]] ps"
+
+# Clock arrival at the registers of each level, which shows how the top's
+# tree meets the partitions' own trees
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] is_macro]} {
+    continue
+  }
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  dict lappend arrivals [level_of $pin] $arrival
+}
+foreach level [lsort [dict keys $arrivals]] {
+  set values [dict get $arrivals $level]
+  puts $out [format "clk at %-7s registers: %5d, mean %.1f ps, earliest %.1f, latest %.1f" $level \
+    [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Worst paths whose ends lie in different levels
+foreach {kind delay} {setup max hold min} {
+  set crossing {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set from [level_of $start]
+    set to [level_of $end]
+    if {$from ne $to} {
+      lappend crossing [list [get_property $path slack] $from $to [get_full_name $start] [get_full_name $end]]
+    }
+  }
+  puts $out "$kind: [llength $crossing] endpoints reached across a partition edge, worst first"
+  foreach entry [lrange [lsort -real -index 0 $crossing] 0 14] {
+    lassign $entry slack from to start end
+    puts $out [format "  %8.1f ps  %-7s -> %-7s  %s -> %s" $slack $from $to $start $end]
+  }
+}
+close $out
+
+# The worst paths in full
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 >> $report
+
+set summary [open $report]
+for {set line 0} {$line < 3 && [gets $summary text] >= 0} {incr line} {
+  puts "flat timing: $text"
+}
+close $summary
