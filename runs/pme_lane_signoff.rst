@@ -41,7 +41,9 @@ against a bar of 85%, and stands in ``signoff/pending``::
    OPEN  mutants      1 of 2 items passed, 1102 s
    SIGNOFF FAIL pme_lane (not signed off): 25 passed; failed: gatesim; open: mutants
 
-LANE_FINAL_RUN
+With that row removed, the only miss of this run that is not pending is
+gone, so the next whole run is expected to end OPEN on the mutation score.
+That run has not been made yet.
 
 Figures
 -------

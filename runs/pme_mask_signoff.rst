@@ -28,7 +28,13 @@ read::
 
 They are the kind field of the four span records, which the bitmap patch
 does not need. Either the RTL reads them or the configuration lists them
-with that reason. Both misses stand in ``signoff/pending``.
+with that reason.
+
+Since this run the bench keeps the design's assertions off until its reset
+has acted, which made all 22 netlist runs of the lane pass, and the
+configuration lists the eight inputs under ``[[allow]]``. A second whole
+run of the mask partition with both changes had not finished when this
+record was written.
 
 Figures
 -------
