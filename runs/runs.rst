@@ -170,16 +170,22 @@ Checks
      - RTL check of the placed netlist
    * - ``pme_lane``
      - pass
-     - fail: chains of 1,603 and 1,604 flops (:doc:`scan_chains`)
+     - pass: six chains of 1,069 flops, SLVT 0.1%
      - equivalent, with ``scan_en`` held at 0
    * - ``pme_mask``
      - pass
-     - fail: chains of 1,541 flops
-     - not run
+     - pass: six chains of at most 1,028 flops
+     - not run by the flow; sign-off's equivalence and RTL checks pass
    * - ``flathead_pme``
-     - fail: no input delay on ``rst_n`` and ``ring_rst_n``
-     - fail: chains 20 to 22 of 1,598 and 1,599 flops
+     - pass, with ``rst_n`` and ``ring_rst_n`` bounded by ``set_max_delay``
+     - pass: chains 30 to 34 of at most 960 flops and 35 of 206, SLVT 4.0%,
+       channels 7.97 to 8.02 um
      - not run
+
+The partitions' rows are the placed databases of :doc:`placement_scan36`,
+and the top's is its placement with the band stages under their lanes
+(:doc:`top_band_stages`), checked with ``make lane-check mask-check
+top-check`` and ``make lane-equivalence``.
 
 The floorplan check was seen to fail on a broken database
 (:doc:`check_floorplan_bad_input`).
