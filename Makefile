@@ -468,3 +468,15 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Every level from its sources to GDS, its whole sign-off run, flat timing
+# and the own checks on the routed netlists; outside CI, one run at a time
+.PHONY: signoff
+signoff:
+	status=0; \
+	for target in lane-signoff mask-signoff top-signoff flat-timing; do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
+	exit $$status
