@@ -77,9 +77,9 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The lane's placed timing report under runs/, which names the path and
        its slack at SS. ``+test=workload`` shows a rate that a five-cycle
        loop cannot reach.
-     - Met after placement with 135 ps of slack (784.8 ps arrival, ideal
-       clock, typical-only SRAM views, an estimate); the throughput run
-       shows a byte a cycle per lane. Signed-off timing is open
+     - Met: 130.3 ps of setup slack at SS on the routed lane, and the
+       lane's whole sign-off run passes slack (estimates, typical-only
+       SRAM views). The throughput run shows a byte a cycle per lane
    * - R5
      - With ``ENABLE`` clear, a table write lands in the 9 cycles between one
        flow's write-back and the restore of its next packet, which is then
@@ -158,7 +158,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        bump per rail on a 50 um pitch. The drop is shared out as 0.5% in
        each partition and 2.5% at the top.
      - The first IR run at every level, which records the drop on each rail.
-     - Open, no IR run yet, since the top's grid is not built
+     - Partly: the partitions drop 0.35% (lane) and 0.47% (mask) against
+       their 0.5% share in their sign-off runs. The top's run has no
+       recorded result yet
    * - R11
      - The flow-table macros, 42 um tall, do not fit in the 20 um of pocket
        above the band.
@@ -167,9 +169,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        only, and the band's wires pass over them on M6.
      - The floorplan picture and the top's global-route congestion map under
        runs/.
-     - Partly: the pocket is 63.7 um tall with the flow-state macros
-       across the band (floorplan picture); global route still overflows
-       on 36 gcell edges in the pocket
+     - Partly: the flow-state macros stand as two groups at the pocket's
+       sides across the band (floorplan picture). Global route of the top
+       still overflowed on 12 gcell edges after the clock tree
    * - R12
      - The table bus from the ring node at the west end to lane 3 is about
        550 um long.
@@ -178,8 +180,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        registered once in the band.
      - The top's placed timing report under runs/, with the longest
        top-level hops and their slack.
-     - Open: the longest hops are 350 to 520 um with at least 213 ps of
-       slack at global route; the plan's 300 um is not reached
+     - Open: after moving the band stages under their lanes the longest
+       hops are 307 to 379 um, with positive slack; the plan's 300 um is
+       not reached
    * - R13
      - The 8-bit label identifies a state only if no two states with labelled
        edges share a base modulo 1,024.
