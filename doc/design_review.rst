@@ -171,7 +171,8 @@ run, and a cover that does not exist yet is marked open with the reason.
        runs/.
      - Partly: the flow-state macros stand as two groups at the pocket's
        sides across the band (floorplan picture). Global route of the top
-       still overflowed on 12 gcell edges after the clock tree
+       still overflowed on 5 gcell edges after the clock tree, each by one
+       track; the detailed route of the top finished with no violation
    * - R12
      - The table bus from the ring node at the west end to lane 3 is about
        550 um long.

@@ -109,6 +109,12 @@ lane and 1,532 in the mask partition over the tree and global route stages.
 The lane's one memory-to-memory path, from the associated entry to copy 1's
 address, keeps 130.3 ps of setup slack at SS after routing.
 
+The merged GDS carries the date of each merge, so every rebuild of the
+same layout gave a new file, while a sign-off run of the top asks for each
+partition's own run on the same GDS. The final stage therefore writes the
+GDS again without dates (``scripts/write_gds.py``), and two rebuilds of the
+lane then gave the same file.
+
 Each level's reports are ``build/LEVEL/cts_timing.txt`` and
 ``build/LEVEL/route_timing.txt``. Its routed database, DEF and GDS are
 ``build/LEVEL/final.odb``, ``final.def`` and ``final.gds``, and its views

@@ -37,11 +37,13 @@ placement overflowed 491 edges, and soft blockages over the macros' pin
 channels 112. Lowering the routing margin on M4 to M7 left 9 edges, because
 the placer reads the same margin, and was dropped.
 
-::
+The congestion reports of the global route before, after, and after the
+clock tree (``5_1_grt.log``), each with the totals of resource, demand,
+usage and the overflowing edges::
 
-   before  Total  6513385  841799  12.92%  4 / 0 / 72
-   after   Total  6509013  905589  13.91%  3 / 0 / 17
-   after the clock tree (5_1_grt)   3 / 0 / 12
+   Total          6513385        841799           12.92%             4 /  0 / 72
+   Total          6509013        905589           13.91%             3 /  0 / 17
+   Total          6509024        927962           14.26%             2 /  0 /  5
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +89,7 @@ whole south edge (``span0_data`` from 192 to 370 um). With the pins of
 lanes 0 and 1 at the west end of that edge and those of lanes 2 and 3 at the
 east end, these hops would fall to about 250 um.
 
-Open: 17 edges overflow at placement and 12 after the clock tree, each by
+Open: 17 edges overflow at placement and 5 after the clock tree, each by
 one track, all at the groups' pin channels and the pocket's west door; the
 detailed router finished with no violation. The overflow moved by up to
 ten edges between runs that differed only in the partitions' views, so it
