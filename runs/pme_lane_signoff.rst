@@ -4,8 +4,11 @@ Scan lane sign-off
 The routed lane (``build/pme_lane/final.def`` and ``final.gds``, made by
 ``make lane-views`` as :doc:`partition_route` describes) went through three
 whole sign-off runs, ``signoff run signoff/pme_lane.toml --out
-build/signoff-pme_lane``, of 21 to 27 minutes each, on the same layout.
-Every layout, timing and logic check passed in all of them.
+build/signoff-pme_lane``, on the same layout. The GDS was written again
+without dates after the first (:doc:`partition_route`). Every layout,
+timing and logic check passed in all three. The runs took 27 and 21
+minutes alone, and 49 minutes with ``-j 4`` beside a run of the top. A
+fourth run was stopped part way when the GDS step changed.
 
 The first run failed on three checks that the layout does not decide::
 
@@ -41,15 +44,21 @@ against a bar of 85%, and stands in ``signoff/pending``::
    OPEN  mutants      1 of 2 items passed, 1102 s
    SIGNOFF FAIL pme_lane (not signed off): 25 passed; failed: gatesim; open: mutants
 
-With that row removed, the only miss of this run that is not pending is
-gone, so the next whole run is expected to end OPEN on the mutation score.
-That run has not been made yet.
+The third run, ``signoff run signoff/pme_lane.toml -j 4 --out
+build/signoff-pme_lane``, with that row removed, ends open on the mutation
+score alone, and its figures match the recorded ones::
+
+   PASS  gatesim      22 of 22 items passed, 2340 s
+   OPEN  mutants      1 of 2 items passed, 2930 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN pme_lane (not signed off): 27 passed; open: mutants
 
 Figures
 -------
 
 Timing is from the sign-off runs' own extraction, with propagated clocks,
-one corner a session; the three runs gave the same figures. Paths that
+one corner a session; all three runs gave the same figures. Paths that
 touch the memories rest on their typical-only views and are estimates.
 
 .. list-table::

@@ -2,10 +2,11 @@ Runs
 ====
 
 Every level has been taken through synthesis, floorplan, scan swap and
-stitching, and placement with post-placement timing repair. The top has
-also been routed globally, to read its congestion and its longest hops.
-The two partitions have been taken on through the clock tree, routing,
-fill and the GDS, and through whole sign-off runs (:doc:`partition_route`).
+stitching, and placement with post-placement timing repair. The two
+partitions have been taken on through the clock tree, routing, fill and the
+GDS, and through whole sign-off runs (:doc:`partition_route`). So has the
+top, with its GDS merged with the partitions' (:doc:`top_signoff`), and the
+whole block has been timed flat across its levels (:doc:`top_flat_timing`).
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
@@ -130,8 +131,8 @@ Layout runs
      - not routed
      - 19,127
      - :doc:`top_pocket`
-   * - lane, 11 slots, 36 chains, RTL of ``ab20b58``
-     - GDS, sign-off
+   * - lane, 11 slots, 36 chains, RTL of ``ab20b58``, flow of ``aadf86b``
+     - GDS, sign-off open on the mutation score
      - +65.2
      - 0
      - +6.0
@@ -139,8 +140,8 @@ Layout runs
      - 0
      - 23,907 (3,855.6 um2)
      - :doc:`pme_lane_signoff`
-   * - mask, RTL of ``2af6135``
-     - GDS, sign-off
+   * - mask, RTL of ``2af6135``, flow of ``aadf86b``
+     - GDS, signed off
      - +44.1
      - 0
      - +9.0
@@ -148,6 +149,24 @@ Layout runs
      - 0
      - 23,612 (3,877.4 um2)
      - :doc:`pme_mask_signoff`
+   * - top, macros at the pocket's sides, band stages under their lanes
+     - global route
+     - +14.0 routed
+     - 0
+     - +9.3 routed
+     - 17
+     - not routed
+     - 19,671
+     - :doc:`top_band_stages`
+   * - top, same placement, scan enable repaired in the shift mode
+     - GDS, sign-off
+     - +103.5
+     - 0
+     - +7.2
+     - 5 after the clock tree, a track over the reserve
+     - 0
+     - 28,194 (3,786.6 um2)
+     - :doc:`top_signoff`, :doc:`top_flat_timing`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,

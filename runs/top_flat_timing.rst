@@ -5,10 +5,9 @@ Flat timing across the hierarchy
 mask partition's, reads each level's extracted parasitics under its
 instance path (``read_spef -path u_lane0`` and so on), reads the top's
 constraints against the built trees, and times the whole block, one mode and
-one corner a session. The lane's and the mask partition's netlists and
-parasitics were their sign-off runs'; the top's were the flow's final
-extraction. Partition-internal paths are timed by the top's clocks, with no
-boundary model in between.
+one corner a session. Every level's netlist and parasitics were those of its
+latest sign-off run (:doc:`top_signoff` for the top). Partition-internal
+paths are timed by the top's clocks, with no boundary model in between.
 
 .. list-table::
    :header-rows: 1
@@ -22,42 +21,44 @@ boundary model in between.
    * - func, SS
      - +84.5 ps
      - 0
-     - +27.6 ps
-     - +136.4 ps
-     - +55.9 ps
+     - +27.8 ps
+     - +138.2 ps
+     - +45.8 ps
    * - func, FF
-     - +255.6 ps
+     - +258.2 ps
      - 0
-     - +7.9 ps
-     - +484.8 ps
-     - +34.6 ps
+     - +7.3 ps
+     - +471.8 ps
+     - +29.9 ps
    * - shift, SS
-     - -2375.9 ps
-     - -38,538 ns
-     - +27.6 ps
-     - -1830.9 ps
-     - +55.9 ps
+     - -2350.3 ps
+     - -37,872 ns
+     - +27.8 ps
+     - -1819.3 ps
+     - +45.8 ps
    * - shift, FF
-     - -937.6 ps
-     - -8,793 ns
-     - +7.9 ps
-     - -636.0 ps
-     - +34.6 ps
+     - -929.1 ps
+     - -8,614 ns
+     - +7.3 ps
+     - -633.3 ps
+     - +29.9 ps
 
+The worst functional setup path lies inside lane 3 (``u_loop.event_digit``
+to ``u_track.slot_ring``), and the worst hold path at the top's ring input.
 The worst paths across a partition edge, from ``build/flathead_pme/flat``::
 
-   func SS setup  136.4 ps  u_mask  -> top      u_mask/u_egress.egr_valid$_DFF_P_/QN -> u_egress.fifo_entry[2][135]$_DFFE_PP_/D
-   func SS hold    55.9 ps  u_lane1 -> top      u_lane1/fetch_ctx[0]$_DFF_P_/QN -> u_band1.fetch_ctx[0]$_DFF_P_/D
-   func FF hold    34.6 ps  u_lane1 -> top      u_lane1/fetch_ctx[0]$_DFF_P_/QN -> u_band1.fetch_ctx[0]$_DFF_P_/D
-   func FF hold    43.1 ps  top     -> u_lane2  u_band2.lane_tbl_wdata[30]$_DFF_P_/QN -> u_lane2/tbl_wdata_q[30]$_DFF_P_/D
-   shift SS setup -1830.9 ps  top   -> u_lane0  scan_en -> u_lane0/u_loop.root_entry[25]$_DFF_P_/SE
+   func SS setup  138.2 ps  u_mask  -> top      u_mask/u_egress.egr_valid$_DFF_P_/QN -> u_egress.fifo_entry[0][82]$_DFFE_PP_/D
+   func SS hold    45.8 ps  u_lane1 -> top      u_lane1/save_state[31]$_DFF_P_/QN -> u_band1.save_state[31]$_DFF_P_/D
+   func FF hold    29.9 ps  u_lane1 -> top      u_lane1/save_state[31]$_DFF_P_/QN -> u_band1.save_state[31]$_DFF_P_/D
+   func FF hold    37.7 ps  top     -> u_lane2  scan_in[15] -> u_lane2/u_track.track_ring[1][67]$_DFF_P_/SI
+   shift SS setup -1819.3 ps  top   -> u_lane0  scan_en -> u_lane0/u_loop.root_entry[25]$_DFF_P_/SE
 
 The top's tree meets the lanes' own trees within 30 ps at SS. The mask
 partition's registers are clocked 65 ps ahead of the top's on average: its
 view gives an insertion delay from 164 to 245 ps at SS, the tree builder
 balanced its clock pin to the larger figure, and most of its registers sit
 near the smaller. No path misses by it, and the paths between the top and
-the mask partition keep +136 ps of setup.
+the mask partition keep +138 ps of setup.
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +68,17 @@ the mask partition keep +136 ps of setup.
      - Spread, SS
      - Mean arrival, FF
    * - Top (4,812)
-     - 502.8 ps
-     - 485.0 to 542.3 ps
-     - 288.7 ps
+     - 505.4 ps
+     - 488.4 to 546.1 ps
+     - 291.0 ps
    * - ``u_lane0`` to ``u_lane3`` (6,534 each)
-     - 474.7 to 514.8 ps
-     - 17.2 ps within a lane
-     - 283.5 to 306.5 ps
+     - 476.7 to 522.5 ps
+     - 17.3 ps within a lane
+     - 285.7 to 312.1 ps
    * - ``u_mask`` (6,113)
-     - 437.5 ps
-     - 430.3 to 481.2 ps
-     - 259.9 ps
+     - 440.1 ps
+     - 432.9 to 483.9 ps
+     - 262.7 ps
 
 Every shift-mode miss is ``scan_en`` into a scan enable in the other
 clock's domain. The port carries an input delay on ``clk`` and on

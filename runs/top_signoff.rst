@@ -1,0 +1,130 @@
+Top clock tree, routing and sign-off
+====================================
+
+The top was taken from the placement of :doc:`top_band_stages` through
+the clock tree, routing, fill and a GDS merged with the partitions' routed
+layouts (``make top-cts top-detail-route top-final``), on the partitions'
+current routed views and GDS. It then went through a whole sign-off run,
+``signoff run signoff/flathead_pme.toml -j 8 --record --out
+build/signoff-top``, in 87 minutes, about 59 of them in DRC.
+
+Clock tree
+----------
+
+One tree carries ``clk`` from its south pin to the top's registers and to
+the five partitions' clock pins; the tree builder stands each clock pin
+earlier by the insertion delay that the partition's view gives. The
+flow-state memories come off the net before the tree and hang on the
+register tree after it. ``ring_clk`` has a tree of its own at the west end::
+
+   [INFO FLW-0970] Took 8 flow-state clock pins off the clock net.
+   [INFO CTS-0901]  Latency 286.5 - 605.6 ps, skew 319.1 ps, largest slew at a register 92.8 ps, wire 8573 um
+   [INFO CTS-0901]  Latency 96.1 - 97.6 ps, skew 1.5 ps, largest slew at a register 26.7 ps, wire 201 um
+
+The first line's spread is that of the partitions' clock pins against the
+top's registers. Among the top's registers the tree's skew is 67 ps, and the
+registers on port paths stay within 25 ps of the mean arrival at SS and
+23 ps at FF (``build/flathead_pme/clock_arrival.txt``).
+
+Routing and layout
+------------------
+
+Global routing after the tree overflowed on 5 gcell edges by one track
+each, and the detailed router finished with no violation. The kit has no
+antenna rules, and the router's own antenna check found nothing. Fill cells
+close every row. The merged GDS holds both partitions' layouts with no
+orphan cell.
+
+The first whole run, on the layout before the last change, failed
+``electrical`` on 32 scan enable pins of lane 2's band stage::
+
+   fail slew/shift/SS: 32 pins over; worst u_band2.lane_span_credit$_SDFF_PP0_/SE 0.3502 ns (at most 0.32)
+
+``scan_en`` is a constant in the functional mode, so no repair had looked
+at its tree, and one buffer drove 31 loads. The post-tree hook now repairs
+slew and capacitance in the shift mode too, with a 25% margin, since no
+later repair sees that mode. That run was stopped in DRC, and the run below
+is on the mended layout.
+
+Sign-off
+--------
+
+::
+
+   PASS  electrical   13 of 13 items passed, 207 s
+   FAIL  slack        39 of 42 items passed, 212 s
+           fail setup/shift/SS: -2.3502 ns (at least 0), scan_en to u_ring_node.u_cross_ring.complete_data[16]$_DFFE_PP_/SE; 4917 of 16750 endpoints miss, by 3617 ns in all
+   PASS  clocks       16 of 16 items passed, 858 s
+   FAIL  crossings    4 of 7 items passed, 892 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_cross_core.cross_core_waiting (clk) to u_ring_node.u_cross_ring.u_waiting_sync.stage1 (ring_clk).
+           fail synchroniser/u_ring_node.u_cross_ring.cross_request: u_cross_core.cross_core_armed: matches no crossing that an earlier entry has not taken
+   PASS  routing      6 of 6 items passed, 1036 s
+   PASS  ir           2 of 2 items passed, 1597 s
+   PASS  lvs          7 of 7 items passed, 2182 s
+   PASS  drc          3 of 3 items passed, 5222 s
+   FAIL  levels       0 of 2 items passed, 0 s
+   SIGNOFF FAIL flathead_pme (not signed off): 26 passed; failed: crossings, slack, levels
+
+Every layout check passed: placement, grid, macros, routing, IR drop, DRC
+(no marker outside the classes that stock blocks break) and LVS. The three
+misses lie outside the layout:
+
+- ``slack``: every shift-mode miss is ``scan_en`` into a scan enable of the
+  other clock's domain, caught by the 1 ns crossing bounds between ``clk``
+  and ``ring_clk`` (:doc:`top_flat_timing`). The functional mode meets
+  setup and hold at every corner.
+- ``crossings``: the RTL's ``cross_core_waiting`` level reaches the ring
+  half through a synchronizer that no ``[[crossing]]`` entry lists, and the
+  entry for the handshake names ``cross_core_armed``, which matches no
+  crossing.
+- ``levels``: neither partition's own run has passed yet.
+
+These stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, routed
+     - Sign-off
+   * - Setup WNS, func SS
+     - +99.7 ps
+     - +103.5 ps
+   * - Setup WNS, func FF
+     - +280.5 ps
+     - +280.2 ps
+   * - Hold WNS, func FF
+     - +7.8 ps
+     - +7.2 ps
+   * - Hold WNS, func SS
+     - +27.2 ps
+     - +28.1 ps
+   * - Setup TNS, func
+     - 0
+     - 0
+   * - Clock latency SS, skew, port skew
+     - 552 ps, 60 ps, 25 ps
+     - 505 ps, 55 ps, 38 ps
+   * - Clock slew (typical)
+     -
+     - 53.7 ps
+   * - Static IR drop (typical, at the bumps)
+     - 0.81% (the flow's own analysis)
+     - 0.82% VDD, 0.80% VSS
+   * - Power (workload)
+     -
+     - 233.2 mW, 223.5 mW of it in macros and partitions
+   * - Router violations, DRC markers judged
+     - 0
+     - 0, 0
+   * - Cells placed (fill and taps apart), cell area
+     - 28,194, 3,786.6 um2
+     - 28,194, 3,786.6 um2
+   * - Wire length
+     -
+     - 540,260 um, 16,954 um of it on M7
+
+The drop is measured at the bump model of ``signoff/flathead_pme.bumps.toml``
+(48 bumps a rail, two M9 straps under each pad), against the top's share of
+2.5%. Timing that touches the memories rests on their typical-only views and
+is an estimate. The scan shift itself was not simulated here.
