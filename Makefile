@@ -26,7 +26,7 @@ pme_lane_RTL       = rtl/lane/pme_lane_pkg.sv $(filter-out rtl/lane/pme_lane_pkg
 pme_mask_RTL       = $(sort $(wildcard rtl/mask/*.sv)) $(COMMON_RTL)
 flathead_pme_RTL   = $(pme_lane_RTL) $(sort $(wildcard rtl/mask/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 flathead_pme_BOXES = pme_lane pme_mask
-flathead_pme_PARTS = lane-abstract mask-abstract
+flathead_pme_PARTS = lane-views mask-views
 flathead_pme_VIEWS = $(foreach part,pme_lane pme_mask,$(addprefix $(BUILD_DIR)/$(part)/abstract/$(part), \
                        .lef _slow.lib _fast.lib))
 flathead_pme_CLOCKS = clk ring_clk

@@ -29,21 +29,17 @@ Three changes were made to the floorplan:
   the ring node at the west end of the band, and the core reset synchronizer
   in the middle of the pocket.
 
-Regions that covered the whole band were tried first: the placer then kept
-all other cells out of the band, pushed the inverters between the band
+Regions along the band's whole length, each from one lane's channel to the
+next, were tried first: the placer then kept all other cells out of the
+band, pushed the inverters between the band
 flops and the lanes into the pocket and the top strip, and setup fell to
 -284 ps. Placing each band flop right under its lane pin after global
 placement overflowed 491 edges, and soft blockages over the macros' pin
 channels 112. Lowering the routing margin on M4 to M7 left 9 edges, because
 the placer reads the same margin, and was dropped.
 
-The congestion reports of the global route before, after, and after the
-clock tree (``5_1_grt.log``), each with the totals of resource, demand,
-usage and the overflowing edges::
-
-   Total          6513385        841799           12.92%             4 /  0 / 72
-   Total          6509013        905589           13.91%             3 /  0 / 17
-   Total          6509024        927962           14.26%             2 /  0 /  5
+After the clock tree, the flow's own global route overflowed on 5 edges.
+The router's congestion reports stand in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1

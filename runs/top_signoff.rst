@@ -15,15 +15,30 @@ One tree carries ``clk`` from its south pin to the top's registers and to
 the five partitions' clock pins; the tree builder stands each clock pin
 earlier by the insertion delay that the partition's view gives. The
 flow-state memories come off the net before the tree and hang on the
-register tree after it. ``ring_clk`` has a tree of its own at the west end::
+register tree after it. ``ring_clk`` has a tree of its own at the west end.
+The tree builder's own figures stand in ``tools/README.rst``.
 
-   [INFO FLW-0970] Took 8 flow-state clock pins off the clock net.
-   [INFO CTS-0901]  Latency 286.5 - 605.6 ps, skew 319.1 ps, largest slew at a register 92.8 ps, wire 8573 um
-   [INFO CTS-0901]  Latency 96.1 - 97.6 ps, skew 1.5 ps, largest slew at a register 26.7 ps, wire 201 um
+.. list-table::
+   :header-rows: 1
 
-The first line's spread is that of the partitions' clock pins against the
-top's registers. Among the top's registers the tree's skew is 67 ps, and the
-registers on port paths stay within 25 ps of the mean arrival at SS and
+   * - Clock, at SS after the tree
+     - Latency
+     - Skew
+     - Largest slew at a register
+   * - ``clk``, the partitions' clock pins included
+     - 286.5 to 605.6 ps
+     - 319.1 ps
+     - 92.8 ps
+   * - ``clk``, the top's registers
+     - 536.0 to 596.3 ps
+     - 67 ps
+     -
+   * - ``ring_clk``
+     - 96.1 to 97.6 ps
+     - 1.5 ps
+     - 26.7 ps
+
+The registers on port paths stay within 25 ps of the mean arrival at SS and
 23 ps at FF (``build/flathead_pme/clock_arrival.txt``).
 
 Routing and layout
@@ -77,7 +92,10 @@ misses lie outside the layout:
   half through a synchronizer that no ``[[crossing]]`` entry lists, and the
   entry for the handshake names ``cross_core_armed``, which matches no
   crossing.
-- ``levels``: neither partition's own run has passed yet.
+- ``levels``: neither partition's own run had passed then. After the mask
+  partition's run passed, the levels check run alone
+  (``--only levels``) was open on both partitions, naming no run of their
+  own for the GDS that the top merges.
 
 These stand in ``signoff/pending``.
 
