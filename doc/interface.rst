@@ -383,6 +383,13 @@ A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
   ``ENABLE_REFUSED`` is set.
 - ``ENABLE`` 1 to 0 is always taken.
 
+``BUFFER_EMPTY`` is set when the buffer holds no packet and no beat is on its
+way from ingress to the buffer. It clears by the second ``clk`` cycle after
+ingress takes the first beat of a packet, and then stays clear, without a
+break, until that packet has left the buffer for egress or was dropped. A
+``STATUS`` read therefore never sees it set while a packet is between
+ingress and egress.
+
 Dispatch is held in load mode. A write to ``TABLE_DATA``, ``FLOW_LO`` or
 ``FLOW_HI`` outside load mode changes nothing and sets ``TABLE_REFUSED`` or
 ``FLOW_REFUSED``; so does a read of ``TABLE_DATA`` outside load mode, which
