@@ -93,7 +93,7 @@ reason = "asserted asynchronously, released through a two-flop reset synchronize
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_cross_ring.cross_request", "u_ring_node.u_cross_ring.cross_ring_held",
-        "u_cross_core.cross_acknowledge", "u_cross_core.cross_core_armed"]
+        "u_cross_core.cross_acknowledge", "u_cross_core.cross_core_waiting"]
 reason = "request, acknowledge and the reset handshake levels cross through two-flop synchronizers"
 
 # Data held by the handshake
