@@ -30,9 +30,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 # DFFHQx4 has no scan twin, so no repair may bring it back
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
-# Floorplan: 239.60 x 134.46 um at 52%, egress ports north, the rest south
-export DIE_AREA              = 0 0 239.598 134.46
-export CORE_AREA             = 1.08 1.08 238.518 133.38
+# Floorplan: 239.60 x 135.81 um at 52%, egress ports north, the rest south
+export DIE_AREA              = 0 0 239.598 135.81
+export CORE_AREA             = 1.08 1.08 238.518 134.73
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
