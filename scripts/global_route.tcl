@@ -75,6 +75,13 @@ foreach hop [lrange [lsort -real -decreasing -index 0 $hops] 0 24] {
   lassign $hop length direct slack start end
   puts $out [format "%7.1f um %7.1f um %7.1f ps  %s -> %s" $length $direct $slack $start $end]
 }
+
+# Farthest hops, by the distance between the ends
+puts $out "farthest functional hops: wire length, distance between the ends, slack, start, end"
+foreach hop [lrange [lsort -real -decreasing -index 1 $hops] 0 24] {
+  lassign $hop length direct slack start end
+  puts $out [format "%7.1f um %7.1f um %7.1f ps  %s -> %s" $length $direct $slack $start $end]
+}
 close $out
 
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
