@@ -77,7 +77,8 @@
       "+test=reload",
       "+test=core_reset +gap=1",
       "+test=ring_reset +backpressure=25 +ring_gap=1",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=buffer_empty"
     ],
     "instance": "dut.u_mask"
   },

@@ -276,9 +276,22 @@ SEPARATOR_TEXTS = [
     "late 4111 1111 1111 1111-",
 ]
 
+# Five cards and an identifier open at once, the identifier in slot 5. It
+# counts nine digits where no identifier accepts, so it is not masked, and
+# the cards fail Luhn.
+SIX_OPEN_TEXTS = ["six 4260 2815 6083 2166 231-86-091 3 x", "six 2177 5741 3154 5280 385-28-084 1 x"]
+
+# Dense tables. The cards from the first seven digits of these runs fail Luhn,
+# so digits 8 to 11 are masked only by the card in slot 8, on its Luhn sum.
+SLOT8_CARD_TEXTS = ["run 524273167232686563551 end", "run 5443732332493516438831 end"]
+
+# Dense tables. An identifier opens in slot 7 after the dash and holds it while
+# identifiers are live, which decides where guard starts.
+SLOT7_IDENT_TEXTS = ["id 701073-504310399315 end", "id 605366-0626116957 end"]
+
 
 def separators(tables, rng):
-    texts = SEPARATOR_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
+    texts = SEPARATOR_TEXTS + SIX_OPEN_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
                                f"{rng.choice(['x', ' 12/25', '-', ' 123 x'])}"
                                for _ in range(16)]
     packets = [((index * 73 + 2) % 2048, t.encode()) for index, t in enumerate(texts)]
@@ -297,6 +310,7 @@ def overflow(tables, rng):
     for _ in range(8):
         texts.append(" ".join("".join(str(rng.randint(0, 9)) for _ in range(rng.randint(1, 30)))
                               for _ in range(rng.randint(2, 6))) + " .")
+    texts += SLOT8_CARD_TEXTS + SLOT7_IDENT_TEXTS
     packets = [((index * 91 + 3) % 2048, t.encode()) for index, t in enumerate(texts)]
 
     # Runs across packet ends of one flow
@@ -352,6 +366,13 @@ def malformed(tables, rng):
     case.phase(beats)
 
 
+def buffer_empty(tables, rng):
+    """Lone one-beat packets, which the bench offers one at a time."""
+    packets = [(FLOWS16[index % 16], b"lone beat packet") for index in range(40)]
+    case = Case("buffer_empty", tables)
+    case.phase(stream(packets))
+
+
 def reload(tables, alt, rng):
     first = [(flow, filler_text(rng, 300)) for flow in (1, 2, 3, 4)]
     first.append((5, b"split card 4111 1111"))
@@ -399,7 +420,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     images = {}
     for name, pattern_set, variant in (("shipped", "shipped", "main"), ("alt", "shipped", "alt"),
-                                       ("overflow", "overflow", "main")):
+                                       ("dense", "dense", "main")):
         compiled = tablec.compile_set(pattern_set, variant)
         path = os.path.join(CASES, f"tables_{name}.hex")
         tablec.write_ring_image(path, tablec.compiled_writes(compiled))
@@ -413,13 +434,14 @@ def main():
         ("random_flows", lambda rng: random_flows(shipped, rng)),
         ("split", lambda rng: split(shipped, rng)),
         ("separators", lambda rng: separators(shipped, rng)),
-        ("overflow", lambda rng: overflow(images["overflow"], rng)),
+        ("overflow", lambda rng: overflow(images["dense"], rng)),
         ("adjacent", lambda rng: adjacent(shipped, rng)),
         ("malformed", lambda rng: malformed(shipped, rng)),
         ("reload", lambda rng: reload(shipped, images["alt"], rng)),
         ("core_reset", lambda rng: core_reset(shipped, rng)),
         ("ring_reset", lambda rng: ring_reset(shipped, rng)),
         ("short_reset", lambda rng: short_reset(shipped, rng)),
+        ("buffer_empty", lambda rng: buffer_empty(shipped, rng)),
     ]
     for seed, (name, generate) in enumerate(steps):
         print(f"generating {name}")

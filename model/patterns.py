@@ -33,9 +33,12 @@ OVERFLOW_CARD = {
     "luhn": True,
 }
 
+# Cards at every digit beside the shipped identifier fill every slot, so the
+# last slots hold both kinds
 PATTERN_SETS = {
     "shipped": (CARD, IDENTIFIER),
     "overflow": (OVERFLOW_CARD,),
+    "dense": (OVERFLOW_CARD, IDENTIFIER),
 }
 
 CARD_DIGITS_MAX = 19

@@ -563,6 +563,38 @@ module flathead_pme_tb;
     note($sformatf("table read-back: %0d words from each of 4 lanes, %0d errors", words / 4, errors - errors_at_start));
   endtask
 
+  // A read between the words of a row must leave the row as written. The read
+  // frame carries a zero data word, and word 0 of the chosen row is not zero.
+  task automatic check_row_across_read();
+    int row;
+    int errors_at_start;
+    errors_at_start = errors;
+    row = -1;
+    for (int candidate = 0; candidate < 256 && row < 0; candidate++)
+      if (shadow_written[0][4 * candidate] && shadow[0][4 * candidate] != 0
+          && shadow[0][4 * candidate] != shadow[0][4 * candidate + 1])
+        row = candidate;
+    if (row < 0) begin
+      fail("no transition row with a non-zero first word to rewrite");
+      return;
+    end
+
+    // Rewrite the row with its own words and a root read after word 1
+    ring.write(REG_TABLE_INDEX, table_index(0, 0, 4 * row));
+    ring.write(REG_TABLE_DATA, shadow[0][4 * row]);
+    ring.write(REG_TABLE_DATA, shadow[0][4 * row + 1]);
+    ring.write(REG_TABLE_INDEX, table_index(0, 2, 'h30));
+    expect_register("root word read between the words of a row", REG_TABLE_DATA, shadow[2]['h30]);
+    ring.write(REG_TABLE_INDEX, table_index(0, 0, 4 * row + 2));
+    ring.write(REG_TABLE_DATA, shadow[0][4 * row + 2]);
+    ring.write(REG_TABLE_DATA, shadow[0][4 * row + 3]);
+
+    for (int lane = 0; lane < 4; lane++)
+      read_back_words(lane, 0, 4 * row, 4);
+    note($sformatf("transition row %0d rewritten around a root read and read back from 4 lanes, %0d errors",
+                   row, errors - errors_at_start));
+  endtask
+
   // Reload: refusals, load mode rules, new tables, exact traffic on them
   task automatic run_reload();
     bit          present;
@@ -644,6 +676,7 @@ module flathead_pme_tb;
     // New tables and a read-back from every lane
     play_tables("alt");
     read_back_tables();
+    check_row_across_read();
     expect_register("ERROR after table reads in load mode", REG_ERROR, 32'd0);
 
     // Load-done, then ENABLE before CLEAR_DONE
@@ -859,6 +892,82 @@ module flathead_pme_tb;
     final_checks(32'd0);
   endtask
 
+  // BUFFER_EMPTY around a lone beat. A STATUS read samples the register in a
+  // fixed clk cycle after its frame starts, so offering the beat one cycle later
+  // each time moves that sample back along the packet's stay in the block.
+  localparam int SWEEP_OFFSETS = 40;
+
+  task automatic run_buffer_empty();
+    bit          present;
+    logic [31:0] value;
+    realtime     start;
+    bit          clear [SWEEP_OFFSETS];
+    int          taken [SWEEP_OFFSETS];
+    int          runs;
+    int          cleared;
+    string       readings;
+    load_phase(0, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s", vector_path(0, "in")));
+      return;
+    end
+    if (sink.expected_packets < SWEEP_OFFSETS || sink.expected_count != sink.expected_packets) begin
+      fail($sformatf("%s.p0 must hold %0d one-beat packets", case_name, SWEEP_OFFSETS));
+      return;
+    end
+    source.limit = 0;
+    source.start();
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      // Hold egress so that the packet stays for the whole read
+      sink.stop = 1'b1;
+      @(posedge ring_clk);
+      start = $realtime;
+      fork
+        ring.read(REG_STATUS, value);
+        begin
+          repeat (offset) @(posedge clk);
+          source.limit = offset + 1;
+        end
+      join
+      for (int cycle = 0; cycle < 1000 && source.position <= offset; cycle++)
+        @(posedge clk);
+      if (source.position <= offset) begin
+        fail($sformatf("lone beat %0d not taken", offset));
+        return;
+      end
+      clear[offset] = !value[STATUS_BUFFER_EMPTY];
+      taken[offset] = int'((source.last_taken - start) / period_ns);
+
+      // Let the packet leave and the block settle
+      sink.stop = 1'b0;
+      while (sink.position <= offset && !sink.finished())
+        @(posedge clk);
+      wait_status("BUFFER_EMPTY after a lone beat", 32'd1 << STATUS_BUFFER_EMPTY);
+    end
+
+    // Readings with BUFFER_EMPTY clear must form one unbroken run of offsets
+    runs = 0;
+    cleared = 0;
+    readings = "";
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      note($sformatf("offset %0d: beat taken %0d clk cycles after the ring edge, STATUS.BUFFER_EMPTY %0d",
+                     offset, taken[offset], !clear[offset]));
+      readings = {readings, clear[offset] ? "0" : "1"};
+      cleared += clear[offset];
+      if (clear[offset] && (offset == 0 || !clear[offset - 1]))
+        runs++;
+    end
+    note($sformatf("BUFFER_EMPTY at offsets 0 to %0d: %s", SWEEP_OFFSETS - 1, readings));
+    if (cleared == 0 || cleared == SWEEP_OFFSETS)
+      fail($sformatf("BUFFER_EMPTY read %0d at every offset, so the sweep missed the beat's arrival",
+                     cleared == 0));
+    else if (runs != 1)
+      fail($sformatf("BUFFER_EMPTY read clear in %0d separate runs of offsets (%s), so it was set while a packet was in the block",
+                     runs, readings));
+    final_checks(32'd0);
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -870,7 +979,7 @@ module flathead_pme_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_dir));
     if (test_name == "overflow")
-      tables_name = "overflow";
+      tables_name = "dense";
     void'($value$plusargs("tables=%s", tables_name));
     void'($value$plusargs("gap=%d", source.gap));
     void'($value$plusargs("backpressure=%d", sink.backpressure));
@@ -888,13 +997,14 @@ module flathead_pme_tb;
     power_up();
     bring_up(tables_name, test_name != "short_reset");
     case (test_name)
-      "reload":      run_reload();
-      "core_reset":  run_core_reset();
-      "ring_reset":  run_ring_reset();
-      "short_reset": run_short_reset();
-      "overflow":    run_overflow();
-      "malformed":   run_malformed();
-      default:       run_phases();
+      "reload":       run_reload();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "short_reset":  run_short_reset();
+      "overflow":     run_overflow();
+      "malformed":    run_malformed();
+      "buffer_empty": run_buffer_empty();
+      default:        run_phases();
     endcase
     if (ring.gap > 0 && ring.gap_frames == 0)
       fail("no ring frame had a gap between header and data word");

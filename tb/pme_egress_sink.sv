@@ -34,6 +34,7 @@ module pme_egress_sink
   int  random_state     = 2;
   bit  checking         = 0;
   bit  hold_check       = 1;
+  bit  stop             = 0;
 
   // Per packet of the current stream
   realtime packet_start  [MAX_PACKETS];
@@ -195,7 +196,7 @@ module pme_egress_sink
       held      = out_valid && !out_ready;
       held_beat = {out_sop, out_eop, out_bytes, out_flow, out_data};
     end
-    out_ready <= backpressure == 0 || $unsigned($random(random_state)) % 100 >= backpressure;
+    out_ready <= !stop && (backpressure == 0 || $unsigned($random(random_state)) % 100 >= backpressure);
   end
 
 endmodule

@@ -24,6 +24,9 @@ module pme_mac_source
   int  idle       = 0;
   int  random_state = 1;
 
+  // Beats that may be offered so far, for runs that release them one at a time
+  int  limit      = MAX_BEATS;
+
   // Ingress as the interface rules count it
   bit  packet_open    = 0;
   int  packet_length  = 0;
@@ -32,6 +35,7 @@ module pme_mac_source
   int  expected_drops = 0;
   int  expected_cuts  = 0;
   bit  flow_offered [2048];
+  realtime last_taken = 0.0;
 
   initial begin
     in_valid = 1'b0;
@@ -116,10 +120,11 @@ module pme_mac_source
   always @(posedge clk) begin
     if (in_valid && in_ready) begin
       account(beats[position]);
+      last_taken = $realtime;
       position++;
       idle = gap > 0 ? int'($unsigned($random(random_state)) % (gap + 1)) : 0;
     end
-    if (running && position < beat_count && idle == 0) begin
+    if (running && position < beat_count && position < limit && idle == 0) begin
       in_valid <= 1'b1;
       in_data  <= beats[position][127:0];
       in_flow  <= beats[position][BEAT_FLOW_LSB +: 11];

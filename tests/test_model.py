@@ -19,6 +19,7 @@ from tablec import TableError, make_word
 
 SHIPPED = Tables.from_compiled(tablec.compile_set("shipped"))
 OVERFLOW = Tables.from_compiled(tablec.compile_set("overflow"))
+DENSE = Tables.from_compiled(tablec.compile_set("dense"))
 TESTS = []
 
 
@@ -183,6 +184,55 @@ def overflow_set_guards_every_digit():
     expect(guard_total > 0, "no guard entry")
 
 
+def slots_after(tables, text, digit):
+    """Open slots of a context just after the given digit of the text, counted from 1."""
+    context = pme_model.Context(tables, FlowState())
+    seen = 0
+    for address, byte in enumerate(text.encode()):
+        context.byte(address, byte)
+        seen += chr(byte).isdigit()
+        if seen == digit:
+            break
+    return context.slots
+
+
+@test
+def high_slots_hold_cards_and_identifiers():
+    for text in gen_cases.SIX_OPEN_TEXTS:
+        slots = slots_after(SHIPPED, text, 17)
+        expect(slots[5] is not None and slots[5].kind == pme_model.IDENT, f"{text!r}: slot 5 {slots[5]}")
+        expect(masked(text) == text, f"{text!r} is masked")
+    for text in gen_cases.SLOT8_CARD_TEXTS:
+        slots = slots_after(DENSE, text, 8)
+        expect(slots[8] is not None and slots[8].kind == pme_model.CARD and slots[8].count == 1,
+               f"{text!r}: slot 8 {slots[8]}")
+        spans, _, _ = pme_model.scan_packet(DENSE, FlowState(), text.encode())
+        eighth = text.index(" ") + 8
+        covering = [span for span in spans if span[1] <= eighth <= span[2]]
+        expect(len(covering) == 1 and covering[0][:2] == (pme_model.CARD, eighth),
+               f"{text!r}: digit 8 covered by {covering}")
+    for text in gen_cases.SLOT7_IDENT_TEXTS:
+        slots = slots_after(DENSE, text, 7)
+        expect(slots[7] is not None and slots[7].kind == pme_model.IDENT and slots[7].count == 1,
+               f"{text!r}: slot 7 {slots[7]}")
+
+
+@test
+def dense_set_covers_direct_rules():
+    rng = random.Random(13)
+    most, _, _ = pme_model.most_open_candidates(DENSE, packet_ends=False)
+    expect(most > pme_model.MATCH_SLOTS, f"dense set holds only {most} open")
+    guard_total = 0
+    for _ in range(300):
+        text = "".join(rng.choice("0123456789" * 4 + " -x") for _ in range(rng.randint(5, 70)))
+        got, block = masked_flow([text], DENSE)
+        ideal = pme_model.direct_masks(patterns.PATTERN_SETS["dense"], [text.encode()])[0].decode()
+        guard_total += block.counters["GUARD"]
+        leaks = [i for i, (m, d) in enumerate(zip(got[0], ideal)) if d == "*" and m != "*"]
+        expect(not leaks, f"{text!r}: model leaves {leaks} in clear")
+    expect(guard_total > 0, "no guard entry")
+
+
 @test
 def model_matches_direct_rules():
     rng = random.Random(11)
@@ -264,7 +314,7 @@ def expect_rejected(transition, associated, root, reason):
 
 @test
 def compiled_images_pass_and_load():
-    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main")):
+    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main"), ("dense", "main")):
         compiled = tablec.compile_set(name, variant)
         writes = tablec.compiled_writes(compiled)
         expect(len(writes) == 1795, f"{name}: {len(writes)} writes")
@@ -388,7 +438,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 29, f"{len(names)} files generated")
+        expect(len(names) == 31, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -399,7 +449,7 @@ def vectors_are_current():
 def vectors_match_direct_rules():
     cases = os.path.join(MODEL, "..", "tests", "cases")
     shipped = patterns.PATTERN_SETS["shipped"]
-    overflow = patterns.PATTERN_SETS["overflow"]
+    dense = patterns.PATTERN_SETS["dense"]
     checked = 0
     for name in sorted(os.listdir(cases)):
         if not name.endswith(".in.hex"):
@@ -413,11 +463,11 @@ def vectors_match_direct_rules():
             flows.setdefault(flow, []).append(index)
         for flow, indices in flows.items():
             payloads = [ingress[i][1] for i in indices]
-            pattern_set = overflow if name.startswith("overflow") else shipped
+            pattern_set = dense if name.startswith("overflow") else shipped
             direct = pme_model.direct_masks(pattern_set, payloads)
             for i, ideal in zip(indices, direct):
                 got = egress[i][1]
-                if pattern_set is overflow:
+                if pattern_set is dense:
                     leaks = [k for k in range(len(got)) if ideal[k] == 0x2A and got[k] != 0x2A]
                     expect(not leaks, f"{name} packet {i}: {leaks} in clear")
                 else:
