@@ -92,6 +92,7 @@ module pme_top_regs (
   logic [1:0]  read_lane;
   logic        read_high;
   logic        buffer_empty;
+  logic        ingress_was_idle;
 
   logic        packet_in_seen;
   logic        packet_out_seen;
@@ -145,13 +146,17 @@ module pme_top_regs (
       packet_cut_seen <= 1'b0;
       guard_seen <= '0;
       buffer_empty <= 1'b0;
+      ingress_was_idle <= 1'b0;
     end else begin
       packet_in_seen <= packet_in;
       packet_out_seen <= packet_out;
       beat_drop_seen <= beat_drop;
       packet_cut_seen <= packet_cut;
       guard_seen <= guard_event;
-      buffer_empty <= mask_empty && ingress_idle;
+      // mask_empty shows a beat only two cycles after it leaves ingress, so ingress must have
+      // been idle in the cycle before as well.
+      buffer_empty <= mask_empty && ingress_idle && ingress_was_idle;
+      ingress_was_idle <= ingress_idle;
     end
   end
 
