@@ -23,21 +23,21 @@ Levels
 
    * - Level
      - Instances
-     - Own cells (estimate)
+     - Own cells at RTL freeze
      - Macros
    * - ``pme_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 20,000
+     - 20,201
      - Two ``fakeram_256x128`` (transition copies 0 and 1), one
        ``fakeram_256x64`` (associated entries), one ``fakeram7_256x32``
        (root table)
    * - ``pme_mask``
      - ``u_mask``
-     - 22,000
+     - 19,494
      - Nine ``fakeram_256x128`` (eight buffer banks, one mask bitmap)
    * - ``flathead_pme``
      - the top level
-     - 11,000
+     - 15,077
      - Eight ``fakeram7_256x34`` (flow table)
 
 Every macro is reached through a wrapper (``pme_sram_256x128``,
@@ -48,9 +48,12 @@ abstracts, so they take no parameter override. The lane's one sizing
 parameter, ``MATCH_SLOTS``, is set to 11 in the lane's own source (see "Slot
 count" below).
 
-The cell counts are first estimates. They are replaced by the synthesized
-counts at RTL freeze, which also fixes the outline. The SRAM Liberty views
-are typical only, so every figure that rests on them is an estimate.
+The cell counts are those of synthesis at RTL freeze, macros included and,
+at the top, the five partition instances. The plan's first estimates were
+20,000, 22,000 and 11,000. The top is larger than estimated because of the
+egress skid store that the eight egress credits need, the per-lane save
+queues and the band registers. The SRAM Liberty views are typical only, so
+every figure that rests on them is an estimate.
 
 Data flow
 ---------
@@ -577,8 +580,21 @@ band.
      - north
      - ``egr_*``
    * - Mask partition
-     - south
+     - south, west 60 um
+     - ``fetch0_*``, ``span0_*``, ``feed_valid[0]``, then the same for lane 1
+   * - Mask partition
+     - south, east 60 um
+     - The same for lane 2, then lane 3
+   * - Mask partition
+     - south, middle 44 um
+     - ``feed_ctx``, ``feed_data``, and ``clk`` at the centre
+   * - Mask partition
+     - south, between
      - Every other port
+
+Each lane's fetch and span pins stand at the end of the mask partition's
+south edge nearest that lane, and the shared feed bus at its middle, so that
+no hop crosses the partition's width.
 
 A lane's macros stand in two columns at its west and east sides, with their
 pins facing the logic between them. All of a macro's pins lie on one edge, so
@@ -588,39 +604,48 @@ runs along one side of the logic only. The mask partition's nine macros stand
 in a row across its middle, in facing pairs that share a pin channel. The
 ingress, feed and span logic lies below them and the egress logic above.
 
-The sizes below are derived from the estimates, with 0.14 um2 for each placed
-cell (scan, clock tree and repair included). Utilization counts cells, taps
-and macros over the core. The measured synthesized areas replace these
-figures at RTL freeze, when the outline is fixed.
+The outline was fixed at RTL freeze from the areas measured in each
+level's floorplan, after the scan swap, the taps and the floorplan's gate
+sizing. Utilization counts cells, taps and macros over the core. A lane is
+sized at 54% and the mask partition at 52%, with 1.08 um from the die's
+edge to the core. The row of four lanes and the mask partition, with 8 um
+channels, sets the die's width, and the die is three times as wide as it is
+tall.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Size in um (estimate)
+     - Size in um
      - Derivation
    * - Lane
-     - 78 x 158
-     - 3,862 um2 of macros and 2,800 um2 of cells at 54%, 12,340 um2
+     - 85.05 x 169.29
+     - 3,862 um2 of macros and 3,620 um2 of cells and taps at 54.0%, core
+       82.89 x 167.13
    * - Mask partition
-     - 232 x 130
-     - 12,640 um2 of macros and 3,080 um2 of cells at 52%, 30,230 um2
+     - 239.60 x 135.81
+     - 12,640 um2 of macros and 3,871 um2 of cells and taps at 52.0%, core
+       237.44 x 133.65
    * - Band
-     - 576 x 35
-     - The core's width, along the south edge
+     - 619.92 x 35
+     - The core's width, along the south edge, under the lanes
    * - Pocket
-     - 232 x 55
-     - Under the mask partition, from the south edge, so it spans the band
+     - 239.60 x 61.29
+     - Under the mask partition, from the core's south edge to 62.37 um,
+       so it spans the band
    * - Top strip
-     - 232 x 8
-     - Above the mask partition, 55 + 130 + 8 = 193
+     - 239.60 x 8
+     - Above the mask partition
+   * - Channels
+     - 8 wide
+     - Between neighbouring partitions, four in the row
    * - Core
-     - 576 x 193
-     - Width 4 x 78 + 232 + 4 x 8 with 8 um channels, height 35 + 158
+     - 619.92 x 205.20
+     - The die less 1.08 um at each side
    * - Die
-     - 590 x 197
-     - The core with 7 um at each side and 2 um above and below, three
-       times as wide as it is tall
+     - 622.08 x 207.36
+     - 4 x 85.05 + 239.60 + 4 x 8 um, with 5.14 um at each end, and a
+       third of that in height: 0.129 mm2
 
 Power grid and IR drop
 ----------------------
@@ -687,6 +712,17 @@ cycles, more than the buffer can absorb at 3.6 bytes per cycle.
 The testbench's workload run measures the target on round-robin traffic, and
 its activity gives the power. A second run with random flow order reports
 its figure as a measured limit, not a target.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0538c65``, once the first full pass through
+layout and sign-off at every level had been made and the one change that it
+called for (``BUFFER_EMPTY`` held clear while a beat passes from ingress to
+the mask partition, asked for by the testbench's ``buffer_empty`` run) was
+in. The outline was fixed with it, as given in "Floorplan": a die of
+622.08 x 207.36 um, 0.129 mm2. A change to the RTL after freeze must name
+the report, review finding or failing test that asks for it.
 
 Tools
 -----
