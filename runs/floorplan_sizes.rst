@@ -40,19 +40,28 @@ repair after the clock tree may shorten it.
 Mask partition
 --------------
 
-At 239.60 x 134.46 um the floorplan holds 12,640 um2 of macros and
+At 239.60 x 134.46 um the floorplan held 12,640 um2 of macros and
 3,971 um2 of cells and taps, 52.9% against the 52% target. The nine
 memories stand in one row across the middle; four pairs share a 12 um pin
 channel each, and the bitmap faces its own channel in the middle. Placement
 met setup with 55.0 ps.
+
+At RTL freeze the same netlist, with the pins grouped by lane, measured
+3,870 um2 of cells and taps at the floorplan, 52.6% of that core. At 52%
+with the width kept, the core needs 31,751 um2, or 133.72 um of height. The
+nearest whole number of 0.27 um rows, 495, gives 133.65 um, so the die is
+239.60 x 135.81 um, and the floorplan step measured 52.0%::
+
+   die 239.60 x 135.81 um, core 237.44 x 133.65 um
+   macros 12640.3 um2, cells and taps 3871.4 um2, utilization 52.0%
 
 Top
 ---
 
 The row is 4 x 85.05 + 239.60 + 4 x 8 um, plus 5.14 um at each end: the die
 is 622.08 x 207.36 um (3.00 to 1). The mask partition stands as high as the
-8 um strip above it allows, so the pocket under it is 63.72 um tall
-(:doc:`top_pocket`).
+8 um strip above it allows, so the pocket under it was 63.72 um tall
+(:doc:`top_pocket`), and 62.37 um with the mask partition at 135.81 um.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +76,8 @@ is 622.08 x 207.36 um (3.00 to 1). The mask partition stands as high as the
      - 54.0%
    * - ``pme_mask``
      - 232 x 130
-     - 239.60 x 134.46
-     - 52.9%
+     - 239.60 x 135.81
+     - 52.0%
    * - ``flathead_pme``
      - 590 x 197
      - 622.08 x 207.36

@@ -1,0 +1,70 @@
+Mask partition pins by lane
+===========================
+
+The top's global-route report listed its hops by wire length only, and the
+25 longest were feed-bus wires. Listed by the distance between their two
+ends as well (``scripts/global_route.tcl``), the farthest hops of the routed
+top at RTL freeze were lane 0's fetch and span returns:
+
+::
+
+   381.2 um  u_band0.fetch_addr  -> u_mask/fetch0_addr
+   374.0 um  u_band0.fetch_ctx   -> u_mask/fetch0_ctx
+   362.5 um  u_band0.span_data   -> u_mask/span0_data
+   357.7 um  u_mask/feed_ctx     -> u_band0.lane_feed_ctx
+
+The mask partition's pin placer had spread its south pins over the whole
+edge, so ``fetch0`` stood at the pocket's east end, 300 um from lane 0.
+Each lane's fetch and span pins and its ``feed_valid`` bit now stand in a
+30 um share of the mask partition's south edge nearest that lane, lanes 0
+and 1 from the west end and lanes 2 and 3 from the east end. The shared
+feed bus stands in the middle 44 um, and the other south ports between the
+lane shares. With the lane pins moved but the rest free, the placer put the
+feed bus at the edge's west end and its hop to lane 3 grew to 339 um, which
+is why the feed bus was then held in the middle. The dispatcher's
+context-load registers, whose bus also serves all four lanes, had settled
+west of the middle (a 345 um hop to lane 3). They are now held in a region
+30 um wide in the middle of the band. In the same run the mask partition
+was sized at 52.0% (:doc:`floorplan_sizes`), 1.35 um taller, which
+lowers the pocket to 62.37 um.
+
+The figures come from the flow's own reports after detailed routing
+(``route_timing.txt`` of each level, ``route_final.txt`` of the top),
+with the RTL of commit ``0538c65``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Farthest hop
+     - Top setup SS
+     - Top hold FF
+     - Mask setup SS
+     - Mask hold FF
+     - Top overflow after the tree
+     - Top cells (buffers)
+   * - Pins spread, mask 134.46 um tall
+     - 381.2 um (fetch, lane 0)
+     - +66.3 ps
+     - +7.7 ps
+     - +44.0 ps
+     - +10.7 ps
+     - 5 edges
+     - 27,585 (12,466)
+   * - Pins by lane, feed bus and load registers in the middle, mask 135.81 um
+     - 330.2 um (feed, lane 3)
+     - +86.8 ps
+     - +8.8 ps
+     - +47.2 ps
+     - +5.7 ps
+     - 15 edges
+     - 27,370 (12,306)
+
+The farthest hops are now the feed bus to the outer lanes' band stages
+(330.2 um to lane 3 and 328.9 um to lane 0). They stay over the plan's
+300 um, with 289.7 ps of setup slack on the farthest. The lane's own pin
+order, which this run did not change, sets where those band stages stand. The detailed router finished both levels with no violation; the
+top's global route after the tree left 15 gcell edges one track over the
+reserve, and the mask partition's 3. The mask partition's worst hold at FF
+in the flow's report is an input port against its 0 ps budget, which flat
+timing replaces with the real band register.
