@@ -91,6 +91,14 @@ foreach sdc $::env(LEVEL_SDC_FILES) {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
+# Repair slew and capacitance in the shift mode as well. In the functional
+# mode scan_en is a constant, so no later repair sees its tree: one net of
+# the mask partition's was left on an INVx1 with 16 loads and 0.37 ns at SS,
+# against 0.32. The margin covers what the routed wires add to the estimate.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 20
+detailed_placement
+
 # Return to functional mode for the later stages
 set ::SIGNOFF_MODE func
 foreach sdc $::env(LEVEL_SDC_FILES) {
