@@ -1,6 +1,69 @@
 Mask partition sign-off
 =======================
 
+At RTL freeze
+-------------
+
+The partition was laid out again at its frozen size (239.60 x 135.81 um,
+:doc:`floorplan_sizes`), with its pins grouped by lane (:doc:`top_hops`),
+on the RTL of commit ``0538c65`` and the bench with the ``buffer_empty``
+run. The first whole run on it, ``signoff run signoff/pme_mask.toml --out
+build/signoff-pme_mask``, failed two checks:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 221 s
+           fail slew/func/SS: 15 pins over; worst u_buffer.egress_data[91]$_DFF_P_/SE 0.3685 ns (at most 0.32)
+   FAIL  record       22 of 23 items passed, 0 s
+           fail wire_length_um: 2.8162e+05, recorded as 2.7367e+05 (within 5.47e+03)
+
+The slow net was a branch of the scan-enable tree: an INVx1 from the
+timing repair drove 16 loads over 55 um. In the functional mode
+``scan_en`` is held at 0, so no repair after the clock tree saw its slew,
+and a margin on the global route's slew repair (tried first) left it at
+0.38 ns. The post-tree hook of every level now repairs slew and capacitance
+in the shift mode as well, as the top's already did, with a 25% margin.
+The wire length moved with the new pins, so the next run recorded the
+figures again. ``signoff run signoff/pme_mask.toml --record --out
+build/signoff-pme_mask`` (15 minutes) signed the partition off::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed, 599 s
+   PASS  gatesim      24 of 24 items passed, 602 s
+   PASS  drc          3 of 3 items passed, 698 s
+   PASS  ir           2 of 2 items passed, 703 s
+   SIGNOFF PASS pme_mask: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off at RTL freeze
+   * - Setup WNS, func SS, FF
+     - +59.8 ps, +158.2 ps
+   * - Hold WNS, FF (func, shift), SS
+     - +5.9 ps, +5.9 ps, +8.2 ps (shift, ``scan_en``)
+   * - Port skew, func SS
+     - 23.3 ps (at most 50)
+   * - Cells (buffers and ties aside), cell area
+     - 19,479, 3,839.6 um2
+   * - Power, IR drop VDD and VSS
+     - 54.2 mW, 0.36% and 0.42% (share 0.5%)
+   * - Mutants caught (control)
+     - 96.7%, 29 of 30 (90%)
+   * - Coverage of lines, branches
+     - 99.5%, 98.7%
+   * - DRC, LVS, routing
+     - clean (258 rules on 68 of 336 windows), clean, 0 violations
+
+The worst hold at FF is an input port (``fetch2_addr[7]``) against its
+0 ps budget. Flat timing replaces the budget with the top's band register
+(:doc:`top_flat_timing`).
+
+Earlier runs
+------------
+
 The mask partition was rebuilt from synthesis to GDS on the RTL of commit
 ``2af6135`` (``make mask-views``), since its earlier layout no longer
 matched the RTL: a whole run on that layout failed the RTL check on 2,958
@@ -55,8 +118,8 @@ With the row gone, the last run, ``signoff run signoff/pme_mask.toml -j 4
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS pme_mask: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Figures
--------
+Figures of the earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timing is from the sign-off runs' own extraction, with propagated clocks,
 one corner a session; all three runs on the rebuilt layout gave the same

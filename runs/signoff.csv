@@ -51,15 +51,15 @@ pme_mask,bench_payload_bytes_per_cycle_to_ns,141040
 pme_mask,bench_random_flow_bytes_per_cycle,2.005
 pme_mask,bench_random_flow_bytes_per_cycle_from_ns,135536
 pme_mask,bench_random_flow_bytes_per_cycle_to_ns,159478
-pme_mask,cell_area_um2,3877.39
-pme_mask,core_area_um2,31413
-pme_mask,die_area_um2,32216.3
+pme_mask,cell_area_um2,3839.58
+pme_mask,core_area_um2,31733.6
+pme_mask,die_area_um2,32539.8
 pme_mask,excepted_endpoints,0
 pme_mask,exceptions,1
-pme_mask,hold_slack_ns,0.008952
+pme_mask,hold_slack_ns,0.005943
 pme_mask,period_ns,1
-pme_mask,power_mw,54.4355
-pme_mask,setup_slack_ns,0.044069
+pme_mask,power_mw,54.1873
+pme_mask,setup_slack_ns,0.059759
 pme_mask,synth_cells,19485
 pme_mask,timed_endpoints,33680
-pme_mask,wire_length_um,273672
+pme_mask,wire_length_um,281904
