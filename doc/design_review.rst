@@ -171,7 +171,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        runs/.
      - Partly: the flow-state macros stand as two groups at the pocket's
        sides across the band (floorplan picture). Global route of the top
-       still overflowed on 5 gcell edges after the clock tree, each by one
+       still overflowed on 12 gcell edges after the clock tree, each by one
        track; the detailed route of the top finished with no violation
    * - R12
      - The table bus from the ring node at the west end to lane 3 is about
@@ -181,9 +181,11 @@ run, and a cover that does not exist yet is marked open with the reason.
        registered once in the band.
      - The top's placed timing report under runs/, with the longest
        top-level hops and their slack.
-     - Open: after moving the band stages under their lanes the longest
-       hops are 307 to 379 um, with positive slack; the plan's 300 um is
-       not reached
+     - Open: with the band stages under their lanes, the mask partition's
+       fetch and span pins at the end nearest each lane and its feed bus in
+       the middle, the farthest hop is 330 um (feed bus to lane 3), down
+       from 381 um, with 290 ps of setup slack; the plan's 300 um is not
+       reached
    * - R13
      - The 8-bit label identifies a state only if no two states with labelled
        edges share a base modulo 1,024.

@@ -1,6 +1,69 @@
 Scan lane sign-off
 ==================
 
+At RTL freeze
+-------------
+
+The lane's layout was rebuilt from the clock tree on, once the post-tree
+hook also repaired the scan-enable tree's slew in shift mode
+(:doc:`pme_mask_signoff`), on the RTL of commit ``0538c65``. The bench now
+holds the dense-table texts that reach match slots 5, 7 and 8, a table row
+rewritten around a read, and the ``buffer_empty`` run. ``signoff run
+signoff/pme_lane.toml --record --out build/signoff-pme_lane`` (15 minutes)
+signed the lane off::
+
+   PASS  electrical   13 of 13 items passed, 149 s
+   PASS  slack        36 of 36 items passed, 153 s
+   PASS  drc          3 of 3 items passed, 673 s
+   PASS  gatesim      24 of 24 items passed, 789 s
+   PASS  ir           2 of 2 items passed, 856 s
+   PASS  mutants      2 of 2 items passed, 882 s
+   SIGNOFF PASS pme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off at RTL freeze
+   * - Setup WNS, func SS, FF
+     - +66.0 ps, +169.4 ps
+   * - Hold WNS, FF, SS
+     - +2.4 ps, +16.4 ps (both the input port ``tbl_wdata[29]``)
+   * - Port skew, func SS
+     - 2.7 ps (at most 50)
+   * - Cells (buffers and ties aside), cell area
+     - 20,190, 3,855.8 um2
+   * - Power, IR drop VDD and VSS
+     - 34.6 mW, 0.35% and 0.35% (share 0.5%)
+   * - Mutants caught (control)
+     - 90%, 27 of 30 (80%, 16 of 20)
+   * - Coverage of lines, branches
+     - 99.1%, 97.9%
+   * - DRC, LVS, routing
+     - clean (258 rules on 36 of 153 windows), clean, 0 violations
+
+The worst hold is an input port against its 0 ps budget; flat timing
+replaces the budget with the top's band register (:doc:`top_flat_timing`).
+
+The three mutants left alive in all logic were each applied to the bench
+by hand, and none reaches the ports. An extra fetch past the end of a
+packet on context 0 (``beats_left`` bit 5 held at 1) changes no data. Bit
+35 of a span record toggles only while ``span_valid`` is low, when the mask
+partition ignores the record. A slot-ring write address bit held wrong
+during the lane reset is cleared anyway by the ring, which rotates through
+the reset's at least two cycles, and so is a pending span left set by it. Of the four control mutants left, two
+more are of the same kind: a context leaves ``WAIT`` only on a load, which
+sets ``beats_left`` anyway, and an inverted work request is only answered
+one dispatcher turn later, since the dispatcher passes over contexts that
+it has already loaded. The fourth (the context 3 read start taken outside
+``WAIT``) shows only when a core reset
+lands while context 3 holds a fetched beat that it has not started to read;
+no bench run makes that window, and this stands as a known gap in the
+bench.
+
+Earlier runs
+------------
+
 The routed lane (``build/pme_lane/final.def`` and ``final.gds``, made by
 ``make lane-views`` as :doc:`partition_route` describes) went through three
 whole sign-off runs, ``signoff run signoff/pme_lane.toml --out
@@ -54,8 +117,8 @@ score alone, and its figures match the recorded ones::
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF OPEN pme_lane (not signed off): 27 passed; open: mutants
 
-Figures
--------
+Figures of the earlier runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timing is from the sign-off runs' own extraction, with propagated clocks,
 one corner a session; all three runs gave the same figures. Paths that

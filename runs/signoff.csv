@@ -30,18 +30,18 @@ pme_lane,bench_payload_bytes_per_cycle_to_ns,141040
 pme_lane,bench_random_flow_bytes_per_cycle,2.005
 pme_lane,bench_random_flow_bytes_per_cycle_from_ns,135536
 pme_lane,bench_random_flow_bytes_per_cycle_to_ns,159478
-pme_lane,cell_area_um2,3855.56
+pme_lane,cell_area_um2,3855.83
 pme_lane,core_area_um2,13853.4
 pme_lane,die_area_um2,14398.1
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
-pme_lane,hold_slack_ns,0.006045
+pme_lane,hold_slack_ns,0.002386
 pme_lane,period_ns,1
-pme_lane,power_mw,34.6284
-pme_lane,setup_slack_ns,0.065244
+pme_lane,power_mw,34.6288
+pme_lane,setup_slack_ns,0.06601
 pme_lane,synth_cells,20197
 pme_lane,timed_endpoints,33122
-pme_lane,wire_length_um,144451
+pme_lane,wire_length_um,144430
 pme_mask,bench_after_reset_bytes_per_cycle,3.954
 pme_mask,bench_after_reset_bytes_per_cycle_from_ns,130504
 pme_mask,bench_after_reset_bytes_per_cycle_to_ns,142644

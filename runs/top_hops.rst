@@ -65,6 +65,8 @@ The farthest hops are now the feed bus to the outer lanes' band stages
 300 um, with 289.7 ps of setup slack on the farthest. The lane's own pin
 order, which this run did not change, sets where those band stages stand. The detailed router finished both levels with no violation; the
 top's global route after the tree left 15 gcell edges one track over the
-reserve, and the mask partition's 3. The mask partition's worst hold at FF
+reserve, and the mask partition's 3. Once every level's post-tree hook also
+repaired the scan-enable tree in shift mode (:doc:`pme_mask_signoff`), the
+top's count was 12, with the same placement and hops. The mask partition's worst hold at FF
 in the flow's report is an input port against its 0 ps budget, which flat
 timing replaces with the real band register.
