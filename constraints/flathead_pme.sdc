@@ -123,11 +123,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
-# scan_en is a static test input, timed to each clock's scan enables against that clock's own input
-# delay. Its launch on one clock has no meaning at the other clock's flops, so the crossing bounds
-# below must not pair them.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is a static test input that holds for a whole shift, timed at each clock's scan enables
+# against that clock's own input delay. Paired with the other clock it is bounded by the period, not
+# by the 1 ns of the crossings below, since its tree across the die alone takes longer.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks ring_clk]
+set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] \
+  -to [get_clocks clk]
 
 # Resets
 set resets [get_ports {rst_n ring_rst_n}]
