@@ -164,8 +164,3 @@ set reach [expr {round(3.0 * $dbu)}]
 place_region reset [expr {$middle - $reach}] [$core yMin] [expr {$middle + $reach}] \
   [expr {[$core yMin] + 2 * $reach}] [matching {{^u_core_reset_sync\.}}]
 
-# Context-load registers of the dispatcher in the middle of the band, above
-# the reset synchronizer, since their bus serves all four band stages
-set load_reach [expr {round(15.0 * $dbu)}]
-place_region load [expr {$middle - $load_reach}] [expr {[$core yMin] + 3 * $reach}] \
-  [expr {$middle + $load_reach}] [expr {$band - $gap}] [matching {{^u_dispatch\.load_}}]
