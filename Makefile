@@ -259,7 +259,7 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) $(TOP_LAYOUT_VARS) \
              DESIGN_CONFIG=$(PROJECT_DIR)/flow/flathead_pme/route.mk
 TOP_HOOKS  = flow/flathead_pme/config.mk flow/flathead_pme/route.mk flow/flathead_pme/clock_*.tcl \
-             $(wildcard flow/common/route/*.tcl) $(flathead_pme_SDC)
+             $(wildcard flow/common/route/*.tcl) $(flathead_pme_SDC) tools/tools.mk
 TOP_LOGS   = $(BUILD_DIR)/orfs/logs/asap7/flathead_pme/base
 TOP_GDS    = $(BUILD_DIR)/pme_lane/final.gds $(BUILD_DIR)/pme_mask/final.gds
 
