@@ -168,6 +168,25 @@ Layout runs
      - 28,194 (3,786.6 um2)
      - :doc:`top_signoff`, :doc:`top_flat_timing`
 
+   * - lane at RTL freeze, RTL of ``0538c65``, scan-enable slew repaired in shift mode
+     - GDS, signed off
+     - +66.0
+     - 0
+     - +2.4
+     - 4, a track over the reserve
+     - 0
+     - 23,909 (3,855.8 um2)
+     - :doc:`pme_lane_signoff`
+   * - mask at RTL freeze, 239.60 x 135.81 um, pins by lane
+     - GDS, signed off
+     - +59.8
+     - 0
+     - +5.9
+     - 3, a track over the reserve
+     - 0
+     - 23,157 (3,839.6 um2)
+     - :doc:`pme_mask_signoff`, :doc:`top_hops`
+
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
 and the top's routed timing and hops ``build/flathead_pme/route_timing.txt``.
