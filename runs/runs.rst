@@ -7,6 +7,8 @@ partitions have been taken on through the clock tree, routing, fill and the
 GDS, and through whole sign-off runs (:doc:`partition_route`). So has the
 top, with its GDS merged with the partitions' (:doc:`top_signoff`), and the
 whole block has been timed flat across its levels (:doc:`top_flat_timing`).
+At RTL freeze (commit ``0538c65``) every level's whole sign-off run says
+SIGNOFF PASS.
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
@@ -186,6 +188,15 @@ Layout runs
      - 0
      - 23,157 (3,839.6 um2)
      - :doc:`pme_mask_signoff`, :doc:`top_hops`
+   * - top at RTL freeze, mask pins by lane, ``scan_en`` crossings bounded by the period
+     - GDS, signed off
+     - +121.5
+     - 0
+     - +9.1
+     - 5 after the clock tree, a track over the reserve
+     - 0
+     - 27,443 (3,724.2 um2)
+     - :doc:`top_signoff`, :doc:`top_flat_timing`, :doc:`top_hops`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,

@@ -8,19 +8,19 @@ flathead_pme,bench_payload_bytes_per_cycle_to_ns,141040
 flathead_pme,bench_random_flow_bytes_per_cycle,2.005
 flathead_pme,bench_random_flow_bytes_per_cycle_from_ns,135536
 flathead_pme,bench_random_flow_bytes_per_cycle_to_ns,159478
-flathead_pme,cell_area_um2,3786.64
+flathead_pme,cell_area_um2,3724.23
 flathead_pme,core_area_um2,127208
 flathead_pme,die_area_um2,128995
-flathead_pme,excepted_endpoints,10376
-flathead_pme,exceptions,7
-flathead_pme,hold_slack_ns,0.007218
-flathead_pme,max_delays_ns,1
+flathead_pme,excepted_endpoints,15381
+flathead_pme,exceptions,9
+flathead_pme,hold_slack_ns,0.009105
+flathead_pme,max_delays_ns,19
 flathead_pme,period_ns,1
-flathead_pme,power_mw,233.211
-flathead_pme,setup_slack_ns,-2.35021
-flathead_pme,synth_cells,14952
-flathead_pme,timed_endpoints,28948
-flathead_pme,wire_length_um,540260
+flathead_pme,power_mw,233.105
+flathead_pme,setup_slack_ns,0.121541
+flathead_pme,synth_cells,15064
+flathead_pme,timed_endpoints,28953
+flathead_pme,wire_length_um,515200
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
 pme_lane,bench_after_reset_bytes_per_cycle_from_ns,130504
 pme_lane,bench_after_reset_bytes_per_cycle_to_ns,142644

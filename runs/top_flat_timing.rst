@@ -5,9 +5,92 @@ Flat timing across the hierarchy
 mask partition's, reads each level's extracted parasitics under its
 instance path (``read_spef -path u_lane0`` and so on), reads the top's
 constraints against the built trees, and times the whole block, one mode and
-one corner a session. Every level's netlist and parasitics were those of its
-latest sign-off run (:doc:`top_signoff` for the top). Partition-internal
-paths are timed by the top's clocks, with no boundary model in between.
+one corner a session. Every level's netlist and parasitics are those of its
+latest sign-off run. Partition-internal paths are timed by the top's
+clocks, with no boundary model in between.
+
+At RTL freeze
+-------------
+
+The run at RTL freeze read the netlists and parasitics of the three whole
+sign-off runs on the RTL of commit ``0538c65`` (:doc:`pme_lane_signoff`,
+:doc:`pme_mask_signoff`, :doc:`top_signoff`). Both modes meet setup and
+hold at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Worst setup across a partition edge
+     - Worst hold across a partition edge
+   * - func, SS
+     - +85.6 ps
+     - 0
+     - +27.8 ps
+     - +155.8 ps
+     - +74.8 ps
+   * - func, FF
+     - +269.2 ps
+     - 0
+     - +9.1 ps
+     - +451.7 ps
+     - +29.7 ps
+   * - shift, SS
+     - +291.9 ps
+     - 0
+     - +27.8 ps
+     - +7,539.5 ps
+     - +74.8 ps
+   * - shift, FF
+     - +645.4 ps
+     - 0
+     - +9.1 ps
+     - +8,507.6 ps
+     - +29.7 ps
+
+The worst paths across a partition edge, from ``build/flathead_pme/flat``::
+
+   func SS setup  155.8 ps  u_mask  -> top      u_mask/u_egress.egr_valid$_DFF_P_/QN -> u_egress.fifo_entry[3][90]$_DFFE_PP_/D
+   func SS hold    74.8 ps  u_lane1 -> top      u_lane1/fetch_addr[6]$_DFF_P_/QN -> u_band1.fetch_addr[6]$_DFF_P_/D
+   func FF hold    29.7 ps  top     -> u_lane3  u_band3.lane_feed_data[100]$_DFF_P_/QN -> u_lane3/feed_data_q[100]$_DFF_P_/D
+   shift SS setup 7539.5 ps top     -> u_lane3  scan_en -> u_lane3/u_loop.root_entry[25]$_DFF_P_/SE
+
+The worst setup path overall lies inside lane 2 (``u_loop.event_digit`` to
+``u_track.slot_ring``), and the worst hold path at FF inside the top's band
+stage of lane 2. The shift mode passes now that ``scan_en``'s pairing with
+the other clock is bounded by the period (:doc:`top_signoff`). At SS the
+lanes' registers are clocked within 23 ps of the top's mean (523.6 to
+548.0 ps against 525.7 ps), and the mask partition's 68 ps ahead of it
+(457.4 ps), as in the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers of ``clk``
+     - Mean arrival, SS
+     - Spread, SS
+     - Mean arrival, FF
+   * - Top (4,813)
+     - 525.7 ps
+     - 500.5 to 612.2 ps
+     - 292.6 ps
+   * - ``u_lane0`` to ``u_lane3`` (6,534 each)
+     - 523.6 to 548.0 ps
+     - 16.9 ps within a lane
+     - 306.2 to 324.8 ps
+   * - ``u_mask`` (6,113)
+     - 457.4 ps
+     - 448.2 to 500.3 ps
+     - 256.1 ps
+
+First run
+---------
+
+The first run read the netlists and parasitics of the first whole sign-off
+runs (the top's before RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -86,5 +169,6 @@ clock's domain. The port carries an input delay on ``clk`` and on
 two clocks) then catch ``scan_en`` as a path from one clock to the other.
 With two false paths on ``scan_en`` between the clocks, added to a copy of
 the constraints, the top alone met setup in the shift mode at SS (+7.2 ns at
-the worst ``SE`` pin) and hold at FF (+7.9 ps). The change belongs in the top's
-constraints and stands in ``signoff/pending`` until it is made.
+the worst ``SE`` pin) and hold at FF (+7.9 ps). Sign-off's constraint check
+then wanted every crossing bounded, so the top's constraints bound
+``scan_en``'s pairing with the other clock by the period instead.

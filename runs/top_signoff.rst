@@ -1,6 +1,79 @@
 Top clock tree, routing and sign-off
 ====================================
 
+At RTL freeze
+-------------
+
+The top was rebuilt from synthesis on the RTL of commit ``0538c65``, with
+the partitions' layouts at freeze (:doc:`pme_lane_signoff`,
+:doc:`pme_mask_signoff`), the mask partition's pins grouped by lane
+(:doc:`top_hops`), the scan-enable tree repaired in shift mode in the
+shared post-tree hook, and two constraint changes that the first whole run
+asked for. ``signoff run signoff/flathead_pme.toml -j 8 --record --out
+build/signoff-top`` then signed the top off in 88 minutes, 83 of them in
+DRC::
+
+   PASS  slack        42 of 42 items passed, 192 s
+   PASS  crossings    7 of 7 items passed, 303 s
+   PASS  clocks       16 of 16 items passed, 707 s
+   PASS  constrained  19 of 19 items passed, 707 s
+   PASS  ir           2 of 2 items passed, 1285 s
+   PASS  lvs          7 of 7 items passed, 1901 s
+   PASS  mutants      2 of 2 items passed, 2034 s
+   PASS  drc          3 of 3 items passed, 4992 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS flathead_pme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first run's misses and their fixes:
+
+- Shift-mode setup, -2.35 ns at SS: ``scan_en`` carries an input delay on
+  both clocks, so the 1 ns crossing bounds between ``clk`` and ``ring_clk``
+  caught its tree into the other clock's scan enables. False paths cleared
+  the slack but left those crossings unbounded for the constraint check, so
+  the constraints now bound ``scan_en``'s pairing with the other clock by
+  the period.
+- Crossings: the core half's waiting level,
+  ``u_cross_core.cross_core_waiting``, is now listed with the synchronized
+  handshake levels, in place of a name that no longer exists.
+- Levels: each partition's ``[[macro]]`` entry names its own run's
+  report, and both partitions' runs now pass on their current GDS.
+
+A run on the layout with the dispatcher's load registers held in the
+band's middle also failed the port skew of the top's port registers
+(72.4 ps, limit 50); that region was dropped (:doc:`top_hops`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off at RTL freeze
+   * - Setup WNS, func SS, FF
+     - +121.5 ps, +288.9 ps
+   * - Setup WNS, shift SS
+     - +291.9 ps
+   * - Hold WNS, FF, SS
+     - +9.1 ps, +32.1 ps
+   * - Port skew, func SS (``clk``)
+     - 31.1 ps (at most 50), 0 of 323 port registers over
+   * - Cells (buffers and ties aside), all levels
+     - 15,057 at the top, 115,296 in all
+   * - Power, IR drop VDD and VSS
+     - 233.1 mW, 0.84% and 0.82% (share 2.5%), fed at 288 bump points a rail
+   * - Mutants caught (control)
+     - 96.7%, 29 of 30 (100%, 20 of 20)
+   * - Coverage of lines, branches
+     - 99.4%, 98.4%
+   * - DRC, LVS, routing
+     - clean (258 rules on 265 of 1,323 windows), clean, 0 violations
+   * - Global route after the tree, detailed route
+     - 5 gcell edges one track over the reserve, 0 violations
+
+Flat timing on these runs' netlists and parasitics passes in both modes at
+both corners (:doc:`top_flat_timing`).
+
+Earlier runs
+------------
+
 The top was taken from the placement of :doc:`top_band_stages` through
 the clock tree, routing, fill and a GDS merged with the partitions' routed
 layouts (``make top-cts top-detail-route top-final``), on the partitions'
@@ -9,7 +82,7 @@ current routed views and GDS. It then went through a whole sign-off run,
 build/signoff-top``, in 87 minutes, about 59 of them in DRC.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 One tree carries ``clk`` from its south pin to the top's registers and to
 the five partitions' clock pins; the tree builder stands each clock pin
@@ -42,7 +115,7 @@ The registers on port paths stay within 25 ps of the mean arrival at SS and
 23 ps at FF (``build/flathead_pme/clock_arrival.txt``).
 
 Routing and layout
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Global routing after the tree overflowed on 5 gcell edges by one track
 each, and the detailed router finished with no violation. The kit has no
@@ -62,7 +135,7 @@ later repair sees that mode. That run was stopped in DRC, and the run below
 is on the mended layout.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
