@@ -158,9 +158,10 @@ run, and a cover that does not exist yet is marked open with the reason.
        bump per rail on a 50 um pitch. The drop is shared out as 0.5% in
        each partition and 2.5% at the top.
      - The first IR run at every level, which records the drop on each rail.
-     - Partly: the partitions drop 0.35% (lane) and 0.47% (mask) against
-       their 0.5% share in their sign-off runs. The top's run has no
-       recorded result yet
+     - Passes: at RTL freeze the lane drops 0.35% on both rails and the mask
+       partition 0.36% (VDD) and 0.42% (VSS) against their 0.5% share, and
+       the top 0.84% and 0.82% against its 2.5%, fed at 288 bump points a
+       rail, in the levels' whole sign-off runs
    * - R11
      - The flow-table macros, 42 um tall, do not fit in the 20 um of pocket
        above the band.
@@ -171,7 +172,7 @@ run, and a cover that does not exist yet is marked open with the reason.
        runs/.
      - Partly: the flow-state macros stand as two groups at the pocket's
        sides across the band (floorplan picture). Global route of the top
-       still overflowed on 12 gcell edges after the clock tree, each by one
+       still overflowed on 5 gcell edges after the clock tree, each by one
        track; the detailed route of the top finished with no violation
    * - R12
      - The table bus from the ring node at the west end to lane 3 is about
@@ -183,9 +184,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        top-level hops and their slack.
      - Open: with the band stages under their lanes, the mask partition's
        fetch and span pins at the end nearest each lane and its feed bus in
-       the middle, the farthest hop is 330 um (feed bus to lane 3), down
-       from 381 um, with 290 ps of setup slack; the plan's 300 um is not
-       reached
+       the middle, the farthest hop is 329.9 um (context load to lane 3),
+       down from 381 um, with 376 ps of setup slack; the plan's 300 um is
+       not reached
    * - R13
      - The 8-bit label identifies a state only if no two states with labelled
        edges share a base modulo 1,024.
