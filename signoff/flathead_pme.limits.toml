@@ -74,3 +74,8 @@ macro_mw.fakeram7_256x34 = 1.0
 [[goal]]
 figure = "bench_payload_bytes_per_cycle"
 min = 3.6
+
+# Outline fixed at RTL freeze: 622.08 x 207.36 um, three times as long as tall
+[[goal]]
+figure = "die_area_um2"
+max = 129000

@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 3.0
+
+# Outline fixed at RTL freeze, from 54% utilization: 85.05 x 169.29 um
+[[goal]]
+figure = "die_area_um2"
+max = 14400

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.0
+
+# Outline fixed at RTL freeze, from 52% utilization: 239.60 x 135.81 um
+[[goal]]
+figure = "die_area_um2"
+max = 32545
