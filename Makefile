@@ -318,6 +318,14 @@ top-bumps:
 	  BUMP_TOML=$(PROJECT_DIR)/signoff/flathead_pme.bumps.toml \
 	  openroad -no_init -exit $(PROJECT_DIR)/signoff/flathead_pme_bumps.tcl
 
+# Hops of the routed top longer than the plan's figure, for flat timing
+HOPS_FILE = $(BUILD_DIR)/flathead_pme/hops.txt
+
+.PHONY: top-hops
+top-hops: top-final
+	$(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_hops.tcl \
+	  RUN_LOG_NAME_STEM=report_hops HOPS_FILE=$(HOPS_FILE) HOPS_LIMIT_UM=300
+
 top-route-picture:
 	IMAGE_DEF=$(BUILD_DIR)/flathead_pme/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/flathead_pme_route.png \
 	  IMAGE_PIXELS=$(flathead_pme_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
@@ -325,7 +333,8 @@ top-route-picture:
 # Flat timing across the hierarchy in both modes at both corners: each
 # level's final netlist and each instance's parasitics under its path,
 # taken from a level's sign-off run where one has left both, else from its
-# flow. Report and log: build/flathead_pme/flat/MODE_CORNER.*
+# flow. The functional slow-corner run also times the top's hops over the
+# plan's 300 um. Report and log: build/flathead_pme/flat/MODE_CORNER.*
 FLAT_DIR     = $(BUILD_DIR)/flathead_pme/flat
 FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs    = $(foreach vt,R L SL,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_, \
@@ -347,7 +356,7 @@ flat_paths   = - $(call flat_spef,flathead_pme,$(1)) \
 
 define flat_run
 	@echo "flat timing: $(1) mode, $(2) corner"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt FLAT_HOPS=$(3) \
 	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_NETLISTS="$(foreach level,flathead_pme pme_lane pme_mask,$(call flat_netlist,$(level)))" \
 	  FLAT_PARASITICS="$(call flat_paths,$(2))" \
@@ -357,12 +366,13 @@ define flat_run
 endef
 
 .PHONY: flat-timing do-flat-timing
-flat-timing: top-final
+flat-timing: top-final top-hops
 	$(MAKE) --no-print-directory do-flat-timing
 
 do-flat-timing:
 	mkdir -p $(FLAT_DIR)
-	$(call flat_run,func,SS)
+	test -s $(HOPS_FILE)
+	$(call flat_run,func,SS,$(HOPS_FILE))
 	$(call flat_run,func,FF)
 	$(call flat_run,shift,SS)
 	$(call flat_run,shift,FF)

@@ -76,6 +76,47 @@ foreach level [lsort [dict keys $arrivals]] {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Worst slack between each pair of levels, inside one level too
+set levels {top u_lane0 u_lane1 u_lane2 u_lane3 u_mask}
+set cells(top) [get_cells -filter "is_hierarchical == false" *]
+foreach level [lrange $levels 1 end] {
+  set cells($level) [get_cells $level/*]
+}
+foreach level $levels {
+  if {[llength $cells($level)] == 0} {
+    error "flat timing: no cells in $level"
+  }
+}
+set cells(ports) [all_inputs]
+set ends(ports) [all_outputs]
+foreach level $levels {
+  set ends($level) $cells($level)
+}
+proc worst_between {delay from to} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+foreach {kind delay} {setup max hold min} {
+  puts $out "$kind worst slack by level, start -> end (ps; - where no path)"
+  foreach from [concat ports $levels] {
+    set line [format "  %-8s" $from]
+    foreach to [concat $levels ports] {
+      set worst [worst_between $delay $cells($from) $ends($to)]
+      append line [format " %8s" [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
+      if {$worst ne ""} {
+        lappend by_pair($kind) [list $worst $from $to]
+      }
+    }
+    puts $out "$line   -> [join [concat $levels ports] { }]"
+  }
+}
+
 # Worst paths whose ends lie in different levels
 foreach {kind delay} {setup max hold min} {
   set crossing {}
@@ -92,6 +133,45 @@ foreach {kind delay} {setup max hold min} {
   foreach entry [lrange [lsort -real -index 0 $crossing] 0 14] {
     lassign $entry slack from to start end
     puts $out [format "  %8.1f ps  %-7s -> %-7s  %s -> %s" $slack $from $to $start $end]
+  }
+}
+
+# Slack of each listed top-level hop, from its start or through a
+# partition's pin to its end
+proc pin_named {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 0} {
+    error "flat timing: hop pin $name not found"
+  }
+  return $pin
+}
+if {[info exists ::env(FLAT_HOPS)] && $::env(FLAT_HOPS) ne ""} {
+  set hops_in [open $::env(FLAT_HOPS)]
+  set hops {}
+  while {[gets $hops_in line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line distance length routed_slack start end
+    set start_pin [pin_named $start]
+    set end_pin [pin_named $end]
+    if {[regexp {^(u_lane\d|u_mask)/[^/]+$} $start]} {
+      set paths [find_timing_paths -path_delay max -through $start_pin -to $end_pin -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay max -from $start_pin -to $end_pin -group_path_count 1]
+    }
+    if {[llength $paths] == 0} {
+      error "flat timing: no path over the hop $start -> $end"
+    }
+    lappend hops [list [get_property [lindex $paths 0] slack] $distance $start $end]
+  }
+  close $hops_in
+  set hops [lsort -real -index 0 $hops]
+  puts $out "hops over the plan's figure: [llength $hops], worst setup slack\
+    [expr {[llength $hops] ? [format %.1f [lindex $hops 0 0]] : "none"}] ps"
+  foreach hop $hops {
+    lassign $hop slack distance start end
+    puts $out [format "  %8.1f ps  %6.1f um  %s -> %s" $slack $distance $start $end]
   }
 }
 close $out

@@ -26,6 +26,13 @@ if [[ -f $stamp && $(cat "$stamp") == "$key" ]]; then
   exit 0
 fi
 
+# Leave the stamp alone in a dry run (make -n), which only prints the commands
+flags=${MAKEFLAGS%% *}
+if [[ $flags != -* && $flags == *n* ]]; then
+  "$@"
+  exit 0
+fi
+
 echo "$name: running"
 rm -f "$stamp"
 mkdir -p "$(dirname "$stamp")"
