@@ -241,7 +241,7 @@ do-$(1)-views:
 
 # A whole sign-off run takes over 20 minutes and much memory: one at a time
 $(1)-signoff: $(1)-views
-	signoff run signoff/$(2).toml --out $(BUILD_DIR)/signoff-$(2)
+	signoff run signoff/$(2).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-$(2)
 
 $(1)-route-picture:
 	IMAGE_DEF=$(BUILD_DIR)/$(2)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/$(2)_route.png \
@@ -309,7 +309,7 @@ do-top-final:
 
 # A whole sign-off run of the top takes about 36 GB: never beside another
 top-signoff: top-final
-	signoff run signoff/flathead_pme.toml -j $(THREADS) --out $(BUILD_DIR)/signoff-top
+	signoff run signoff/flathead_pme.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-top
 
 # Sign-off's supply sources at the bumps, from the top's M9 straps
 .PHONY: top-bumps
@@ -452,7 +452,7 @@ $(eval $(call scan_rules,lane,pme_lane))
 $(eval $(call scan_rules,mask,pme_mask))
 $(eval $(call scan_rules,top,flathead_pme))
 
-.PHONY: scan-check xprop-check latency-check own-checks
+.PHONY: scan-check xprop-check latency-check floorplan-check own-checks
 scan-check:
 	status=0; \
 	for level in lane mask top; do \
@@ -470,23 +470,34 @@ latency-check:
 	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
 
+# Constraints, utilization, threshold shares, channels and aspect ratio of
+# every placed level
+floorplan-check:
+	status=0; \
+	for level in lane mask top; do \
+	  $(MAKE) --no-print-directory $$level-check || status=1; \
+	done; \
+	exit $$status
+
 # Every own check, each run even when an earlier one fails
 own-checks:
 	status=0; \
-	for target in scan-check xprop-check latency-check; do \
+	for target in scan-check xprop-check latency-check floorplan-check; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
-# Every level from its sources to GDS, its whole sign-off run, flat timing
-# and the own checks on the routed netlists; outside CI, one run at a time
+# Every level from its sources to GDS, its whole sign-off run with its
+# figures recorded, flat timing and the own checks on the routed netlists;
+# outside CI, one run at a time
 .PHONY: signoff
 signoff:
 	status=0; \
 	for target in lane-signoff mask-signoff top-signoff flat-timing; do \
 	  echo "signoff: $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=--record \
+	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status

@@ -130,6 +130,10 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -through
   -to [get_clocks ring_clk]
 set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] \
   -to [get_clocks clk]
+# The same static input has no hold check against the other clock either. Each clock's own pairing
+# keeps its hold check.
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets
 set resets [get_ports {rst_n ring_rst_n}]
@@ -141,14 +145,19 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Ring crossing
-# clk and ring_clk are asynchronous. Core-to-ring paths end in a two-flop synchronizer or in read
-# data that the acknowledge holds stable, so they are bounded to 1 ns, the functional core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# clk and ring_clk are asynchronous, and only the crossing registers on either side talk to each
+# other. The exceptions start at those registers, not at the clocks, so that the scan_en port,
+# which both clocks launch, stays under its own bounds above.
+set core_crossing [get_cells {u_cross_core.cross_*}]
+set ring_crossing [get_cells {u_ring_node.u_cross_ring.cross_*}]
+# Core-to-ring paths end in a two-flop synchronizer or in read data that the acknowledge holds
+# stable, so they are bounded to 1 ns, the functional core period.
+set_max_delay 1000 -ignore_clock_latency -from $core_crossing -to [get_clocks ring_clk]
 # Ring-to-core paths end in a two-flop synchronizer or in request data that the request holds
 # stable, so they are bounded to 1 ns as well.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from $ring_crossing -to [get_clocks clk]
 # Core-to-ring paths have no fixed edge to hold against, and the synchronizers and held data absorb
 # an early change, so they have no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_crossing -to [get_clocks ring_clk]
 # Ring-to-core paths have no fixed edge to hold against either, so they have no hold check.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from $ring_crossing -to [get_clocks clk]
