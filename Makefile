@@ -480,3 +480,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
+
+# ECO sources and model tests
+include $(PROJECT_DIR)/eco/sources.mk
