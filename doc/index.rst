@@ -12,3 +12,4 @@ one 25GbE port, on their way from the MAC to the traffic manager.
    integration
    match_tracking
    design_review
+   eco
