@@ -335,6 +335,22 @@ def adjacent(tables, rng):
     packets.append((501, b"123-45-6789 234-56-7890 345-67-8901 456-78-9012 4111111111111111"))
     case = Case("adjacent", tables)
     case.phase(stream(packets))
+    case.phase(stream(span_rate_packets(rng)))
+
+
+def dense_identifiers(rng, size):
+    """A 9-digit identifier every 10 bytes, each closed by a comma."""
+    return "".join(identifier_digits(rng) + "," for _ in range(size // 10)).encode()
+
+
+def identifier_digits(rng):
+    return str(rng.randint(0, 8)) + "".join(str(rng.randint(0, 9)) for _ in range(8))
+
+
+def span_rate_packets(rng):
+    """Four rounds of 1,500-byte packets over sixteen flows, one span every 10 bytes.
+    The bench measures the second round, while ingress still waits on the block."""
+    return [(flow, dense_identifiers(rng, PACKET)) for _ in range(4) for flow in FLOWS16]
 
 
 def malformed(tables, rng):

@@ -16,6 +16,9 @@ module flathead_pme_tb;
   // Sixteen contexts peak at 4.0 payload bytes per cycle and fifteen at 3.75
   localparam real RESET_RATE_MIN = 3.8;
 
+  // Throughput target of the specification
+  localparam real TARGET_RATE = 3.6;
+
   // Clocks and resets
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
@@ -407,6 +410,41 @@ module flathead_pme_tb;
     $display("FIGURE %s_to_ns %0.1f", figure, stop);
   endtask
 
+  // Payload bytes and spans per cycle over the second round of sixteen packets.
+  // Every context is busy then, and ingress still waits on the block.
+  task automatic report_span_rate();
+    int     first;
+    int     count;
+    longint spans;
+    real    rate;
+    real    cycles;
+    first = 16;
+    count = 16;
+    if (sink.expected_packets < 3 * count) begin
+      fail($sformatf("%0d packets are too few for three rounds over sixteen flows", sink.expected_packets));
+      return;
+    end
+    measure_throughput("span_dense_bytes_per_cycle", first, count, rate);
+    spans = 0;
+    for (int packet = first; packet < first + count; packet++)
+      spans += sink.packet_masked_runs[packet];
+    cycles = (sink.packet_start[first + count] - sink.packet_start[first]) / period_ns;
+    note($sformatf("span_dense_spans_per_cycle: %0d spans in packets %0d to %0d over the same %0.0f cycles",
+                   spans, first, first + count - 1, cycles));
+    $display("FIGURE span_dense_spans_per_cycle %0.3f", cycles > 0.0 ? real'(spans) / cycles : 0.0);
+    if (spans == 0)
+      fail("no masked digits in the span-dense packets");
+
+    // The block must still be taking packets when the window closes
+    note($sformatf("span-dense window from %0.1f to %0.1f ns, last ingress beat taken at %0.1f ns",
+                   sink.packet_start[first], sink.packet_start[first + count], source.last_taken));
+    if (source.last_taken < sink.packet_start[first + count])
+      fail("ingress ended inside the span-dense window, so the block was not loaded throughout it");
+    if (rate < TARGET_RATE)
+      fail($sformatf("%0.3f payload bytes per cycle with a span every 10 bytes, below the target of %0.1f",
+                     rate, TARGET_RATE));
+  endtask
+
   // Flow table back to the root between phases, through load mode
   task automatic clear_flows();
     ring.write(REG_CTRL, 32'd0);
@@ -428,18 +466,29 @@ module flathead_pme_tb;
         break;
       if (phase > 0)
         clear_flows();
+
+      // The span-dense phase runs at full rate whatever the run's settings
+      if (phase == 1 && test_name == "adjacent") begin
+        source.gap        = 0;
+        sink.backpressure = 0;
+        note("span-dense phase at full rate: no idle ingress cycles, no back-pressure");
+      end
       source.start();
       wait_phase(phase);
       if (phase == 0 && test_name == "workload")
         report_throughput("payload_bytes_per_cycle", 1'b1);
       if (phase == 0 && test_name == "random_flows")
         report_throughput("random_flow_bytes_per_cycle", 1'b0);
+      if (phase == 1 && test_name == "adjacent")
+        report_span_rate();
       phase++;
     end
     if (phase == 0) begin
       fail($sformatf("no vectors %s", vector_path(0, "in")));
       return;
     end
+    if (test_name == "adjacent" && phase < 2)
+      fail($sformatf("no vectors %s for the span-dense phase", vector_path(1, "in")));
     final_checks(32'd0);
   endtask
 

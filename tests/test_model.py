@@ -438,7 +438,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 31, f"{len(names)} files generated")
+        expect(len(names) == 33, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -474,6 +474,34 @@ def vectors_match_direct_rules():
                     expect(got == ideal, f"{name} packet {i}:\n {got!r}\n {ideal!r}")
                 checked += len(got)
     print(f"    {checked} egress bytes agree with the direct rules")
+
+
+def case_spans(path):
+    block = Block(SHIPPED)
+    with open(path) as lines:
+        block.run([Beat.unpack(int(line, 16)) for line in lines])
+    return block.spans
+
+
+@test
+def span_dense_phase_loads_the_bitmap_port():
+    base = os.path.join(MODEL, "..", "tests", "cases", "adjacent.p1")
+    ingress = case_packets(base + ".in.hex")
+    egress = case_packets(base + ".out.hex")
+    flows = [flow for flow, _ in ingress]
+    expect(len(ingress) == 64, f"{len(ingress)} packets")
+    expect(all(len(payload) == 1500 for _, payload in ingress), "packets are not 1,500 bytes")
+    expect(flows == gen_cases.FLOWS16 * 4, "flows are not sixteen in round-robin order")
+    spans = case_spans(base + ".in.hex")
+    runs = 0
+    for (_, payload), (_, masked_payload), (_, packet_spans) in zip(ingress, egress, spans):
+        expect(b"*" not in payload, "a mask byte in the ingress text")
+        expect(len(packet_spans) == 150, f"{len(packet_spans)} spans in a packet, not one every 10 bytes")
+        count = sum(1 for i, byte in enumerate(masked_payload)
+                    if byte == 0x2A and (i == 0 or masked_payload[i - 1] != 0x2A))
+        expect(count == len(packet_spans), f"{count} masked runs for {len(packet_spans)} spans")
+        runs += count
+    print(f"    {runs} spans in {len(ingress)} packets, one masked run each")
 
 
 # Block model
