@@ -418,6 +418,17 @@ def core_reset(tables, rng):
     case.phase(stream(first))
     case.phase(stream(second))
 
+    # One-beat packets without digits, cut by resets swept across their first
+    # beats, and after each reset one packet with matches for every context
+    case.phase(stream([(flow, b"no digits here. ") for flow in FLOWS16]))
+    case.phase(stream([(flow, reset_check_text(rng)) for flow in FLOWS16]))
+
+
+def reset_check_text(rng):
+    """Two beats, an identifier in the first and a card across both, so that beats
+    taken out of order change the mask."""
+    return f"id {identifier_digits(rng)} {luhn_digits(rng, 16)} ok".encode()
+
 
 def ring_reset(tables, rng):
     packets = [((i * 3) % 16, filler_text(rng, 400)) for i in range(16)]

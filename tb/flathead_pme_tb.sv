@@ -32,6 +32,16 @@ module flathead_pme_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Cycles since the core reset was last released
+  longint cycle = 0;
+  longint release_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n)
+      release_cycle = cycle;
+  end
+
   // Ring clock edges never meet clk edges
   initial begin
     #(RING_PHASE_NS);
@@ -857,6 +867,79 @@ module flathead_pme_tb;
     wait_phase(1);
     check_rate_after_reset();
     final_checks(32'd0);
+    run_reset_sweep();
+    final_checks(32'd0);
+  endtask
+
+  // Core resets swept across the first beats of one-beat packets, one packet for
+  // each context, so that some reset lands while a context holds a fetched beat
+  // that it has not started to read. After each reset every context scans a
+  // packet whose mask changes if its beats are taken in the wrong order.
+  int sweep_from  = 37;
+  int sweep_count = 8;
+
+  task automatic run_reset_sweep();
+    bit present;
+    int offset;
+    int taken;
+    int bait_beats;
+    void'($value$plusargs("sweep_from=%d", sweep_from));
+    void'($value$plusargs("sweep_count=%d", sweep_count));
+
+    // Offer back to back, so that every reset finds the same state at its offset
+    source.gap = 0;
+    note($sformatf("reset sweep: %0d core resets, %0d to %0d cycles after the first one-beat packet is offered",
+                   sweep_count, sweep_from, sweep_from + sweep_count - 1));
+    for (int step = 0; step < sweep_count; step++) begin
+      offset = sweep_from + step;
+      load_phase(2, present);
+      if (!present) begin
+        fail($sformatf("no vectors %s", vector_path(2, "in")));
+        return;
+      end
+
+      // Offer on the same cycle of the four-cycle context rotation every time,
+      // and hold egress so that no packet leaves before the reset
+      sink.stop = 1'b1;
+      @(posedge clk);
+      while ((cycle - release_cycle) % 4 != 0)
+        @(posedge clk);
+      source.start();
+      repeat (offset) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      source.abort();
+      sink.hold_check = 1'b0;
+      taken = source.position;
+      bait_beats = source.beat_count;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      quiet_check = 1'b1;
+      repeat (3) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      if (sink.position != 0)
+        fail($sformatf("%0d egress beats left while egress was held", sink.position));
+
+      // Every context must scan its next packet right
+      load_phase(3, present);
+      sink.clear_counts();
+      source.clear_counts();
+      if (!present) begin
+        fail($sformatf("no vectors %s", vector_path(3, "in")));
+        return;
+      end
+      sink.stop = 1'b0;
+      wait_status("CLEAR_DONE after a swept reset", 32'd1 << STATUS_CLEAR_DONE);
+      quiet_check = 1'b0;
+      sink.hold_check = 1'b1;
+      set_enable();
+      source.start();
+      wait_phase(3);
+      note($sformatf("swept reset %0d of %0d: %0d cycles after the first beat was offered, %0d of %0d beats taken before it",
+                     step + 1, sweep_count, offset, taken, bait_beats));
+      wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+    end
   endtask
 
   // Ring reset alone, in mid-traffic

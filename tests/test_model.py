@@ -438,7 +438,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 33, f"{len(names)} files generated")
+        expect(len(names) == 37, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -502,6 +502,24 @@ def span_dense_phase_loads_the_bitmap_port():
         expect(count == len(packet_spans), f"{count} masked runs for {len(packet_spans)} spans")
         runs += count
     print(f"    {runs} spans in {len(ingress)} packets, one masked run each")
+
+
+@test
+def reset_check_packets_depend_on_beat_order():
+    cases = os.path.join(MODEL, "..", "tests", "cases")
+    bait = case_packets(os.path.join(cases, "core_reset.p2.in.hex"))
+    expect(len(bait) == 16 and len({f for f, _ in bait}) == 16, "bait is not one packet per flow over 16 flows")
+    expect(all(len(p) <= 16 and not any(chr(b).isdigit() for b in p) for _, p in bait),
+           "bait packets are not one beat without digits")
+    ingress = case_packets(os.path.join(cases, "core_reset.p3.in.hex"))
+    egress = case_packets(os.path.join(cases, "core_reset.p3.out.hex"))
+    expect(len({f for f, _ in ingress}) == 16, "check packets do not cover sixteen flows")
+    for (_, payload), (_, wanted) in zip(ingress, egress):
+        expect(len(payload) == 32, f"{len(payload)} bytes, not two beats")
+        spans, _, _ = pme_model.scan_packet(SHIPPED, FlowState(), payload[16:] + payload[:16])
+        swapped = pme_model.apply_spans(payload, spans)
+        expect(swapped != wanted, f"{payload!r}: beats taken out of order give the same mask")
+        expect(b"*" in wanted[:16] and b"*" in wanted[16:], f"{wanted!r}: a beat without masked digits")
 
 
 # Block model
