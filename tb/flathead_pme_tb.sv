@@ -905,6 +905,8 @@ module flathead_pme_tb;
       while ((cycle - release_cycle) % 4 != 0)
         @(posedge clk);
       source.start();
+
+      // Assert between clk edges and release four cycles later
       repeat (offset) @(posedge clk);
       #(period_ns / 4.0);
       rst_n = 1'b0;
@@ -918,6 +920,8 @@ module flathead_pme_tb;
       repeat (3) @(posedge clk);
       #(period_ns / 4.0);
       rst_n = 1'b1;
+      note($sformatf("swept reset %0d of %0d, %0d cycles after the first beat was offered, %0d of %0d beats taken before it",
+                     step + 1, sweep_count, offset, taken, bait_beats));
       if (sink.position != 0)
         fail($sformatf("%0d egress beats left while egress was held", sink.position));
 
@@ -936,8 +940,6 @@ module flathead_pme_tb;
       set_enable();
       source.start();
       wait_phase(3);
-      note($sformatf("swept reset %0d of %0d: %0d cycles after the first beat was offered, %0d of %0d beats taken before it",
-                     step + 1, sweep_count, offset, taken, bait_beats));
       wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
     end
   endtask
