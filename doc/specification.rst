@@ -277,6 +277,14 @@ allows, a 9-digit identifier every 10 bytes at 3.6 bytes per cycle.
    * - Need, a 9-digit identifier every 10 bytes
      - 0.36 spans
 
+The testbench measures this on the densest such payload, nine-digit
+identifiers closed by commas in 1,500-byte packets over sixteen flows, at
+full rate (*Testbench*, "Span-dense phase"). Its bench run ``test=adjacent``
+gives 3.974 payload bytes and 0.397 spans per cycle, against 3.968 bytes per
+cycle in the workload run, so the spans cost no throughput. The lanes cannot
+return more than 0.40 spans per cycle at this density, so the run shows that
+the port keeps up with the need but does not reach the estimated 0.45.
+
 Feed and egress
 ~~~~~~~~~~~~~~~
 
@@ -711,7 +719,9 @@ cycles, more than the buffer can absorb at 3.6 bytes per cycle.
 
 The testbench's workload run measures the target on round-robin traffic, and
 its activity gives the power. A second run with random flow order reports
-its figure as a measured limit, not a target.
+its figure as a measured limit, not a target. The ``adjacent`` run measures
+the target once more on the same traffic with a span every 10 bytes, and
+fails below it.
 
 RTL freeze
 ----------
