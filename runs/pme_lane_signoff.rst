@@ -59,7 +59,8 @@ it has already loaded. The fourth (the context 3 read start taken outside
 ``WAIT``) shows only when a core reset
 lands while context 3 holds a fetched beat that it has not started to read;
 no bench run makes that window, and this stands as a known gap in the
-bench.
+bench. The reset sweep added to ``core_reset`` after freeze makes that
+window and catches the mutant (:doc:`bench_reset_sweep`).
 
 Earlier runs
 ------------

@@ -238,3 +238,10 @@ top-check`` and ``make lane-equivalence``.
 
 The floorplan check was seen to fail on a broken database
 (:doc:`check_floorplan_bad_input`).
+
+Bench runs
+----------
+
+Two bench additions after RTL freeze, the reset sweep in ``core_reset`` and
+the span-dense phase in ``adjacent``, are recorded with the lane's mutant run
+that followed them in :doc:`bench_reset_sweep`.

@@ -8,6 +8,10 @@ flathead_pme,bench_payload_bytes_per_cycle_to_ns,141040
 flathead_pme,bench_random_flow_bytes_per_cycle,2.005
 flathead_pme,bench_random_flow_bytes_per_cycle_from_ns,135536
 flathead_pme,bench_random_flow_bytes_per_cycle_to_ns,159478
+flathead_pme,bench_span_dense_bytes_per_cycle,3.974
+flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,131058
+flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,137098
+flathead_pme,bench_span_dense_spans_per_cycle,0.397
 flathead_pme,cell_area_um2,3724.23
 flathead_pme,core_area_um2,127208
 flathead_pme,die_area_um2,128995
@@ -30,6 +34,10 @@ pme_lane,bench_payload_bytes_per_cycle_to_ns,141040
 pme_lane,bench_random_flow_bytes_per_cycle,2.005
 pme_lane,bench_random_flow_bytes_per_cycle_from_ns,135536
 pme_lane,bench_random_flow_bytes_per_cycle_to_ns,159478
+pme_lane,bench_span_dense_bytes_per_cycle,3.974
+pme_lane,bench_span_dense_bytes_per_cycle_from_ns,131058
+pme_lane,bench_span_dense_bytes_per_cycle_to_ns,137098
+pme_lane,bench_span_dense_spans_per_cycle,0.397
 pme_lane,cell_area_um2,3855.83
 pme_lane,core_area_um2,13853.4
 pme_lane,die_area_um2,14398.1
@@ -51,6 +59,10 @@ pme_mask,bench_payload_bytes_per_cycle_to_ns,141040
 pme_mask,bench_random_flow_bytes_per_cycle,2.005
 pme_mask,bench_random_flow_bytes_per_cycle_from_ns,135536
 pme_mask,bench_random_flow_bytes_per_cycle_to_ns,159478
+pme_mask,bench_span_dense_bytes_per_cycle,3.974
+pme_mask,bench_span_dense_bytes_per_cycle_from_ns,131058
+pme_mask,bench_span_dense_bytes_per_cycle_to_ns,137098
+pme_mask,bench_span_dense_spans_per_cycle,0.397
 pme_mask,cell_area_um2,3839.58
 pme_mask,core_area_um2,31733.6
 pme_mask,die_area_um2,32539.8
