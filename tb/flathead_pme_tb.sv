@@ -16,6 +16,9 @@ module flathead_pme_tb;
   // Sixteen contexts peak at 4.0 payload bytes per cycle and fifteen at 3.75
   localparam real RESET_RATE_MIN = 3.8;
 
+  // Throughput target of the specification
+  localparam real TARGET_RATE = 3.6;
+
   // Clocks and resets
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
@@ -27,6 +30,16 @@ module flathead_pme_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Cycles since the core reset was last released
+  longint cycle = 0;
+  longint release_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n)
+      release_cycle = cycle;
   end
 
   // Ring clock edges never meet clk edges
@@ -407,6 +420,41 @@ module flathead_pme_tb;
     $display("FIGURE %s_to_ns %0.1f", figure, stop);
   endtask
 
+  // Payload bytes and spans per cycle over the second round of sixteen packets.
+  // Every context is busy then, and ingress still waits on the block.
+  task automatic report_span_rate();
+    int     first;
+    int     count;
+    longint spans;
+    real    rate;
+    real    cycles;
+    first = 16;
+    count = 16;
+    if (sink.expected_packets < 3 * count) begin
+      fail($sformatf("%0d packets are too few for three rounds over sixteen flows", sink.expected_packets));
+      return;
+    end
+    measure_throughput("span_dense_bytes_per_cycle", first, count, rate);
+    spans = 0;
+    for (int packet = first; packet < first + count; packet++)
+      spans += sink.packet_masked_runs[packet];
+    cycles = (sink.packet_start[first + count] - sink.packet_start[first]) / period_ns;
+    note($sformatf("span_dense_spans_per_cycle: %0d spans in packets %0d to %0d over the same %0.0f cycles",
+                   spans, first, first + count - 1, cycles));
+    $display("FIGURE span_dense_spans_per_cycle %0.3f", cycles > 0.0 ? real'(spans) / cycles : 0.0);
+    if (spans == 0)
+      fail("no masked digits in the span-dense packets");
+
+    // The block must still be taking packets when the window closes
+    note($sformatf("span-dense window from %0.1f to %0.1f ns, last ingress beat taken at %0.1f ns",
+                   sink.packet_start[first], sink.packet_start[first + count], source.last_taken));
+    if (source.last_taken < sink.packet_start[first + count])
+      fail("ingress ended inside the span-dense window, so the block was not loaded throughout it");
+    if (rate < TARGET_RATE)
+      fail($sformatf("%0.3f payload bytes per cycle with a span every 10 bytes, below the target of %0.1f",
+                     rate, TARGET_RATE));
+  endtask
+
   // Flow table back to the root between phases, through load mode
   task automatic clear_flows();
     ring.write(REG_CTRL, 32'd0);
@@ -428,18 +476,29 @@ module flathead_pme_tb;
         break;
       if (phase > 0)
         clear_flows();
+
+      // The span-dense phase runs at full rate whatever the run's settings
+      if (phase == 1 && test_name == "adjacent") begin
+        source.gap        = 0;
+        sink.backpressure = 0;
+        note("span-dense phase at full rate: no idle ingress cycles, no back-pressure");
+      end
       source.start();
       wait_phase(phase);
       if (phase == 0 && test_name == "workload")
         report_throughput("payload_bytes_per_cycle", 1'b1);
       if (phase == 0 && test_name == "random_flows")
         report_throughput("random_flow_bytes_per_cycle", 1'b0);
+      if (phase == 1 && test_name == "adjacent")
+        report_span_rate();
       phase++;
     end
     if (phase == 0) begin
       fail($sformatf("no vectors %s", vector_path(0, "in")));
       return;
     end
+    if (test_name == "adjacent" && phase < 2)
+      fail($sformatf("no vectors %s for the span-dense phase", vector_path(1, "in")));
     final_checks(32'd0);
   endtask
 
@@ -808,6 +867,81 @@ module flathead_pme_tb;
     wait_phase(1);
     check_rate_after_reset();
     final_checks(32'd0);
+    run_reset_sweep();
+    final_checks(32'd0);
+  endtask
+
+  // Core resets swept across the first beats of one-beat packets, one packet for
+  // each context, so that some reset lands while a context holds a fetched beat
+  // that it has not started to read. After each reset every context scans a
+  // packet whose mask changes if its beats are taken in the wrong order.
+  int sweep_from  = 37;
+  int sweep_count = 8;
+
+  task automatic run_reset_sweep();
+    bit present;
+    int offset;
+    int taken;
+    int bait_beats;
+    void'($value$plusargs("sweep_from=%d", sweep_from));
+    void'($value$plusargs("sweep_count=%d", sweep_count));
+
+    // Offer back to back, so that every reset finds the same state at its offset
+    source.gap = 0;
+    note($sformatf("reset sweep: %0d core resets, %0d to %0d cycles after the first one-beat packet is offered",
+                   sweep_count, sweep_from, sweep_from + sweep_count - 1));
+    for (int step = 0; step < sweep_count; step++) begin
+      offset = sweep_from + step;
+      load_phase(2, present);
+      if (!present) begin
+        fail($sformatf("no vectors %s", vector_path(2, "in")));
+        return;
+      end
+
+      // Offer on the same cycle of the four-cycle context rotation every time,
+      // and hold egress so that no packet leaves before the reset
+      sink.stop = 1'b1;
+      @(posedge clk);
+      while ((cycle - release_cycle) % 4 != 0)
+        @(posedge clk);
+      source.start();
+
+      // Assert between clk edges and release four cycles later
+      repeat (offset) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b0;
+      source.abort();
+      sink.hold_check = 1'b0;
+      taken = source.position;
+      bait_beats = source.beat_count;
+      @(posedge clk);
+      #(period_ns / 4.0);
+      quiet_check = 1'b1;
+      repeat (3) @(posedge clk);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      note($sformatf("swept reset %0d of %0d, %0d cycles after the first beat was offered, %0d of %0d beats taken before it",
+                     step + 1, sweep_count, offset, taken, bait_beats));
+      if (sink.position != 0)
+        fail($sformatf("%0d egress beats left while egress was held", sink.position));
+
+      // Every context must scan its next packet right
+      load_phase(3, present);
+      sink.clear_counts();
+      source.clear_counts();
+      if (!present) begin
+        fail($sformatf("no vectors %s", vector_path(3, "in")));
+        return;
+      end
+      sink.stop = 1'b0;
+      wait_status("CLEAR_DONE after a swept reset", 32'd1 << STATUS_CLEAR_DONE);
+      quiet_check = 1'b0;
+      sink.hold_check = 1'b1;
+      set_enable();
+      source.start();
+      wait_phase(3);
+      wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+    end
   endtask
 
   // Ring reset alone, in mid-traffic
