@@ -130,10 +130,13 @@ run, and a cover that does not exist yet is marked open with the reason.
        being written forwarded to a following read of the same word, for at
        least 0.45 spans per cycle.
      - ``+test=adjacent``, with adjacent spans in one word from one lane and
-       from different lanes. The sustained span rate is open, because no
-       bench case is dense enough in spans to measure it.
-     - Passes: bench run ``adjacent``. The sustained span rate is still
-       open
+       from different lanes, then a span-dense phase of 1,500-byte packets
+       over sixteen flows with a nine-digit identifier every 10 bytes at
+       full rate, which fails below 3.6 payload bytes per cycle.
+     - Passes: bench run ``adjacent``, 3.974 payload bytes and 0.397 spans
+       per cycle (3.968 bytes in the workload run), so the spans cost no
+       throughput. The estimated capacity of 0.45 spans per cycle is more
+       than the lanes can send at this density, and is not measured
    * - R9
      - At 3.6 bytes per cycle over 16 flows, two packets of one flow in a row
        hold egress behind the second for about 12,000 cycles, in which about
