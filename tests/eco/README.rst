@@ -1,0 +1,63 @@
+ECO touch count
+===============
+
+The ECO in the scan lane may touch at most 3% of the lane's instances. The
+sign-off command compares the ECO's layout with the frozen one, but it
+counts only added, removed, resized and moved cells, and a cell whose pins
+were moved to other nets is none of these. This check counts those too.
+
+How it works
+------------
+
+``touched_check.py`` reads two netlists that the router wrote: the frozen
+lane's routed netlist and the ECO's. It counts an instance as touched when
+it is new, when it is gone, when its cell changed, or when any pin of it is
+on another net than before. The share is taken of the frozen netlist's
+logic instances. These are the standard cells with signal pins and the
+four memories. Spare cells and their tie cells count, because they are
+instances of the lane even while unused. Fill, decap and tap cells hold no
+logic and are left out on both sides, so refilling the rows around a new
+cell does not count. Counting against all 61,541 instances of the routed
+database, fill included, would allow about 2.6 times as many.
+
+The check fails above the limit, and also when a netlist is missing, holds
+a statement that it cannot read, or has no logic instance.
+
+Running
+-------
+
+From the project root, after ``make lane-eco``:
+
+.. code-block:: sh
+
+   make lane-eco-count        # the ECO against the frozen lane
+   make eco-count-test        # the hand-written netlists in tests/cases
+
+``eco-count-test`` passes when the small edit passes and the large edit
+fails.
+
+Results
+-------
+
+On the stand-in edit (``eco/lane_edit.tcl``, two spare inverters and a new
+buffer in front of one gate input, and a spare flop joined to a scan
+chain)::
+
+   eco touched: counting logic instances: 23913 frozen, 23914 after the ECO (fill, decap and tap cells left out, spare and tie cells counted)
+   eco touched: 1 added: eco_buffer
+   eco touched: 5 reconnected: \g_context[0].u_context.bytes_left[3]$_DFFE_PP_, _20622_, spare_12_10, spare_12_4, spare_12_5
+   eco touched: 6 of 23913 instances touched, 0.025%, limit 3%
+   eco touched: PASS
+
+Seen failing
+------------
+
+The large edit of ``tests/cases`` touches 4 of 45 instances::
+
+   eco touched: 1 added: eco_buffer
+   eco touched: 3 reconnected: _13_, spare_0_0, spare_0_1
+   eco touched: 4 of 45 instances touched, 8.889%, limit 3%
+   eco touched: FAIL
+
+A truncated netlist and one with a stray character each ended with
+``FAIL, ... is not read`` and exit 1.
