@@ -1,12 +1,12 @@
 # Netlist for the RTL check
 
-# Read the placed design, drop taps and the scan outputs, which the RTL ties
-# low and the chains now drive, and write what is left. The database on disk
-# is not changed.
+# Read the placed or routed design, drop taps, fill and the scan outputs,
+# which the RTL ties low and the chains now drive, and write what is left.
+# The database on disk is not changed.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }
