@@ -480,3 +480,6 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
 	exit $$status
+
+# Scan lane ECO
+include $(PROJECT_DIR)/eco/layout.mk

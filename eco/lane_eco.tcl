@@ -1,0 +1,307 @@
+# Scan lane ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc is_fill {inst} {
+  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Record every start cell's place, status and connections
+set start_place {}
+set start_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set start_place $name [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+  if {[is_fill $inst]} {
+    continue
+  }
+  foreach iterm [signal_pins $inst] {
+    dict set start_nets $name/[[$iterm getMTerm] getName] [net_name $iterm]
+  }
+}
+puts "eco: start database has [dict size $start_place] instances"
+
+# Helpers for the edit
+
+# Take the nearest unused spare of a master: its inputs come off the
+# cluster's tie net and it loses dont_touch, since it is a spare no longer
+proc take_spare {master x y} {
+  global block dbu
+  set best ""
+  set best_distance ""
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set free 1
+    foreach iterm [signal_pins $inst] {
+      set net [net_name $iterm]
+      if {[$iterm isOutputSignal] && $net ne ""} {
+        set free 0
+      }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && ![string match spare_*_low $net]} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x * $dbu) + abs($sy - $y * $dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 960 "No unused spare $master is left."
+  }
+  $best setDoNotTouch 0
+  foreach iterm [signal_pins $best] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 961 [format "Took spare %s (%s), %.1f um from (%.1f, %.1f)." [$best getName] $master \
+    [expr {$best_distance / double($dbu)}] $x $y]
+  return [$best getName]
+}
+
+# Give a cell's place in um
+proc location_of {name} {
+  global block dbu
+  lassign [[$block findInst $name] getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Place a new cell at a point, in um; legalisation moves it to a site
+proc place_cell {name x y} {
+  global block dbu
+  set inst [$block findInst $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Put a scan flop into the chain of its nearest chained flop, just ahead
+# of that flop, with the same scan enable. The flop's own clock must be
+# the chain's, which holds for every flop of the lane.
+proc join_scan_chain {name} {
+  global block
+  set flop [$block findInst $name]
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [net_name [$inst findITerm SI]]
+    if {$net eq "" || [string match spare_*_low $net]} {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 962 "No chained scan flop is left for $name."
+  }
+  set scan_net [[$best findITerm SI] getNet]
+  set enable_net [[$best findITerm SE] getNet]
+  foreach pin {SI SE} {
+    [$flop findITerm $pin] disconnect
+  }
+  [$flop findITerm SI] connect $scan_net
+  [$flop findITerm SE] connect $enable_net
+  set output [$flop findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block ${name}_scan_q]
+  }
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [$output getNet]
+  utl::info FLW 963 "Joined $name to the chain ahead of [$best getName]."
+}
+
+# Start the incremental global route, then apply the edit
+global_route -start_incremental
+puts "eco: applying $::env(ECO_EDIT)"
+source $::env(ECO_EDIT)
+global_connect
+
+# Find the new cells and the pins whose net changed
+set new_cells {}
+set touched_cells {}
+set touched_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_place $name]} {
+    lappend new_cells $inst
+    foreach iterm [signal_pins $inst] {
+      dict set touched_nets [net_name $iterm] 1
+    }
+    continue
+  }
+  if {[is_fill $inst]} {
+    continue
+  }
+  foreach iterm [signal_pins $inst] {
+    set key $name/[[$iterm getMTerm] getName]
+    set before [dict get $start_nets $key]
+    set after [net_name $iterm]
+    if {$before ne $after} {
+      dict set touched_cells $name 1
+      dict set touched_nets $before 1
+      dict set touched_nets $after 1
+    }
+  }
+}
+foreach name [dict keys $start_place] {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 964 "The edit removed $name; take cells out of use, do not delete them."
+  }
+}
+
+# Stop on an input that the edit left open
+foreach inst [$block getInsts] {
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 966 "Input [$inst getName]/[[$iterm getMTerm] getName] is left open."
+    }
+  }
+}
+
+# Place each new cell that the edit left unplaced at the middle of the
+# pins on its nets
+foreach cell $new_cells {
+  if {[$cell isPlaced]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [signal_pins $cell] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $cell && [[$other getInst] isPlaced]} {
+        set box [[$other getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    utl::error FLW 967 "New cell [$cell getName] has no placed neighbour to stand by."
+  }
+  $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $cell setPlacementStatus PLACED
+}
+dict unset touched_nets ""
+puts "eco: [llength $new_cells] new cells, [dict size $touched_cells] start cells reconnected,\
+  [dict size $touched_nets] nets touched"
+
+# Clear fill from each new cell's place, one row above and below and 2 um
+# to either side, so legalisation has room close to where it was put
+set removed 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach cell $new_cells {
+  lassign [$cell getLocation] x y
+  set x0 [expr {$x - 2 * $dbu}]
+  set x1 [expr {$x + [[$cell getMaster] getWidth] + 2 * $dbu}]
+  set y0 [expr {$y - $row_height}]
+  set y1 [expr {$y + 2 * $row_height}]
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+puts "eco: removed $removed fill cells around the new cells"
+
+# Legalise the new cells alone: every start cell is locked meanwhile
+foreach inst [$block getInsts] {
+  if {[dict exists $start_place [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $new_cells] > 0} {
+  detailed_placement
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_place $name]} {
+    lassign [dict get $start_place $name] status x y
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne [list $x $y]} {
+      utl::error FLW 965 "Start cell $name moved in legalisation."
+    }
+  }
+}
+foreach cell $new_cells {
+  lassign [$cell getLocation] x y
+  puts [format "eco: new cell %s (%s) at (%.3f, %.3f)" [$cell getName] [[$cell getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Destroy the wires of every touched net and route them again
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: reroute $name"
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair antennas if the new wires break the rule
+set antennas [check_antennas]
+puts "eco: $antennas antenna violations after routing"
+if {$antennas > 0} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas]
+  puts "eco: $antennas antenna violations after repair"
+}
+
+# Refill the rows and join the new cells to the grid
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database for the final stage, with the start's constraints
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -1,0 +1,199 @@
+# Scan lane ECO: layout, checks and sign-off
+
+# The ECO starts from the frozen lane's routed database and constraints,
+# which make builds as before. Its database is the flow's variant eco, and
+# its hand-off files go to build/pme_lane_eco. The patched RTL is built
+# under build/eco as the frozen levels are under build.
+ECO_THREADS   = 4
+ECO_SRC      ?= $(BUILD_DIR)/eco/src
+ECO_BUILD     = $(BUILD_DIR)/eco
+ECO_LANE_DIR  = $(BUILD_DIR)/pme_lane_eco
+ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/eco
+ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/eco
+ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
+ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
+ECO_EDIT      = eco/lane_edit.tcl
+ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(pme_lane_RTL))
+ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
+                PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
+                $(PARTITION_LAYOUT_VARS) FLOW_VARIANT=eco \
+                DESIGN_CONFIG=$(PROJECT_DIR)/flow/pme_lane/route.mk
+ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pme_lane) \
+                scripts/report_route.tcl scripts/write_gds.py
+
+.PHONY: lane-eco lane-eco-views lane-eco-count lane-eco-synth lane-eco-equivalence
+.PHONY: lane-eco-scan-check lane-eco-signoff lane-eco-route-picture eco-count-test
+.PHONY: do-lane-eco do-lane-eco-views do-lane-eco-synth do-lane-eco-equivalence eco-equivalence-proof
+
+# Edit, legalise, route and fill on the frozen database, then the flow's
+# final report and GDS merge on the variant, as the frozen final stage does
+lane-eco: lane-final
+	@$(STAGE) lane-eco $(ECO_LANE_DIR)/stamps/eco $(ECO_START_DB) $(ECO_START_SDC) $(ECO_HOOKS) -- \
+	  $(MAKE) --no-print-directory do-lane-eco
+
+do-lane-eco:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LANE_DIR)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_EDIT=$(PROJECT_DIR)/$(ECO_EDIT)
+	grep -hE '^eco: .*(cells|fill|antenna)' $(ECO_LOGS)/6_0_eco.log
+	$(ROUTE_SUMMARY) $(ECO_LOGS)/6_0_eco.log | tail -1
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT) do-6_report do-gds
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_route.tcl \
+	  RUN_LOG_NAME_STEM=report_route ROUTE_REPORT=$(ECO_LANE_DIR)/route_timing.txt \
+	  FINAL_DEF=$(ECO_LANE_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LANE_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE_DIR)/final.v
+	klayout -zz -r $(PROJECT_DIR)/scripts/write_gds.py -rd source=$(ECO_RESULTS)/6_final.gds \
+	  -rd target=$(ECO_LANE_DIR)/final.gds
+
+# LEF, Liberty and SPEF of the ECO lane, one corner a session
+lane-eco-views: lane-eco
+	@$(STAGE) lane-eco-views $(ECO_LANE_DIR)/stamps/views \
+	  $(ECO_LANE_DIR)/final.odb $(pme_lane_SDC) eco/write_views.tcl -- \
+	  $(MAKE) --no-print-directory do-lane-eco-views
+
+do-lane-eco-views:
+	mkdir -p $(ECO_LANE_DIR)/abstract $(ECO_LANE_DIR)/parasitics
+	grep -hv set_driving_cell $(pme_lane_SDC) > $(ECO_LANE_DIR)/abstract/views.sdc
+	for corner in slow fast typical; do \
+	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(ECO_LANE_DIR)/abstract/views.sdc VIEW_DIR=$(ECO_LANE_DIR)/abstract \
+	    VIEW_SPEF=$(ECO_LANE_DIR)/parasitics/pme_lane_$$corner.spef || exit 1; \
+	done
+
+# Instances that the ECO touched, against the frozen routed netlist
+lane-eco-count: lane-eco
+	python3 tests/eco/touched_check.py $(call RESULTS,pme_lane)/6_final.v $(ECO_RESULTS)/6_final.v \
+	  --limit 3
+
+# The count must fail on an edit that touches too much
+eco-count-test:
+	python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_small_edit.v --limit 3
+	! python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_large_edit.v --limit 3
+
+# Synthesis of the patched RTL, whose netlist the final one is proved against
+lane-eco-synth: eco-sources
+	@$(STAGE) lane-eco-synth $(ECO_BUILD)/pme_lane/stamps/synth \
+	  $(ECO_LANE_RTL) $(pme_lane_SDC) tools/synth.tcl tools/tools.mk -- \
+	  $(MAKE) --no-print-directory do-lane-eco-synth
+
+do-lane-eco-synth:
+	mkdir -p $(ECO_BUILD)/pme_lane
+	cat $(pme_lane_SDC) > $(ECO_BUILD)/pme_lane/synth.sdc
+	cd $(ECO_BUILD)/pme_lane && $(SYNTHESIZE) pme_lane $(ECO_BUILD)/pme_lane $(ECO_BUILD)/pme_lane/synth.sdc \
+	  $(ECO_THREADS) $(ECO_LANE_RTL) > $(ECO_BUILD)/pme_lane/synth.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/pme_lane/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack|total negative)' $(ECO_BUILD)/pme_lane/synth.log
+
+# The ECO's routed netlist against the patched RTL. The proof runs as the
+# frozen level's does, with build/eco as its build folder, so that it takes
+# the patched level's synthesis stages as hints.
+lane-eco-equivalence: lane-eco lane-eco-synth
+	$(MAKE) --no-print-directory do-lane-eco-equivalence
+
+do-lane-eco-equivalence:
+	rm -rf $(ECO_BUILD)/pme_lane/equivalence
+	mkdir -p $(ECO_BUILD)/pme_lane/equivalence/in
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_check_netlist.tcl \
+	  RUN_LOG_NAME_STEM=check_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_NETLIST=$(ECO_BUILD)/pme_lane/equivalence/in/netlist.v
+	$(MAKE) --no-print-directory eco-equivalence-proof BUILD_DIR=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) \
+	  THREADS=$(ECO_THREADS)
+
+eco-equivalence-proof:
+	$(call EQUIVALENCE,pme_lane,$(ECO_LANE_RTL))
+
+# Scan shift through every chain of the ECO's routed netlist
+lane-eco-scan-check: lane-eco
+	rm -rf $(CHECKS_DIR)/scan/pme_lane_eco
+	mkdir -p $(CHECKS_DIR)/scan/pme_lane_eco
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_scan_netlist.tcl \
+	  RUN_LOG_NAME_STEM=scan_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  SCAN_NETLIST=$(CHECKS_DIR)/scan/pme_lane_eco/netlist.v
+	python3 tests/scan/scan_check.py $(CHECKS_DIR)/scan/pme_lane_eco --cells $(CELL_MODELS) \
+	  --simulate "$(call SIMULATE_GATES,scan_shift_tb,$(CHECKS_DIR)/scan/pme_lane_eco/files.f)"
+
+# A whole sign-off run of the ECO lane, one at a time
+lane-eco-signoff: lane-eco-views lane-eco-synth
+	signoff run signoff/pme_lane_eco.toml --out $(BUILD_DIR)/signoff-pme_lane_eco
+
+lane-eco-route-picture:
+	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_route.png \
+	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
+
+# The top with the ECO lane. Its own routed layout stays as frozen: only
+# the merged GDS is made again, from the top's final DEF with the ECO lane's
+# GDS and LEF in place of the frozen lane's, as the top's final stage merges.
+ECO_TOP_DIR     = $(BUILD_DIR)/flathead_pme_eco
+ECO_TOP_RESULTS = $(BUILD_DIR)/orfs/results/asap7/flathead_pme/eco
+ECO_TOP_GDS     = $(ECO_LANE_DIR)/final.gds $(BUILD_DIR)/pme_mask/final.gds
+ECO_TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
+                  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) FLOW_VARIANT=eco \
+                  PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask" \
+                  ADDITIONAL_GDS="$(ECO_TOP_GDS)" DESIGN_CONFIG=$(PROJECT_DIR)/flow/flathead_pme/route.mk
+
+.PHONY: top-eco-gds do-top-eco-gds top-eco-signoff eco-flat-timing do-eco-flat-timing eco-signoff
+
+top-eco-gds: top-final lane-eco-views
+	@$(STAGE) top-eco-gds $(ECO_TOP_DIR)/stamps/gds \
+	  $(call RESULTS,flathead_pme)/6_final.def $(ECO_TOP_GDS) $(ECO_LANE_DIR)/abstract/pme_lane.lef \
+	  $(BUILD_DIR)/pme_mask/abstract/pme_mask.lef eco/layout.mk -- \
+	  $(MAKE) --no-print-directory do-top-eco-gds
+
+do-top-eco-gds:
+	rm -rf $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)
+	cp $(call RESULTS,flathead_pme)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	$(ECO_TOP_LAYOUT) do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_DIR)/final.gds
+
+# A whole sign-off run of the top takes about 36 GB: never beside another
+top-eco-signoff: top-eco-gds
+	signoff run signoff/flathead_pme_eco.toml -j $(ECO_THREADS) --out $(BUILD_DIR)/signoff-top-eco
+
+# Flat timing with the ECO lane in all four places, as make flat-timing
+# runs it: each level's netlist and parasitics from its sign-off run
+ECO_FLAT_DIR  = $(ECO_TOP_DIR)/flat
+ECO_FLAT_TOP  = $(BUILD_DIR)/signoff-top
+ECO_FLAT_LANE = $(BUILD_DIR)/signoff-pme_lane_eco
+ECO_FLAT_MASK = $(BUILD_DIR)/signoff-pme_mask
+eco_flat_paths = - $(ECO_FLAT_TOP)/parasitics/$(1).spef \
+                 $(foreach lane,0 1 2 3,u_lane$(lane) $(ECO_FLAT_LANE)/parasitics/$(1).spef) \
+                 u_mask $(ECO_FLAT_MASK)/parasitics/$(1).spef
+
+define eco_flat_run
+	@echo "flat timing with the ECO lane: $(1) mode, $(2) corner"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt \
+	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
+	  FLAT_NETLISTS="$(ECO_FLAT_TOP)/layout/final.v $(ECO_FLAT_LANE)/layout/final.v $(ECO_FLAT_MASK)/layout/final.v" \
+	  FLAT_PARASITICS="$(call eco_flat_paths,$(2))" \
+	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	  > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^flat timing: setup' $(ECO_FLAT_DIR)/$(1)_$(2).log
+endef
+
+eco-flat-timing: top-eco-signoff
+	$(MAKE) --no-print-directory do-eco-flat-timing
+
+do-eco-flat-timing:
+	mkdir -p $(ECO_FLAT_DIR)
+	$(call eco_flat_run,func,SS)
+	$(call eco_flat_run,func,FF)
+	$(call eco_flat_run,shift,SS)
+	$(call eco_flat_run,shift,FF)
+
+# The ECO's layout, checks and sign-off runs, each run even when an earlier
+# one fails; outside CI, one run at a time
+eco-signoff:
+	status=0; \
+	for target in lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
+	  lane-eco-signoff top-eco-signoff eco-flat-timing; do \
+	  echo "eco-signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
