@@ -119,17 +119,19 @@ lane-eco-scan-check: lane-eco
 
 # A whole sign-off run of the ECO lane, one at a time
 lane-eco-signoff: lane-eco-views lane-eco-synth
-	signoff run signoff/pme_lane_eco.toml --out $(BUILD_DIR)/signoff-pme_lane_eco
+	signoff run signoff/pme_lane_eco.toml -j $(ECO_THREADS) --out $(BUILD_DIR)/signoff-pme_lane_eco
 
 lane-eco-route-picture:
 	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_route.png \
 	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
 
-# The top with the ECO lane. Its own routed layout stays as frozen: only
-# the merged GDS is made again, from the top's final DEF with the ECO lane's
-# GDS and LEF in place of the frozen lane's, as the top's final stage merges.
+# The top with the ECO lane. Its own routed layout stays as frozen, and its
+# DEF is copied for the ECO's sign-off. Only the merged GDS is made again,
+# from the top's final DEF with the ECO lane's GDS and LEF in place of the
+# frozen lane's, as the top's final stage merges.
 ECO_TOP_DIR     = $(BUILD_DIR)/flathead_pme_eco
 ECO_TOP_RESULTS = $(BUILD_DIR)/orfs/results/asap7/flathead_pme/eco
+ECO_TOP_LOGS    = $(BUILD_DIR)/orfs/logs/asap7/flathead_pme/eco
 ECO_TOP_GDS     = $(ECO_LANE_DIR)/final.gds $(BUILD_DIR)/pme_mask/final.gds
 ECO_TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
@@ -141,43 +143,47 @@ ECO_TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top-eco-gds: top-final lane-eco-views
 	@$(STAGE) top-eco-gds $(ECO_TOP_DIR)/stamps/gds \
-	  $(call RESULTS,flathead_pme)/6_final.def $(ECO_TOP_GDS) $(ECO_LANE_DIR)/abstract/pme_lane.lef \
+	  $(call RESULTS,flathead_pme)/6_final.def $(BUILD_DIR)/flathead_pme/final.def $(ECO_TOP_GDS) \
+	  $(ECO_LANE_DIR)/abstract/pme_lane.lef \
 	  $(BUILD_DIR)/pme_mask/abstract/pme_mask.lef eco/layout.mk -- \
 	  $(MAKE) --no-print-directory do-top-eco-gds
 
 do-top-eco-gds:
-	rm -rf $(ECO_TOP_RESULTS)
-	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_DIR)
 	cp $(call RESULTS,flathead_pme)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(ECO_TOP_LAYOUT) do-gds
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_DIR)/final.gds
+	cp $(BUILD_DIR)/flathead_pme/final.def $(ECO_TOP_DIR)/final.def
 
 # A whole sign-off run of the top takes about 36 GB: never beside another
 top-eco-signoff: top-eco-gds
 	signoff run signoff/flathead_pme_eco.toml -j $(ECO_THREADS) --out $(BUILD_DIR)/signoff-top-eco
 
 # Flat timing with the ECO lane in all four places, as make flat-timing
-# runs it: each level's netlist and parasitics from its sign-off run
-ECO_FLAT_DIR  = $(ECO_TOP_DIR)/flat
-ECO_FLAT_TOP  = $(BUILD_DIR)/signoff-top
-ECO_FLAT_LANE = $(BUILD_DIR)/signoff-pme_lane_eco
-ECO_FLAT_MASK = $(BUILD_DIR)/signoff-pme_mask
-eco_flat_paths = - $(ECO_FLAT_TOP)/parasitics/$(1).spef \
-                 $(foreach lane,0 1 2 3,u_lane$(lane) $(ECO_FLAT_LANE)/parasitics/$(1).spef) \
-                 u_mask $(ECO_FLAT_MASK)/parasitics/$(1).spef
+# runs it: each level's final netlist and parasitics from its sign-off run
+# where that has left both, else from its flow
+ECO_FLAT_DIR    = $(ECO_TOP_DIR)/flat
+ECO_FLAT_RUN    = $(BUILD_DIR)/signoff-pme_lane_eco
+eco_flat_run_ok = $(and $(wildcard $(ECO_FLAT_RUN)/layout/final.v),$(wildcard $(ECO_FLAT_RUN)/parasitics/SS.spef))
+eco_flat_lane   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/layout/final.v,$(ECO_RESULTS)/6_final.v)
+eco_flat_spef   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/parasitics/$(1).spef,$(ECO_RESULTS)/6_final.spef)
+eco_flat_paths  = - $(call flat_spef,flathead_pme,$(1)) \
+                  $(foreach lane,0 1 2 3,u_lane$(lane) $(call eco_flat_spef,$(1))) \
+                  u_mask $(call flat_spef,pme_mask,$(1))
 
 define eco_flat_run
 	@echo "flat timing with the ECO lane: $(1) mode, $(2) corner"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt \
 	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
-	  FLAT_NETLISTS="$(ECO_FLAT_TOP)/layout/final.v $(ECO_FLAT_LANE)/layout/final.v $(ECO_FLAT_MASK)/layout/final.v" \
+	  FLAT_NETLISTS="$(call flat_netlist,flathead_pme) $(eco_flat_lane) $(call flat_netlist,pme_mask)" \
 	  FLAT_PARASITICS="$(call eco_flat_paths,$(2))" \
 	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	  > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_FLAT_DIR)/$(1)_$(2).log; exit 1; }
 	@grep '^flat timing: setup' $(ECO_FLAT_DIR)/$(1)_$(2).log
 endef
 
-eco-flat-timing: top-eco-signoff
+eco-flat-timing: top-final lane-eco
 	$(MAKE) --no-print-directory do-eco-flat-timing
 
 do-eco-flat-timing:
