@@ -3,13 +3,16 @@
 # The ECO starts from the frozen lane's routed database and constraints,
 # which make builds as before. Its database is the flow's variant eco, and
 # its hand-off files go to build/pme_lane_eco. The patched RTL is built
-# under build/eco as the frozen levels are under build.
+# under build/eco as the frozen levels are under build. A trial of another
+# edit can run beside it under its own name, such as
+# make do-lane-eco ECO_VARIANT=trial ECO_EDIT=FILE.
 ECO_THREADS   = 4
+ECO_VARIANT  ?= eco
 ECO_SRC      ?= $(BUILD_DIR)/eco/src
 ECO_BUILD     = $(BUILD_DIR)/eco
-ECO_LANE_DIR  = $(BUILD_DIR)/pme_lane_eco
-ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/eco
-ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/eco
+ECO_LANE_DIR  = $(BUILD_DIR)/pme_lane_$(ECO_VARIANT)
+ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/$(ECO_VARIANT)
+ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/$(ECO_VARIANT)
 ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
 ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
 ECO_EDIT      = eco/lane_edit.tcl
@@ -17,7 +20,7 @@ ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(pme_lane_RTL))
 ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
                 PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
-                $(PARTITION_LAYOUT_VARS) FLOW_VARIANT=eco \
+                $(PARTITION_LAYOUT_VARS) FLOW_VARIANT=$(ECO_VARIANT) \
                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/pme_lane/route.mk
 ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pme_lane) \
                 scripts/report_route.tcl scripts/write_gds.py
