@@ -469,8 +469,9 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every level from its sources to GDS, its whole sign-off run, flat timing
-# and the own checks on the routed netlists; outside CI, one run at a time
+# Every level from its sources to GDS, its whole sign-off run, flat timing,
+# the own checks on the routed netlists, then the lane's ECO and its checks
+# and sign-off runs; outside CI, one run at a time
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -479,6 +480,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Scan lane ECO
