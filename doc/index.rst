@@ -11,4 +11,5 @@ one 25GbE port, on their way from the MAC to the traffic manager.
    interface
    integration
    match_tracking
+   eco_layout
    design_review
