@@ -197,6 +197,16 @@ Layout runs
      - 0
      - 27,443 (3,724.2 um2)
      - :doc:`top_signoff`, :doc:`top_flat_timing`, :doc:`top_hops`
+   * - lane ECO on the frozen lane, stand-in edit (spare inverter pair, a
+       buffer, a spare flop in chain 0)
+     - GDS, sign-off of the layout, logic and timing groups
+     - +66.0
+     - 0
+     - +2.4
+     - incremental, 8 nets
+     - 0
+     - 23,910 (3,855.9 um2)
+     - :doc:`pme_lane_eco`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
