@@ -92,7 +92,8 @@ Checks and sign-off
      - The share of the frozen lane's logic instances that the ECO added,
        removed, resized or reconnected, at most 3% (``tests/eco``).
    * - ``make lane-eco-equivalence``
-     - The ECO's routed netlist against the patched RTL in ``build/eco/src``.
+     - The ECO's routed netlist against the patched RTL, as
+       ``build/eco/designs/pme_lane.json`` lists it.
    * - ``make lane-eco-scan-check``
      - A shift through every scan chain of the ECO's routed netlist.
    * - ``make lane-eco-signoff``

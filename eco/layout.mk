@@ -2,31 +2,34 @@
 
 # The ECO starts from the frozen lane's routed database and constraints,
 # which make builds as before. Its database is the flow's variant eco, and
-# its hand-off files go to build/pme_lane_eco. The patched RTL is built
-# under build/eco as the frozen levels are under build. A trial of another
-# edit can run beside it under its own name, such as
-# make do-lane-eco ECO_VARIANT=trial ECO_EDIT=FILE.
+# its hand-off files go to build/pme_lane_eco. The patched RTL, as the
+# patched design description lists it, is built under build/eco as the
+# frozen levels are under build. A trial of another edit can run beside the
+# ECO under its own name, such as make do-lane-eco ECO_VARIANT=trial
+# ECO_EDIT=FILE.
 ECO_THREADS   = 4
 ECO_VARIANT  ?= eco
-ECO_SRC      ?= $(BUILD_DIR)/eco/src
 ECO_BUILD     = $(BUILD_DIR)/eco
+ECO_LANE_JSON = $(ECO_BUILD)/designs/pme_lane.json
+ECO_LANE_RTL  = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
+                  print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO_LANE_JSON) 2>/dev/null))
 ECO_LANE_DIR  = $(BUILD_DIR)/pme_lane_$(ECO_VARIANT)
 ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/$(ECO_VARIANT)
 ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/$(ECO_VARIANT)
 ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
 ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
 ECO_EDIT      = eco/lane_edit.tcl
-ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(pme_lane_RTL))
 ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
                 PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
                 $(PARTITION_LAYOUT_VARS) FLOW_VARIANT=$(ECO_VARIANT) \
                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/pme_lane/route.mk
 ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pme_lane) \
-                scripts/report_route.tcl scripts/write_gds.py
+                flow/common/routing_layers.tcl flow/common/wire_rc.tcl scripts/report_route.tcl \
+                scripts/write_gds.py
 
 .PHONY: lane-eco lane-eco-views lane-eco-count lane-eco-synth lane-eco-equivalence
-.PHONY: lane-eco-scan-check lane-eco-signoff lane-eco-route-picture eco-count-test
+.PHONY: lane-eco-scan-check lane-eco-signoff eco-count-test
 .PHONY: do-lane-eco do-lane-eco-views do-lane-eco-synth do-lane-eco-equivalence eco-equivalence-proof
 
 # Edit, legalise, route and fill on the frozen database, then the flow's
@@ -80,6 +83,7 @@ eco-count-test:
 
 # Synthesis of the patched RTL, whose netlist the final one is proved against
 lane-eco-synth: eco-sources
+	@test -n "$(ECO_LANE_RTL)" || { echo "lane-eco-synth: no RTL listed in $(ECO_LANE_JSON)"; exit 1; }
 	@$(STAGE) lane-eco-synth $(ECO_BUILD)/pme_lane/stamps/synth \
 	  $(ECO_LANE_RTL) $(pme_lane_SDC) tools/synth.tcl tools/tools.mk -- \
 	  $(MAKE) --no-print-directory do-lane-eco-synth
@@ -104,29 +108,27 @@ do-lane-eco-equivalence:
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_check_netlist.tcl \
 	  RUN_LOG_NAME_STEM=check_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CHECK_NETLIST=$(ECO_BUILD)/pme_lane/equivalence/in/netlist.v
-	$(MAKE) --no-print-directory eco-equivalence-proof BUILD_DIR=$(ECO_BUILD) ECO_SRC=$(ECO_SRC) \
-	  THREADS=$(ECO_THREADS)
+	$(MAKE) --no-print-directory eco-equivalence-proof BUILD_DIR=$(ECO_BUILD) \
+	  ECO_LANE_RTL="$(ECO_LANE_RTL)" THREADS=$(ECO_THREADS)
 
 eco-equivalence-proof:
 	$(call EQUIVALENCE,pme_lane,$(ECO_LANE_RTL))
 
 # Scan shift through every chain of the ECO's routed netlist
+ECO_SCAN_DIR = $(CHECKS_DIR)/scan/pme_lane_$(ECO_VARIANT)
+
 lane-eco-scan-check: lane-eco
-	rm -rf $(CHECKS_DIR)/scan/pme_lane_eco
-	mkdir -p $(CHECKS_DIR)/scan/pme_lane_eco
+	rm -rf $(ECO_SCAN_DIR)
+	mkdir -p $(ECO_SCAN_DIR)
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_scan_netlist.tcl \
 	  RUN_LOG_NAME_STEM=scan_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_NETLIST=$(CHECKS_DIR)/scan/pme_lane_eco/netlist.v
-	python3 tests/scan/scan_check.py $(CHECKS_DIR)/scan/pme_lane_eco --cells $(CELL_MODELS) \
-	  --simulate "$(call SIMULATE_GATES,scan_shift_tb,$(CHECKS_DIR)/scan/pme_lane_eco/files.f)"
+	  SCAN_NETLIST=$(ECO_SCAN_DIR)/netlist.v
+	python3 tests/scan/scan_check.py $(ECO_SCAN_DIR) --cells $(CELL_MODELS) \
+	  --simulate "$(call SIMULATE_GATES,scan_shift_tb,$(ECO_SCAN_DIR)/files.f)"
 
 # A whole sign-off run of the ECO lane, one at a time
 lane-eco-signoff: lane-eco-views lane-eco-synth
 	signoff run signoff/pme_lane_eco.toml -j $(ECO_THREADS) --out $(BUILD_DIR)/signoff-pme_lane_eco
-
-lane-eco-route-picture:
-	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_route.png \
-	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
 
 # The top with the ECO lane. Its own routed layout stays as frozen, and its
 # DEF is copied for the ECO's sign-off. Only the merged GDS is made again,

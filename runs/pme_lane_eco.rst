@@ -12,10 +12,10 @@ They say nothing yet about the real change.
 The frozen lane's database, constraints and stamps were those of the RTL
 freeze build (:doc:`pme_lane_signoff`), which ``make lane-eco`` took as
 unchanged. The patched RTL and its design description do not exist yet, so
-the frozen RTL stood in for them: ``make do-lane-eco-synth
-ECO_SRC=$PWD`` synthesized it into ``build/eco/pme_lane`` (the same
-netlist as the frozen one), and a copy of ``designs/pme_lane.json`` stood
-in ``build/eco/designs``.
+a copy of ``designs/pme_lane.json`` stood in ``build/eco/designs``, and the
+frozen RTL that it lists stood in for the patched RTL. ``make
+do-lane-eco-synth`` synthesized it into ``build/eco/pme_lane``, the same
+netlist as the frozen one.
 
 ECO stage
 ---------
@@ -50,8 +50,8 @@ flop longer and one spare flop fewer::
    scan pme_lane: 6530 scan flops, 6415 in chains, 115 spares with SI tied
    scan pme_lane: PASS
 
-``make do-lane-eco-equivalence ECO_SRC=$PWD`` proved the ECO's routed
-netlist equal to the frozen RTL in 9 s (EQUIVALENT, exit 0). The same check
+``make do-lane-eco-equivalence`` proved the ECO's routed netlist equal to
+the frozen RTL in 9 s (EQUIVALENT, exit 0). The same check
 on the edit of ``tests/cases/eco_inverted_edit.tcl``, which inverts one
 gate input, failed as it must::
 
