@@ -64,6 +64,14 @@ the ECO script, which gives it these procedures:
      - Puts a scan flop into the chain of its nearest chained flop, just
        ahead of it, on that flop's scan enable.
 
+To find what the edit must change, run the ECO once with an edit that
+changes nothing and then ``make lane-eco-equivalence``. The check compares
+the frozen netlist with the patched RTL and lists the points that differ,
+that is the registers, outputs and memory inputs whose logic the change
+alters. The patched RTL's netlist in ``build/eco/pme_lane/synth.v`` shows
+the new logic in front of each of them, with registers under their RTL
+names.
+
 Use the spare cells first. Placement left 58 clusters on a 12 um grid over
 the logic, each with a tie cell and two ``NAND2x1``, two ``NOR2x1``, two
 ``INVx1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and

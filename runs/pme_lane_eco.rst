@@ -107,6 +107,12 @@ logic,layout,decks`` (22 minutes, 5.5 GB)::
      - clean
      - clean (258 rules on 36 of 153 windows), clean, 0 violations
 
+A run with ``--only lock,design,gatesim`` (18 minutes) passed all 24 gate
+runs, the frozen bench's twelve on the stand-in synthesized netlist and on
+the ECO's routed netlist::
+
+   PASS  gatesim      24 of 24 items passed, 1081 s
+
 For the top, ``signoff run signoff/flathead_pme_eco.toml --only
 lock,frozen,macros`` first failed on the frozen check, whose start was the
 top's final DEF. The top's layout does not change, so that start was the
@@ -134,6 +140,6 @@ Not run
 
 No whole sign-off run was made, of the lane or the top. The bench,
 coverage and mutants were not run on the ECO, since the patched RTL and
-bench do not exist yet. The DRC deck ran on 36 of the lane's 153 windows,
+bench do not exist yet, and the gate runs used the frozen bench. The DRC deck ran on 36 of the lane's 153 windows,
 and the record does not show whether one of them holds the edit. The top
 was run only for lock, frozen and macros.
