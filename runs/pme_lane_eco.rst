@@ -27,12 +27,11 @@ gave the same DEF, GDS and netlist, byte for byte::
    eco: 1 new cells, 5 start cells reconnected, 8 nets touched
    eco: removed 13 fill cells around the new cells
    eco: new cell eco_buffer (BUFx2_ASAP7_75t_R) at (68.148, 20.250)
-   [INFO DRT-0199]   Number of violations = 2.
-   [INFO DRT-0199]   Number of violations = 0.
    eco: 0 antenna violations after routing
 
-The detailed route of the eight touched nets ended with no violation (two
-spacing violations on M2 in its first pass). The stage's own timing report
+The detailed route of the eight touched nets ended with no violation, after
+two spacing violations on M2 in its first pass (the router's log lines are
+in ``tools/README.rst``). The stage's own timing report
 (``build/pme_lane_eco/route_timing.txt``) gave the same slack as the
 frozen lane's in both modes at both corners. The views took 28 s, and the
 LEF is the same as the frozen lane's.
@@ -51,12 +50,10 @@ flop longer and one spare flop fewer::
    scan pme_lane: PASS
 
 ``make do-lane-eco-equivalence`` proved the ECO's routed netlist equal to
-the frozen RTL in 9 s (EQUIVALENT, exit 0). The same check
-on the edit of ``tests/cases/eco_inverted_edit.tcl``, which inverts one
-gate input, failed as it must::
-
-   Found difference for PO: u_loop.u_associated.u_ram.ce_in (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
+the frozen RTL in 9 s (exit 0). The same check on the edit of
+``tests/cases/eco_inverted_edit.tcl``, which inverts one gate input, failed
+as it must, with exit 1 and 3,379 points that differ, the first of them
+the associated memory's ``ce_in`` (``tools/README.rst`` has the lines).
 
 Sign-off runs
 -------------
