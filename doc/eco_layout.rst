@@ -36,8 +36,8 @@ SPEF and GDS in the same way as the frozen lane's final stage.
 ``make lane-eco-views`` writes the LEF, and the Liberty and SPEF of each
 corner, each corner in a session of its own, from constraints without
 ``set_driving_cell``. Each corner's SPEF comes from its own extraction, but
-the platform has one set of extraction rules, so the three carry the same
-values. The hand-off files are in ``build/pme_lane_eco``.
+the platform has one set of extraction rules, so the three differ only by
+rounding in the last digit of a few values. The hand-off files are in ``build/pme_lane_eco``.
 
 Writing the edit
 ----------------
