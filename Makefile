@@ -489,8 +489,9 @@ own-checks:
 	exit $$status
 
 # Every level from its sources to GDS, its whole sign-off run with its
-# figures recorded, flat timing and the own checks on the routed netlists;
-# outside CI, one run at a time
+# figures recorded, flat timing, the own checks on the routed netlists, then
+# the lane's ECO and its checks and sign-off runs; outside CI, one run at a
+# time
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -500,7 +501,11 @@ signoff:
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record || status=1; \
 	exit $$status
 
 # ECO sources and model tests
 include $(PROJECT_DIR)/eco/sources.mk
+
+# Scan lane ECO
+include $(PROJECT_DIR)/eco/layout.mk

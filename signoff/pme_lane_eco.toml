@@ -1,12 +1,27 @@
-# Scan lane sign-off after the leading-digits ECO
+# Scan lane sign-off after the ECO
 
 include = ["signoff/pme_lane.limits.toml", "signoff/pme_lane.budget.toml"]
 design = "build/eco/designs/pme_lane.json"
 
+# The patched RTL's netlist, which the routed netlist is proved against
 [files]
-synth = "build/pme_lane/synth.v"
-def = "build/pme_lane/final.def"
-gds = "build/pme_lane/final.gds"
+synth = "build/eco/pme_lane/synth.v"
+def = "build/pme_lane_eco/final.def"
+gds = "build/pme_lane_eco/final.gds"
+
+# The frozen lane's routed layout. Fill and decap cells, which the ECO
+# takes out where it places new cells, are not held.
+[frozen]
+start = "build/pme_lane/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+
+# At most 3% of the lane's instances added, removed or resized. Cells whose
+# pins moved to other nets are not among these figures: make lane-eco-count
+# counts them too, and fails above the same share.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / placed_cells"
+max = 3.0
 
 # Modes
 [[mode]]

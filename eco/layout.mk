@@ -1,0 +1,210 @@
+# Scan lane ECO: layout, checks and sign-off
+
+# The ECO starts from the frozen lane's routed database and constraints,
+# which make builds as before. Its database is the flow's variant eco, and
+# its hand-off files go to build/pme_lane_eco. The patched RTL, as the
+# patched design description lists it, is built under build/eco as the
+# frozen levels are under build. A trial of another edit can run beside the
+# ECO under its own name, such as make do-lane-eco ECO_VARIANT=trial
+# ECO_EDIT=FILE.
+ECO_THREADS   = 4
+ECO_VARIANT  ?= eco
+ECO_BUILD     = $(BUILD_DIR)/eco
+ECO_LANE_JSON = $(ECO_BUILD)/designs/pme_lane.json
+ECO_LANE_RTL  = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
+                  print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO_LANE_JSON) 2>/dev/null))
+ECO_LANE_DIR  = $(BUILD_DIR)/pme_lane_$(ECO_VARIANT)
+ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/$(ECO_VARIANT)
+ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/$(ECO_VARIANT)
+ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
+ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
+ECO_EDIT      = eco/lane_edit.tcl
+ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
+                PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
+                $(PARTITION_LAYOUT_VARS) FLOW_VARIANT=$(ECO_VARIANT) \
+                DESIGN_CONFIG=$(PROJECT_DIR)/flow/pme_lane/route.mk
+ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pme_lane) \
+                flow/common/routing_layers.tcl flow/common/wire_rc.tcl scripts/report_route.tcl \
+                scripts/write_gds.py
+
+.PHONY: lane-eco lane-eco-views lane-eco-count lane-eco-synth lane-eco-equivalence
+.PHONY: lane-eco-scan-check lane-eco-signoff eco-count-test
+.PHONY: do-lane-eco do-lane-eco-views do-lane-eco-synth do-lane-eco-equivalence eco-equivalence-proof
+
+# Edit, legalise, route and fill on the frozen database, then the flow's
+# final report and GDS merge on the variant, as the frozen final stage does
+lane-eco: lane-final
+	@$(STAGE) lane-eco $(ECO_LANE_DIR)/stamps/eco $(ECO_START_DB) $(ECO_START_SDC) $(ECO_HOOKS) -- \
+	  $(MAKE) --no-print-directory do-lane-eco
+
+do-lane-eco:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LANE_DIR)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_EDIT=$(PROJECT_DIR)/$(ECO_EDIT)
+	grep -hE '^eco: .*(cells|fill|antenna)' $(ECO_LOGS)/6_0_eco.log
+	$(ROUTE_SUMMARY) $(ECO_LOGS)/6_0_eco.log | tail -1
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT) do-6_report do-gds
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_route.tcl \
+	  RUN_LOG_NAME_STEM=report_route ROUTE_REPORT=$(ECO_LANE_DIR)/route_timing.txt \
+	  FINAL_DEF=$(ECO_LANE_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LANE_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE_DIR)/final.v
+	klayout -zz -r $(PROJECT_DIR)/scripts/write_gds.py -rd source=$(ECO_RESULTS)/6_final.gds \
+	  -rd target=$(ECO_LANE_DIR)/final.gds
+
+# LEF, Liberty and SPEF of the ECO lane, one corner a session
+lane-eco-views: lane-eco
+	@$(STAGE) lane-eco-views $(ECO_LANE_DIR)/stamps/views \
+	  $(ECO_LANE_DIR)/final.odb $(pme_lane_SDC) eco/write_views.tcl -- \
+	  $(MAKE) --no-print-directory do-lane-eco-views
+
+do-lane-eco-views:
+	mkdir -p $(ECO_LANE_DIR)/abstract $(ECO_LANE_DIR)/parasitics
+	grep -hv set_driving_cell $(pme_lane_SDC) > $(ECO_LANE_DIR)/abstract/views.sdc
+	for corner in slow fast typical; do \
+	  $(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(ECO_LANE_DIR)/abstract/views.sdc VIEW_DIR=$(ECO_LANE_DIR)/abstract \
+	    VIEW_SPEF=$(ECO_LANE_DIR)/parasitics/pme_lane_$$corner.spef || exit 1; \
+	done
+
+# Instances that the ECO touched, against the frozen routed netlist
+lane-eco-count: lane-eco
+	python3 tests/eco/touched_check.py $(call RESULTS,pme_lane)/6_final.v $(ECO_RESULTS)/6_final.v \
+	  --limit 3
+
+# The count must fail on an edit that touches too much
+eco-count-test:
+	python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_small_edit.v --limit 3
+	! python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_large_edit.v --limit 3
+
+# Synthesis of the patched RTL, whose netlist the final one is proved against
+lane-eco-synth: eco-sources
+	@test -n "$(ECO_LANE_RTL)" || { echo "lane-eco-synth: no RTL listed in $(ECO_LANE_JSON)"; exit 1; }
+	@$(STAGE) lane-eco-synth $(ECO_BUILD)/pme_lane/stamps/synth \
+	  $(ECO_LANE_RTL) $(pme_lane_SDC) tools/synth.tcl tools/tools.mk -- \
+	  $(MAKE) --no-print-directory do-lane-eco-synth
+
+do-lane-eco-synth:
+	mkdir -p $(ECO_BUILD)/pme_lane
+	cat $(pme_lane_SDC) > $(ECO_BUILD)/pme_lane/synth.sdc
+	cd $(ECO_BUILD)/pme_lane && $(SYNTHESIZE) pme_lane $(ECO_BUILD)/pme_lane $(ECO_BUILD)/pme_lane/synth.sdc \
+	  $(ECO_THREADS) $(ECO_LANE_RTL) > $(ECO_BUILD)/pme_lane/synth.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/pme_lane/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack|total negative)' $(ECO_BUILD)/pme_lane/synth.log
+
+# The ECO's routed netlist against the patched RTL. The proof runs as the
+# frozen level's does, with build/eco as its build folder, so that it takes
+# the patched level's synthesis stages as hints.
+lane-eco-equivalence: lane-eco lane-eco-synth
+	$(MAKE) --no-print-directory do-lane-eco-equivalence
+
+do-lane-eco-equivalence:
+	rm -rf $(ECO_BUILD)/pme_lane/equivalence
+	mkdir -p $(ECO_BUILD)/pme_lane/equivalence/in
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_check_netlist.tcl \
+	  RUN_LOG_NAME_STEM=check_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_NETLIST=$(ECO_BUILD)/pme_lane/equivalence/in/netlist.v
+	$(MAKE) --no-print-directory eco-equivalence-proof BUILD_DIR=$(ECO_BUILD) \
+	  ECO_LANE_RTL="$(ECO_LANE_RTL)" THREADS=$(ECO_THREADS)
+
+eco-equivalence-proof:
+	$(call EQUIVALENCE,pme_lane,$(ECO_LANE_RTL))
+
+# Scan shift through every chain of the ECO's routed netlist
+ECO_SCAN_DIR = $(CHECKS_DIR)/scan/pme_lane_$(ECO_VARIANT)
+
+lane-eco-scan-check: lane-eco
+	rm -rf $(ECO_SCAN_DIR)
+	mkdir -p $(ECO_SCAN_DIR)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_scan_netlist.tcl \
+	  RUN_LOG_NAME_STEM=scan_netlist CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+	  SCAN_NETLIST=$(ECO_SCAN_DIR)/netlist.v
+	python3 tests/scan/scan_check.py $(ECO_SCAN_DIR) --cells $(CELL_MODELS) \
+	  --simulate "$(call SIMULATE_GATES,scan_shift_tb,$(ECO_SCAN_DIR)/files.f)"
+
+# A whole sign-off run of the ECO lane, one at a time
+lane-eco-signoff: lane-eco-views lane-eco-synth
+	signoff run signoff/pme_lane_eco.toml -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-pme_lane_eco
+
+# The top with the ECO lane. Its own routed layout stays as frozen, and its
+# DEF is copied for the ECO's sign-off. Only the merged GDS is made again,
+# from the top's final DEF with the ECO lane's GDS and LEF in place of the
+# frozen lane's, as the top's final stage merges.
+ECO_TOP_DIR     = $(BUILD_DIR)/flathead_pme_eco
+ECO_TOP_RESULTS = $(BUILD_DIR)/orfs/results/asap7/flathead_pme/eco
+ECO_TOP_LOGS    = $(BUILD_DIR)/orfs/logs/asap7/flathead_pme/eco
+ECO_TOP_GDS     = $(ECO_LANE_DIR)/final.gds $(BUILD_DIR)/pme_mask/final.gds
+ECO_TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
+                  PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) FLOW_VARIANT=eco \
+                  PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask" \
+                  ADDITIONAL_GDS="$(ECO_TOP_GDS)" DESIGN_CONFIG=$(PROJECT_DIR)/flow/flathead_pme/route.mk
+
+.PHONY: top-eco-gds do-top-eco-gds top-eco-signoff eco-flat-timing do-eco-flat-timing eco-signoff
+
+top-eco-gds: top-final lane-eco-views
+	@$(STAGE) top-eco-gds $(ECO_TOP_DIR)/stamps/gds \
+	  $(call RESULTS,flathead_pme)/6_final.def $(BUILD_DIR)/flathead_pme/final.def $(ECO_TOP_GDS) \
+	  $(ECO_LANE_DIR)/abstract/pme_lane.lef \
+	  $(BUILD_DIR)/pme_mask/abstract/pme_mask.lef eco/layout.mk -- \
+	  $(MAKE) --no-print-directory do-top-eco-gds
+
+do-top-eco-gds:
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP_DIR)
+	cp $(call RESULTS,flathead_pme)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	$(ECO_TOP_LAYOUT) do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_DIR)/final.gds
+	cp $(BUILD_DIR)/flathead_pme/final.def $(ECO_TOP_DIR)/final.def
+
+# A whole sign-off run of the top takes about 36 GB: never beside another
+top-eco-signoff: top-eco-gds
+	signoff run signoff/flathead_pme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-top-eco
+
+# Flat timing with the ECO lane in all four places, as make flat-timing
+# runs it: each level's final netlist and parasitics from its sign-off run
+# where that has left both, else from its flow
+ECO_FLAT_DIR    = $(ECO_TOP_DIR)/flat
+ECO_FLAT_RUN    = $(BUILD_DIR)/signoff-pme_lane_eco
+eco_flat_run_ok = $(and $(wildcard $(ECO_FLAT_RUN)/layout/final.v),$(wildcard $(ECO_FLAT_RUN)/parasitics/SS.spef))
+eco_flat_lane   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/layout/final.v,$(ECO_RESULTS)/6_final.v)
+eco_flat_spef   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/parasitics/$(1).spef,$(ECO_RESULTS)/6_final.spef)
+eco_flat_paths  = - $(call flat_spef,flathead_pme,$(1)) \
+                  $(foreach lane,0 1 2 3,u_lane$(lane) $(call eco_flat_spef,$(1))) \
+                  u_mask $(call flat_spef,pme_mask,$(1))
+
+define eco_flat_run
+	@echo "flat timing with the ECO lane: $(1) mode, $(2) corner"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt \
+	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
+	  FLAT_NETLISTS="$(call flat_netlist,flathead_pme) $(eco_flat_lane) $(call flat_netlist,pme_mask)" \
+	  FLAT_PARASITICS="$(call eco_flat_paths,$(2))" \
+	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	  > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_FLAT_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^flat timing: setup' $(ECO_FLAT_DIR)/$(1)_$(2).log
+endef
+
+eco-flat-timing: top-final lane-eco
+	$(MAKE) --no-print-directory do-eco-flat-timing
+
+do-eco-flat-timing:
+	mkdir -p $(ECO_FLAT_DIR)
+	$(call eco_flat_run,func,SS)
+	$(call eco_flat_run,func,FF)
+	$(call eco_flat_run,shift,SS)
+	$(call eco_flat_run,shift,FF)
+
+# The ECO's layout, checks and sign-off runs, each run even when an earlier
+# one fails; outside CI, one run at a time
+eco-signoff:
+	status=0; \
+	for target in lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
+	  lane-eco-signoff top-eco-signoff eco-flat-timing; do \
+	  echo "eco-signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
