@@ -393,7 +393,7 @@ ci-flow:
 CI_DIR = $(BUILD_DIR)/ci
 LEVELS = pme_lane pme_mask flathead_pme
 
-.PHONY: ci model-test function mutants early
+.PHONY: ci model-test function mutants early eco-function
 model-test:
 	python3 tests/test_model.py
 
@@ -406,6 +406,10 @@ function:
 
 mutants:
 	signoff run signoff/flathead_pme.toml --only coverage,mutants --out $(CI_DIR)/mutants
+
+# The bench on the ECO's patched lane
+eco-function: eco-sources
+	signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out $(CI_DIR)/pme_lane_eco-function
 
 # Early checks: the lane on its placed database, the others on their netlists
 early:
@@ -421,7 +425,8 @@ early:
 # Everything CI runs, each part run even when an earlier one fails
 ci:
 	status=0; \
-	for target in model-test function mutants xprop-check latency-check ci-flow lane-scan-check mask-synth top-synth early; do \
+	for target in model-test function mutants xprop-check latency-check ci-flow lane-scan-check mask-synth top-synth early \
+	  eco-model-test eco-function eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
 	done; \
