@@ -514,3 +514,81 @@ include $(PROJECT_DIR)/eco/sources.mk
 
 # Scan lane ECO
 include $(PROJECT_DIR)/eco/layout.mk
+
+# Hand-off views of the ECO lane, the mask partition and the top with the
+# ECO lane, from the layouts that their sign-off runs passed: GDS, LEF,
+# Liberty and SPEF at SS and FF, netlist, constraints by mode and the
+# partitions' port budgets
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane_eco/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
+                  $(BUILD_DIR)/signoff-top-eco/report.json
+HANDOFF_TOP     = $(TOP_LAYOUT) PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask"
+HANDOFF         = python3 scripts/handoff.py --root $(PROJECT_DIR) --out $(HANDOFF_DIR)
+handoff_sdc     = $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
+                    HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_$(3).sdc
+
+.PHONY: handoff do-handoff
+$(BUILD_DIR)/signoff-pme_lane_eco/report.json:
+	$(MAKE) --no-print-directory lane-eco-signoff
+$(BUILD_DIR)/signoff-pme_mask/report.json:
+	$(MAKE) --no-print-directory mask-signoff
+$(BUILD_DIR)/signoff-top-eco/report.json:
+	$(MAKE) --no-print-directory top-eco-signoff
+
+handoff: $(HANDOFF_REPORTS)
+	$(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+	for mode in func shift; do \
+	  $(call handoff_sdc,$(ECO_LAYOUT),pme_lane,$$mode) || exit 1; \
+	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_mask),pme_mask,$$mode) || exit 1; \
+	  $(call handoff_sdc,$(HANDOFF_TOP),flathead_pme,$$mode) || exit 1; \
+	done
+	grep -hv set_driving_cell $(flathead_pme_SDC) > $(HANDOFF_WORK)/views.sdc
+	for corner in slow fast; do \
+	  $(HANDOFF_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK) || exit 1; \
+	done
+	$(HANDOFF) --level pme_lane --report $(BUILD_DIR)/signoff-pme_lane_eco/report.json \
+	  --layout build/pme_lane_eco/final.def build/pme_lane_eco/final.gds \
+	  --file pme_lane.gds $(ECO_LANE_DIR)/final.gds \
+	  --file pme_lane.lef $(ECO_LANE_DIR)/abstract/pme_lane.lef \
+	  --file pme_lane_SS.lib $(ECO_LANE_DIR)/abstract/pme_lane_slow.lib \
+	  --file pme_lane_FF.lib $(ECO_LANE_DIR)/abstract/pme_lane_fast.lib \
+	  --file pme_lane.v $(BUILD_DIR)/signoff-pme_lane_eco/layout/final.v \
+	  --file pme_lane_SS.spef $(BUILD_DIR)/signoff-pme_lane_eco/parasitics/SS.spef \
+	  --file pme_lane_FF.spef $(BUILD_DIR)/signoff-pme_lane_eco/parasitics/FF.spef \
+	  --file pme_lane_func.sdc $(HANDOFF_WORK)/pme_lane_func.sdc \
+	  --file pme_lane_shift.sdc $(HANDOFF_WORK)/pme_lane_shift.sdc \
+	  --file pme_lane_budget.sdc constraints/pme_lane_budget.sdc \
+	  --file pme_lane.budget.toml signoff/pme_lane.budget.toml
+	$(HANDOFF) --level pme_mask --report $(BUILD_DIR)/signoff-pme_mask/report.json \
+	  --layout build/pme_mask/final.def build/pme_mask/final.gds \
+	  --file pme_mask.gds $(BUILD_DIR)/pme_mask/final.gds \
+	  --file pme_mask.lef $(BUILD_DIR)/pme_mask/abstract/pme_mask.lef \
+	  --file pme_mask_SS.lib $(BUILD_DIR)/pme_mask/abstract/pme_mask_slow.lib \
+	  --file pme_mask_FF.lib $(BUILD_DIR)/pme_mask/abstract/pme_mask_fast.lib \
+	  --file pme_mask.v $(BUILD_DIR)/signoff-pme_mask/layout/final.v \
+	  --file pme_mask_SS.spef $(BUILD_DIR)/signoff-pme_mask/parasitics/SS.spef \
+	  --file pme_mask_FF.spef $(BUILD_DIR)/signoff-pme_mask/parasitics/FF.spef \
+	  --file pme_mask_func.sdc $(HANDOFF_WORK)/pme_mask_func.sdc \
+	  --file pme_mask_shift.sdc $(HANDOFF_WORK)/pme_mask_shift.sdc \
+	  --file pme_mask_budget.sdc constraints/pme_mask_budget.sdc \
+	  --file pme_mask.budget.toml signoff/pme_mask.budget.toml
+	$(HANDOFF) --level flathead_pme --report $(BUILD_DIR)/signoff-top-eco/report.json \
+	  --layout build/flathead_pme_eco/final.def build/flathead_pme_eco/final.gds \
+	  --file flathead_pme.gds $(ECO_TOP_DIR)/final.gds \
+	  --file flathead_pme.lef $(HANDOFF_WORK)/flathead_pme.lef \
+	  --file flathead_pme_SS.lib $(HANDOFF_WORK)/flathead_pme_slow.lib \
+	  --file flathead_pme_FF.lib $(HANDOFF_WORK)/flathead_pme_fast.lib \
+	  --file flathead_pme.v $(BUILD_DIR)/signoff-top-eco/layout/final.v \
+	  --file flathead_pme_SS.spef $(BUILD_DIR)/signoff-top-eco/parasitics/SS.spef \
+	  --file flathead_pme_FF.spef $(BUILD_DIR)/signoff-top-eco/parasitics/FF.spef \
+	  --file flathead_pme_func.sdc $(HANDOFF_WORK)/flathead_pme_func.sdc \
+	  --file flathead_pme_shift.sdc $(HANDOFF_WORK)/flathead_pme_shift.sdc
+	rm -rf $(HANDOFF_WORK)
+	@echo "handoff: every level's views are in $(HANDOFF_DIR)"
