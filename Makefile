@@ -504,3 +504,6 @@ signoff:
 
 # ECO sources and model tests
 include $(PROJECT_DIR)/eco/sources.mk
+
+# Scan lane ECO
+include $(PROJECT_DIR)/eco/layout.mk
