@@ -89,6 +89,24 @@ proc take_spare {master x y} {
   return [$best getName]
 }
 
+# Rename a start cell, such as a spare flop that takes its register's name,
+# and keep its record as a start cell under the new name
+proc rename_cell {old new} {
+  global block start_place start_nets
+  set inst [$block findInst $old]
+  if {$inst eq "NULL" || ![dict exists $start_place $old]} {
+    utl::error FLW 968 "No start cell $old to rename."
+  }
+  $inst rename $new
+  dict set start_place $new [dict get $start_place $old]
+  dict unset start_place $old
+  foreach key [dict keys $start_nets $old/*] {
+    dict set start_nets $new/[string range $key [string length $old/] end] [dict get $start_nets $key]
+    dict unset start_nets $key
+  }
+  utl::info FLW 969 "Renamed $old to $new."
+}
+
 # Give a cell's place in um
 proc location_of {name} {
   global block dbu
