@@ -197,6 +197,16 @@ Layout runs
      - 0
      - 27,443 (3,724.2 um2)
      - :doc:`top_signoff`, :doc:`top_flat_timing`, :doc:`top_hops`
+   * - lane ECO, leading-digits edit of ``afc4f85`` on the lane at RTL freeze
+     - GDS; sign-off groups frozen, equiv, rtl, slack, electrical, clocks,
+       routing and placement pass
+     - +65.6
+     - 0
+     - +2.5
+     - incremental route of 350 nets, none reported
+     - 0
+     - 24,009 (3,867.3 um2)
+     - :doc:`pme_lane_eco`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
