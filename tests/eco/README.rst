@@ -39,15 +39,21 @@ fails.
 Results
 -------
 
-On the stand-in edit (``eco/lane_edit.tcl``, two spare inverters and a new
-buffer in front of one gate input, and a spare flop joined to a scan
-chain)::
+On the leading-digits edit (``eco/lane_edit.tcl``, recorded in *Scan lane
+ECO in the routed database*)::
 
-   eco touched: counting logic instances: 23913 frozen, 23914 after the ECO (fill, decap and tap cells left out, spare and tie cells counted)
-   eco touched: 1 added: eco_buffer
-   eco touched: 5 reconnected: \g_context[0].u_context.bytes_left[3]$_DFFE_PP_, _20622_, spare_12_10, spare_12_4, spare_12_5
-   eco touched: 6 of 23913 instances touched, 0.025%, limit 3%
+   eco touched: counting logic instances: 23913 frozen, 24013 after the ECO (fill, decap and tap cells left out, spare and tie cells counted)
+   eco touched: 101 added: \u_track.open_is_digit$_DFF_P_, eco_not_end_step_driver, ...
+   eco touched: 1 removed: spare_41_11
+   eco touched: 0 resized
+   eco touched: 211 reconnected: \u_track.slot_ring[1][135]$_DFF_P_, ...
+   eco touched: 313 of 23913 instances touched, 1.309%, limit 3%
    eco touched: PASS
+
+The spare flop that becomes ``open_is_digit`` takes the register's name, so
+it counts once as added and once as removed. The stand-in edit that came
+before, two spare inverters and a new buffer in front of one gate input,
+touched 6 instances (0.025%).
 
 Seen failing
 ------------
