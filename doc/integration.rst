@@ -273,3 +273,124 @@ lanes (``feed_valid`` bit N to lane N). It passes ``scan_in[23:0]`` to the
 lanes (six chains each, lane 0 lowest), ``scan_in[29:24]`` to the mask
 partition, and keeps ``scan_in[35:30]`` for its own chains (30 to 34 in
 ``clk``, 35 in ``ring_clk``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the lane after the leading-digits ECO
+(*Leading-digits ECO*), of the mask partition and of the top with the ECO
+lane in all four places into ``build/handoff/LEVEL/``. It takes each level's
+files only from a sign-off run that passed on that very layout: the target
+compares the DEF and GDS with the checksums that the run's report lists,
+and stops when they differ or the run did not pass. In a clean checkout it
+runs the sign-off runs first. Nothing it builds is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS holds the lanes' and the mask partition's.
+   * - ``LEVEL.lef``
+     - Abstract, with the pins and the routing blockage of each layer.
+   * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
+     - Timing views at the slow and fast sign-off corners, each written in
+       a session of its own, from constraints without ``set_driving_cell``.
+   * - ``LEVEL.v``
+     - Routed netlist, as the sign-off run read it.
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - The sign-off run's extracted parasitics at each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, written out with the clocks' latencies
+       resolved.
+   * - ``LEVEL_budget.sdc``, ``LEVEL.budget.toml``
+     - A partition's port budgets, as constraints and as the sign-off
+       command reads them.
+   * - ``MANIFEST``
+     - The sign-off run that the files come from, and each file's checksum.
+
+To place a partition, read its LEF and the Liberty of the corner, and time
+the top with the partition's Liberty (the flow's ``ADDITIONAL_LEFS`` and
+``ADDITIONAL_LIBS``). For flat timing, link the routed netlists of all
+levels and read each instance's SPEF under its path (``read_spef -path
+u_lane0``), as ``make flat-timing`` does.
+
+Clocks
+~~~~~~
+
+The top has two clocks, ``clk`` (1.0 ns in the functional mode) and
+``ring_clk`` (8.0 ns). In the shift mode both run at 10 ns with
+``scan_en`` high. The partitions take ``clk`` alone, at one pin in the
+middle of their south edge. The top's tree stands each partition's clock
+pin earlier by the insertion delay that its timing view gives, so that the
+partitions' registers are clocked with the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin, at SS after the top's tree
+     - Arrival
+   * - ``u_lane0/clk``, ``u_lane1/clk``, ``u_lane2/clk``, ``u_lane3/clk``
+     - 421.4, 398.6, 389.4 and 439.0 ps
+   * - ``u_mask/clk``
+     - 357.4 ps
+   * - the top's ``clk`` registers (4,813)
+     - 550.6 to 610.3 ps, 565.7 ps on average
+   * - the top's ``ring_clk`` registers (214)
+     - 92.9 to 94.3 ps
+
+These come from the top's tree report (``clock_arrival.txt`` of the top's
+build) on the layout that was signed off before the ECO. The ECO leaves the
+lane's clock tree as it was, so they hold after it too.
+
+Budgets and pins
+~~~~~~~~~~~~~~~~
+
+Every partition port is registered at the partition edge, and every port
+has the same budget: an outside delay of 0 to 0.7 ns for inputs and for
+outputs, a ``BUFx4`` driver and a 5 fF load. The top's side of a path into
+a partition must therefore arrive within 0.7 ns, which leaves the
+partition's side 0.3 ns of the period, and the same split holds out of a
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+   * - ``pme_lane``
+     - Every signal pin on the south edge, over the top's band. The clock
+       pin is in the middle of that edge, at the same place in all four
+       lanes.
+   * - ``pme_mask``
+     - Egress on the north edge. Every other port on the south edge: each
+       lane's fetch and span pins and its ``feed_valid`` bit in a 30 um share
+       nearest that lane, lanes 0 and 1 from the west end and lanes 2 and
+       3 from the east end, the feed bus in the middle 44 um, the other
+       ports between, and the clock in the middle.
+   * - ``flathead_pme``
+     - Ring on the west edge, ingress, clock and reset on the south edge,
+       egress on the north edge and scan on the east edge.
+
+Power
+~~~~~
+
+The partitions take ``VDD`` and ``VSS`` on M6 straps, 0.288 um wide on a
+5.4 um pitch, over M5 straps and M1 and M2 rails. The top joins them from
+its own grid, which reaches M9. The top is fed from bumps on a 50 um pitch,
+48 for each rail. Each bump is taken as the six M9 strap points under a
+16 um pad, 288 points a rail. Of the drop, each partition may use 0.5% of
+the supply and the top 2.5%. The sign-off runs before the ECO measured
+0.35% (lane), 0.36% and 0.42% (mask) and 0.84% and 0.82% (top) on ``VDD``
+and ``VSS``.
+
+Memories
+~~~~~~~~
+
+The SRAM macros have timing views at the typical corner only. The timing of
+every path that starts or ends at one is an estimate, so the constraints
+derate the macros' cells by 10% early and late, and the partitions' views,
+which hold the lanes' and the mask partition's memories, by the same 10%.
+DRC and LVS take the SRAMs as black boxes with their LEF pins, so their
+insides have not been checked here.
