@@ -212,9 +212,11 @@ slot 8, which only the dense tables reach, and there the ECO moves the
 slot's card mask inside a guard span. Each part of the change, taken out
 alone, fails the bench. The model tests pass on the patched model, 29 of 29.
 
-Not yet run on the ECO'd lane: the bench on netlists, equivalence, and
-every layout and timing check. They follow the change to the lane's
-database.
+The change was then made in the lane's routed database by
+``eco/lane_edit.tcl`` (``doc/eco_layout.rst``). Its routed netlist is proved
+equal to the patched RTL, and the lane's whole sign-off run with the ECO
+configuration passes, bench on netlists and layout checks included
+(``runs/pme_lane_eco.rst``).
 
 Building and checking
 ---------------------

@@ -50,6 +50,32 @@ pme_lane,setup_slack_ns,0.06601
 pme_lane,synth_cells,20197
 pme_lane,timed_endpoints,33122
 pme_lane,wire_length_um,144430
+pme_lane_eco,bench_after_reset_bytes_per_cycle,3.955
+pme_lane_eco,bench_after_reset_bytes_per_cycle_from_ns,130504
+pme_lane_eco,bench_after_reset_bytes_per_cycle_to_ns,142640
+pme_lane_eco,bench_payload_bytes_per_cycle,3.968
+pme_lane_eco,bench_payload_bytes_per_cycle_from_ns,128940
+pme_lane_eco,bench_payload_bytes_per_cycle_to_ns,141036
+pme_lane_eco,bench_random_flow_bytes_per_cycle,2.006
+pme_lane_eco,bench_random_flow_bytes_per_cycle_from_ns,135544
+pme_lane_eco,bench_random_flow_bytes_per_cycle_to_ns,159470
+pme_lane_eco,bench_span_dense_bytes_per_cycle,3.974
+pme_lane_eco,bench_span_dense_bytes_per_cycle_from_ns,131058
+pme_lane_eco,bench_span_dense_bytes_per_cycle_to_ns,137098
+pme_lane_eco,bench_span_dense_spans_per_cycle,0.397
+pme_lane_eco,cell_area_um2,3867.32
+pme_lane_eco,core_area_um2,13853.4
+pme_lane_eco,die_area_um2,14398.1
+pme_lane_eco,eco_changed_pct,0.424841
+pme_lane_eco,excepted_endpoints,0
+pme_lane_eco,exceptions,1
+pme_lane_eco,hold_slack_ns,0.002471
+pme_lane_eco,period_ns,1
+pme_lane_eco,power_mw,34.6375
+pme_lane_eco,setup_slack_ns,0.065632
+pme_lane_eco,synth_cells,20036
+pme_lane_eco,timed_endpoints,33127
+pme_lane_eco,wire_length_um,146432
 pme_mask,bench_after_reset_bytes_per_cycle,3.954
 pme_mask,bench_after_reset_bytes_per_cycle_from_ns,130504
 pme_mask,bench_after_reset_bytes_per_cycle_to_ns,142644
