@@ -12,19 +12,19 @@ flathead_pme,bench_span_dense_bytes_per_cycle,3.974
 flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,131058
 flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,137098
 flathead_pme,bench_span_dense_spans_per_cycle,0.397
-flathead_pme,cell_area_um2,3724.23
+flathead_pme,cell_area_um2,3611.33
 flathead_pme,core_area_um2,127208
 flathead_pme,die_area_um2,128995
-flathead_pme,excepted_endpoints,15381
-flathead_pme,exceptions,9
-flathead_pme,hold_slack_ns,0.009105
+flathead_pme,excepted_endpoints,10378
+flathead_pme,exceptions,11
+flathead_pme,hold_slack_ns,0.005432
 flathead_pme,max_delays_ns,19
 flathead_pme,period_ns,1
-flathead_pme,power_mw,233.105
-flathead_pme,setup_slack_ns,0.121541
-flathead_pme,synth_cells,15064
+flathead_pme,power_mw,233.036
+flathead_pme,setup_slack_ns,0.110356
+flathead_pme,synth_cells,15004
 flathead_pme,timed_endpoints,28953
-flathead_pme,wire_length_um,515200
+flathead_pme,wire_length_um,510739
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
 pme_lane,bench_after_reset_bytes_per_cycle_from_ns,130504
 pme_lane,bench_after_reset_bytes_per_cycle_to_ns,142644

@@ -9,6 +9,71 @@ one corner a session. Every level's netlist and parasitics are those of its
 latest sign-off run. Partition-internal paths are timed by the top's
 clocks, with no boundary model in between.
 
+Before the ECO, from a clean checkout
+-------------------------------------
+
+The clean-checkout ``make signoff`` of commit ``739c4ab`` ran flat timing on
+its own three sign-off runs (:doc:`clean_signoff`). Both modes meet setup
+and hold at both corners: setup +85.6 ps (func) and +242.5 ps (shift) at
+SS, hold +8.2 ps (func) and +7.6 ps (shift) at FF.
+
+Each run now also gives the worst slack between every pair of levels,
+starts down the side and ends across, with the top's ports as a level of
+their own. Hold at FF in the functional mode, which is where the margins
+are smallest (ps)::
+
+                top  u_lane0  u_lane1  u_lane2  u_lane3   u_mask    ports
+   ports        8.2    160.4    178.8     27.9     30.0    140.8        -
+   top          8.7     24.7     42.7     33.3     25.6     90.0     36.5
+   u_lane0     69.2      9.2        -        -        -        -    274.0
+   u_lane1     45.6        -      9.2        -        -        -    243.4
+   u_lane2     49.9        -        -      9.2        -        -    133.0
+   u_lane3     51.6        -        -        -      9.2        -     97.8
+   u_mask      65.9        -        -        -        -     10.7    179.2
+
+Inside each lane the worst hold is +9.2 ps and inside the mask partition
++10.7 ps. Across a partition edge the worst is +24.7 ps (top to lane 0),
+and out of a partition +45.6 ps. No hold inside a partition instance or
+across an edge is under 5 ps, so no budget or repair margin was changed.
+The lane's own sign-off reads +2.4 ps because its input budget puts the
+arrival at 0 ps, where the top's band register and wire add at least 24.7
+ps more. The shift mode at FF gives the same table except the ports to the
+top, +7.6 ps. Setup at SS in the functional mode (ps)::
+
+                top  u_lane0  u_lane1  u_lane2  u_lane3   u_mask    ports
+   ports      100.4    182.3    209.1    423.9    462.5    205.4        -
+   top        117.4    576.1    584.1    517.4    553.5    208.1    159.1
+   u_lane0    519.6     85.6        -        -        -        -    228.4
+   u_lane1    411.3        -     85.6        -        -        -    238.7
+   u_lane2    454.5        -        -     85.6        -        -    385.7
+   u_lane3    429.0        -        -        -     85.6        -    482.4
+   u_mask     177.8        -        -        -        -    114.6    232.9
+
+Hops over 300 um
+~~~~~~~~~~~~~~~~
+
+``make top-hops`` lists every functional path of the routed top whose two
+ends lie more than 300 um apart (the plan's figure for one registered hop,
+not a limit of the specification), and the functional run at SS times each
+of them flat. On the clean-checkout top there are 152: 96 feed-bus bits
+to the band stages of lanes 0 and 3, 23 context-load bits and 10 table-bus
+bits to lane 3, and 23 crossing paths between the ring node at the west end
+and the core half of the crossing in the pocket, which the 1 ns crossing
+bound times. The farthest is 345.1 um, from the dispatcher's
+``load_state[18]`` to lane 3's band register. The worst setup slack over
+any of them is +177.8 ps at SS::
+
+   hops over the plan's figure: 152, worst setup slack 177.8 ps
+        177.8 ps   307.5 um  u_mask/feed_data[110] -> u_band0.lane_feed_data[110]$_DFF_P_/D
+        188.7 ps   300.2 um  u_mask/feed_data[122] -> u_band0.lane_feed_data[122]$_DFF_P_/D
+        189.0 ps   317.9 um  u_mask/feed_data[33] -> u_band3.lane_feed_data[33]$_DFF_P_/D
+        190.4 ps   304.4 um  u_mask/feed_data[2] -> u_band0.lane_feed_data[2]$_DFF_P_/D
+        194.8 ps   342.4 um  u_dispatch.load_state[12]$_DFF_P_/QN -> u_band3.lane_load_state[12]$_DFF_P_/D
+
+Every path over a long hop keeps at least 17.8% of the period, so review
+finding R12 is closed on this evidence rather than by shortening the hops.
+The full list is in ``build/flathead_pme/flat/func_SS.txt``.
+
 At RTL freeze
 -------------
 

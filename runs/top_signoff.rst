@@ -1,6 +1,91 @@
 Top clock tree, routing and sign-off
 ====================================
 
+Before the ECO, from a clean checkout
+-------------------------------------
+
+``make signoff`` from a fresh clone of commit ``739c4ab`` rebuilt the top
+from synthesis and signed it off again (:doc:`clean_signoff`)::
+
+   PASS  slack        42 of 42 items passed, 185 s
+   PASS  exceptions   3 of 3 items passed, 847 s
+   PASS  clocks       16 of 16 items passed, 854 s
+   PASS  crossings    7 of 7 items passed, 918 s
+   PASS  ir           2 of 2 items passed, 1515 s
+   PASS  lvs          7 of 7 items passed, 2220 s
+   PASS  mutants      2 of 2 items passed, 2362 s
+   PASS  drc          3 of 3 items passed, 5483 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS flathead_pme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +110.4 ps at SS and hold +5.4 ps at FF (shift mode; +7.8 ps in
+the functional mode), the port registers of ``clk`` lie within 18.9 ps of
+their mean arrival at SS (limit 50), and the drop is 0.84% on ``VDD`` and
+0.83% on ``VSS``. The only change to the top's sources since the runs below
+is in its exceptions.
+
+Exceptions
+~~~~~~~~~~
+
+The exceptions check of the run counts 11 exceptions (ten timing
+exceptions and ``scan_en``'s case analysis in the functional mode) over
+10,378 of 28,953 timed endpoints. It counted 15,381 at RTL freeze: the crossing
+bounds then started at the clocks, so in shift mode they also took in
+``scan_en``, which both clocks launch, and covered 4,848 and 240 endpoints
+where their reason allows 51 and 34. They now start at the crossing
+registers. The endpoints that each one covers come from the check's own
+count in each mode (``timing/MODE/SS/audit.tsv`` of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception (constraints line)
+     - Endpoints, func
+     - Endpoints, shift
+     - What they are
+   * - ``set_max_delay`` core period, ``clk`` through ``scan_en`` to
+       ``ring_clk`` (129), and its hold false path (135)
+     - 0
+     - 206
+     - scan enables of 206 ``ring_clk`` registers, launched by
+       ``clk``'s input delay on ``scan_en``, which the functional mode holds
+       at 0
+   * - ``set_max_delay`` ring period, ``ring_clk`` through ``scan_en`` to
+       ``clk`` (131), and its hold false path (136)
+     - 0
+     - 4,797
+     - scan enables of 4,797 of the top's ``clk`` registers, launched by
+       ``ring_clk``'s input delay on ``scan_en``
+   * - ``set_max_delay`` 1 ns from ``rst_n`` and ``ring_rst_n`` (142), and
+       the hold false path from them (145)
+     - 8
+     - 8
+     - the asynchronous reset pins of the four two-flop reset synchronizers
+       (``stage1`` and ``sync_rst_n`` of each)
+   * - ``set_max_delay`` 1 ns from the core crossing registers
+       ``u_cross_core.cross_*`` to ``ring_clk`` (155), and the hold false
+       path (161)
+     - 34
+     - 34
+     - 32 bits of ``complete_data`` (read data that the acknowledge holds)
+       and the first stages of the acknowledge and waiting synchronizers
+   * - ``set_max_delay`` 1 ns from the ring crossing registers
+       ``u_ring_node.u_cross_ring.cross_*`` to ``clk`` (158), and the hold
+       false path (163)
+     - 51
+     - 51
+     - 16 bits of ``access_address``, 32 of ``access_write_data`` and
+       ``access_write`` (request data that the request holds), and the
+       first stages of the request and held synchronizers
+
+Each covers only what its reason names. The crossing paths were also
+listed one by one in a timing session of the top's routed netlist at RTL
+freeze, in the functional mode: every one of the 85 starts at a crossing
+register and ends at a synchronizer's first stage or a held data register,
+and the reset bounds reach the eight reset pins of the synchronizers and
+nothing else.
+
 At RTL freeze
 -------------
 

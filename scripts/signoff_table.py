@@ -17,7 +17,7 @@ ROWS = [
     ("DRC, LVS", "decks"),
     ("Port skew (ps)", ("port_skew_ns",)),
     ("Cells placed (fill and taps apart)", ("placed_cells",)),
-    ("Cells over all levels", ("all_levels_cells",)),
+    ("Cells at synthesis, sign-off's count (the top: all levels)", ("all_levels_cells",)),
     ("Mutants caught, all / control (%)", ("mutants_percent", "control_mutants_percent")),
     ("Instances touched by the ECO", "touched"),
 ]
