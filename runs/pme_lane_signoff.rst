@@ -1,6 +1,12 @@
 Scan lane sign-off
 ==================
 
+A clean-checkout ``make signoff`` of commit ``739c4ab`` rebuilt the lane
+byte for byte and signed it off again with the same figures
+(:doc:`clean_signoff`)::
+
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 At RTL freeze
 -------------
 

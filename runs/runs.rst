@@ -8,7 +8,10 @@ GDS, and through whole sign-off runs (:doc:`partition_route`). So has the
 top, with its GDS merged with the partitions' (:doc:`top_signoff`), and the
 whole block has been timed flat across its levels (:doc:`top_flat_timing`).
 At RTL freeze (commit ``0538c65``) every level's whole sign-off run says
-SIGNOFF PASS.
+SIGNOFF PASS, and so does every level of one ``make signoff`` from a clean
+checkout of commit ``739c4ab`` (:doc:`clean_signoff`). The lane's ECO and
+the top with the ECO lane have runs of their own (:doc:`pme_lane_eco`,
+:doc:`eco_signoff`).
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
