@@ -166,14 +166,19 @@ top-eco-signoff: top-eco-gds
 	signoff run signoff/flathead_pme_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-top-eco
 
 # Flat timing with the ECO lane in all four places, as make flat-timing
-# runs it: each level's final netlist and parasitics from its sign-off run
-# where that has left both, else from its flow
+# runs it: the lane's and the top's netlists and parasitics from the ECO's
+# sign-off runs, the mask partition's from its own, each where the run has
+# left both, else from the flow
 ECO_FLAT_DIR    = $(ECO_TOP_DIR)/flat
 ECO_FLAT_RUN    = $(BUILD_DIR)/signoff-pme_lane_eco
 eco_flat_run_ok = $(and $(wildcard $(ECO_FLAT_RUN)/layout/final.v),$(wildcard $(ECO_FLAT_RUN)/parasitics/SS.spef))
 eco_flat_lane   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/layout/final.v,$(ECO_RESULTS)/6_final.v)
 eco_flat_spef   = $(if $(eco_flat_run_ok),$(ECO_FLAT_RUN)/parasitics/$(1).spef,$(ECO_RESULTS)/6_final.spef)
-eco_flat_paths  = - $(call flat_spef,flathead_pme,$(1)) \
+eco_flat_top_run = $(BUILD_DIR)/signoff-top-eco
+eco_flat_top_ok  = $(and $(wildcard $(eco_flat_top_run)/layout/final.v),$(wildcard $(eco_flat_top_run)/parasitics/SS.spef))
+eco_flat_top     = $(if $(eco_flat_top_ok),$(eco_flat_top_run)/layout/final.v,$(call RESULTS,flathead_pme)/6_final.v)
+eco_flat_top_spef = $(if $(eco_flat_top_ok),$(eco_flat_top_run)/parasitics/$(1).spef,$(call RESULTS,flathead_pme)/6_final.spef)
+eco_flat_paths  = - $(call eco_flat_top_spef,$(1)) \
                   $(foreach lane,0 1 2 3,u_lane$(lane) $(call eco_flat_spef,$(1))) \
                   u_mask $(call flat_spef,pme_mask,$(1))
 
@@ -181,7 +186,7 @@ define eco_flat_run
 	@echo "flat timing with the ECO lane: $(1) mode, $(2) corner"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt \
 	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
-	  FLAT_NETLISTS="$(call flat_netlist,flathead_pme) $(eco_flat_lane) $(call flat_netlist,pme_mask)" \
+	  FLAT_NETLISTS="$(eco_flat_top) $(eco_flat_lane) $(call flat_netlist,pme_mask)" \
 	  FLAT_PARASITICS="$(call eco_flat_paths,$(2))" \
 	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	  > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_FLAT_DIR)/$(1)_$(2).log; exit 1; }
