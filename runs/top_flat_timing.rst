@@ -72,7 +72,11 @@ any of them is +177.8 ps at SS::
 
 Every path over a long hop keeps at least 17.8% of the period, so review
 finding R12 is closed on this evidence rather than by shortening the hops.
-The full list is in ``build/flathead_pme/flat/func_SS.txt``.
+The full list is in ``build/flathead_pme/flat/func_SS.txt``. The hop
+timing stops the run when a listed pin is missing or no path runs over a
+hop: given a hop list with a register that does not exist, the run ended
+with exit 1 and ``flat timing: hop pin u_dispatch.no_such_register/QN not
+found``. ``make flat-timing`` also fails when the hop list is empty.
 
 At RTL freeze
 -------------
