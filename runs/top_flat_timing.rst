@@ -76,7 +76,7 @@ The full list is in ``build/flathead_pme/flat/func_SS.txt``. The hop
 timing stops the run when a listed pin is missing or no path runs over a
 hop: given a hop list with a register that does not exist, the run ended
 with exit 1 and ``flat timing: hop pin u_dispatch.no_such_register/QN not
-found``. ``make flat-timing`` also fails when the hop list is empty.
+found``. ``make flat-timing`` also fails when the hop file is missing.
 
 At RTL freeze
 -------------
