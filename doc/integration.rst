@@ -382,7 +382,7 @@ its own grid, which reaches M9. The top is fed from bumps on a 50 um pitch,
 48 for each rail. Each bump is taken as the six M9 strap points under a
 16 um pad, 288 points a rail. Of the drop, each partition may use 0.5% of
 the supply and the top 2.5%. The sign-off runs before the ECO measured
-0.35% (lane), 0.36% and 0.42% (mask) and 0.84% and 0.82% (top) on ``VDD``
+0.35% (lane), 0.36% and 0.42% (mask) and 0.84% and 0.83% (top) on ``VDD``
 and ``VSS``.
 
 Memories
