@@ -130,10 +130,15 @@ share.
 views in all four places. The top's own layout is the frozen one, and its
 frozen table holds the top's routed netlist. Only the merged GDS is new.
 
-Results of the stand-in edit
-----------------------------
+Results
+-------
 
-Until the change lands, ``eco/lane_edit.tcl`` holds a stand-in that leaves
-the function unchanged: two spare inverters and a new buffer in front of
-one gate input, and one spare flop joined to scan chain 0. Its runs are
-recorded in ``runs/pme_lane_eco.rst``.
+``eco/lane_edit.tcl`` holds the leading-digits change: the spare scan flop
+``spare_41_11`` becomes ``open_is_digit`` on its own clock leaf, each
+slot's first-address select is widened by the seventh card digit, the
+packet-end flags are gated, and the carry reads ``span_open`` alone. It
+adds 100 cells, takes 12 spares and reconnects 211 instances, 313 of the
+lane's 23,913 (1.31%). The ECO lane's run and the top's run with it both
+say SIGNOFF PASS (``runs/pme_lane_eco.rst``, ``runs/eco_signoff.rst``).
+Before the change, a stand-in edit that left the function unchanged proved
+the stage and its checks, and its runs are kept in the same record.
