@@ -213,3 +213,9 @@ eco-signoff:
 	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the ECO lane's routed layout
+.PHONY: lane-eco-route-picture
+lane-eco-route-picture:
+	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_route.png \
+	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
