@@ -121,7 +121,7 @@ Runs
      - 313 of 23,913 instances, 1.309%, PASS
    * - ``make lane-eco-equivalence``
      - 19 s
-     - EQUIVALENT (exit 0)
+     - proved equivalent (exit 0)
    * - ``make lane-eco-scan-check``
      - 4 s
      - five chains of 1,069 flops and one of 1,070, SCAN PASS
@@ -203,11 +203,8 @@ inverter's output. The path came back to 45.2 ps, and the lane's setup WNS
 in the flow's report to 45.0 ps.
 
 That edit left ``spare_41_11`` under its own name. ``make
-lane-eco-equivalence`` ran 13 minutes and gave no answer::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-Its report showed, with the synthesis stages as hints, 165 compare points
+lane-eco-equivalence`` ran 13 minutes and gave no answer, ending with
+exit 2 (the check's own line is in ``tools/README.rst``). Its report showed, with the synthesis stages as hints, 165 compare points
 undecided: the 15 ``first`` bits of each of the 11 slots, which are the
 points that ``open_is_digit`` reaches. The synthesis stages name the
 register, and the spare did not carry that name. With the spare renamed in

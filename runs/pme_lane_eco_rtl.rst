@@ -99,7 +99,9 @@ change, not its netlist::
 
    cells 20040
    registers 6415
-   Note: [FLOW-040] 20040 cells, 6415 of them registers, area 6877.3; the clock of 1000 ps is met with 2 ps to spare
+
+The synthesis also reports an area of 6,877.3 um2 and the 1,000 ps clock met
+with 2 ps to spare.
 
 The frozen sources give 20,201 cells and 6,414 registers the same way.
 
