@@ -25,6 +25,32 @@ flathead_pme,setup_slack_ns,0.110356
 flathead_pme,synth_cells,15004
 flathead_pme,timed_endpoints,28953
 flathead_pme,wire_length_um,510739
+flathead_pme_eco,bench_after_reset_bytes_per_cycle,3.955
+flathead_pme_eco,bench_after_reset_bytes_per_cycle_from_ns,130504
+flathead_pme_eco,bench_after_reset_bytes_per_cycle_to_ns,142640
+flathead_pme_eco,bench_payload_bytes_per_cycle,3.968
+flathead_pme_eco,bench_payload_bytes_per_cycle_from_ns,128940
+flathead_pme_eco,bench_payload_bytes_per_cycle_to_ns,141036
+flathead_pme_eco,bench_random_flow_bytes_per_cycle,2.006
+flathead_pme_eco,bench_random_flow_bytes_per_cycle_from_ns,135544
+flathead_pme_eco,bench_random_flow_bytes_per_cycle_to_ns,159470
+flathead_pme_eco,bench_span_dense_bytes_per_cycle,3.974
+flathead_pme_eco,bench_span_dense_bytes_per_cycle_from_ns,131058
+flathead_pme_eco,bench_span_dense_bytes_per_cycle_to_ns,137098
+flathead_pme_eco,bench_span_dense_spans_per_cycle,0.397
+flathead_pme_eco,cell_area_um2,3611.33
+flathead_pme_eco,core_area_um2,127208
+flathead_pme_eco,die_area_um2,128995
+flathead_pme_eco,excepted_endpoints,10378
+flathead_pme_eco,exceptions,11
+flathead_pme_eco,hold_slack_ns,0.005432
+flathead_pme_eco,max_delays_ns,19
+flathead_pme_eco,period_ns,1
+flathead_pme_eco,power_mw,233.07
+flathead_pme_eco,setup_slack_ns,0.110356
+flathead_pme_eco,synth_cells,15004
+flathead_pme_eco,timed_endpoints,28953
+flathead_pme_eco,wire_length_um,510739
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
 pme_lane,bench_after_reset_bytes_per_cycle_from_ns,130504
 pme_lane,bench_after_reset_bytes_per_cycle_to_ns,142644
