@@ -28,6 +28,9 @@ Under ``--record`` the command writes a run's figures to
 written to runs/signoff.csv, not compared``), so the record check reads
 "not applicable" in all three runs. The figures it wrote were compared with
 the file's figures from the stage-by-stage runs at RTL freeze instead. The
+release runs of the same layouts, made later without ``--record``
+(:doc:`eco_signoff`), judged the record check against the figures of this
+run and passed it at every level. The
 lane's and the mask partition's did not move, since their layouts came out
 identical byte for byte. Eight of the top's moved:
 

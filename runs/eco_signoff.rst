@@ -231,8 +231,8 @@ each run's figures with ``runs/signoff.csv``:
      - SIGNOFF PASS, 29 passed
      - 27 of 27 figures within the bar
    * - ``signoff/flathead_pme.toml``
-     - not finished at this commit
-     - -
+     - SIGNOFF PASS, 30 passed
+     - 28 of 28 figures within the bar
 
 These runs also read the bench with the reset sweep and the span-dense
 phase. The lane's caught 27 of 30 mutants and 17 of 20 in control logic,
