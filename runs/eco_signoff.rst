@@ -238,6 +238,22 @@ These runs also read the bench with the reset sweep and the span-dense
 phase. The lane's caught 27 of 30 mutants and 17 of 20 in control logic,
 and its bench took 34.6 s.
 
-Not run: the release runs of the ECO configurations (``pme_lane_eco`` and
-``flathead_pme_eco``), and one ``make signoff`` from a clean checkout that
-gives the runs before and after the ECO in one go. Both remain open.
+The ECO configurations then ran with ``--release`` in the build of the
+ECO's runs, at commit ``86d19e1``, with their record checks against the
+figures that the ECO's runs wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Record check
+   * - ``signoff/pme_lane_eco.toml``
+     - SIGNOFF PASS, 30 passed
+     - 28 of 28 figures within the bar
+   * - ``signoff/flathead_pme_eco.toml``
+     - SIGNOFF PASS, 31 passed
+     - 28 of 28 figures within the bar
+
+Not run: one ``make signoff`` from a clean checkout that gives the runs
+before and after the ECO in one go. It remains open.
