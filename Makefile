@@ -493,20 +493,23 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every level from its sources to GDS, its whole sign-off run with its
-# figures recorded, flat timing, the own checks on the routed netlists, then
-# the lane's ECO and its checks and sign-off runs; outside CI, one run at a
-# time
+# Every level from its sources to GDS, its whole sign-off run, flat timing,
+# the own checks on the routed netlists, then the lane's ECO and its checks
+# and sign-off runs; outside CI, one run at a time. SIGNOFF_MODE = --release
+# (the default) judges every release bar, the record check against
+# runs/signoff.csv included; SIGNOFF_MODE = --record writes the runs'
+# figures to that file instead of comparing them.
+SIGNOFF_MODE ?= --release
 .PHONY: signoff
 signoff:
 	status=0; \
 	for target in lane-signoff mask-signoff top-signoff flat-timing; do \
 	  echo "signoff: $$target"; \
-	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=--record \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=$(SIGNOFF_MODE) \
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--record || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=$(SIGNOFF_MODE) || status=1; \
 	exit $$status
 
 # ECO sources and model tests
