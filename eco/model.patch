@@ -147,7 +147,7 @@
  ]
  
  # Five cards and an identifier open at once, the identifier in slot 5. It
-@@ -282,7 +312,8 @@
+@@ -282,13 +312,27 @@
  SIX_OPEN_TEXTS = ["six 4260 2815 6083 2166 231-86-091 3 x", "six 2177 5741 3154 5280 385-28-084 1 x"]
  
  # Dense tables. The cards from the first seven digits of these runs fail Luhn,
@@ -157,9 +157,111 @@
  SLOT8_CARD_TEXTS = ["run 524273167232686563551 end", "run 5443732332493516438831 end"]
  
  # Dense tables. An identifier opens in slot 7 after the dash and holds it while
+ # identifiers are live, which decides where guard starts.
+ SLOT7_IDENT_TEXTS = ["id 701073-504310399315 end", "id 605366-0626116957 end"]
+ 
++# Fill tables. The eight digits ahead of each 9 open identifiers in slots 0
++# to 7, so the card from the 9 takes slot 8 without guard, and its Luhn sum
++# alone decides its mask. The sixth card fails Luhn.
++SLOT8_FILL_TEXTS = [
++    "ref 724364839756834858134 ok",
++    "ref 728360569712 5655 3566 5360 ok",
++    "ref 225311209273 5313 4374 7866 313 ok",
++    "ref 444248179336283550861130 ok",
++    "ref 082318239722 121801 82854 ok",
++    "ref 014020139337 2754 7736 7624 ok",
++    "ref 378046349682 548218374438649 ok",
++]
++
+ 
+ def separators(tables, rng):
+     texts = SEPARATOR_TEXTS + SIX_OPEN_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
+@@ -299,7 +343,7 @@
+     case.phase(stream(packets))
+ 
+ 
+-def overflow(tables, rng):
++def overflow(tables, fill, rng):
+     texts = [
+         "digits 12345678901234567890123456789 end",
+         "grouped 4111 1111 1111 1111 2222 3333 end",
+@@ -319,6 +363,10 @@
+     case = Case("overflow", tables)
+     case.phase(stream(packets))
+ 
++    # Cards in slot 8 without guard, on the fill tables
++    packets = [((index * 91 + 5) % 2048, t.encode()) for index, t in enumerate(SLOT8_FILL_TEXTS)]
++    case.phase(stream(packets), fill)
++
+ 
+ def adjacent(tables, rng):
+     packets = []
+@@ -447,7 +495,7 @@
+     os.makedirs(CASES, exist_ok=True)
+     images = {}
+     for name, pattern_set, variant in (("shipped", "shipped", "main"), ("alt", "shipped", "alt"),
+-                                       ("dense", "dense", "main")):
++                                       ("dense", "dense", "main"), ("fill", "fill", "main")):
+         compiled = tablec.compile_set(pattern_set, variant)
+         path = os.path.join(CASES, f"tables_{name}.hex")
+         tablec.write_ring_image(path, tablec.compiled_writes(compiled))
+@@ -461,7 +509,7 @@
+         ("random_flows", lambda rng: random_flows(shipped, rng)),
+         ("split", lambda rng: split(shipped, rng)),
+         ("separators", lambda rng: separators(shipped, rng)),
+-        ("overflow", lambda rng: overflow(images["dense"], rng)),
++        ("overflow", lambda rng: overflow(images["dense"], images["fill"], rng)),
+         ("adjacent", lambda rng: adjacent(shipped, rng)),
+         ("malformed", lambda rng: malformed(shipped, rng)),
+         ("reload", lambda rng: reload(shipped, images["alt"], rng)),
+--- a/model/patterns.py
++++ b/model/patterns.py
+@@ -33,12 +33,34 @@
+     "luhn": True,
+ }
+ 
++# Identifiers open at every digit and die at a separator, and a card opens
++# at every 9, also inside a run. Eight digits other than 9 hold slots 0 to 7
++# with identifiers, so a 9 that follows them in the run opens a card in slot
++# 8 without guard. No type code marks an identifier as accepting, since one
++# opens at every digit, so no identifier is ever masked.
++FILL_IDENTIFIER = {
++    "kind": "ident",
++    "first_digits": DIGITS,
++    "open_inside_run": True,
++    "forms": ((9,),),
++}
++
++FILL_CARD = {
++    "kind": "card",
++    "first_digits": "9",
++    "open_inside_run": True,
++    "min_group": 4,
++    "lengths": (13, 19),
++    "luhn": True,
++}
++
+ # Cards at every digit beside the shipped identifier fill every slot, so the
+ # last slots hold both kinds
+ PATTERN_SETS = {
+     "shipped": (CARD, IDENTIFIER),
+     "overflow": (OVERFLOW_CARD,),
+     "dense": (OVERFLOW_CARD, IDENTIFIER),
++    "fill": (FILL_CARD, FILL_IDENTIFIER),
+ }
+ 
+ CARD_DIGITS_MAX = 19
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -51,9 +51,9 @@
+@@ -20,6 +20,7 @@
+ SHIPPED = Tables.from_compiled(tablec.compile_set("shipped"))
+ OVERFLOW = Tables.from_compiled(tablec.compile_set("overflow"))
+ DENSE = Tables.from_compiled(tablec.compile_set("dense"))
++FILL = Tables.from_compiled(tablec.compile_set("fill"))
+ TESTS = []
+ 
+ 
+@@ -51,9 +52,9 @@
  @test
  def separator_after_card():
      for text, expected in (
@@ -172,7 +274,7 @@
          got = masked(text)
          expect(got == expected, f"{text!r} gave {got!r}")
  
-@@ -61,7 +61,7 @@
+@@ -61,7 +62,7 @@
  @test
  def failing_long_reading_keeps_passing_one():
      got = masked("4111111111111111 123;")
@@ -181,7 +283,7 @@
  
  
  @test
-@@ -97,7 +97,7 @@
+@@ -97,7 +98,7 @@
          check = next(c for c in range(10) if luhn_sum(body + [c]) == 0)
          number = "".join(map(str, body + [check]))
          got = masked(f"n {number} x")
@@ -190,7 +292,7 @@
          expect(got == expected, f"length {length}: {got!r}")
          wrong = number[:-1] + str((check + 1) % 10)
          expect(masked(f"n {wrong} x") == f"n {wrong} x", f"length {length} bad Luhn masked")
-@@ -107,18 +107,21 @@
+@@ -107,18 +108,21 @@
  def card_split_at_every_group_boundary():
      text = "ref 4000 9000 9000 9005 ok"
      whole = masked(text)
@@ -215,7 +317,7 @@
          expect(not leaks, f"cut at {cut}: digits {leaks} in clear")
  
  
-@@ -155,6 +158,46 @@
+@@ -155,6 +159,46 @@
  
  
  @test
@@ -262,7 +364,7 @@
  def overflow_set_guards_every_digit():
      rng = random.Random(3)
      guard_total = 0
-@@ -207,10 +250,10 @@
+@@ -207,16 +251,52 @@
          expect(slots[8] is not None and slots[8].kind == pme_model.CARD and slots[8].count == 1,
                 f"{text!r}: slot 8 {slots[8]}")
          spans, _, _ = pme_model.scan_packet(DENSE, FlowState(), text.encode())
@@ -277,7 +379,79 @@
      for text in gen_cases.SLOT7_IDENT_TEXTS:
          slots = slots_after(DENSE, text, 7)
          expect(slots[7] is not None and slots[7].kind == pme_model.IDENT and slots[7].count == 1,
-@@ -498,7 +541,7 @@
+                f"{text!r}: slot 7 {slots[7]}")
+ 
+ 
++def masked_with_moved_sum(tables, text, slot, digit, offset):
++    """Mask of a text whose slot has its Luhn sum moved by offset after the given digit."""
++    context = pme_model.Context(tables, FlowState())
++    seen = 0
++    for address, byte in enumerate(text.encode()):
++        context.byte(address, byte)
++        if chr(byte).isdigit():
++            seen += 1
++            if seen == digit:
++                context.slots[slot].luhn_a = (context.slots[slot].luhn_a + offset) % 10
++    context.end(len(text) - 1)
++    return pme_model.apply_spans(text.encode(), context.spans).decode()
++
++
++@test
++def fill_set_puts_a_card_in_slot_8():
++    for text in gen_cases.SLOT8_FILL_TEXTS:
++        slots = slots_after(FILL, text, 9)
++        kinds = [slot.kind if slot else None for slot in slots]
++        expect(kinds[:9] == [pme_model.IDENT] * 8 + [pme_model.CARD] and slots[8].count == 1,
++               f"{text!r}: slots {kinds}")
++        got, block = masked_flow([text], FILL)
++        expect(block.counters["GUARD"] == 0, f"{text!r} enters guard")
++
++        # No identifier accepts in this set, so the card's own rule gives the whole mask
++        ideal = pme_model.direct_masks((patterns.FILL_CARD,), [text.encode()])[0].decode()
++        expect(got[0] == ideal, f"{text!r} gave {got[0]!r}, the card alone {ideal!r}")
++
++        # A sum moved two digits before the card's end moves its final sum. Every
++        # wrong sum unmasks a passing card, and exactly one masks the failing card.
++        last = sum(c.isdigit() for c in text)
++        changed = [masked_with_moved_sum(FILL, text, 8, last - 2, offset) != got[0] for offset in range(1, 10)]
++        wanted = 9 if "*" in got[0] else 1
++        expect(sum(changed) == wanted, f"{text!r}: {sum(changed)} of 9 wrong sums change the mask")
++
++
+ @test
+ def dense_set_covers_direct_rules():
+     rng = random.Random(13)
+@@ -314,7 +394,8 @@
+ 
+ @test
+ def compiled_images_pass_and_load():
+-    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main"), ("dense", "main")):
++    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main"), ("dense", "main"),
++                          ("fill", "main")):
+         compiled = tablec.compile_set(name, variant)
+         writes = tablec.compiled_writes(compiled)
+         expect(len(writes) == 1795, f"{name}: {len(writes)} writes")
+@@ -438,7 +519,7 @@
+                 sys.stdout = stdout
+                 gen_cases.CASES = kept_folder
+         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
+-        expect(len(names) == 37, f"{len(names)} files generated")
++        expect(len(names) == 40, f"{len(names)} files generated")
+         for name in names:
+             with open(os.path.join(folder, name)) as fresh:
+                 with open(os.path.join(cases, name)) as kept:
+@@ -464,6 +545,10 @@
+         for flow, indices in flows.items():
+             payloads = [ingress[i][1] for i in indices]
+             pattern_set = dense if name.startswith("overflow") else shipped
++
++            # No identifier of the fill set accepts, so its phase is held to the card alone
++            if name.startswith("overflow.p1"):
++                pattern_set = (patterns.FILL_CARD,)
+             direct = pme_model.direct_masks(pattern_set, payloads)
+             for i, ideal in zip(indices, direct):
+                 got = egress[i][1]
+@@ -544,7 +629,7 @@
              lengths.append((beat.flow, 0))
          lengths[-1] = (lengths[-1][0], lengths[-1][1] + beat.count)
      expect(lengths == [(4, 44), (5, 9216), (6, 16), (7, 16)], f"{lengths}")
@@ -286,7 +460,7 @@
  
  
  @test
-@@ -509,7 +552,7 @@
+@@ -555,7 +640,7 @@
      beats += pme_model.packet_beats(1, b"c 4000 9000")
      egress = block.run(beats)
      text = b"".join(b.data[:b.count] for b in egress)

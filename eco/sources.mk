@@ -2,7 +2,7 @@
 
 ECO_DIR     = $(BUILD_DIR)/eco
 ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(PROJECT_DIR)/eco/model.patch
+ECO_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(PROJECT_DIR)/eco/model.patch $(PROJECT_DIR)/eco/tb.patch
 
 # Copy the frozen sources, patch the copy and regenerate its vectors. A hunk
 # that does not apply exactly stops the target, so fuzz is off.
