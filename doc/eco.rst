@@ -205,12 +205,14 @@ Verification
 
 On the patched lane every one of the 12 bench runs passes, with the
 regenerated vectors. The runs cover 99.1% of the lane's lines and 97.9% of
-its branches, and catch 26 of 30 mutants over all logic and 16 of 20 in
-control logic, against bars of 26 and 14. At RTL freeze the same draw
-caught 27 of 30. The mutant now left alive holds a Luhn adder bit in match
-slot 8, which only the dense tables reach, and there the ECO moves the
-slot's card mask inside a guard span. Each part of the change, taken out
-alone, fails the bench. The model tests pass on the patched model, 29 of 29.
+its branches, and catch 27 of 30 mutants over all logic and 17 of 20 in
+control logic, against bars of 26 and 14. At RTL freeze the same draw also
+caught 27 of 30. A Luhn adder bit of match slot 8 was caught only by the phase on the
+``fill`` tables (`Cards in match slot 8`_), since the ECO moves the dense
+tables' card mask in that slot inside a guard span. Each part of the
+change, taken out alone, fails the bench. The model tests pass on the
+patched model, 32 of 32. The run record *Scan lane ECO at RTL* holds these
+runs.
 
 The change was then made in the lane's routed database by
 ``eco/lane_edit.tcl`` (``doc/eco_layout.rst``). Its routed netlist is proved
@@ -232,8 +234,11 @@ make applies to a copy:
    * - ``eco/rtl.patch``
      - The change to ``pme_lane_slot.sv`` and ``pme_lane_track.sv``
    * - ``eco/model.patch``
-     - The rule in the reference model and its direct check, the new bench
-       cases in the vector generator, and the model tests
+     - The rule in the reference model and its direct check, the ``fill``
+       pattern set, the new bench cases in the vector generator, and the
+       model tests
+   * - ``eco/tb.patch``
+     - The ``overflow`` run's second phase, on the ``fill`` tables
    * - ``eco/sources.mk``
      - The make targets ``eco-sources`` and ``eco-model-test``
    * - ``eco/designs.py``
@@ -248,16 +253,47 @@ Run these from the project root::
     signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out build/eco-bench
 
 ``eco-sources`` copies ``rtl/``, ``tb/``, ``model/``, ``designs/``,
-``tests/cases`` and the model tests to ``build/eco/src``, applies both
+``tests/cases`` and the model tests to ``build/eco/src``, applies the three
 patches without fuzz and stops if a hunk does not apply. It then deletes the
 copied vectors, regenerates all of them from the patched model, and writes
 ``build/eco/designs/`` from the copied design files. The vectors are never
 committed, so a case that is added to the frozen generator picks up the new
-rule. The bench is not patched. Every run reads the regenerated vectors
-through ``+cases``, which the design files add to each run.
+rule. Every run reads the regenerated vectors through ``+cases``, which the
+design files add to each run. The testbench is patched in one task only, the
+``overflow`` run, which gains a second phase. The description of the runs in
+*Testbench*, section "Runs", belongs to the frozen release and does not cover
+that phase.
 
-The new bench cases sit in two existing runs. ``split`` cuts three cards
+The new bench cases sit in three existing runs. ``split`` cuts three cards
 (``4000 9000 9000 9005``, a 13-digit and a 15-digit card) after every byte
 and adds the carried cases of the second table above. ``separators`` adds a
 grouped 13-digit card, a first group of seven digits, an identifier inside a
-card's first group and a card that fails Luhn.
+card's first group and a card that fails Luhn. ``overflow`` gains the phase
+described next.
+
+Cards in match slot 8
+~~~~~~~~~~~~~~~~~~~~~
+
+On the dense tables a card opens at every digit, so a card reaches slot 8
+only while eight earlier candidates are open, and a few digits later the
+slots are full and guard starts. Under the ECO that card's mask begins at
+its seventh digit, inside the guard span, so the dense cases no longer show
+whether slot 8 computes its Luhn sum correctly. The ``overflow`` run
+therefore has a second phase on tables of its own, built from the ``fill``
+pattern set.
+
+In the ``fill`` set an identifier opens at every digit, inside a run too, and
+dies at a separator or at its tenth digit. A card opens at every 9, also
+inside a run. Eight digits other than 9 therefore hold slots 0 to 7, and a
+card that opens at a 9 after them takes slot 8 while no candidate finds the
+slots full. Because an identifier opens at every digit, no state can mark
+one as accepting, so no identifier is ever masked and each card's own Luhn
+sum decides what is masked.
+
+The phase holds seven such cards of 13 to 19 digits, in one run or in
+groups, and one of them fails Luhn. After the dense phase the run reads
+``GUARD``, clears ``ENABLE``, loads the ``fill`` tables in load mode, whose
+load-done also clears the flows, and sets ``ENABLE`` again. The phase's egress
+is checked exactly. The run fails if its vectors or the ``fill`` tables are
+missing, or if ``GUARD`` changes during the phase. The table load adds about
+116 us of simulated time to the run, about 2 s of its running time.
