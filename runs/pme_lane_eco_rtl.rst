@@ -57,8 +57,9 @@ opened at its run's eighth digit now masks from the run's fourteenth, inside
 the guard span, so slot 8's Luhn sum no longer reaches egress. The test that
 would catch it needs a table set in which a card takes slot 8 while fewer
 than twelve candidates are open, for example identifiers that open at every
-digit and die at a separator. That needs a table set and a bench run of its
-own, and is not written. The other survivors are those of the frozen lane.
+digit and die at a separator. That needs a table set of its own, and it was
+added later as a phase of the ``overflow`` run (`Slot 8 Luhn case`_). The
+other survivors are those of the frozen lane.
 
 Each part of the RTL change was taken out of a copy of the patched RTL in
 turn, and the bench, built by hand with Verilator on the patched vectors,
@@ -89,6 +90,113 @@ identifier exactly after the card's seventh digit. It dropped the
 first-address comparison, which synthesis folds into the 577 cells that
 decide the carried count, so it was left out of the change and the edge is
 specified as guard instead.
+
+Slot 8 Luhn case
+----------------
+
+The ``overflow`` run now ends with a phase on the ``fill`` tables
+(*Leading-digits ECO*, section "Cards in match slot 8"). Eight digits other
+than 9 open identifiers in slots 0 to 7, so a card that opens at the 9 after
+them takes slot 8 without guard, and its own Luhn sum alone decides its
+mask. The phase holds seven such cards of 13 to 19 digits, one of which
+fails Luhn. They were chosen with a copy of the model in which slot 8's two
+Luhn adders could have any sum bit stuck, so that each card alone shows
+mutant 27 and the seven together show all twenty such faults. That copy is
+not kept. The pattern set, the vectors and a model test are in
+``eco/model.patch``, and the phase itself in the new ``eco/tb.patch``.
+``eco/rtl.patch`` is unchanged.
+
+The model was checked first. Its test ``fill_set_puts_a_card_in_slot_8``
+shows for every card that eight identifiers hold slots 0 to 7 when the card
+opens in slot 8, that no candidate finds the slots full, and that the mask
+equals the card rule applied alone. It also moves slot 8's sum two digits
+before the card's end and sees the mask change for every wrong sum of a
+passing card, and for exactly one of the failing card.
+
+Mutant 27 was then put by hand into a copy of the patched RTL, with a
+parameter of ``pme_lane_slot`` that only ``g_slot[8]`` sets and that holds
+bit 4 of the ``luhn_a`` adder's sum at 1. That copy is not kept either. The
+bench was built with Verilator
+as *Testbench*, section "Running", describes, once on this copy and once on
+the unmutated patched RTL, and every run of the ECO's design file was started
+on both. On the unmutated RTL all twelve runs pass. On the mutant the
+``overflow`` run fails in its second phase, on each of the seven cards, and
+the other eleven pass, as does the dense phase::
+
+   [117538.300 ns] GUARD 17 after the dense tables
+   ERROR [233740.500 ns] egress: first mismatch at beat 1 of the stream: packet 0 (flow 5), beat 1, payload bytes 16 to 27
+     expected |83***8134 ok|
+     seen     |834858134 ok|
+   ERROR [233804.500 ns] egress: beat 13 (packet 5 beat 1) differs: data | 2754 7736 7624 |/| 27** **** 7624 |
+   SUMMARY overflow: 85 ingress beats, 85 egress beats, 3663 ring frames (9 busy, 0 with a gap), 7 mismatched beats, 7 errors
+   BENCH FAIL
+
+The fifth line is the card that fails Luhn, which the mutant masks.
+
+Each new check was also seen to fail on bad input. A fill card followed by
+a run of 9s enters guard, and the run then fails with ``GUARD went from 17
+to 18 on the fill tables`` although its egress matches. Without the phase's
+vectors the run fails with ``no vectors ... for the fill tables``, and
+without ``tables_fill.hex`` it fails on the missing file and on egress. The
+model test fails on a card that opens in slot 7, on the run of 9s, and on a
+sum moved in slot 7 in place of slot 8.
+
+``signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out
+build/eco-bench``::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 35 s
+
+``signoff run signoff/pme_lane_eco.toml --only coverage,mutants --out
+build/eco-mutants`` (13 minutes)::
+
+   PASS  coverage     3 of 3 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 792 s
+
+``mutants/mutants.csv`` of that run::
+
+   27,all,caught,"test=overflow,cases=cases","...pme_lane_slot.sv:22: bit 4 of '{1'b0, a} + {1'b0, b}' stuck at 1, in the logic of u_track.g_slot[8].u_slot.luhn_a (Yosys's $add, pin Y, bit 4 of 5)"
+
+Before the case, the same bench check ran on the same patched RTL without
+the phase (``--out build/eco-bench-base``), and the model tests ran on the
+previous ``eco/model.patch``. The mutant figures before the case are those
+of the ECO lane's whole sign-off run (*Sign-off before and after the ECO*),
+which read the same RTL and the bench without the phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the case
+     - With the case
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - ``overflow`` run: ingress beats, simulated time
+     - 67, 118 us
+     - 85, 235 us
+   * - ``overflow`` run's running time in the bench check
+     - 2.5 s
+     - 4.6 s
+   * - Coverage of lines, branches
+     - 99.1%, 97.9%
+     - 99.1%, 97.9%
+   * - Mutants caught, all (control)
+     - 26 of 30 (17 of 20)
+     - 27 of 30 (17 of 20), bars 26 and 14
+   * - Model tests on the patched model
+     - 31 of 31 pass
+     - 32 of 32 pass, 30 s (``make eco-model-test``)
+
+The survivors left are mutants 3, 6 and 14 over all logic and 99, 106 and
+107 in control logic, none of them in the Luhn logic, and this case does
+not answer them. The twelve runs took 35.9 s together in the bench check
+with the phase, against 39.0 s in the check before it, so the budget of
+40 s holds but the machine's load moves the total by more than the phase
+adds. The bench was not run on netlists (``gatesim``), and no layout was
+run. The phase reaches slot 8 alone, and no other slot's Luhn adder was
+tried.
 
 Synthesis
 ---------

@@ -267,4 +267,6 @@ Bench runs
 
 Two bench additions after RTL freeze, the reset sweep in ``core_reset`` and
 the span-dense phase in ``adjacent``, are recorded with the lane's mutant run
-that followed them in :doc:`bench_reset_sweep`.
+that followed them in :doc:`bench_reset_sweep`. The ECO bench's phase on
+the ``fill`` tables in ``overflow``, which puts cards in match slot 8, is
+recorded with its runs in :doc:`pme_lane_eco_rtl`.
