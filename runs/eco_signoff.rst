@@ -255,5 +255,7 @@ figures that the ECO's runs wrote:
      - SIGNOFF PASS, 31 passed
      - 28 of 28 figures within the bar
 
-Not run: one ``make signoff`` from a clean checkout that gives the runs
-before and after the ECO in one go. It remains open.
+One ``make signoff`` from a clean checkout of ``2a80943``, with
+``--release``, later gave the runs before and after the ECO in one go, with
+the same verdicts and the same figures but for the ECO lane's mutant score,
+which the bench's slot 8 phase raised to 27 of 30 (:doc:`release_signoff`).

@@ -194,9 +194,11 @@ The survivors left are mutants 3, 6 and 14 over all logic and 99, 106 and
 not answer them. The twelve runs took 35.9 s together in the bench check
 with the phase, against 39.0 s in the check before it, so the budget of
 40 s holds but the machine's load moves the total by more than the phase
-adds. The bench was not run on netlists (``gatesim``), and no layout was
-run. The phase reaches slot 8 alone, and no other slot's Luhn adder was
-tried.
+adds. The bench was not run on netlists (``gatesim``) here, and no layout
+was run. The phase reaches slot 8 alone, and no other slot's Luhn adder was
+tried. The release run later read the phase in the ECO lane's whole
+sign-off run: bench 15 of 15 on the RTL and 24 of 24 on the netlists, 27 of
+30 mutants and 17 of 20 in control logic (:doc:`release_signoff`).
 
 Synthesis
 ---------

@@ -11,7 +11,9 @@ At RTL freeze (commit ``0538c65``) every level's whole sign-off run says
 SIGNOFF PASS, and so does every level of one ``make signoff`` from a clean
 checkout of commit ``739c4ab`` (:doc:`clean_signoff`). The lane's ECO and
 the top with the ECO lane have runs of their own (:doc:`pme_lane_eco`,
-:doc:`eco_signoff`).
+:doc:`eco_signoff`). Release 1.0 stands on one ``make signoff`` of commit
+``2a80943`` from a clean checkout, with every run before and after the ECO
+passing with ``--release`` (:doc:`release_signoff`).
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
