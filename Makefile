@@ -2,7 +2,9 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   := $(PROJECT_DIR)/build
+# Export the flow's location, which the synthesis script also reads
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS     ?= 8
 
 include $(PROJECT_DIR)/tools/tools.mk
