@@ -869,6 +869,7 @@ module flathead_pme_tb;
     final_checks(32'd0);
     run_reset_sweep();
     final_checks(32'd0);
+    run_release_check();
   endtask
 
   // Core resets swept across the first beats of one-beat packets, one packet for
@@ -942,6 +943,187 @@ module flathead_pme_tb;
       wait_phase(3);
       wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
     end
+  endtask
+
+  // Core release against a taken beat. A STATUS read returns the register as it
+  // stood in one fixed clk cycle after its frame starts, and the specification
+  // does not say which. Two searches place that cycle after the rst_n release
+  // (CLEAR_DONE) and after a beat's take (BUFFER_EMPTY), and their sum is free of
+  // the read's own latency.
+  localparam int RESET_HOLD_CYCLES = 2;
+  localparam int CLEAR_CYCLES      = 256;
+  localparam int EMPTY_CYCLES_MIN  = 1;
+  localparam int EMPTY_CYCLES_MAX  = 2;
+  localparam int RELEASE_LEAD_MIN  = 130;
+  localparam int RELEASE_LEAD_MAX  = 260;
+  localparam int BEAT_DELAY_MAX    = 63;
+
+  // clk rising edges up to and including time t
+  function automatic longint clk_edges(realtime t);
+    return longint'($floor(t / period_ns + 0.5 + 0.001));
+  endfunction
+
+  // Release rst_n so that the first clk edge after it comes lead edges before a
+  // ring edge, and read STATUS in a frame that starts at that ring edge
+  task automatic probe_release(int lead, output bit done, output int measured);
+    logic [31:0] value;
+    realtime     frame_start;
+    realtime     release_time;
+    longint      release_edge;
+    int          periods;
+    int          busy;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    quiet_check = 1'b1;
+    @(posedge ring_clk);
+    periods = int'($ceil(real'(lead + 8) * period_ns / RING_PERIOD_NS));
+    frame_start = $realtime + periods * RING_PERIOD_NS;
+    release_edge = clk_edges(frame_start) - lead - 1;
+    release_time = (real'(release_edge) - 0.5) * period_ns + period_ns / 4.0;
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    while ($realtime < frame_start - 0.001)
+      @(posedge ring_clk);
+    busy = ring.busy_frames;
+    ring.read(REG_STATUS, value);
+    if (ring.busy_frames != busy)
+      fail("STATUS read of a release probe came back busy, so it sampled late");
+    done = value[STATUS_CLEAR_DONE];
+    measured = int'(clk_edges(frame_start) - clk_edges(release_time) - 1);
+  endtask
+
+  // Offer one beat delay cycles after a ring edge and read STATUS in a frame that
+  // starts at that edge, with egress held
+  task automatic probe_beat(int delay, output bit clear, output int measured);
+    logic [31:0] value;
+    realtime     frame_start;
+    int          taken;
+    taken = source.position;
+    sink.stop = 1'b1;
+    @(posedge ring_clk);
+    frame_start = $realtime;
+    fork
+      ring.read(REG_STATUS, value);
+      begin
+        repeat (delay) @(posedge clk);
+        source.limit = taken + 1;
+      end
+    join
+    for (int wait_cycle = 0; wait_cycle < 1000 && source.position == taken; wait_cycle++)
+      @(posedge clk);
+    if (source.position == taken)
+      fail($sformatf("probe beat offered %0d cycles after the ring edge was not taken", delay));
+    clear = !value[STATUS_BUFFER_EMPTY];
+    measured = int'(clk_edges(source.last_taken) - clk_edges(frame_start));
+    sink.stop = 1'b0;
+    wait_status("BUFFER_EMPTY after a probe beat", 32'd1 << STATUS_BUFFER_EMPTY);
+  endtask
+
+  task automatic run_release_check();
+    bit present;
+    bit seen;
+    int middle;
+    int low;
+    int high;
+    int low_edges;
+    int high_edges;
+    int release_lead;
+    int beat_lag;
+    int total;
+
+    // Fewest edges from release to frame start at which CLEAR_DONE reads set
+    note($sformatf("release check: core resets released %0d to %0d cycles before a STATUS read",
+                   RELEASE_LEAD_MIN, RELEASE_LEAD_MAX));
+    sink.hold_check = 1'b0;
+    low = RELEASE_LEAD_MIN;
+    high = RELEASE_LEAD_MAX;
+    probe_release(low, seen, low_edges);
+    if (seen) begin
+      fail($sformatf("CLEAR_DONE read set with rst_n released only %0d cycles before the read", low_edges));
+      return;
+    end
+    probe_release(high, seen, high_edges);
+    if (!seen) begin
+      fail($sformatf("CLEAR_DONE read clear with rst_n released %0d cycles before the read", high_edges));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      probe_release(middle, seen, release_lead);
+      if (release_lead != middle)
+        fail($sformatf("release probe placed %0d cycles before the read, not %0d", release_lead, middle));
+      if (seen)
+        high = middle;
+      else
+        low = middle;
+    end
+    release_lead = high;
+    note($sformatf("release check: CLEAR_DONE reads set with the first clk edge after rst_n rising %0d cycles before the read, clear at %0d",
+                   high, low));
+
+    // Counters and flows are clear after the last probe
+    wait_status("CLEAR_DONE after the release probes", 32'd1 << STATUS_CLEAR_DONE);
+    sink.clear_counts();
+    source.clear_counts();
+    quiet_check = 1'b0;
+    sink.hold_check = 1'b1;
+    set_enable();
+
+    // Latest take after the frame start at which BUFFER_EMPTY still reads clear
+    load_phase(2, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s for the release check", vector_path(2, "in")));
+      return;
+    end
+    source.limit = 0;
+    source.start();
+    low = 0;
+    high = BEAT_DELAY_MAX;
+    probe_beat(low, seen, low_edges);
+    if (!seen) begin
+      fail($sformatf("BUFFER_EMPTY read set with a beat taken %0d cycles after the read started", low_edges));
+      return;
+    end
+    probe_beat(high, seen, high_edges);
+    if (seen) begin
+      fail($sformatf("BUFFER_EMPTY read clear with a beat taken %0d cycles after the read started", high_edges));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      probe_beat(middle, seen, beat_lag);
+      if (seen) begin
+        low = middle;
+        low_edges = beat_lag;
+      end else begin
+        high = middle;
+        high_edges = beat_lag;
+      end
+    end
+    if (high_edges != low_edges + 1)
+      fail($sformatf("probe beats taken %0d and %0d cycles after the read started leave the boundary open",
+                     low_edges, high_edges));
+    beat_lag = low_edges;
+    note($sformatf("release check: BUFFER_EMPTY reads clear for a beat taken %0d cycles after the read started, set at %0d",
+                   low_edges, high_edges));
+    source.limit = MAX_BEATS;
+    wait_phase(2);
+
+    // Two held cycles and 256 clearing cycles, less BUFFER_EMPTY's one or two
+    total = release_lead + beat_lag;
+    note($sformatf("release check: %0d + %0d = %0d cycles, %0d or %0d expected; with BUFFER_EMPTY clear in the second cycle after a take, the core left reset at clk edge %0d after rst_n rose",
+                   release_lead, beat_lag, total, RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MAX,
+                   RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MIN, total + EMPTY_CYCLES_MAX - CLEAR_CYCLES));
+    if (total < RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MAX)
+      fail($sformatf("core reset released early: STATUS reads see CLEAR_DONE from %0d cycles after rst_n rises and BUFFER_EMPTY clear up to a take %0d cycles after the read starts, %0d cycles in all, below the %0d of two held cycles, %0d clearing cycles and BUFFER_EMPTY by the second cycle",
+                     release_lead, beat_lag, total, RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MAX, CLEAR_CYCLES));
+    if (total > RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MIN)
+      fail($sformatf("core reset released late: STATUS reads see CLEAR_DONE from %0d cycles after rst_n rises and BUFFER_EMPTY clear up to a take %0d cycles after the read starts, %0d cycles in all, above the %0d of two held cycles, %0d clearing cycles and BUFFER_EMPTY in the first cycle",
+                     release_lead, beat_lag, total, RESET_HOLD_CYCLES + CLEAR_CYCLES - EMPTY_CYCLES_MIN, CLEAR_CYCLES));
+    final_checks(32'd0);
   endtask
 
   // Ring reset alone, in mid-traffic
