@@ -271,4 +271,6 @@ Two bench additions after RTL freeze, the reset sweep in ``core_reset`` and
 the span-dense phase in ``adjacent``, are recorded with the lane's mutant run
 that followed them in :doc:`bench_reset_sweep`. The ECO bench's phase on
 the ``fill`` tables in ``overflow``, which puts cards in match slot 8, is
-recorded with its runs in :doc:`pme_lane_eco_rtl`.
+recorded with its runs in :doc:`pme_lane_eco_rtl`. The check of the cycle on
+which the core leaves reset, which catches the top's last surviving mutant,
+is recorded with the top's mutant run in :doc:`bench_core_release`.
