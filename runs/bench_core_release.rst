@@ -129,8 +129,10 @@ run.
 Not run
 -------
 
-The netlist runs of the bench (``gatesim``), the mutant checks of the lane,
-the mask partition and the ECO lane, and whole sign-off runs were not
-repeated. The check leaves the specification's freedom in ``BUFFER_EMPTY``
+The netlist runs of the top's bench were made once on the release run's
+routed top, with ``signoff run signoff/flathead_pme.toml -j 4 --only
+lock,design,bench,gatesim``: 24 of 24 passed, in 262 s. The lane's and the
+mask partition's netlist runs, the mutant checks of the lane, the mask
+partition and the ECO lane, and whole sign-off runs were not repeated. The check leaves the specification's freedom in ``BUFFER_EMPTY``
 open: a core that held its reset for one cycle and cleared ``BUFFER_EMPTY``
 in the first cycle after a take would also give 256.
