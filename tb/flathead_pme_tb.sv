@@ -465,6 +465,41 @@ module flathead_pme_tb;
     set_enable();
   endtask
 
+  // Read the flow entries one index bit away from every flow of the run. No
+  // packet used them, so each must still read 0. A flow index bit that is stuck
+  // or crossed on its way to the flow table saves a flow's state in one of them.
+  task automatic check_neighbour_flows();
+    logic [31:0] low;
+    logic [31:0] high;
+    int          neighbour;
+    int          holding;
+    int          checked;
+    holding = 0;
+    checked = 0;
+    for (int flow = 0; flow < 2048; flow++) begin
+      if (!source.flow_offered[flow])
+        continue;
+      ring.write(REG_FLOW_INDEX, flow);
+      ring.read(REG_FLOW_LO, low);
+      ring.read(REG_FLOW_HI, high);
+      if (low != 0 || high[1:0] != 0)
+        holding++;
+      for (int bit_index = 0; bit_index < 11; bit_index++) begin
+        neighbour = flow ^ (1 << bit_index);
+        if (source.flow_offered[neighbour])
+          continue;
+        ring.write(REG_FLOW_INDEX, neighbour);
+        expect_register($sformatf("FLOW_LO of unused flow %0d", neighbour), REG_FLOW_LO, 32'd0);
+        expect_register($sformatf("FLOW_HI of unused flow %0d", neighbour), REG_FLOW_HI, 32'd0, 32'h3);
+        checked++;
+      end
+    end
+    note($sformatf("flow table: %0d flows of the run hold a saved state, %0d unused flows one index bit away read 0",
+                   holding, checked));
+    if (holding == 0)
+      fail("no flow of the run holds a saved state, so the neighbour check shows nothing");
+  endtask
+
   // Every phase of the case, one after the other, each from cleared flows
   task automatic run_phases();
     bit present;
@@ -500,6 +535,8 @@ module flathead_pme_tb;
     if (test_name == "adjacent" && phase < 2)
       fail($sformatf("no vectors %s for the span-dense phase", vector_path(1, "in")));
     final_checks(32'd0);
+    if (test_name == "random_flows")
+      check_neighbour_flows();
   endtask
 
   // Runs
