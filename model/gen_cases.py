@@ -336,6 +336,29 @@ def adjacent(tables, rng):
     case = Case("adjacent", tables)
     case.phase(stream(packets))
     case.phase(stream(span_rate_packets(rng)))
+    case.phase(stream(queue_fill_packets(rng)), table_image("dense"))
+
+
+def table_image(name):
+    """A table set that main() has already written."""
+    return Tables.from_writes(tablec.read_ring_image(os.path.join(CASES, f"tables_{name}.hex")))
+
+
+def queue_fill_packets(rng):
+    """Dense tables. A run of 20 digits opens a card at every digit and enters
+    guard, so the lanes return spans faster than the bitmap port takes them and
+    the mask's span return queues fill. Each identifier between the runs is the
+    only span over its digits, so a record lost or repeated in a full queue
+    shows at egress."""
+    def digit_run():
+        return "x " + "".join(str(rng.randint(0, 9)) for _ in range(20)) + " "
+
+    def grouped_identifier():
+        digits = identifier_digits(rng)
+        return f"{digits[:3]}-{digits[3:5]}-{digits[5:]} "
+
+    return [(flow, "".join(digit_run() + grouped_identifier() + grouped_identifier() + grouped_identifier()
+                           for _ in range(10)).encode()) for flow in FLOWS16]
 
 
 def dense_identifiers(rng, size):

@@ -465,6 +465,14 @@ module flathead_pme_tb;
     set_enable();
   endtask
 
+  // Load another table set between phases; its load-done also clears the flows
+  task automatic change_tables(string name);
+    ring.write(REG_CTRL, 32'd0);
+    wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
+    load_tables(name);
+    set_enable();
+  endtask
+
   // Read the flow entries one index bit away from every flow of the run. No
   // packet used them, so each must still read 0. A flow index bit that is stuck
   // or crossed on its way to the flow table saves a flow's state in one of them.
@@ -509,10 +517,12 @@ module flathead_pme_tb;
       load_phase(phase, present);
       if (!present)
         break;
-      if (phase > 0)
+      if (phase == 2 && test_name == "adjacent")
+        change_tables("dense");
+      else if (phase > 0)
         clear_flows();
 
-      // The span-dense phase runs at full rate whatever the run's settings
+      // The span-dense and queue-fill phases run at full rate whatever the run's settings
       if (phase == 1 && test_name == "adjacent") begin
         source.gap        = 0;
         sink.backpressure = 0;
@@ -532,8 +542,8 @@ module flathead_pme_tb;
       fail($sformatf("no vectors %s", vector_path(0, "in")));
       return;
     end
-    if (test_name == "adjacent" && phase < 2)
-      fail($sformatf("no vectors %s for the span-dense phase", vector_path(1, "in")));
+    if (test_name == "adjacent" && phase < 3)
+      fail($sformatf("no vectors %s for the span-dense or queue-fill phase", vector_path(phase, "in")));
     final_checks(32'd0);
     if (test_name == "random_flows")
       check_neighbour_flows();
