@@ -435,8 +435,8 @@
                  sys.stdout = stdout
                  gen_cases.CASES = kept_folder
          names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
--        expect(len(names) == 37, f"{len(names)} files generated")
-+        expect(len(names) == 40, f"{len(names)} files generated")
+-        expect(len(names) == 39, f"{len(names)} files generated")
++        expect(len(names) == 42, f"{len(names)} files generated")
          for name in names:
              with open(os.path.join(folder, name)) as fresh:
                  with open(os.path.join(cases, name)) as kept:

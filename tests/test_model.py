@@ -2,6 +2,7 @@
 
 import os
 import random
+import re
 import subprocess
 import sys
 import tempfile
@@ -438,7 +439,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 37, f"{len(names)} files generated")
+        expect(len(names) == 39, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -453,6 +454,9 @@ def vectors_match_direct_rules():
     checked = 0
     for name in sorted(os.listdir(cases)):
         if not name.endswith(".in.hex"):
+            continue
+        # The queue-fill phase runs on the dense tables and has a test of its own
+        if name.startswith("adjacent.p2"):
             continue
         base = os.path.join(cases, name[:-len(".in.hex")])
         ingress = case_packets(base + ".in.hex")
@@ -502,6 +506,28 @@ def span_dense_phase_loads_the_bitmap_port():
         expect(count == len(packet_spans), f"{count} masked runs for {len(packet_spans)} spans")
         runs += count
     print(f"    {runs} spans in {len(ingress)} packets, one masked run each")
+
+
+@test
+def queue_fill_phase_masks_every_identifier():
+    base = os.path.join(MODEL, "..", "tests", "cases", "adjacent.p2")
+    ingress = case_packets(base + ".in.hex")
+    egress = case_packets(base + ".out.hex")
+    expect([flow for flow, _ in ingress] == gen_cases.FLOWS16, "flows are not the sixteen workload flows")
+    dense = patterns.PATTERN_SETS["dense"]
+    identifiers = 0
+    for (_, payload), (_, masked_payload) in zip(ingress, egress):
+        ideal = pme_model.direct_masks(dense, [payload])[0]
+        leaks = [k for k in range(len(payload)) if ideal[k] == 0x2A and masked_payload[k] != 0x2A]
+        expect(not leaks, f"{payload!r}: {leaks} in clear")
+
+        # Check that the leading digits of every identifier are masked
+        for match in re.finditer(rb"\d{3}-\d{2}-\d{4}", payload):
+            head = masked_payload[match.start():match.start() + 6]
+            expect(head == b"***-**", f"{payload[match.start():match.end()]!r} leaves as {head!r}")
+            identifiers += 1
+    expect(identifiers == 16 * 30, f"{identifiers} identifiers, not 30 in each packet")
+    print(f"    {identifiers} identifiers masked among the dense runs")
 
 
 @test
