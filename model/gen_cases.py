@@ -345,11 +345,12 @@ def table_image(name):
 
 
 def queue_fill_packets(rng):
-    """Dense tables. A run of 20 digits opens a card at every digit and enters
-    guard, so the lanes return spans faster than the bitmap port takes them and
-    the mask's span return queues fill. Each identifier between the runs is the
-    only span over its digits, so a record lost or repeated in a full queue
-    shows at egress."""
+    """Dense tables, three rounds over sixteen flows. A run of 20 digits opens a
+    card at every digit and enters guard, so the lanes return spans faster than
+    the bitmap port takes them and the mask's span return queues fill. The
+    identifiers between the runs end the guard, so a record that a full queue
+    loses or repeats can leave digits in clear or let a packet leave before
+    its spans have landed."""
     def digit_run():
         return "x " + "".join(str(rng.randint(0, 9)) for _ in range(20)) + " "
 
@@ -358,7 +359,7 @@ def queue_fill_packets(rng):
         return f"{digits[:3]}-{digits[3:5]}-{digits[5:]} "
 
     return [(flow, "".join(digit_run() + grouped_identifier() + grouped_identifier() + grouped_identifier()
-                           for _ in range(10)).encode()) for flow in FLOWS16]
+                           for _ in range(10)).encode()) for _ in range(3) for flow in FLOWS16]
 
 
 def dense_identifiers(rng, size):

@@ -513,7 +513,7 @@ def queue_fill_phase_masks_every_identifier():
     base = os.path.join(MODEL, "..", "tests", "cases", "adjacent.p2")
     ingress = case_packets(base + ".in.hex")
     egress = case_packets(base + ".out.hex")
-    expect([flow for flow, _ in ingress] == gen_cases.FLOWS16, "flows are not the sixteen workload flows")
+    expect([flow for flow, _ in ingress] == gen_cases.FLOWS16 * 3, "flows are not three rounds of the workload flows")
     dense = patterns.PATTERN_SETS["dense"]
     identifiers = 0
     for (_, payload), (_, masked_payload) in zip(ingress, egress):
@@ -526,7 +526,7 @@ def queue_fill_phase_masks_every_identifier():
             head = masked_payload[match.start():match.start() + 6]
             expect(head == b"***-**", f"{payload[match.start():match.end()]!r} leaves as {head!r}")
             identifiers += 1
-    expect(identifiers == 16 * 30, f"{identifiers} identifiers, not 30 in each packet")
+    expect(identifiers == 48 * 30, f"{identifiers} identifiers, not 30 in each packet")
     print(f"    {identifiers} identifiers masked among the dense runs")
 
 
