@@ -271,4 +271,8 @@ Two bench additions after RTL freeze, the reset sweep in ``core_reset`` and
 the span-dense phase in ``adjacent``, are recorded with the lane's mutant run
 that followed them in :doc:`bench_reset_sweep`. The ECO bench's phase on
 the ``fill`` tables in ``overflow``, which puts cards in match slot 8, is
-recorded with its runs in :doc:`pme_lane_eco_rtl`.
+recorded with its runs in :doc:`pme_lane_eco_rtl`. The mask partition's three
+survivors of the release run were applied by hand and answered by a
+flow-table check in ``random_flows`` and a queue-fill phase in ``adjacent``,
+which leave mutant 91 (the feed and egress turns at a bank) as the one known
+miss, in :doc:`bench_mask_survivors`.
