@@ -336,6 +336,30 @@ def adjacent(tables, rng):
     case = Case("adjacent", tables)
     case.phase(stream(packets))
     case.phase(stream(span_rate_packets(rng)))
+    case.phase(stream(queue_fill_packets(rng)), table_image("dense"))
+
+
+def table_image(name):
+    """A table set that main() has already written."""
+    return Tables.from_writes(tablec.read_ring_image(os.path.join(CASES, f"tables_{name}.hex")))
+
+
+def queue_fill_packets(rng):
+    """Dense tables, three rounds over sixteen flows. A run of 20 digits opens a
+    card at every digit and enters guard, so the lanes return spans faster than
+    the bitmap port takes them and the mask's span return queues fill. The
+    identifiers between the runs end the guard, so a record that a full queue
+    loses or repeats can leave digits in clear or let a packet leave before
+    its spans have landed."""
+    def digit_run():
+        return "x " + "".join(str(rng.randint(0, 9)) for _ in range(20)) + " "
+
+    def grouped_identifier():
+        digits = identifier_digits(rng)
+        return f"{digits[:3]}-{digits[3:5]}-{digits[5:]} "
+
+    return [(flow, "".join(digit_run() + grouped_identifier() + grouped_identifier() + grouped_identifier()
+                           for _ in range(10)).encode()) for _ in range(3) for flow in FLOWS16]
 
 
 def dense_identifiers(rng, size):

@@ -273,4 +273,8 @@ that followed them in :doc:`bench_reset_sweep`. The ECO bench's phase on
 the ``fill`` tables in ``overflow``, which puts cards in match slot 8, is
 recorded with its runs in :doc:`pme_lane_eco_rtl`. The check of the cycle on
 which the core leaves reset, which catches the top's last surviving mutant,
-is recorded with the top's mutant run in :doc:`bench_core_release`.
+is recorded with the top's mutant run in :doc:`bench_core_release`. The mask
+partition's three survivors of the release run were applied by hand and
+answered by a flow-table check in ``random_flows`` and a queue-fill phase in
+``adjacent``, which leave mutant 91 (the feed and egress turns at a bank) as
+the one known miss, in :doc:`bench_mask_survivors`.
