@@ -193,7 +193,33 @@ def split_cases(rng):
     # A carried card and an identifier opening at the next packet's first byte
     flows.append(["x 4111 1111 ", "0123", "45678 ok"])
     flows.append(["ref 4111 1111 1111", " 1111", " ok"])
-    return flows
+    return flows + leading_split_cases()
+
+
+# Cards whose first six digits stay in clear, cut after every byte, so that
+# digits 1 to 6 or the seventh lie in either packet
+LEADING_CARDS = ["4000 9000 9000 9005", "4222222222222", "3782-822463-10005"]
+
+# A guard carried over a card's first digits, and a card and an identifier
+# open together at a packet end, before and after the card's seventh digit
+LEADING_FLOWS = [
+    ["ref 2234 4000", " 9000 9000 9005 x"],
+    ["ref 41111", "11111111111 x"],
+    ["ref 4111111", "111111111 x"],
+    ["ref 411111", "111", "1111111 x"],
+    ["ref 4111111", "11", "1111111 x"],
+    ["ref 4000 90", "00 9000 9005 ok"],
+    ["ref 4000 9000 9000 9005", " ok"],
+]
+
+
+def leading_split_cases():
+    flows = []
+    for number in LEADING_CARDS:
+        text = "ref " + number + " ok"
+        for cut in range(5, 4 + len(number)):
+            flows.append([text[:cut], text[cut:]])
+    return flows + LEADING_FLOWS
 
 
 def masked_after(tables, saved, payload):
@@ -274,6 +300,10 @@ SEPARATOR_TEXTS = [
     "two 4111 1111 1111 1111 5500 0000 0000 0004 ok",
     "ids 123-45-6789 234-56-7890 x",
     "late 4111 1111 1111 1111-",
+    "thirteen 4222 2222 22222 ok",
+    "both 412345678 3456 1110 x",
+    "seven 4000900 090009005 ok",
+    "bad 4000 9000 9000 9006 ok",
 ]
 
 # Five cards and an identifier open at once, the identifier in slot 5. It
@@ -282,12 +312,26 @@ SEPARATOR_TEXTS = [
 SIX_OPEN_TEXTS = ["six 4260 2815 6083 2166 231-86-091 3 x", "six 2177 5741 3154 5280 385-28-084 1 x"]
 
 # Dense tables. The cards from the first seven digits of these runs fail Luhn,
-# so digits 8 to 11 are masked only by the card in slot 8, on its Luhn sum.
+# and the card in slot 8 passes, so it masks from the run's 14th digit, which
+# guard masks as well.
 SLOT8_CARD_TEXTS = ["run 524273167232686563551 end", "run 5443732332493516438831 end"]
 
 # Dense tables. An identifier opens in slot 7 after the dash and holds it while
 # identifiers are live, which decides where guard starts.
 SLOT7_IDENT_TEXTS = ["id 701073-504310399315 end", "id 605366-0626116957 end"]
+
+# Fill tables. The eight digits ahead of each 9 open identifiers in slots 0
+# to 7, so the card from the 9 takes slot 8 without guard, and its Luhn sum
+# alone decides its mask. The sixth card fails Luhn.
+SLOT8_FILL_TEXTS = [
+    "ref 724364839756834858134 ok",
+    "ref 728360569712 5655 3566 5360 ok",
+    "ref 225311209273 5313 4374 7866 313 ok",
+    "ref 444248179336283550861130 ok",
+    "ref 082318239722 121801 82854 ok",
+    "ref 014020139337 2754 7736 7624 ok",
+    "ref 378046349682 548218374438649 ok",
+]
 
 
 def separators(tables, rng):
@@ -299,7 +343,7 @@ def separators(tables, rng):
     case.phase(stream(packets))
 
 
-def overflow(tables, rng):
+def overflow(tables, fill, rng):
     texts = [
         "digits 12345678901234567890123456789 end",
         "grouped 4111 1111 1111 1111 2222 3333 end",
@@ -318,6 +362,10 @@ def overflow(tables, rng):
                 (78, b"x 12345"), (78, b"678901234 5678 y")]
     case = Case("overflow", tables)
     case.phase(stream(packets))
+
+    # Cards in slot 8 without guard, on the fill tables
+    packets = [((index * 91 + 5) % 2048, t.encode()) for index, t in enumerate(SLOT8_FILL_TEXTS)]
+    case.phase(stream(packets), fill)
 
 
 def adjacent(tables, rng):
@@ -471,7 +519,7 @@ def main():
     os.makedirs(CASES, exist_ok=True)
     images = {}
     for name, pattern_set, variant in (("shipped", "shipped", "main"), ("alt", "shipped", "alt"),
-                                       ("dense", "dense", "main")):
+                                       ("dense", "dense", "main"), ("fill", "fill", "main")):
         compiled = tablec.compile_set(pattern_set, variant)
         path = os.path.join(CASES, f"tables_{name}.hex")
         tablec.write_ring_image(path, tablec.compiled_writes(compiled))
@@ -485,7 +533,7 @@ def main():
         ("random_flows", lambda rng: random_flows(shipped, rng)),
         ("split", lambda rng: split(shipped, rng)),
         ("separators", lambda rng: separators(shipped, rng)),
-        ("overflow", lambda rng: overflow(images["dense"], rng)),
+        ("overflow", lambda rng: overflow(images["dense"], images["fill"], rng)),
         ("adjacent", lambda rng: adjacent(shipped, rng)),
         ("malformed", lambda rng: malformed(shipped, rng)),
         ("reload", lambda rng: reload(shipped, images["alt"], rng)),

@@ -33,12 +33,34 @@ OVERFLOW_CARD = {
     "luhn": True,
 }
 
+# Identifiers open at every digit and die at a separator, and a card opens
+# at every 9, also inside a run. Eight digits other than 9 hold slots 0 to 7
+# with identifiers, so a 9 that follows them in the run opens a card in slot
+# 8 without guard. No type code marks an identifier as accepting, since one
+# opens at every digit, so no identifier is ever masked.
+FILL_IDENTIFIER = {
+    "kind": "ident",
+    "first_digits": DIGITS,
+    "open_inside_run": True,
+    "forms": ((9,),),
+}
+
+FILL_CARD = {
+    "kind": "card",
+    "first_digits": "9",
+    "open_inside_run": True,
+    "min_group": 4,
+    "lengths": (13, 19),
+    "luhn": True,
+}
+
 # Cards at every digit beside the shipped identifier fill every slot, so the
 # last slots hold both kinds
 PATTERN_SETS = {
     "shipped": (CARD, IDENTIFIER),
     "overflow": (OVERFLOW_CARD,),
     "dense": (OVERFLOW_CARD, IDENTIFIER),
+    "fill": (FILL_CARD, FILL_IDENTIFIER),
 }
 
 CARD_DIGITS_MAX = 19

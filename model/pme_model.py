@@ -1,6 +1,7 @@
 # Flathead-PME reference model
 
 import argparse
+import bisect
 import sys
 from collections import deque
 from dataclasses import dataclass
@@ -14,6 +15,7 @@ from tablec import (entry_card_live, entry_default, entry_has_default, entry_ide
 MATCH_SLOTS = 11
 CARD, IDENT, GUARD, OPEN_AT_END = 0, 1, 2, 3
 GUARD_COUNT = 31
+LEADING_DIGITS = 6
 PACKET_LIMIT = 9216
 BEAT_BYTES = 16
 MASK_BYTE = 0x2A
@@ -165,10 +167,13 @@ class Context:
         # Digit history
         self.history = (self.history + [address])[-5:]
 
-        # Counts, Luhn sums and provisional points
+        # Counts, Luhn sums and provisional points. A card's spans start at its
+        # seventh digit, so its first six stay in clear.
         for _, slot in self.active():
             slot.count += 1
             slot.luhn_a, slot.luhn_b = (slot.luhn_b + value) % 10, (slot.luhn_a + double(value)) % 10
+            if slot.kind == CARD and slot.count == LEADING_DIGITS + 1:
+                slot.first = address
             if slot.kind == CARD:
                 accepting = 13 <= slot.count <= patterns.CARD_DIGITS_MAX and slot.luhn_a == 0
             else:
@@ -195,16 +200,19 @@ class Context:
     def end(self, last):
         active = [s for _, s in self.active()]
         for slot in active:
-            self.spans.append((OPEN_AT_END, slot.first, last))
+            if slot.kind == IDENT or slot.count > LEADING_DIGITS:
+                self.spans.append((OPEN_AT_END, slot.first, last))
         if self.guard:
             self.spans.append((GUARD, self.guard_first, last))
 
         if not active and not self.guard:
             return FlowState(self.state, self.attach)
-        # Compare counts, not first addresses: a restored slot takes the packet's
-        # first byte as its start, which a candidate opening there shares.
-        counts = {s.count for s in active}
-        if self.guard or len(counts) > 1:
+        # Compare first addresses with counts, since a restored slot takes the
+        # packet's first byte as its start, which a candidate opening there
+        # shares. A card's first address has moved to its seventh digit, so a
+        # card past its sixth digit and an identifier that began with it differ.
+        starts = {(s.first, s.count) for s in active}
+        if self.guard or len(starts) > 1:
             return FlowState(self.state, self.attach, 1, GUARD_COUNT, 0, 0)
         slot = active[0]
         return FlowState(self.state, self.attach, 1, slot.count, slot.luhn_a, slot.luhn_b)
@@ -438,6 +446,22 @@ def direct_masks(pattern_set, payloads):
         return len(text) - 1
 
     closing = {id(c): open_until(c) for c in candidates}
+
+    # A card is masked from its seventh digit, which may lie past the text
+    digit_positions = [i for i, b in enumerate(text) if is_digit(b)]
+
+    def masked_from(candidate):
+        if candidate.kind != CARD:
+            return candidate.start
+        seventh = bisect.bisect_left(digit_positions, candidate.start) + LEADING_DIGITS
+        return digit_positions[seventh] if seventh < len(digit_positions) else len(text)
+
+    # The first address and digit count that a lane holds for an open candidate
+    def held_start(candidate, first, last):
+        digits = bisect.bisect_right(digit_positions, last) - bisect.bisect_left(digit_positions, candidate.start)
+        address = masked_from(candidate) if digits > LEADING_DIGITS else candidate.start
+        return max(address, first), digits
+
     masked = []
     offset = 0
     carried, carried_guard = [], False
@@ -456,7 +480,7 @@ def direct_masks(pattern_set, payloads):
             for end, fifth in candidate.readings:
                 confirmed = end + 1 <= last and not is_digit(text[end + 1])
                 if confirmed and closing[id(candidate)] >= end and fifth >= first:
-                    mark(candidate.start, fifth)
+                    mark(masked_from(candidate), fifth)
 
         # Guard carried from the previous packet
         guard_open = False
@@ -472,8 +496,8 @@ def direct_masks(pattern_set, payloads):
         # Candidates open at the packet end
         still_open = [c for c in tracked if closing[id(c)] >= last]
         for candidate in still_open:
-            mark(candidate.start, last)
-        starts = {c.start for c in still_open}
+            mark(masked_from(candidate), last)
+        starts = {held_start(c, first, last) for c in still_open}
         carried_guard = guard_open or len(starts) > 1
         carried = [] if carried_guard else still_open
 

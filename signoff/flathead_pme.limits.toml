@@ -67,7 +67,12 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Power at line rate: activity over the workload run's payload window,
+# not over the table load before it
 [power]
+workload = "test=workload"
+from_ns = "payload_bytes_per_cycle_from_ns"
+to_ns = "payload_bytes_per_cycle_to_ns"
 macro_mw.fakeram7_256x34 = 1.0
 
 # Sustained payload throughput, 1,500-byte packets over 16 or more flows

@@ -22,7 +22,12 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Power at line rate: activity over the workload run's payload window,
+# not over the table load before it
 [power]
+workload = "test=workload"
+from_ns = "payload_bytes_per_cycle_from_ns"
+to_ns = "payload_bytes_per_cycle_to_ns"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 3.0

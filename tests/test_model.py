@@ -21,6 +21,7 @@ from tablec import TableError, make_word
 SHIPPED = Tables.from_compiled(tablec.compile_set("shipped"))
 OVERFLOW = Tables.from_compiled(tablec.compile_set("overflow"))
 DENSE = Tables.from_compiled(tablec.compile_set("dense"))
+FILL = Tables.from_compiled(tablec.compile_set("fill"))
 TESTS = []
 
 
@@ -52,9 +53,9 @@ def digits_in_clear(before, after):
 @test
 def separator_after_card():
     for text, expected in (
-            ("4111 1111 1111 1111 exp 12/25.", "**** **** **** 1111 exp 12/25."),
-            ("4111-1111-1111-1111-x", "****-****-****-1111-x"),
-            ("4111 1111 1111 1111 123 cvv", "**** **** **** 1111 123 cvv")):
+            ("4111 1111 1111 1111 exp 12/25.", "4111 11** **** 1111 exp 12/25."),
+            ("4111-1111-1111-1111-x", "4111-11**-****-1111-x"),
+            ("4111 1111 1111 1111 123 cvv", "4111 11** **** 1111 123 cvv")):
         got = masked(text)
         expect(got == expected, f"{text!r} gave {got!r}")
 
@@ -62,7 +63,7 @@ def separator_after_card():
 @test
 def failing_long_reading_keeps_passing_one():
     got = masked("4111111111111111 123;")
-    expect(got == "************1111 123;", f"gave {got!r}")
+    expect(got == "411111******1111 123;", f"gave {got!r}")
 
 
 @test
@@ -98,7 +99,7 @@ def luhn_both_parities():
         check = next(c for c in range(10) if luhn_sum(body + [c]) == 0)
         number = "".join(map(str, body + [check]))
         got = masked(f"n {number} x")
-        expected = f"n {'*' * (length - 4)}{number[-4:]} x"
+        expected = f"n {number[:6]}{'*' * (length - 10)}{number[-4:]} x"
         expect(got == expected, f"length {length}: {got!r}")
         wrong = number[:-1] + str((check + 1) % 10)
         expect(masked(f"n {wrong} x") == f"n {wrong} x", f"length {length} bad Luhn masked")
@@ -108,18 +109,21 @@ def luhn_both_parities():
 def card_split_at_every_group_boundary():
     text = "ref 4000 9000 9000 9005 ok"
     whole = masked(text)
-    expect(whole == "ref **** **** **** 9005 ok", f"unsplit gave {whole!r}")
+    expect(whole == "ref 4000 90** **** 9005 ok", f"unsplit gave {whole!r}")
     for cut in range(5, 23):
         if text[cut] != " " and text[cut - 1] != " ":
             continue
         parts, block = masked_flow([text[:cut], text[cut:]])
-        expect("".join(parts) == whole, f"cut at {cut}: {parts}")
+
+        # An identifier is still open at the end of the first group and masks it
+        expected = whole if cut > 8 else "ref ****" + whole[8:]
+        expect("".join(parts) == expected, f"cut at {cut}: {parts}")
 
     # Identifiers open at every group of this card, so a cut carries guard
     text = "ref 4111 1111 1111 1111 ok"
     for cut in range(5, 23):
         parts, _ = masked_flow([text[:cut], text[cut:]])
-        leaks = [i for i in digits_in_clear(text, "".join(parts)) if i < 18]
+        leaks = [i for i in digits_in_clear(text, "".join(parts)) if 11 <= i < 18]
         expect(not leaks, f"cut at {cut}: digits {leaks} in clear")
 
 
@@ -153,6 +157,46 @@ def carried_luhn_sum_decides_next_packet():
 def carried_card_and_identifier_at_packet_start():
     parts, _ = masked_flow(["x 4111 1111 ", "0123", "45678 ok"])
     expect(parts[2] == "***** ok", f"third packet gave {parts[2]!r}")
+
+
+@test
+def leading_six_digits_in_clear():
+    for text, expected in (
+            ("thirteen 4222222222222 ok", "thirteen 422222***2222 ok"),
+            ("grouped 4222 2222 22222 ok", "grouped 4222 22** *2222 ok"),
+            ("amex 3782-822463-10005 ok", "amex 3782-82****-*0005 ok"),
+            ("both 412345678 3456 1110 x", "both *****5*** **** 1110 x"),
+            ("seven 4000900 090009005 ok", "seven 400090* *****9005 ok"),
+            ("fails 4000 9000 9000 9006 ok", "fails 4000 9000 9000 9006 ok")):
+        got = masked(text)
+        expect(got == expected, f"{text!r} gave {got!r}")
+
+    # A card open at a packet end masks nothing before its seventh digit
+    for parts, expected in (
+            (["ref 4000 90", "00 9000 9005 ok"], ["ref 4000 90", "** **** 9005 ok"]),
+            (["ref 4000 900", "0 9000 9005 ok"], ["ref 4000 90*", "* **** 9005 ok"]),
+            (["ref 4000 9000 9000 9005", " ok"], ["ref 4000 90** **** ****", " ok"]),
+            (["ref 2234 4000", " 9000 9000 9005 x"], ["ref 2234 ****", " **** **** **** x"]),
+            (["ref 40", "00 9000 9000 9005 ok"], ["ref **", "00 90** **** 9005 ok"]),
+            (["ref 41111", "11111111111 x"], ["ref *****", "1******1111 x"]),
+            (["ref 411111", "111", "1111111 x"], ["ref ******", "***", "***1111 x"])):
+        got, _ = masked_flow(parts)
+        expect(got == expected, f"{parts} gave {got}")
+
+    # A card past its sixth digit and an identifier open beside it carry guard
+    for parts in (["ref 4111111", "111111111 x"], ["ref 4111111", "11", "1111111 x"]):
+        _, block = masked_flow(parts[:1])
+        saved = FlowState.unpack(block.flows[0])
+        expect(saved.carry and saved.count == pme_model.GUARD_COUNT, f"{parts[0]!r}: saved {saved}")
+        got, _ = masked_flow(parts)
+        expect(not digits_in_clear(parts[-1], got[-1]), f"{parts} gave {got}")
+
+    # Every cut after the first group and before the last four digits masks as the whole
+    text = "ref 4000 9000 9000 9005 ok"
+    whole = masked(text)
+    for cut in range(9, 20):
+        parts, _ = masked_flow([text[:cut], text[cut:]])
+        expect("".join(parts) == whole, f"cut at {cut}: {parts}")
 
 
 @test
@@ -208,14 +252,50 @@ def high_slots_hold_cards_and_identifiers():
         expect(slots[8] is not None and slots[8].kind == pme_model.CARD and slots[8].count == 1,
                f"{text!r}: slot 8 {slots[8]}")
         spans, _, _ = pme_model.scan_packet(DENSE, FlowState(), text.encode())
-        eighth = text.index(" ") + 8
-        covering = [span for span in spans if span[1] <= eighth <= span[2]]
-        expect(len(covering) == 1 and covering[0][:2] == (pme_model.CARD, eighth),
-               f"{text!r}: digit 8 covered by {covering}")
+        fourteenth = text.index(" ") + 14
+        starting = [span for span in spans if span[1] == fourteenth]
+        expect(starting == [(pme_model.CARD, fourteenth, starting[0][2])] if starting else False,
+               f"{text!r}: spans from digit 14 {starting}")
     for text in gen_cases.SLOT7_IDENT_TEXTS:
         slots = slots_after(DENSE, text, 7)
         expect(slots[7] is not None and slots[7].kind == pme_model.IDENT and slots[7].count == 1,
                f"{text!r}: slot 7 {slots[7]}")
+
+
+def masked_with_moved_sum(tables, text, slot, digit, offset):
+    """Mask of a text whose slot has its Luhn sum moved by offset after the given digit."""
+    context = pme_model.Context(tables, FlowState())
+    seen = 0
+    for address, byte in enumerate(text.encode()):
+        context.byte(address, byte)
+        if chr(byte).isdigit():
+            seen += 1
+            if seen == digit:
+                context.slots[slot].luhn_a = (context.slots[slot].luhn_a + offset) % 10
+    context.end(len(text) - 1)
+    return pme_model.apply_spans(text.encode(), context.spans).decode()
+
+
+@test
+def fill_set_puts_a_card_in_slot_8():
+    for text in gen_cases.SLOT8_FILL_TEXTS:
+        slots = slots_after(FILL, text, 9)
+        kinds = [slot.kind if slot else None for slot in slots]
+        expect(kinds[:9] == [pme_model.IDENT] * 8 + [pme_model.CARD] and slots[8].count == 1,
+               f"{text!r}: slots {kinds}")
+        got, block = masked_flow([text], FILL)
+        expect(block.counters["GUARD"] == 0, f"{text!r} enters guard")
+
+        # No identifier accepts in this set, so the card's own rule gives the whole mask
+        ideal = pme_model.direct_masks((patterns.FILL_CARD,), [text.encode()])[0].decode()
+        expect(got[0] == ideal, f"{text!r} gave {got[0]!r}, the card alone {ideal!r}")
+
+        # A sum moved two digits before the card's end moves its final sum. Every
+        # wrong sum unmasks a passing card, and exactly one masks the failing card.
+        last = sum(c.isdigit() for c in text)
+        changed = [masked_with_moved_sum(FILL, text, 8, last - 2, offset) != got[0] for offset in range(1, 10)]
+        wanted = 9 if "*" in got[0] else 1
+        expect(sum(changed) == wanted, f"{text!r}: {sum(changed)} of 9 wrong sums change the mask")
 
 
 @test
@@ -315,7 +395,8 @@ def expect_rejected(transition, associated, root, reason):
 
 @test
 def compiled_images_pass_and_load():
-    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main"), ("dense", "main")):
+    for name, variant in (("shipped", "main"), ("shipped", "alt"), ("overflow", "main"), ("dense", "main"),
+                          ("fill", "main")):
         compiled = tablec.compile_set(name, variant)
         writes = tablec.compiled_writes(compiled)
         expect(len(writes) == 1795, f"{name}: {len(writes)} writes")
@@ -439,7 +520,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 39, f"{len(names)} files generated")
+        expect(len(names) == 42, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -468,6 +549,10 @@ def vectors_match_direct_rules():
         for flow, indices in flows.items():
             payloads = [ingress[i][1] for i in indices]
             pattern_set = dense if name.startswith("overflow") else shipped
+
+            # No identifier of the fill set accepts, so its phase is held to the card alone
+            if name.startswith("overflow.p1"):
+                pattern_set = (patterns.FILL_CARD,)
             direct = pme_model.direct_masks(pattern_set, payloads)
             for i, ideal in zip(indices, direct):
                 got = egress[i][1]
@@ -570,7 +655,7 @@ def malformed_input():
             lengths.append((beat.flow, 0))
         lengths[-1] = (lengths[-1][0], lengths[-1][1] + beat.count)
     expect(lengths == [(4, 44), (5, 9216), (6, 16), (7, 16)], f"{lengths}")
-    expect(egress[0].data.startswith(b"x **** ****"), f"{egress[0].data!r}")
+    expect(egress[0].data.startswith(b"x 4111 11**"), f"{egress[0].data!r}")
 
 
 @test
@@ -581,7 +666,7 @@ def flows_are_kept_apart_and_cleared():
     beats += pme_model.packet_beats(1, b"c 4000 9000")
     egress = block.run(beats)
     text = b"".join(b.data[:b.count] for b in egress)
-    expect(text == b"a **** ****b *** **** 9005 x-**-6789 yc **** ****", f"{text!r}")
+    expect(text == b"a 4000 90**b *** **** 9005 x-**-6789 yc 4000 90**", f"{text!r}")
     block.clear_flows()
     egress = block.run(pme_model.packet_beats(1, b" 9000 9005 x"))
     expect(egress[0].data[:12] == b" 9000 9005 x", "flow not cleared")

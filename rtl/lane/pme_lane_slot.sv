@@ -40,6 +40,7 @@ module pme_lane_slot
   logic        limit;
   logic        close;
   logic        send;
+  logic        leading_only;
 
   // Confirm or drop the provisional point
   assign confirm    = slot.prov_valid && !is_digit;
@@ -65,13 +66,20 @@ module pme_lane_slot
   assign close = kind_end || limit;
   assign send  = close && conf_valid && conf_mask;
 
+  // Find a card that still has only leading digits, none of which it masks
+  assign leading_only = !slot.ident && slot.count <= 5'd6;
+
   always_comb begin
     next = slot;
 
+    // Mark every slot that is open at the packet end, with or without a span
+    if (end_step) begin
+      next.span_open = slot.active;
+    end
+
     if (end_step && slot.active) begin
       next.active       = 1'b0;
-      next.span_pending = 1'b1;
-      next.span_open    = 1'b1;
+      next.span_pending = !leading_only;
       next.prov_end     = slot.first;
       next.conf_end     = last_address;
     end

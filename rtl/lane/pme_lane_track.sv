@@ -161,6 +161,7 @@ module pme_lane_track
   logic        end_pass;
   logic        open_card;
   logic        open_ident;
+  logic        open_is_digit;
   logic [14:0] open_address;
   logic [3:0]  open_digit;
   logic [3:0]  open_doubled;
@@ -169,6 +170,7 @@ module pme_lane_track
     end_pass     <= end_step;
     open_card    <= byte_step && event_is_digit && event_card_part == 2'd2;
     open_ident   <= byte_step && event_is_digit && event_ident_part == 2'd2;
+    open_is_digit <= byte_step && event_is_digit;
     open_address <= event_address;
     open_digit   <= event_digit;
     open_doubled <= event_doubled;
@@ -225,8 +227,8 @@ module pme_lane_track
   assign need_guard  = (open_card && !card_found) || (open_ident && !ident_found);
   assign guard_entry = need_guard && !track_ring[1].guard;
 
-  // Carried state, after the packet-end step has turned each open
-  // candidate into a waiting span. It is exact only for one starting digit.
+  // Carried state, after the packet-end step has marked each open
+  // candidate. It is exact only for one starting digit.
   logic [MATCH_SLOTS-1:0] open_at_end;
   logic                   any_open;
   logic                   guard_at_end;
@@ -238,7 +240,7 @@ module pme_lane_track
 
   always_comb begin
     for (int i = 0; i < MATCH_SLOTS; i++) begin
-      open_at_end[i] = slot_ring[1][i].span_pending && slot_ring[1][i].span_open;
+      open_at_end[i] = slot_ring[1][i].span_open;
     end
   end
 
@@ -272,6 +274,13 @@ module pme_lane_track
   always_comb begin
     opened_track = track_ring[1];
     opened_slots = slot_ring[1];
+
+    // Start a card's spans at its seventh digit, which leaves the first six in clear
+    for (int i = 0; i < MATCH_SLOTS; i++) begin
+      if (open_is_digit && slot_ring[1][i].active && !slot_ring[1][i].ident && slot_ring[1][i].count == 5'd7) begin
+        opened_slots[i].first = open_address;
+      end
+    end
 
     for (int i = 0; i < MATCH_SLOTS; i++) begin
       if ((open_card && card_select[i]) || (open_ident && ident_select[i])) begin
