@@ -8,6 +8,7 @@ one 25GbE port, on their way from the MAC to the traffic manager.
    :maxdepth: 2
 
    specification
+   clock_gating
    interface
    integration
    match_tracking
