@@ -2,6 +2,7 @@
   "top": "pme_lane",
   "files": [
     "rtl/lane/pme_lane_pkg.sv",
+    "rtl/common/pme_clock_gate.sv",
     "rtl/common/pme_sram_256x128.sv",
     "rtl/common/pme_sram_256x32.sv",
     "rtl/common/pme_sram_256x64.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pme_mask",
   "files": [
+    "rtl/common/pme_clock_gate.sv",
     "rtl/common/pme_sram_256x128.sv",
     "rtl/mask/pme_mask.sv",
     "rtl/mask/pme_mask_bitmap.sv",

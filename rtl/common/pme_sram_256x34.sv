@@ -2,6 +2,7 @@
 
 module pme_sram_256x34 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic             write,
   input  logic [7:0]       address,
@@ -9,9 +10,19 @@ module pme_sram_256x34 (
   output logic [33:0] read_data
 );
 
+  logic gated_clk;
+
+  // Stop the clock in cycles without an access
+  pme_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // Read data is valid in the cycle after an enabled access only
   fakeram7_256x34 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -219,6 +219,7 @@ module pme_lane
 
   pme_lane_loop u_loop (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .rst_n                   (lane_rst_n),
     .issue_byte              (|issue_byte),
     .issue_end               (|issue_end),

@@ -4,6 +4,7 @@ module pme_lane_loop
   import pme_lane_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Issue, one context a cycle
@@ -103,6 +104,7 @@ module pme_lane_loop
 
   pme_sram_256x128 u_copy0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (stage0_valid || table_copy_enable),
     .write      (table_write),
     .address    (table_access ? table_row : copy0_address[9:2]),
@@ -112,6 +114,7 @@ module pme_lane_loop
 
   pme_sram_256x64 u_associated (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (stage0_valid || table_associated_enable),
     .write      (table_write),
     .address    (table_access ? table_row : stage0_attach),
@@ -121,6 +124,7 @@ module pme_lane_loop
 
   pme_sram_256x32 u_root (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (stage0_valid || table_root_enable),
     .write      (table_write),
     .address    (table_access ? table_row : stage0_byte),
@@ -165,6 +169,7 @@ module pme_lane_loop
 
   pme_sram_256x128 u_copy1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (stage1_valid || table_copy_enable),
     .write      (table_write),
     .address    (copy1_address[9:2]),

@@ -293,6 +293,7 @@ module pme_mask (
 
   pme_mask_buffer u_buffer (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (reset_n),
     .write_valid    (ingress_write_valid),
     .write_address  (ingress_write_address),
@@ -309,6 +310,7 @@ module pme_mask (
 
   pme_mask_bitmap u_bitmap (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (reset_n),
     .span_valid     (span_valid_q),
     .span_record    (span_record_q),

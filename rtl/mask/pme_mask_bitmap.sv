@@ -2,6 +2,7 @@
 
 module pme_mask_bitmap (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   // Registered span returns
@@ -114,6 +115,7 @@ module pme_mask_bitmap (
   // One bit per buffer byte
   pme_sram_256x128 u_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),

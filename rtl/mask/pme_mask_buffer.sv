@@ -2,6 +2,7 @@
 
 module pme_mask_buffer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Ingress write, never refused
@@ -78,6 +79,7 @@ module pme_mask_buffer (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     pme_sram_256x128 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_row[bank]),

@@ -744,6 +744,7 @@ module flathead_pme (
   // Flow table
   pme_top_flow_table u_flow_table (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_reset_n),
     .clear_start     (clear_start),
     .clearing        (clearing),

@@ -2,6 +2,7 @@
 
 module pme_top_flow_table (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // Clear to the root state
@@ -108,6 +109,7 @@ module pme_top_flow_table (
   for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro
     pme_sram_256x34 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (ram_enable[macro]),
       .write      (ram_write[macro]),
       .address    (ram_address[macro]),
