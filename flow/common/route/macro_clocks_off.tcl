@@ -1,19 +1,31 @@
 # Memory clocks off the tree
 
-# Take each memory's clock pin off its net before the tree is built, so the
-# tree builder does not give the memories a branch of their own, clocked
-# well ahead of the registers. The post-tree hook hangs them on the
-# register tree again.
+# Take each memory's clock off the tree's net before the tree is built, so
+# the tree builder does not give the memories a branch of their own, clocked
+# well ahead of the registers. A memory behind its own clock gate keeps the
+# gate's output, and the gate's clock input comes off the net instead. The
+# post-tree hook hangs each one on the register tree again.
 set ::memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     continue
   }
-  lappend ::memory_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+
+  # Find the memory's own clock gate, if one drives the pin
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    set pin [$gate findITerm CLK]
+  }
+  lappend ::memory_clock_pins [list [$inst getName] [expr {$gate eq "" ? "" : [$gate getName]}]]
   $pin disconnect
 }
-utl::info FLW 950 "Took [llength $::memory_clock_pins] memory clock pins off the clock net."
+utl::info FLW 950 "Took [llength $::memory_clock_pins] memory clocks off the clock net."

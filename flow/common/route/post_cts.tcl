@@ -3,12 +3,44 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Hang each memory on the register tree: a copy of the leaf buffer of the
-# nearest register, driven from that buffer's input, so the memory's clock
-# arrives with the registers around it
+# Hang each memory on the register tree at the level of the leaf buffers,
+# from the input of the nearest register's leaf buffer, so the memory's
+# clock arrives with the registers around it
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Driver of a net, and whether a clock gate stands between a cell and the root
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 32 && $inst ne ""} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set inst [driver_of [$input getNet]]
+  }
+  return 0
 }
 
 set registers {}
@@ -22,28 +54,26 @@ foreach inst [$block getInsts] {
 }
 
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name gate_name
   set memory_pin [[$block findInst $inst_name] findITerm clk]
   lassign [pin_centre $memory_pin] x y
-  set nearest ""
-  set best ""
+  set by_distance {}
   foreach register $registers {
     lassign $register rx ry pin
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $pin
-    }
+    lappend by_distance [list [expr {abs($rx - $x) + abs($ry - $y)}] $pin]
   }
-  set leaf_net [$nearest getNet]
+  set nearest ""
   set leaf_buffer ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
+  foreach candidate [lsort -real -index 0 $by_distance] {
+    lassign $candidate best nearest
+    set leaf_buffer [driver_of [$nearest getNet]]
+    if {$leaf_buffer ne "" && ![behind_gate $leaf_buffer]} {
+      break
     }
+    set leaf_buffer ""
   }
   if {$leaf_buffer eq ""} {
-    utl::error FLW 951 "No leaf cell drives the register nearest to $inst_name."
+    utl::error FLW 951 "No register on the ungated tree is left for $inst_name."
   }
   set leaf_input ""
   foreach iterm [$leaf_buffer getITerms] {
@@ -51,6 +81,19 @@ foreach entry $::memory_clock_pins {
       set leaf_input $iterm
     }
   }
+
+  # A gated memory's clock gate takes the place of the leaf buffer, beside the memory's pin
+  if {$gate_name ne ""} {
+    set gate [$block findInst $gate_name]
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [$leaf_input getNet]
+    utl::info FLW 953 [format "Clocked %s through %s from the input of %s, beside %s (%.1f um away)." \
+      $inst_name $gate_name [$leaf_buffer getName] [[$nearest getInst] getName] [expr {$best / double($dbu)}]]
+    continue
+  }
+
+  # An ungated memory gets a copy of the leaf buffer
   set branch [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$inst_name]
   set branch_net [odb::dbNet_create $block clk_memory_$inst_name]
   $branch setLocation [expr {round($x)}] [expr {round($y)}]
