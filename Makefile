@@ -438,6 +438,8 @@ ci:
 # outputs in four states, and the restore latency bound
 CHECKS_DIR  = $(BUILD_DIR)/checks
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# The RTL instantiates the kit's clock gate, whose model is with the flops
+GATE_MODEL  = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SCAN_STAGE ?= 3_place
 XPROP_FILES = $(sort $(wildcard tb/models/*.v)) $(flathead_pme_RTL) tb/pme_tb_pkg.sv \
               tb/pme_ring_master.sv tests/xprop/xprop_tb.sv
@@ -469,12 +471,12 @@ scan-check:
 
 xprop-check:
 	mkdir -p $(CHECKS_DIR)/xprop
-	printf '%s\n' $(addprefix $(PROJECT_DIR)/,$(XPROP_FILES)) > $(CHECKS_DIR)/xprop/files.f
+	printf '%s\n' $(GATE_MODEL) $(addprefix $(PROJECT_DIR)/,$(XPROP_FILES)) > $(CHECKS_DIR)/xprop/files.f
 	cd $(CHECKS_DIR)/xprop && $(PROJECT_DIR)/scripts/run_check.sh xprop simulation.log 'XPROP PASS' \
 	  $(call SIMULATE,xprop_tb,files.f)
 
 latency-check:
-	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency \
+	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency --cells $(GATE_MODEL) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
 
 # Constraints, utilization, threshold shares, channels and aspect ratio of

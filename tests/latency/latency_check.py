@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--bound", type=int, default=5, help="tightened bound in cycles")
     parser.add_argument("--rtl", default=os.path.join(PROJECT, TOP_RTL), help="top RTL to copy")
     parser.add_argument("--bench", default=os.path.join(PROJECT, "tb"), help="testbench folder")
+    parser.add_argument("--cells", nargs="*", default=[], help="models of the kit's cells that the RTL instantiates")
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -107,6 +108,7 @@ def main():
                     if name.endswith(".sv") and os.path.join("rtl", folder, name) not in sources]
     files = sorted(os.path.join(PROJECT, "tb", "models", name)
                    for name in os.listdir(os.path.join(PROJECT, "tb", "models")) if name.endswith(".v"))
+    files += args.cells
     files += [copy if source == TOP_RTL else os.path.join(PROJECT, source) for source in sources]
     files += [os.path.join(args.bench, name) for name in BENCH_FILES]
     with open(os.path.join(work, "files.f"), "w") as handle:

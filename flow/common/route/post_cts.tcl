@@ -82,9 +82,12 @@ foreach entry $::memory_clock_pins {
     }
   }
 
-  # A gated memory's clock gate takes the place of the leaf buffer, beside the memory's pin
+  # A gated memory's clock gate takes the place of the leaf buffer, beside
+  # the memory's pin. The one-wide gate drives the memory's clock pin with
+  # about 290 ps of slew at SS, so it is sized up to four-wide.
   if {$gate_name ne ""} {
     set gate [$block findInst $gate_name]
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
     $gate setLocation [expr {round($x)}] [expr {round($y)}]
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect [$leaf_input getNet]
