@@ -495,9 +495,9 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every level from its sources to GDS, its whole sign-off run, flat timing,
-# the own checks on the routed netlists, then the lane's ECO and its checks
-# and sign-off runs; outside CI, one run at a time. SIGNOFF_MODE = --release
+# Every level from its sources to GDS, its whole sign-off run, flat timing
+# and the own checks on the routed netlists; outside CI, one run at a time.
+# The ECO stage is not part of it (make eco-signoff). SIGNOFF_MODE = --release
 # (the default) judges every release bar, the record check against
 # runs/signoff.csv included; SIGNOFF_MODE = --record writes the runs'
 # figures to that file instead of comparing them.
@@ -511,7 +511,6 @@ signoff:
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=$(SIGNOFF_MODE) || status=1; \
 	exit $$status
 
 # ECO sources and model tests
@@ -520,26 +519,24 @@ include $(PROJECT_DIR)/eco/sources.mk
 # Scan lane ECO
 include $(PROJECT_DIR)/eco/layout.mk
 
-# Hand-off views of the ECO lane, the mask partition and the top with the
-# ECO lane, from the layouts that their sign-off runs passed: GDS, LEF,
-# Liberty and SPEF at SS and FF, netlist, constraints by mode and the
-# partitions' port budgets
+# Hand-off views of the lane, the mask partition and the top, from the
+# layouts that their sign-off runs passed: GDS, LEF, Liberty and SPEF at SS
+# and FF, netlist, constraints by mode and the partitions' port budgets
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
-HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane_eco/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
-                  $(BUILD_DIR)/signoff-top-eco/report.json
-HANDOFF_TOP     = $(TOP_LAYOUT) PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask"
+HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
+                  $(BUILD_DIR)/signoff-top/report.json
 HANDOFF         = python3 scripts/handoff.py --root $(PROJECT_DIR) --out $(HANDOFF_DIR)
 handoff_sdc     = $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
                     HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_$(3).sdc
 
 .PHONY: handoff do-handoff
-$(BUILD_DIR)/signoff-pme_lane_eco/report.json:
-	$(MAKE) --no-print-directory lane-eco-signoff
+$(BUILD_DIR)/signoff-pme_lane/report.json:
+	$(MAKE) --no-print-directory lane-signoff
 $(BUILD_DIR)/signoff-pme_mask/report.json:
 	$(MAKE) --no-print-directory mask-signoff
-$(BUILD_DIR)/signoff-top-eco/report.json:
-	$(MAKE) --no-print-directory top-eco-signoff
+$(BUILD_DIR)/signoff-top/report.json:
+	$(MAKE) --no-print-directory top-signoff
 
 handoff: $(HANDOFF_REPORTS)
 	$(MAKE) --no-print-directory do-handoff
@@ -548,25 +545,25 @@ do-handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	for mode in func shift; do \
-	  $(call handoff_sdc,$(ECO_LAYOUT),pme_lane,$$mode) || exit 1; \
+	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_lane),pme_lane,$$mode) || exit 1; \
 	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_mask),pme_mask,$$mode) || exit 1; \
-	  $(call handoff_sdc,$(HANDOFF_TOP),flathead_pme,$$mode) || exit 1; \
+	  $(call handoff_sdc,$(TOP_LAYOUT),flathead_pme,$$mode) || exit 1; \
 	done
 	grep -hv set_driving_cell $(flathead_pme_SDC) > $(HANDOFF_WORK)/views.sdc
 	for corner in slow fast; do \
-	  $(HANDOFF_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
+	  $(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
 	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK) || exit 1; \
 	done
-	$(HANDOFF) --level pme_lane --report $(BUILD_DIR)/signoff-pme_lane_eco/report.json \
-	  --layout build/pme_lane_eco/final.def build/pme_lane_eco/final.gds \
-	  --file pme_lane.gds $(ECO_LANE_DIR)/final.gds \
-	  --file pme_lane.lef $(ECO_LANE_DIR)/abstract/pme_lane.lef \
-	  --file pme_lane_SS.lib $(ECO_LANE_DIR)/abstract/pme_lane_slow.lib \
-	  --file pme_lane_FF.lib $(ECO_LANE_DIR)/abstract/pme_lane_fast.lib \
-	  --file pme_lane.v $(BUILD_DIR)/signoff-pme_lane_eco/layout/final.v \
-	  --file pme_lane_SS.spef $(BUILD_DIR)/signoff-pme_lane_eco/parasitics/SS.spef \
-	  --file pme_lane_FF.spef $(BUILD_DIR)/signoff-pme_lane_eco/parasitics/FF.spef \
+	$(HANDOFF) --level pme_lane --report $(BUILD_DIR)/signoff-pme_lane/report.json \
+	  --layout build/pme_lane/final.def build/pme_lane/final.gds \
+	  --file pme_lane.gds $(BUILD_DIR)/pme_lane/final.gds \
+	  --file pme_lane.lef $(BUILD_DIR)/pme_lane/abstract/pme_lane.lef \
+	  --file pme_lane_SS.lib $(BUILD_DIR)/pme_lane/abstract/pme_lane_slow.lib \
+	  --file pme_lane_FF.lib $(BUILD_DIR)/pme_lane/abstract/pme_lane_fast.lib \
+	  --file pme_lane.v $(BUILD_DIR)/signoff-pme_lane/layout/final.v \
+	  --file pme_lane_SS.spef $(BUILD_DIR)/signoff-pme_lane/parasitics/SS.spef \
+	  --file pme_lane_FF.spef $(BUILD_DIR)/signoff-pme_lane/parasitics/FF.spef \
 	  --file pme_lane_func.sdc $(HANDOFF_WORK)/pme_lane_func.sdc \
 	  --file pme_lane_shift.sdc $(HANDOFF_WORK)/pme_lane_shift.sdc \
 	  --file pme_lane_budget.sdc constraints/pme_lane_budget.sdc \
@@ -584,15 +581,15 @@ do-handoff:
 	  --file pme_mask_shift.sdc $(HANDOFF_WORK)/pme_mask_shift.sdc \
 	  --file pme_mask_budget.sdc constraints/pme_mask_budget.sdc \
 	  --file pme_mask.budget.toml signoff/pme_mask.budget.toml
-	$(HANDOFF) --level flathead_pme --report $(BUILD_DIR)/signoff-top-eco/report.json \
-	  --layout build/flathead_pme_eco/final.def build/flathead_pme_eco/final.gds \
-	  --file flathead_pme.gds $(ECO_TOP_DIR)/final.gds \
+	$(HANDOFF) --level flathead_pme --report $(BUILD_DIR)/signoff-top/report.json \
+	  --layout build/flathead_pme/final.def build/flathead_pme/final.gds \
+	  --file flathead_pme.gds $(BUILD_DIR)/flathead_pme/final.gds \
 	  --file flathead_pme.lef $(HANDOFF_WORK)/flathead_pme.lef \
 	  --file flathead_pme_SS.lib $(HANDOFF_WORK)/flathead_pme_slow.lib \
 	  --file flathead_pme_FF.lib $(HANDOFF_WORK)/flathead_pme_fast.lib \
-	  --file flathead_pme.v $(BUILD_DIR)/signoff-top-eco/layout/final.v \
-	  --file flathead_pme_SS.spef $(BUILD_DIR)/signoff-top-eco/parasitics/SS.spef \
-	  --file flathead_pme_FF.spef $(BUILD_DIR)/signoff-top-eco/parasitics/FF.spef \
+	  --file flathead_pme.v $(BUILD_DIR)/signoff-top/layout/final.v \
+	  --file flathead_pme_SS.spef $(BUILD_DIR)/signoff-top/parasitics/SS.spef \
+	  --file flathead_pme_FF.spef $(BUILD_DIR)/signoff-top/parasitics/FF.spef \
 	  --file flathead_pme_func.sdc $(HANDOFF_WORK)/flathead_pme_func.sdc \
 	  --file flathead_pme_shift.sdc $(HANDOFF_WORK)/flathead_pme_shift.sdc
 	rm -rf $(HANDOFF_WORK)
