@@ -395,7 +395,7 @@ ci-flow:
 CI_DIR = $(BUILD_DIR)/ci
 LEVELS = pme_lane pme_mask flathead_pme
 
-.PHONY: ci model-test function mutants early eco-function
+.PHONY: ci model-test function mutants early
 model-test:
 	python3 tests/test_model.py
 
@@ -408,10 +408,6 @@ function:
 
 mutants:
 	signoff run signoff/flathead_pme.toml --only coverage,mutants --out $(CI_DIR)/mutants
-
-# The bench on the ECO's patched lane
-eco-function: eco-sources
-	signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out $(CI_DIR)/pme_lane_eco-function
 
 # Early checks: the lane on its placed database, the others on their netlists
 early:
@@ -428,7 +424,7 @@ early:
 ci:
 	status=0; \
 	for target in model-test function mutants xprop-check latency-check ci-flow lane-scan-check mask-synth top-synth early \
-	  eco-model-test eco-function eco-count-test; do \
+	  eco-model-test eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
 	done; \

@@ -1,5 +1,11 @@
 # Scan lane ECO
 
+# Stop before reading the database when no edit is listed
+set edits [expr {[info exists ::env(ECO_EDIT)] ? $::env(ECO_EDIT) : ""}]
+if {[llength $edits] == 0} {
+  utl::error FLW 959 "No edit is listed: put the change in eco/edits or name it in ECO_EDIT."
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
@@ -165,10 +171,194 @@ proc join_scan_chain {name} {
   utl::info FLW 963 "Joined $name to the chain ahead of [$best getName]."
 }
 
-# Start the incremental global route, then apply the edit
+# Find registers and pins. Layout repair rebuffers and swaps pins on the
+# nets that synthesis named, so an edit reaches every point from a register
+# and checks it by its logic function.
+
+proc register_cell {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 970 "Register $name is not in the database."
+  }
+  return $inst
+}
+
+# Bit of a slot in the slot ring, counted in slot_t from span_ident (0) to
+# active (66)
+set slot_bits 67
+
+proc slot_register {stage slot bit} {
+  global slot_bits
+  return [register_cell [format {u_track.slot_ring\[%d\]\[%d\]$_DFF_P_} $stage \
+    [expr {$slot * $slot_bits + $bit}]]]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 971 "[$inst getName]/$pin has no net."
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Follow a net back through buffers and inverters. Each step is the net and
+# its parity against the start: start = step xor parity.
+proc trace_back {net} {
+  set steps [list [list $net 0]]
+  set parity 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set parity [expr {!$parity}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [pin_net $inst A]
+    lappend steps [list $net $parity]
+  }
+  return $steps
+}
+
+# Evaluate logic from the cells' Liberty functions
+
+proc output_function {inst} {
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isOutputSignal]} {
+      set name [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+      set function [get_property [lindex [get_lib_pins */$name] 0] function]
+      if {![regexp {^[A-Za-z0-9_()!*+ ]+$} $function]} {
+        utl::error FLW 972 "Function '$function' of $name is not read."
+      }
+      return $function
+    }
+  }
+  utl::error FLW 973 "[$inst getName] has no output."
+}
+
+proc evaluate {function values} {
+  set expression [string map {* && + ||} $function]
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {[dict get $values &]} expression
+  return [expr [subst $expression]]
+}
+
+# Value of a net for given values of its leaf nets, through at most depth
+# cells. A register or a net outside the leaves raises an error.
+proc net_value {net leaves depth} {
+  set name [$net getName]
+  if {[dict exists $leaves $name]} {
+    return [dict get $leaves $name]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || $depth == 0} {
+    error "$name is outside the cone"
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    error "$name comes from a register"
+  }
+  set values {}
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isInputSignal]} {
+      dict set values [[$iterm getMTerm] getName] [net_value [$iterm getNet] $leaves [expr {$depth - 1}]]
+    }
+  }
+  return [evaluate [output_function $inst] $values]
+}
+
+# Whether a net computes an expression of named leaf nets, for every
+# value of the leaves
+proc net_is {net leaves expression {depth 4}} {
+  set names [dict keys $leaves]
+  for {set code 0} {$code < (1 << [llength $names])} {incr code} {
+    set values {}
+    set bits {}
+    set index 0
+    foreach name $names {
+      set bit [expr {($code >> $index) & 1}]
+      dict set values [[dict get $leaves $name] getName] $bit
+      dict set bits $name $bit
+      incr index
+    }
+    if {[catch {net_value $net $values $depth} value]} {
+      return 0
+    }
+    if {$value != [dict with bits {expr $expression}]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Add a gate that drives a new net of the given name from named pins
+proc add_gate {name master pins} {
+  global block
+  make_instance ${name}_driver $master
+  make_net $name
+  set inst [$block findInst ${name}_driver]
+  set net [$block findNet $name]
+  foreach {pin input} $pins {
+    [$inst findITerm $pin] connect $input
+  }
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Put a gate between a register's data input and the net that drove it
+proc gate_data {flop name master pins} {
+  set old [pin_net $flop D]
+  set terminal [$flop findITerm D]
+  $terminal disconnect
+  set net [add_gate $name $master [string map [list @data $old] $pins]]
+  $terminal connect $net
+  return [list $old $net]
+}
+
+# Tie net of the spare cluster nearest to a cell
+proc nearest_tie {inst} {
+  global block
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance ""
+  foreach tie [$block getInsts] {
+    if {![string match spare_*_tie [$tie getName]]} {
+      continue
+    }
+    lassign [$tie getLocation] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  return [pin_net $best L]
+}
+
+# Inverted output of a named register
+proc qn_of {name} {
+  return [pin_net [register_cell $name] QN]
+}
+
+# Start the incremental global route, then apply the edits in order
 global_route -start_incremental
-puts "eco: applying $::env(ECO_EDIT)"
-source $::env(ECO_EDIT)
+foreach edit $edits {
+  puts "eco: applying $edit"
+  source $edit
+}
 global_connect
 
 # Find the new cells and the pins whose net changed

@@ -1,12 +1,12 @@
 # Scan lane ECO: layout, checks and sign-off
 
-# The ECO starts from the frozen lane's routed database and constraints,
-# which make builds as before. Its database is the flow's variant eco, and
-# its hand-off files go to build/pme_lane_eco. The patched RTL, as the
-# patched design description lists it, is built under build/eco as the
-# frozen levels are under build. A trial of another edit can run beside the
-# ECO under its own name, such as make do-lane-eco ECO_VARIANT=trial
-# ECO_EDIT=FILE.
+# The ECO starts from the lane's routed database and constraints, which make
+# builds as before. Its database is the flow's variant eco, and its views go
+# to build/pme_lane_eco. The edits in eco/edits are applied in name order.
+# The patched RTL, as the patched design description lists it, is built
+# under build/eco as the levels are under build. A trial of another edit can
+# run beside the ECO under its own name, such as make do-lane-eco
+# ECO_VARIANT=trial ECO_EDIT=FILE.
 ECO_THREADS   = 4
 ECO_VARIANT  ?= eco
 ECO_BUILD     = $(BUILD_DIR)/eco
@@ -18,7 +18,7 @@ ECO_RESULTS   = $(BUILD_DIR)/orfs/results/asap7/pme_lane/$(ECO_VARIANT)
 ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/$(ECO_VARIANT)
 ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
 ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
-ECO_EDIT      = eco/lane_edit.tcl
+ECO_EDIT     ?= $(sort $(wildcard eco/edits/*.tcl))
 ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
                 PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
@@ -32,9 +32,15 @@ ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pm
 .PHONY: lane-eco-scan-check lane-eco-signoff eco-count-test
 .PHONY: do-lane-eco do-lane-eco-views do-lane-eco-synth do-lane-eco-equivalence eco-equivalence-proof
 
-# Edit, legalise, route and fill on the frozen database, then the flow's
-# final report and GDS merge on the variant, as the frozen final stage does
-lane-eco: lane-final
+# Stop before any layout work when no edit is listed
+ECO_EDIT_CHECK = test -n "$(strip $(ECO_EDIT))" || \
+                 { echo "eco: no edit is listed in eco/edits, so there is no ECO to build"; exit 1; }
+
+# Edit, legalise, route and fill on the lane's routed database, then the
+# flow's final report and GDS merge on the variant, as the final stage does
+lane-eco:
+	@$(ECO_EDIT_CHECK)
+	@$(MAKE) --no-print-directory lane-final
 	@$(STAGE) lane-eco $(ECO_LANE_DIR)/stamps/eco $(ECO_START_DB) $(ECO_START_SDC) $(ECO_HOOKS) -- \
 	  $(MAKE) --no-print-directory do-lane-eco
 
@@ -42,7 +48,8 @@ do-lane-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LANE_DIR)
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_EDIT=$(PROJECT_DIR)/$(ECO_EDIT)
+	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) \
+	  ECO_EDIT="$(addprefix $(PROJECT_DIR)/,$(ECO_EDIT))"
 	grep -hE '^eco: .*(cells|fill|antenna)' $(ECO_LOGS)/6_0_eco.log
 	$(ROUTE_SUMMARY) $(ECO_LOGS)/6_0_eco.log | tail -1
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -71,15 +78,18 @@ do-lane-eco-views:
 	    VIEW_SPEF=$(ECO_LANE_DIR)/parasitics/pme_lane_$$corner.spef || exit 1; \
 	done
 
-# Instances that the ECO touched, against the frozen routed netlist
+# Instances that the ECO touched, against the lane's routed netlist
 lane-eco-count: lane-eco
 	python3 tests/eco/touched_check.py $(call RESULTS,pme_lane)/6_final.v $(ECO_RESULTS)/6_final.v \
 	  --limit 3
 
-# The count must fail on an edit that touches too much
+# The count must pass a small edit and fail one that touches too much
 eco-count-test:
+	@echo "eco-count-test: the small edit must pass"
 	python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_small_edit.v --limit 3
+	@echo "eco-count-test: the large edit must fail"
 	! python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_large_edit.v --limit 3
+	@echo "eco-count-test: PASS"
 
 # Synthesis of the patched RTL, whose netlist the final one is proved against
 lane-eco-synth: eco-sources
@@ -97,7 +107,7 @@ do-lane-eco-synth:
 	grep -E '^(cells|registers|area|worst slack|total negative)' $(ECO_BUILD)/pme_lane/synth.log
 
 # The ECO's routed netlist against the patched RTL. The proof runs as the
-# frozen level's does, with build/eco as its build folder, so that it takes
+# lane's does, with build/eco as its build folder, so that it takes
 # the patched level's synthesis stages as hints.
 lane-eco-equivalence: lane-eco lane-eco-synth
 	$(MAKE) --no-print-directory do-lane-eco-equivalence
@@ -130,10 +140,10 @@ lane-eco-scan-check: lane-eco
 lane-eco-signoff: lane-eco-views lane-eco-synth
 	signoff run signoff/pme_lane_eco.toml -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-pme_lane_eco
 
-# The top with the ECO lane. Its own routed layout stays as frozen, and its
+# The top with the ECO lane. Its own routed layout stays as it is, and its
 # DEF is copied for the ECO's sign-off. Only the merged GDS is made again,
 # from the top's final DEF with the ECO lane's GDS and LEF in place of the
-# frozen lane's, as the top's final stage merges.
+# lane's, as the top's final stage merges.
 ECO_TOP_DIR     = $(BUILD_DIR)/flathead_pme_eco
 ECO_TOP_RESULTS = $(BUILD_DIR)/orfs/results/asap7/flathead_pme/eco
 ECO_TOP_LOGS    = $(BUILD_DIR)/orfs/logs/asap7/flathead_pme/eco
@@ -146,7 +156,7 @@ ECO_TOP_LAYOUT  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-eco-gds do-top-eco-gds top-eco-signoff eco-flat-timing do-eco-flat-timing eco-signoff
 
-top-eco-gds: top-final lane-eco-views
+top-eco-gds: lane-eco-views top-final
 	@$(STAGE) top-eco-gds $(ECO_TOP_DIR)/stamps/gds \
 	  $(call RESULTS,flathead_pme)/6_final.def $(BUILD_DIR)/flathead_pme/final.def $(ECO_TOP_GDS) \
 	  $(ECO_LANE_DIR)/abstract/pme_lane.lef \
@@ -193,7 +203,7 @@ define eco_flat_run
 	@grep '^flat timing: setup' $(ECO_FLAT_DIR)/$(1)_$(2).log
 endef
 
-eco-flat-timing: top-final lane-eco
+eco-flat-timing: lane-eco top-final
 	$(MAKE) --no-print-directory do-eco-flat-timing
 
 do-eco-flat-timing:
@@ -206,6 +216,7 @@ do-eco-flat-timing:
 # The ECO's layout, checks and sign-off runs, each run even when an earlier
 # one fails; outside CI, one run at a time
 eco-signoff:
+	@$(ECO_EDIT_CHECK)
 	status=0; \
 	for target in lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
 	  lane-eco-signoff top-eco-signoff eco-flat-timing; do \

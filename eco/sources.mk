@@ -2,16 +2,17 @@
 
 ECO_DIR     = $(BUILD_DIR)/eco
 ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = $(PROJECT_DIR)/eco/rtl.patch $(PROJECT_DIR)/eco/model.patch $(PROJECT_DIR)/eco/tb.patch
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
 
-# Copy the frozen sources, patch the copy and regenerate its vectors. A hunk
-# that does not apply exactly stops the target, so fuzz is off.
-.PHONY: eco-sources eco-model-test
+# Copy the sources, patch the copy and regenerate its vectors. A hunk that
+# does not apply exactly stops the target, so fuzz is off.
+.PHONY: eco-sources eco-model-test eco-function
 eco-sources:
 	rm -rf $(ECO_SRC) $(ECO_DIR)/designs
 	mkdir -p $(ECO_SRC)/tests
 	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(PROJECT_DIR)/designs $(ECO_SRC)/
 	cp -r $(PROJECT_DIR)/tests/cases $(PROJECT_DIR)/tests/test_model.py $(ECO_SRC)/tests/
+	@test -n "$(ECO_PATCHES)" || echo "eco-sources: no patch is listed in eco/, so the copy is left as it is"
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco-sources: applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
@@ -21,6 +22,18 @@ eco-sources:
 	cd $(ECO_SRC) && python3 model/gen_cases.py
 	python3 $(PROJECT_DIR)/eco/designs.py $(ECO_SRC) $(ECO_DIR)/designs --root $(PROJECT_DIR)
 
-# Model tests on the patched model and its vectors
+# Model tests on the patched model and its vectors. With no patch listed the
+# copy must regenerate the project's vectors byte for byte, which proves the
+# copy before a change is put through it.
 eco-model-test: eco-sources
 	cd $(ECO_SRC) && python3 tests/test_model.py
+	@if [ -z "$(ECO_PATCHES)" ]; then \
+	  echo "eco-model-test: no patch is listed, so the copy's vectors must equal the project's"; \
+	  diff -rq $(PROJECT_DIR)/tests/cases $(ECO_SRC)/tests/cases \
+	    || { echo "eco-model-test: FAIL, the copy's vectors differ from the project's"; exit 1; }; \
+	  echo "eco-model-test: the copy's vectors equal the project's"; \
+	fi
+
+# The bench on the patched lane
+eco-function: eco-sources
+	signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out $(CI_DIR)/pme_lane_eco-function

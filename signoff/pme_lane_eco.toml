@@ -9,13 +9,11 @@ synth = "build/eco/pme_lane/synth.v"
 def = "build/pme_lane_eco/final.def"
 gds = "build/pme_lane_eco/final.gds"
 
-# The frozen lane's routed layout. Fill and decap cells, which the ECO
-# takes out where it places new cells, are not held.
+# The lane's routed layout before the ECO. Fill and decap cells, which the
+# ECO takes out where it places new cells, are not held.
 [frozen]
 start = "build/pme_lane/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_41_11", "u_track.open_is_digit$_DFF_P_"]
-reason = "the spare scan flop spare_41_11 becomes the new register open_is_digit in place and on its clock leaf, and takes the register's name"
 
 # At most 3% of the lane's instances added, removed or resized. Cells whose
 # pins moved to other nets are not among these figures: make lane-eco-count
