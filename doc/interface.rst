@@ -4,7 +4,8 @@ Flathead-PME interface
 Flathead-PME sits between the MAC of one 25GbE port and the traffic manager.
 Packets enter on the south edge, leave on the north edge in arrival order, and
 every card number or national identifier found in their payload leaves with
-all digits but the last four replaced by ``*``. You configure the block and
+its digits replaced by ``*``, except a card's first six and last four digits
+and an identifier's last four. You configure the block and
 load its pattern tables over the register ring on the west edge. This page
 gives everything that you can see at the ports and registers.
 
@@ -142,27 +143,104 @@ so a failing longer reading never erases a passing shorter one.
 
 When a candidate can no longer grow (its run ends, its kind's syntax breaks,
 or it passes 19 digits for a card or 9 for an identifier), its latest
-confirmed point decides: if there is one, every digit from the candidate's
-first digit to the digit before the reading's last four is masked. Several
-matches may overlap, and the mask is their union.
+confirmed point decides. If there is one, the digits are masked up to the
+digit before the reading's last four:
+
+- for a card, from its seventh digit, so its first six and last four digits
+  leave in clear (three masked digits in a 13-digit card, nine in a 19-digit
+  card);
+- for an identifier, from its first digit, so only its last four leave in
+  clear.
+
+Digits are counted without the separators, which are never masked, so a
+card's seventh digit can stand at the end of a first group of seven digits.
+Several matches may overlap, and the mask is their union. A digit that one
+match masks stays masked even when it is among another card's first six. A
+reading that fails Luhn is not a match and leaves unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Text
+     - Leaves as
+   * - ``4111 1111 1111 1111 ok``
+     - ``4111 11** **** 1111 ok``
+   * - ``4222222222222 ok`` (13 digits)
+     - ``422222***2222 ok``
+   * - ``3782-822463-10005 ok``
+     - ``3782-82****-*0005 ok``
+   * - ``4000900 090009005 ok``
+     - ``400090* *****9005 ok``
+   * - ``4000 9000 9000 9006 ok`` (fails Luhn)
+     - unchanged
+   * - ``123-45-6789 ok``
+     - ``***-**-6789 ok``
+   * - ``412345678 3456 1110 x``
+     - ``*****5*** **** 1110 x``
+
+In the last row the identifier ``412345678`` is matched inside the card's
+first group and masks its own first five digits. The card masks its digits 7
+to 13, so of the first group only the card's sixth digit leaves in clear.
 
 Guard
    A scan lane tracks at most ``MATCH_SLOTS`` open candidates per packet
    (11 in this build). If a candidate opens while all are in use, the packet
    enters guard: every digit from that candidate's first digit until the
    pattern state next becomes quiet (no candidate of either kind is live)
-   is masked, and ``GUARD`` counts the event. Data is then over-masked,
+   is masked, a card's first six included, and ``GUARD`` counts the event. Data is then over-masked,
    never leaked. The shipped pattern set never holds more than six candidates
    open (see the specification), so guard needs a table set of your own.
 
 Packet ends
-   Every candidate still open at the end of a packet is masked from its
-   first digit in that packet through the packet's last byte, and is
-   carried into the flow's next packet. If all open candidates began at the
-   same digit, their digit count and Luhn sums are carried exactly, and the
-   next packet continues them, masking only digits of that packet. If they
+   A candidate still open at the end of a packet is masked in that packet
+   through its last byte, and is carried into the flow's next packet. An
+   identifier is masked from its first digit in the packet. A card is
+   masked from its seventh digit, or from the packet's first byte if its
+   seventh digit lies in an earlier packet. A card of six digits or fewer at
+   the packet end masks nothing in that packet. Digits of a card's last four
+   that lie in a packet at whose end the card is still open are masked
+   there.
+
+   If all open candidates began at the same digit, their digit count and
+   Luhn sums are carried exactly, and the next packet continues them,
+   masking only digits of that packet. The carried count decides which
+   digit is a card's seventh, so a card split after any digit masks the same
+   digits as the unsplit card, apart from the last four. If the candidates
    began at different digits, or the packet ended in guard, the next packet
-   starts in guard.
+   starts in guard. A card and an identifier that began at the same digit
+   are also carried as guard when the card's seventh digit lies in that
+   packet after its first byte. This happens only in a run of at least seven
+   digits without a separator, cut after its seventh, eighth or ninth digit
+   while the nine-digit identifier is still possible. The next packet is
+   then masked until the state is quiet, its last four digits included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets of one flow, ``|`` at each packet end
+     - Leave as
+     - Note
+   * - ``ref 4000 90|00 9000 9005 ok``
+     - ``ref 4000 90|** **** 9005 ok``
+     - Six digits, then the seventh in the next packet
+   * - ``ref 4000 900|0 9000 9005 ok``
+     - ``ref 4000 90*|* **** 9005 ok``
+     - Seven digits at the packet end
+   * - ``ref 4000 9000 9000 9005| ok``
+     - ``ref 4000 90** **** ****| ok``
+     - Open at the packet end, the last four masked there
+   * - ``ref 40|00 9000 9000 9005 ok``
+     - ``ref **|00 90** **** 9005 ok``
+     - The identifier open at the packet end masks ``40``
+   * - ``ref 2234 4000| 9000 9000 9005 x``
+     - ``ref 2234 ****| **** **** **** x``
+     - Two starts, so guard is carried
+   * - ``ref 411111|111|1111111 x``
+     - ``ref ******|***|***1111 x``
+     - Seventh digit at the second packet's first byte, carried exactly
+   * - ``ref 4111111|111111111 x``
+     - ``ref *******|********* x``
+     - Seventh digit inside the first packet, so guard is carried
 
 Pattern tables
 --------------

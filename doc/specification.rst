@@ -6,7 +6,8 @@ one 25GbE port. Packets arrive from the MAC on a 128-bit stream and wait in a
 32 KB buffer while four scan lanes run a compressed DFA over their payload.
 The lanes return span records, which are patched into a mask of one bit for
 each buffered byte, and every packet then leaves for the traffic manager in
-arrival order with the matched digits replaced by ``*``. The block runs at
+arrival order with the matched digits replaced by ``*``, except a card's
+first six and every match's last four. The block runs at
 1.0 GHz in ASAP7 and is built as three levels with 33 SRAM macros and about
 113,000 placed cells.
 
@@ -153,6 +154,19 @@ gives for each byte. Because a context gets a byte only every fourth cycle,
 the slot logic can be pipelined over those cycles. Candidates still open at
 packet end are carried in the flow's state as "Packet ends" in *Flathead-PME
 interface* and "Packet start" in *Match tracking* describe.
+
+A card's first six digits stay in clear because its slot moves ``first`` to
+the address of its seventh digit, in the byte in which its ``count``
+reaches 7. Every span of the slot, confirmed or open at the packet end,
+then starts there. A restored card slot with a carried count of 7 or more
+keeps the packet's first byte as ``first``. At a packet end a card slot
+with a count of 6 or less sends no span, but it is still open, so it is
+carried. The lane decides whether the open slots began at one digit by
+comparing both their ``first`` addresses and their counts. When a card
+slot's seventh digit lies in the packet after its first byte, the card slot
+and an identifier slot that began with it therefore differ, and the next
+packet starts in guard, as "Packet ends" in *Flathead-PME interface*
+describes.
 
 Slot count
 ~~~~~~~~~~
@@ -733,6 +747,11 @@ the mask partition, asked for by the testbench's ``buffer_empty`` run) was
 in. The outline was fixed with it, as given in "Floorplan": a die of
 622.08 x 207.36 um, 0.129 mm2. A change to the RTL after freeze must name
 the report, review finding or failing test that asks for it.
+
+Compliance asked after sign-off that a card's first six digits stay in
+clear. Release 1.0 (commit ``2a80943``) made that change as an ECO on the
+lane's routed database, and release 1.1 has it in the RTL, the model and
+the testbench.
 
 Tools
 -----
