@@ -1,16 +1,16 @@
 ECO touch count
 ===============
 
-The ECO in the scan lane may touch at most 3% of the lane's instances. The
-sign-off command compares the ECO's layout with the frozen one, but it
+An ECO in the scan lane may touch at most 3% of the lane's instances. The
+sign-off command compares the ECO's layout with the lane's routed one, but it
 counts only added, removed, resized and moved cells, and a cell whose pins
 were moved to other nets is none of these. This check counts those too.
 
 How it works
 ------------
 
-``touched_check.py`` reads two netlists that the router wrote: the frozen
-lane's routed netlist and the ECO's. It counts an instance as touched when
+``touched_check.py`` reads two netlists that the router wrote: the lane's
+routed netlist before the ECO and the ECO's. It counts an instance as touched when
 it is new, when it is gone, when its cell changed, or when any pin of it is
 on another net than before. The share is taken of the frozen netlist's
 logic instances. These are the standard cells with signal pins and the
@@ -30,17 +30,18 @@ From the project root, after ``make lane-eco``:
 
 .. code-block:: sh
 
-   make lane-eco-count        # the ECO against the frozen lane
+   make lane-eco-count        # the ECO against the lane before it
    make eco-count-test        # the hand-written netlists in tests/cases
 
 ``eco-count-test`` passes when the small edit passes and the large edit
-fails.
+fails. It needs no layout and runs in CI. ``lane-eco-count`` needs an edit
+in ``eco/edits``, and stops at once without one.
 
 Results
 -------
 
-On the leading-digits edit (``eco/lane_edit.tcl``, recorded in *Scan lane
-ECO in the routed database*)::
+On release 1.0's leading-digits edit (recorded in *Scan lane ECO in the
+routed database*)::
 
    eco touched: counting logic instances: 23913 frozen, 24013 after the ECO (fill, decap and tap cells left out, spare and tie cells counted)
    eco touched: 101 added: \u_track.open_is_digit$_DFF_P_, eco_not_end_step_driver, ...
