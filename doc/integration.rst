@@ -277,13 +277,15 @@ partition, and keeps ``scan_in[35:30]`` for its own chains (30 to 34 in
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the lane after the leading-digits ECO
-(*Leading-digits ECO*), of the mask partition and of the top with the ECO
-lane in all four places into ``build/handoff/LEVEL/``. It takes each level's
-files only from a sign-off run that passed on that very layout: the target
-compares the DEF and GDS with the checksums that the run's report lists,
-and stops when they differ or the run did not pass. In a clean checkout it
-runs the sign-off runs first. Nothing it builds is committed.
+``make handoff`` writes the views of the lane, the mask partition and the
+top into ``build/handoff/LEVEL/``, each from the level's own layout as
+``make signoff`` builds it. The lane has the leading-digits rule in its RTL
+(*Flathead-PME interface*, "Masking rules"), so no ECO view is handed over.
+The target takes each level's files only from a sign-off run that passed on
+that very layout: it compares the DEF and GDS with the checksums that the
+run's report lists, and stops when they differ or the run did not pass. In
+a clean checkout it runs the sign-off runs first. Nothing it builds is
+committed.
 
 .. list-table::
    :header-rows: 1
