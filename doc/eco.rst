@@ -64,9 +64,11 @@ locked, so a change that needs a new bench case patches only the copy.
        (``signoff/pme_lane_eco.toml``, checks ``lock``, ``design`` and
        ``bench``).
 
-CI runs ``eco-model-test`` and ``eco-count-test`` (*ECO layout*, "Checks and
-sign-off"). ``eco-function`` stays out of CI while no patch is listed,
-because it would run the lane's bench again on the same sources.
+CI runs ``eco-model-test``, ``eco-function`` and ``eco-count-test`` (*ECO
+layout*, "Checks and sign-off"). With no patch listed, ``eco-function`` runs
+the lane's bench on the same sources as ``make function``. It stays in CI
+because it is the only run of the ECO's configuration and design files, and
+it takes about 45 s.
 
 Running a change
 ----------------
