@@ -88,6 +88,114 @@ Scan lane registers
 Mask partition registers
 ------------------------
 
+In the mask partition 33 gates clock 5,142 of the partition's register bits.
+The largest groups are the tag table, the input FIFO of ingress and the span
+return queues. At line rate a FIFO entry is written about once in 32 cycles
+and a tag entry once in some 380, so these groups hold in almost every cycle.
+The smaller groups are 128-bit words that load only with a beat or a span.
+From the workload's rates (0.25 beats a cycle in and out, one span in about
+70 payload bytes), about 4,900 of these bits are stopped in an average cycle.
+
+Every enable below is a register, or one or two gates on registers, so it is
+known from the start of the cycle whose closing edge it passes. The setup
+budget at SS is the 1,000 ps period less 30 ps of uncertainty, the gate's
+60 ps setup and up to 80 ps by which the gate's clock leads its registers'
+clock, which leaves about 830 ps for the enable path. At FF every enable is
+launched by a register whose clock arrives no earlier than the gate's, and
+the gate's hold requirement at ``ENA`` is negative, so the launching
+register's clock-to-output alone meets hold. Only the descriptor registers
+have a reset, and their enable includes it. Where the enable is exactly a
+register's load condition, the register loads without a hold multiplexer.
+Where the gate serves several entries (a queue, a tag group), each entry
+keeps its own write select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 26 16
+
+   * - Gate
+     - Clocks
+     - Enable, known
+     - Why no register behind it misses a new value
+     - Setup at SS, hold at FF
+   * - ``u_ingress.u_fifo.g_row[*].u_clock_gate`` (eight)
+     - one input FIFO entry each, 145 bits (1,160)
+     - a push (``ing_valid_q``) while the write pointer selects the entry, from the start of the push cycle
+     - an entry changes only at its own push, and the head reads it only after that push has landed
+     - a register and an AND2, about 110 ps; hold from the register
+   * - ``u_bitmap.u_span.g_queue[*].u_queue.u_clock_gate`` (four)
+     - one span return queue each, eight entries of 32 bits, 256 bits (1,024)
+     - a push on that return (``span_valid_q``), from the start of the push cycle
+     - an entry loads only at a push, which the enable contains
+     - a register, about 80 ps; hold from the register
+   * - ``u_feed.g_queue[*].u_queue.u_clock_gate`` (four)
+     - one fetch request queue each, four entries of 13 bits, 52 bits (208)
+     - a push on that lane's fetch port (``fetch_valid_q``), from the start of the push cycle
+     - the same
+     - a register, about 80 ps; hold from the register
+   * - ``u_tag_table.g_group[*].u_clock_gate`` (eight)
+     - tag entries 8g to 8g+7, 200 bits each (1,600)
+     - ``close_valid`` with ``close_tag[5:3]`` equal to g, from the start of the close cycle
+     - an entry loads only at its packet's close, which the enable contains, and lookups read it from the next cycle on
+     - registers and a four-input AND, about 120 ps; hold from the registers
+   * - ``u_ingress.u_stage_gate``
+     - the write and close stage (``write_address``, ``write_data``, ``close_tag``, ``close_bytes``, ``close_flow``), 170 bits
+     - the input FIFO is not empty (its count is not zero), from the start of the cycle
+     - the stage is read only with ``write_valid`` or ``close_valid``, which follow a stored beat, and a beat is stored only from a FIFO that is not empty
+     - four count registers and a NOR4, about 110 ps; hold from the registers
+   * - ``u_buffer.u_feed_gate``
+     - ``feed_data``, 128 bits
+     - ``feed_read``, the cycle after a feed grant
+     - the register loads only at this enable
+     - a register, about 80 ps; hold from the register
+   * - ``u_buffer.u_egress_gate``
+     - ``egress_data``, 128 bits
+     - any bit of ``egress_select``, the cycle after an egress grant
+     - egress takes the word only in the cycle after this edge (``mask_valid``), so the word held at other edges is never used, where release 1.0 loaded zero
+     - eight registers and a two-level OR, about 120 ps; hold from the registers
+   * - ``u_egress.u_row_gate``
+     - ``mask_row``, 128 bits
+     - ``bitmap_pending``, the cycle after a bitmap grant
+     - the register loads only at this enable
+     - a register, about 80 ps; hold from the register
+   * - ``u_egress.u_port_gate``
+     - the ``egr_data`` port register, 128 bits
+     - ``mask_valid``
+     - the register loads only at this enable
+     - a register, about 80 ps; hold from the register
+   * - ``u_egress.u_mask_gate``
+     - the mask stage (``mask_sop``, ``mask_eop``, ``mask_bytes``, ``mask_flow``, ``mask_bits``), 34 bits
+     - ``read_valid``, the cycle after an egress read
+     - the stage loads only at this enable
+     - a register, about 80 ps; hold from the register
+   * - ``u_descriptor.u_clock_gate``
+     - the descriptor port registers (``desc_tag``, ``desc_start``, ``desc_bytes``, ``desc_flow``), 42 bits
+     - a lookup result for the descriptors (``result_descriptor``) or the partition reset, both registers
+     - the registers load only at a result or in reset, and the enable contains both
+     - two registers and an OR2, about 100 ps; hold from the registers
+   * - ``u_bitmap.u_write_gate``
+     - the write stage's ``write_mask``, ``write_old`` and ``write_row``, 264 bits
+     - ``read_row_valid``, the cycle after a span read
+     - the stage is read only while ``write_row_valid``, which this enable sets
+     - a register, about 80 ps; hold from the register
+   * - ``u_bitmap.u_forward_gate``
+     - ``forward_data``, 128 bits
+     - ``write_row_valid``
+     - the word is used only while ``write_forward``, which is set only at an edge that this enable passes
+     - a register, about 80 ps; hold from the register
+
+The input FIFO has a gate for each entry because it is written in a quarter
+of the cycles. A span return queue has one gate, since at the workload's rate
+of some 0.015 records a cycle on a return a gate for each entry would stop
+fewer flop clocks than its own clock pin costs. A fetch request queue has one
+gate because its 13-bit entries are too small to pay for a gate each.
+
+The input port registers (350 bits) load in every cycle, and an enable for
+them would come from a port, so they stay on the free clock. So do the queue
+pointers and counts, whose load conditions are too deep for an enable, the
+scanned flags, the egress read stage (21 bits, loaded at a buffer grant) and
+the control registers of egress and descriptors.
+
 Top registers
 -------------
 
