@@ -88,13 +88,14 @@ Scan lane registers
 Mask partition registers
 ------------------------
 
-In the mask partition 33 gates clock 5,142 of the partition's register bits.
-The largest groups are the tag table, the input FIFO of ingress and the span
-return queues. At line rate a FIFO entry is written about once in 32 cycles
-and a tag entry once in some 380, so these groups hold in almost every cycle.
-The smaller groups are 128-bit words that load only with a beat or a span.
-From the workload's rates (0.25 beats a cycle in and out, one span in about
-70 payload bytes), about 4,900 of these bits are stopped in an average cycle.
+In the mask partition 33 gates clock 5,142 of the partition's 6,104 register
+bits. The largest groups are the tag table, the input FIFO of ingress and the
+span return queues. At line rate a FIFO entry is written about once in 32
+cycles and a tag entry once in some 380, so these groups hold in almost every
+cycle. The smaller groups are words and stages that load only with a beat, a
+span or a packet. From the workload's rates (0.25 beats a cycle in and out,
+one span in about 70 payload bytes), about 4,900 of these bits are stopped in
+an average cycle.
 
 Every enable below is a register, or one or two gates on registers, so it is
 known from the start of the cycle whose closing edge it passes. The setup
@@ -118,17 +119,17 @@ keeps its own write select.
      - Enable, known
      - Why no register behind it misses a new value
      - Setup at SS, hold at FF
-   * - ``u_ingress.u_fifo.g_row[*].u_clock_gate`` (eight)
+   * - ``u_ingress.u_fifo.g_row_gates.g_row[*].u_clock_gate`` (eight)
      - one input FIFO entry each, 145 bits (1,160)
      - a push (``ing_valid_q``) while the write pointer selects the entry, from the start of the push cycle
      - an entry changes only at its own push, and the head reads it only after that push has landed
      - a register and an AND2, about 110 ps; hold from the register
-   * - ``u_bitmap.u_span.g_queue[*].u_queue.u_clock_gate`` (four)
+   * - ``u_bitmap.u_span.g_queue[*].u_queue.g_queue_gate.u_clock_gate`` (four)
      - one span return queue each, eight entries of 32 bits, 256 bits (1,024)
      - a push on that return (``span_valid_q``), from the start of the push cycle
      - an entry loads only at a push, which the enable contains
      - a register, about 80 ps; hold from the register
-   * - ``u_feed.g_queue[*].u_queue.u_clock_gate`` (four)
+   * - ``u_feed.g_queue[*].u_queue.g_queue_gate.u_clock_gate`` (four)
      - one fetch request queue each, four entries of 13 bits, 52 bits (208)
      - a push on that lane's fetch port (``fetch_valid_q``), from the start of the push cycle
      - the same
