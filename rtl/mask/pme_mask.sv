@@ -182,6 +182,7 @@ module pme_mask (
 
   pme_mask_ingress u_ingress (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (reset_n),
     .beat_valid        (ing_valid_q),
     .beat_data         (ing_data_q),
@@ -208,6 +209,7 @@ module pme_mask (
 
   pme_mask_tag_table u_tag_table (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (reset_n),
     .close_valid       (close_valid),
     .close_tag         (close_tag),
@@ -232,6 +234,7 @@ module pme_mask (
 
   pme_mask_descriptor u_descriptor (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (reset_n),
     .close_valid    (close_valid),
     .credit         (desc_credit_q),
@@ -251,6 +254,7 @@ module pme_mask (
 
   pme_mask_egress u_egress (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (reset_n),
     .credit         (egr_credit_q),
     .tag            (egress_tag),
@@ -280,6 +284,7 @@ module pme_mask (
 
   pme_mask_feed u_feed (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (reset_n),
     .fetch_valid  (fetch_valid_q),
     .fetch_ctx    (fetch_ctx_q),

@@ -60,6 +60,8 @@ module pme_mask_bitmap (
   logic         write_forward;
   logic [127:0] forward_data;
   logic [127:0] write_word;
+  logic         write_clk;
+  logic         forward_clk;
 
   logic         ram_enable;
   logic         ram_write;
@@ -68,6 +70,7 @@ module pme_mask_bitmap (
 
   pme_mask_span u_span (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .span_valid       (span_valid),
     .span_record      (span_record),
@@ -177,10 +180,32 @@ module pme_mask_bitmap (
 
   always_ff @(posedge clk) begin
     write_tag <= read_tag;
+    write_forward <= write_row_valid && (write_row == read_row);
+  end
+
+  // Clock the row words only after a span read
+  pme_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (read_row_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_row <= read_row;
     write_mask <= read_mask;
     write_old <= read_data;
-    write_forward <= write_row_valid && (write_row == read_row);
+  end
+
+  // Keep the written word only for a read right behind it
+  pme_clock_gate u_forward_gate (
+    .clk       (clk),
+    .enable    (write_row_valid),
+    .scan_en   (scan_en),
+    .gated_clk (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
     forward_data <= write_word;
   end
 

@@ -41,6 +41,8 @@ module pme_mask_buffer (
   logic [7:0]   egress_select;
   logic [127:0] feed_word;
   logic [127:0] egress_word;
+  logic         feed_clk;
+  logic         egress_clk;
 
   assign write_bank = write_address[2:0];
   assign feed_bank = feed_address[2:0];
@@ -118,14 +120,26 @@ module pme_mask_buffer (
   // Read data registers
   //
   // The feed register holds its beat to keep the bus quiet. The egress
-  // register needs no enable, since egress takes it only after its own read.
-  always_ff @(posedge clk) begin
-    if (feed_read) begin
-      feed_data <= feed_word;
-    end
+  // register is taken only after its own read, so it holds at other edges.
+  pme_clock_gate u_feed_gate (
+    .clk       (clk),
+    .enable    (feed_read),
+    .scan_en   (scan_en),
+    .gated_clk (feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    feed_data <= feed_word;
   end
 
-  always_ff @(posedge clk) begin
+  pme_clock_gate u_egress_gate (
+    .clk       (clk),
+    .enable    (egress_select != 8'd0),
+    .scan_en   (scan_en),
+    .gated_clk (egress_clk)
+  );
+
+  always_ff @(posedge egress_clk) begin
     egress_data <= egress_word;
   end
 

@@ -2,6 +2,7 @@
 
 module pme_mask_descriptor (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        close_valid,
@@ -28,6 +29,7 @@ module pme_mask_descriptor (
   logic [3:0] credits;
   logic [7:0] region;
   logic [7:0] regions;
+  logic       port_clk;
 
   // Closed packets wait in the tag table, in arrival order
   assign lookup_request = (pending != 7'd0) && (credits != 4'd0);
@@ -61,14 +63,21 @@ module pme_mask_descriptor (
     end
   end
 
-  // Descriptor registers
-  always_ff @(posedge clk) begin
+  // Descriptor registers, clocked at a result or in reset
+  pme_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (result_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       desc_tag <= '0;
       desc_start <= '0;
       desc_bytes <= '0;
       desc_flow <= '0;
-    end else if (result_valid) begin
+    end else begin
       desc_tag <= result_tag;
       desc_start <= {region, 3'b000};
       desc_bytes <= result_bytes;

@@ -2,6 +2,7 @@
 
 module pme_mask_egress (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         credit,
@@ -75,6 +76,10 @@ module pme_mask_egress (
   logic [10:0]  mask_flow;
   logic [15:0]  mask_bits;
   logic [127:0] masked_data;
+
+  logic         row_clk;
+  logic         mask_clk;
+  logic         port_clk;
 
   // Requests
   assign lookup_request = (state == WAIT) && scanned;
@@ -166,10 +171,15 @@ module pme_mask_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bitmap_pending) begin
-      mask_row <= bitmap_data;
-    end
+  pme_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (bitmap_pending),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    mask_row <= bitmap_data;
   end
 
   // Read stage
@@ -200,14 +210,19 @@ module pme_mask_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      mask_sop <= read_sop;
-      mask_eop <= read_eop;
-      mask_bytes <= read_bytes;
-      mask_flow <= read_flow;
-      mask_bits <= mask_row[{read_offset, 4'b0000} +: 16];
-    end
+  pme_clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_sop <= read_sop;
+    mask_eop <= read_eop;
+    mask_bytes <= read_bytes;
+    mask_flow <= read_flow;
+    mask_bits <= mask_row[{read_offset, 4'b0000} +: 16];
   end
 
   // Replace masked digits
@@ -240,10 +255,15 @@ module pme_mask_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mask_valid) begin
-      egr_data <= masked_data;
-    end
+  pme_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (mask_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    egr_data <= masked_data;
   end
 
   assign idle = (state == WAIT) && !read_valid && !mask_valid && !egr_valid;

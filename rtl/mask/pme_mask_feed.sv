@@ -2,6 +2,7 @@
 
 module pme_mask_feed (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   // Registered fetch ports
@@ -40,10 +41,12 @@ module pme_mask_feed (
   // never overflow and the fetch ports need no back-pressure.
   for (genvar lane = 0; lane < 4; lane++) begin : g_queue
     pme_mask_fifo #(
-      .WIDTH (13),
-      .DEPTH (4)
+      .WIDTH     (13),
+      .DEPTH     (4),
+      .ROW_GATES (1'b0)
     ) u_queue (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_n     (rst_n),
       .push      (fetch_valid[lane]),
       .push_data ({fetch_ctx[lane], fetch_addr[lane]}),

@@ -2,6 +2,7 @@
 
 module pme_mask_ingress (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Registered ingress port
@@ -69,6 +70,7 @@ module pme_mask_ingress (
   logic         at_cut;
   logic         close;
   logic         cut_now;
+  logic         stage_clk;
 
   // Short or oversized byte counts read as a full beat, held as 0
   always_comb begin
@@ -85,6 +87,7 @@ module pme_mask_ingress (
     .DEPTH (8)
   ) u_fifo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .push      (beat_valid),
     .push_data ({beat_data, beat_sop, beat_eop, beat_last, beat_flow}),
@@ -180,7 +183,18 @@ module pme_mask_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage only while a beat waits
+  //
+  // The stage is read only after a stored beat, and a beat is stored only from
+  // a FIFO that is not empty.
+  pme_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (!fifo_empty),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     write_address <= write_pointer;
     write_data <= head_data;
     close_tag <= tag;

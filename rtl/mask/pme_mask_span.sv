@@ -2,6 +2,7 @@
 
 module pme_mask_span (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
 
   // Registered span returns: record, tag, first, last
@@ -53,10 +54,12 @@ module pme_mask_span (
                                                                         : span_record[lane][29:0];
 
     pme_mask_fifo #(
-      .WIDTH (32),
-      .DEPTH (8)
+      .WIDTH     (32),
+      .DEPTH     (8),
+      .ROW_GATES (1'b0)
     ) u_queue (
       .clk       (clk),
+      .scan_en   (scan_en),
       .rst_n     (rst_n),
       .push      (span_valid[lane]),
       .push_data (queue_entry[lane]),

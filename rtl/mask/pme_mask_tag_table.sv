@@ -2,6 +2,7 @@
 
 module pme_mask_tag_table (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // Closed packet
@@ -35,17 +36,33 @@ module pme_mask_tag_table (
   input  logic [6:0]  held_count
 );
 
-  logic [24:0] entries [64];
-  logic [63:0] scanned;
-  logic [5:0]  lookup_tag;
-  logic [63:0] result_select;
-  logic [24:0] result_entry;
-  logic [5:0]  scanned_distance;
+  logic [63:0][24:0] entries;
+  logic [7:0]        group_clk;
+  logic [63:0]       scanned;
+  logic [5:0]        lookup_tag;
+  logic [63:0]       result_select;
+  logic [24:0]       result_entry;
+  logic [5:0]        scanned_distance;
 
-  // Length and flow of each closed packet
-  always_ff @(posedge clk) begin
-    if (close_valid) begin
-      entries[close_tag] <= {close_bytes, close_flow};
+  // Length and flow of each closed packet, eight entries to a gate
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    pme_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (close_valid && close_tag[5:3] == 3'(group)),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk[group])
+    );
+
+    for (genvar index = 0; index < 8; index++) begin : g_entry
+      logic [24:0] entry;
+
+      always_ff @(posedge group_clk[group]) begin
+        if (close_tag[2:0] == 3'(index)) begin
+          entry <= {close_bytes, close_flow};
+        end
+      end
+
+      assign entries[8 * group + index] = entry;
     end
   end
 
