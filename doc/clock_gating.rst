@@ -91,6 +91,129 @@ Mask partition registers
 Top registers
 -------------
 
+The top gates 3,139 of the 5,022 registers that synthesis gives it, behind
+26 gates. The largest group is the egress store. Each of its seven entries
+is written once every seven beats, and at line rate a beat leaves about
+every fourth cycle, so an entry's gate is closed in about 96% of the cycles. The output register
+behind the store loads only while the store holds a beat, so its gate is
+closed in about 75% of the cycles. Every other group changes a few times for
+each packet, one packet every 380 cycles or so, or only for a register
+access over the ring, and its gate is closed in more than 98% of the cycles.
+
+Every register behind these gates keeps its own load condition, and every
+enable covers each edge at which that condition can load a new value, so
+each register holds exactly the values of release 1.0. Three one-bit
+registers are added to the dispatcher for this. ``restore_changed``,
+``read_changed`` and ``load_changed`` mark the edges at which the restore
+fields, the read stage and the load stage took new values, and they enable
+the stages that copy those fields. Every enable also holds its gate open in
+the core reset, as "Resets and test" requires.
+
+At SS an enable must settle 830 ps after the launching edge, because the
+gate's clock runs up to 80 ps ahead of its registers, the gate needs 60 ps
+of setup and the uncertainty is 30 ps. The estimates below count the
+budgets in "Port budgets" of *Flathead-PME specification* and about 25 ps a
+logic level. At FF the latch closes at the gate's clock, which arrives ahead
+of the registers behind it, and the kit's hold requirement at ``ENA`` is
+negative. An enable from a
+register on the top's tree therefore holds by its clock-to-output delay. The
+one enable from another partition, ``egr_valid``, runs beside the beat data
+that the store takes from the same partition, and that data already meets
+hold at the store's registers, which are clocked 40 to 80 ps after the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks (bits)
+     - Enable, and when it is known
+     - Why no register misses a new value
+     - Setup at SS, hold at FF
+   * - ``u_egress.gen_entry[0..6].u_clock_gate`` (seven)
+     - one entry of the egress store each, beat data and sideband (146 each,
+       1,022 in all)
+     - ``egr_valid`` and the entry's bit of ``write_slot``, in the cycle of
+       the push
+     - an entry takes a beat only on a push into its own slot
+     - ``egr_valid`` leaves the mask partition's boundary register within
+       the 700 ps of the port budget, then one AND-OR level, about 730 ps. Hold as the store's data
+   * - ``u_dispatch.gen_save[0..3].u_save_queue.u_clock_gate`` (four)
+     - one lane's save queue, four entries of context and state (144 each,
+       576 in all)
+     - ``push``, the lane's ``save_valid`` band register, in the cycle of the
+       save
+     - an entry is written only on a push
+     - one top-level hop from the band, about 450 ps. Hold by clock-to-output
+   * - ``u_dispatch.u_window.u_clock_gate``
+     - the window's tag, start, length and flow of eight entries, and their
+       age bits (400)
+     - ``insert_valid``, the dispatcher's ``arrival_valid`` register, in the
+       cycle of the insert
+     - entries and age bits change only when a descriptor is inserted
+     - one level, about 100 ps. Hold by clock-to-output
+   * - ``u_band0.u_clock_gate`` to ``u_band3.u_clock_gate`` (four)
+     - the lane's context-load fields without the state, and the table bus's
+       write flag, select, address and data (78 each, 312 in all)
+     - ``tbl_valid`` from the register file or ``load_changed`` from the
+       dispatcher, in the cycle after the sources change
+     - the band copies the table bus, which changes only with ``tbl_valid``
+       or in reset, and the load fields, which change only at the edges that
+       ``load_changed`` follows
+     - one top-level hop from the pocket, about 480 ps. Hold by clock-to-output
+   * - ``u_dispatch.u_dispatch_gate``
+     - the flow of each of the 16 contexts, and the restore request's fields
+       (222)
+     - a ready request, an eligible window entry and no hold, which contains
+       ``fire``, in the cycle of the dispatch
+     - these registers load only on ``fire``
+     - five levels from the request and window registers, about 250 ps. Hold by clock-to-output
+   * - ``u_regs.u_access_gate``
+     - the register file's sequencer, ``CTRL``, ``ERROR``, and the flow and
+       table access registers (184)
+     - ``access_valid``, an access in progress, or ``access_done`` or
+       ``tbl_valid`` still set, in the cycle of the access
+     - without these the sequencer is idle, and its only assignments clear
+       ``access_done`` and ``tbl_valid``, which are already clear
+     - two levels, about 150 ps, partly from registers behind this gate
+       (80 ps later), so about 230 ps. Hold by clock-to-output
+   * - ``u_regs.u_packet_in_gate``, ``u_packet_out_gate``,
+       ``u_beat_drop_gate``, ``u_packet_cut_gate``, ``u_guard_gate`` (five)
+     - one event counter each (32 each, 160 in all)
+     - the counter's registered event, or any registered guard event, in the
+       cycle before the count
+     - a counter adds zero without its event
+     - one level, about 100 ps. Hold by clock-to-output
+   * - ``u_egress.u_output_gate``
+     - the output register's data and sideband, without ``out_valid`` (146)
+     - a beat in the store, from ``fifo_count``, in the cycle before the load
+     - the output register loads only from a store that holds a beat, and
+       the enable leaves out ``out_ready`` because it is a port
+     - two levels, about 120 ps. Hold by clock-to-output
+   * - ``u_dispatch.u_pipe_gate``
+     - the read stage and the load fields without the state (68)
+     - ``restore_changed`` or ``read_changed``, in the cycle after the stage
+       before changed
+     - each stage copies a stage that changes only at an edge that these
+       registers mark
+     - one level, about 80 ps. Hold by clock-to-output
+   * - ``u_dispatch.u_writeback_gate``
+     - the write-back context, flow and state (49)
+     - a save at the head of any queue, in the cycle of the write-back load
+     - these registers load only with ``lane_grant_valid``, which is the same
+       condition
+     - three levels from the queue counts, about 150 ps. Hold by clock-to-output
+
+Some registers stay on the free clock. The band's strobes change in most
+cycles, and the band stages that copy the lanes' and the mask partition's
+outputs (feed data, spans, saves, fetches, work requests and table read data)
+follow another partition's fields without their valid. The ingress beat
+registers follow ``in_data``, and the descriptor arrival fields copy the mask
+partition's descriptor port in every cycle, so their enables would come from
+ports. ``load_state`` and the band's copy of it follow the flow table's read
+data, which also changes after writes and clears. Slot pointers, counts and
+single strobes are below 16 bits each, and the core half of the ring
+crossing is left as it is.
+
 Resets and test
 ---------------
 
