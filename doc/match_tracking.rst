@@ -25,7 +25,8 @@ Slot contents
      - Card or identifier.
    * - ``first``
      - 15
-     - Byte address of the candidate's first digit in this packet.
+     - Byte address at which the candidate's spans start: its first digit
+       in this packet, or for a card its seventh digit once it has one.
    * - ``count``
      - 5
      - Digits so far.
@@ -73,7 +74,10 @@ order:
 4. If ``b`` is a digit:
 
    a. The digit history shifts in ``p``.
-   b. Every active slot counts the digit and steps its Luhn sums.
+   b. Every active slot counts the digit and steps its Luhn sums. A card
+      slot whose ``count`` reaches 7 on this digit takes ``p`` as its
+      ``first``, so its spans, confirmed or open at the packet end, start at
+      its seventh digit and its first six digits stay in clear.
    c. A card slot with ``count`` from 13 to 19 and ``luhn_a`` of 0 sets a
       provisional point. An identifier slot with ``count`` 9 sets one if
       ``ti`` is 3. The point's end is the fifth-latest digit address (the
@@ -100,27 +104,39 @@ equal to the packet's first byte. With carry set and a count below 31, it
 opens a card slot if the saved state's associated entry has ``card_live``
 and the count is at most 19, and an identifier slot if it has
 ``ident_live`` and the count is at most 9, each with ``first`` at the
-packet's first byte and the saved count and sums. The digit history starts
-empty, so a point whose fifth-latest digit lies in the earlier packet has
-``prov_mask`` clear.
+packet's first byte and the saved count and sums. A restored card slot
+with a count of 7 or more therefore keeps the packet's first byte as
+``first``, and one with a count of 6 or less moves ``first`` when its
+seventh digit arrives. The digit history starts empty, so a point whose
+fifth-latest digit lies in the earlier packet has ``prov_mask`` clear.
 
 Packet end
 ----------
 
 After the packet's last byte (address ``e``):
 
-1. Every active slot sends a span of kind 3 from ``first`` to ``e``.
+1. Every active slot is marked open (``span_open``) and closes. Each
+   sends a span of kind 3 from ``first`` to ``e``, except a card slot with
+   a ``count`` of 6 or less, which sends none because it holds only
+   leading digits.
 2. A context in guard sends a guard span from the guard's first address to
    ``e``.
 3. The saved state gets the DFA state and attach. Carry is set when any
-   slot is active or the context is in guard; with carry clear, the count
-   and sums are 0. If it is in guard, or the
-   active slots have different digit counts, the count is 31 and the sums
-   0. Otherwise the count and sums are those of the active slots, which
-   are equal because they began at the same digit. Counts are compared
-   rather than ``first`` addresses, because a restored slot and a
-   candidate that opens at the packet's first byte share that address.
+   slot is marked open, with or without a span, or the context is in
+   guard. With carry clear, the count and sums are 0. If the context is in
+   guard, or the open slots differ in ``first`` or in ``count``, the count
+   is 31 and the sums 0. Otherwise the count and sums are those of the open
+   slots, which began at the same digit.
 4. The packet-done record follows, then ``save_valid``.
+
+Step 3 compares both fields. The counts tell whether the slots began at
+one digit, which the ``first`` addresses alone cannot, because a restored
+slot and a candidate that opens at the packet's first byte share that
+address. ``first`` is compared as well. When a card's seventh digit lies in
+the packet after its first byte, its slot holds another ``first`` than an
+identifier slot that began with it, so the pair is carried as guard and
+the next packet is over-masked until the state is quiet. This is the guard
+case of "Packet ends" in *Flathead-PME interface*.
 
 Spans of one byte and of the packet end may be sent in any order, and a
 context waits while its spans cannot be queued.
