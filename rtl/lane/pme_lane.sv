@@ -288,6 +288,7 @@ module pme_lane
     .MATCH_SLOTS (MATCH_SLOTS)
   ) u_track (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (lane_rst_n),
     .event_valid      (event_valid),
     .event_end        (event_end),
@@ -318,6 +319,7 @@ module pme_lane
     .CREDITS (8)
   ) u_span_fifo (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (lane_rst_n),
     .push        (span_push),
     .push_ctx    (span_ctx),

@@ -37,8 +37,13 @@ package pme_lane_pkg;
   // candidate that opens in the slot meanwhile, because it needs at least
   // nine digits before it sets a point, and its context stops issuing after
   // one more byte while a span waits.
+  //
+  // The three flags lead, so that the rest (the body) is one field range
+  // that the tracking ring clocks only while the slot is in use.
   typedef struct packed {
     logic        active;
+    logic        span_pending;
+    logic        span_open;
     logic        ident;
     logic [14:0] first;
     logic [4:0]  count;
@@ -50,22 +55,27 @@ package pme_lane_pkg;
     logic        conf_valid;
     logic [14:0] conf_end;
     logic        conf_mask;
-    logic        span_pending;
-    logic        span_open;
     logic        span_ident;
   } slot_t;
 
+  localparam int SLOT_BODY_BITS = $bits(slot_t) - 3;
+
   // Context tracking state besides the slots
+  //
+  // The guard addresses come last, as the field range that the tracking
+  // ring clocks only while the context is in guard or has a guard span.
   typedef struct packed {
     logic             guard;
-    logic [14:0]      guard_first;
     logic             guard_span_pending;
-    logic [14:0]      guard_span_first;
-    logic [14:0]      guard_span_last;
     logic [2:0]       history_count;
     logic [4:0][14:0] history;
     logic             done_pending;
     carry_t           saved;
+    logic [14:0]      guard_first;
+    logic [14:0]      guard_span_first;
+    logic [14:0]      guard_span_last;
   } track_t;
+
+  localparam int GUARD_ADDRESS_BITS = 45;
 
 endpackage

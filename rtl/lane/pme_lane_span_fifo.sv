@@ -7,6 +7,7 @@ module pme_lane_span_fifo
   parameter int CREDITS = 8
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        push,
@@ -45,11 +46,23 @@ module pme_lane_span_fifo
   assign pop_done = pop && entries[read_pointer][39:38] == RECORD_DONE;
   assign pop_ctx  = entries[read_pointer][41:40];
 
-  // Queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {push_ctx, push_record};
+  // Queue, each entry clocked only by its own push
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [41:0] entry;
+    logic        entry_clock;
+
+    pme_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {push_ctx, push_record};
     end
+
+    assign entries[k] = entry;
   end
 
   always_comb begin
@@ -95,12 +108,25 @@ module pme_lane_span_fifo
 
   always_ff @(posedge clk) begin
     span_valid <= pop;
-    if (pop) begin
-      span_data <= entries[read_pointer][39:0];
-    end
     if (!rst_n) begin
       span_valid <= 1'b0;
-      span_data  <= '0;
+    end
+  end
+
+  // Load the return word only on a pop or in reset
+  logic output_clock;
+
+  pme_clock_gate u_output_clock_gate (
+    .clk       (clk),
+    .enable    (pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    span_data <= entries[read_pointer][39:0];
+    if (!rst_n) begin
+      span_data <= '0;
     end
   end
 

@@ -6,6 +6,7 @@ module pme_lane_track
   parameter int MATCH_SLOTS = 8
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // Selected word of the context in stage 0
@@ -430,26 +431,97 @@ module pme_lane_track
 
   // Ring registers
 
-  always_ff @(posedge clk) begin
-    track_ring[1] <= stepped_track;
-    slot_ring[1]  <= stepped_slots;
-    track_ring[2] <= opened_track;
-    slot_ring[2]  <= opened_slots;
-    track_ring[3] <= drained_track;
-    slot_ring[3]  <= drained_slots;
-    track_ring[0] <= track_ring[3];
-    slot_ring[0]  <= slot_ring[3];
+  // Load of each stage, with the flags cleared in reset
+  track_t                  track_load [CONTEXTS];
+  slot_t [MATCH_SLOTS-1:0] slot_load  [CONTEXTS];
+
+  always_comb begin
+    track_load[0] = track_ring[3];
+    slot_load[0]  = slot_ring[3];
+    track_load[1] = stepped_track;
+    slot_load[1]  = stepped_slots;
+    track_load[2] = opened_track;
+    slot_load[2]  = opened_slots;
+    track_load[3] = drained_track;
+    slot_load[3]  = drained_slots;
     if (!rst_n) begin
       for (int s = 0; s < CONTEXTS; s++) begin
-        track_ring[s].guard              <= 1'b0;
-        track_ring[s].guard_span_pending <= 1'b0;
-        track_ring[s].done_pending       <= 1'b0;
-        track_ring[s].history_count      <= 3'd0;
+        track_load[s].guard              = 1'b0;
+        track_load[s].guard_span_pending = 1'b0;
+        track_load[s].done_pending       = 1'b0;
+        track_load[s].history_count      = 3'd0;
         for (int i = 0; i < MATCH_SLOTS; i++) begin
-          slot_ring[s][i].active       <= 1'b0;
-          slot_ring[s][i].span_pending <= 1'b0;
+          slot_load[s][i].active       = 1'b0;
+          slot_load[s][i].span_pending = 1'b0;
         end
       end
+    end
+  end
+
+  // A restore fills slots 0 and 1 on their way to stage 1, and an open can
+  // fill any slot on its way to stage 2
+  logic restore_load;
+  logic open_load;
+
+  assign restore_load = event_valid && event_first;
+  assign open_load    = open_card || open_ident;
+
+  // Each stage loads a slot's body and the guard addresses only while the
+  // context can read them. A free slot keeps the stale body of the context
+  // before, which nothing reads.
+  for (genvar s = 0; s < CONTEXTS; s++) begin : g_stage
+    localparam int BEFORE = (s + CONTEXTS - 1) % CONTEXTS;
+
+    logic [$bits(track_t)-GUARD_ADDRESS_BITS-1:0] track_state;
+    logic [GUARD_ADDRESS_BITS-1:0]                guard_addresses;
+    logic                                         guard_enable;
+    logic                                         guard_clock;
+
+    always_ff @(posedge clk) begin
+      track_state <= track_load[s][$bits(track_t)-1:GUARD_ADDRESS_BITS];
+    end
+
+    assign guard_enable = track_ring[BEFORE].guard || track_ring[BEFORE].guard_span_pending || !rst_n ||
+                          (s == 1 && restore_load) || (s == 2 && open_load);
+
+    pme_clock_gate u_guard_clock_gate (
+      .clk       (clk),
+      .enable    (guard_enable),
+      .scan_en   (scan_en),
+      .gated_clk (guard_clock)
+    );
+
+    always_ff @(posedge guard_clock) begin
+      guard_addresses <= track_load[s][GUARD_ADDRESS_BITS-1:0];
+    end
+
+    assign track_ring[s] = {track_state, guard_addresses};
+
+    for (genvar i = 0; i < MATCH_SLOTS; i++) begin : g_slot
+      logic [2:0]                flags;
+      logic [SLOT_BODY_BITS-1:0] body;
+      logic                      body_enable;
+      logic                      body_clock;
+
+      always_ff @(posedge clk) begin
+        flags <= slot_load[s][i][SLOT_BODY_BITS+:3];
+      end
+
+      assign body_enable = slot_ring[BEFORE][i].active || slot_ring[BEFORE][i].span_pending || !rst_n ||
+                           (s == 1 && i < 2 && restore_load) || (s == 2 && open_load);
+
+      pme_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (body_enable),
+        .scan_en   (scan_en),
+        .gated_clk (body_clock)
+      );
+
+      always_ff @(posedge body_clock) begin
+        body <= slot_load[s][i][SLOT_BODY_BITS-1:0];
+      end
+
+      assign slot_ring[s][i] = {flags, body};
     end
   end
 
