@@ -162,7 +162,8 @@ negative hold requirement at ``ENA``.
        ``span_valid`` stays on the free clock.
      - one AND and one OR after three registers. Hold as above
 
-The gates hold 3,372 of the lane's registers, 2,996 of them in ``u_track``.
+The gates hold 3,372 of the lane's 6,415 registers in synthesis, 2,996 of
+them in ``u_track``.
 
 Mask partition registers
 ------------------------
