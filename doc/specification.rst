@@ -443,8 +443,9 @@ Scan uses mux-D flops. They replace the functional flops after the
 floorplan, and the chains are stitched by placement after a first global
 placement. Every chain holds flops of one clock, with at most about 1,200
 flops a chain. Every synchronizer, the reset synchronizers included, stays
-out of the chains. Clock gates, where any are added, take ``scan_en`` on
-their test enable.
+out of the chains. Every clock gate takes ``scan_en`` on its test enable
+(*Clock gating*), so a chain shifts through gated and free flops alike, and
+the flops behind a gate share the chains of their clock.
 
 The top has 36 scan ports in each direction, shared out as "Top level" in
 *Integration notes* lists: six chains for each partition, five for the top's
