@@ -130,6 +130,7 @@ module flathead_pme (
   logic [10:0]  load_start;
   logic [13:0]  load_bytes;
   logic [33:0]  load_state;
+  logic         load_changed;
   logic         dispatch_hold;
   logic         flows_idle;
   logic         restore_valid;
@@ -361,6 +362,7 @@ module flathead_pme (
   pme_top_band u_band0 (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lane_work_valid  (lane_work_valid[0]),
     .lane_work_ctx    (lane_work_ctx[0]),
     .lane_save_valid  (lane_save_valid[0]),
@@ -408,6 +410,7 @@ module flathead_pme (
     .load_start       (load_start),
     .load_bytes       (load_bytes),
     .load_state       (load_state),
+    .load_changed     (load_changed),
     .feed_valid       (feed_valid[0]),
     .feed_ctx         (feed_ctx),
     .feed_data        (feed_data),
@@ -422,6 +425,7 @@ module flathead_pme (
   pme_top_band u_band1 (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lane_work_valid  (lane_work_valid[1]),
     .lane_work_ctx    (lane_work_ctx[1]),
     .lane_save_valid  (lane_save_valid[1]),
@@ -469,6 +473,7 @@ module flathead_pme (
     .load_start       (load_start),
     .load_bytes       (load_bytes),
     .load_state       (load_state),
+    .load_changed     (load_changed),
     .feed_valid       (feed_valid[1]),
     .feed_ctx         (feed_ctx),
     .feed_data        (feed_data),
@@ -483,6 +488,7 @@ module flathead_pme (
   pme_top_band u_band2 (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lane_work_valid  (lane_work_valid[2]),
     .lane_work_ctx    (lane_work_ctx[2]),
     .lane_save_valid  (lane_save_valid[2]),
@@ -530,6 +536,7 @@ module flathead_pme (
     .load_start       (load_start),
     .load_bytes       (load_bytes),
     .load_state       (load_state),
+    .load_changed     (load_changed),
     .feed_valid       (feed_valid[2]),
     .feed_ctx         (feed_ctx),
     .feed_data        (feed_data),
@@ -544,6 +551,7 @@ module flathead_pme (
   pme_top_band u_band3 (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .lane_work_valid  (lane_work_valid[3]),
     .lane_work_ctx    (lane_work_ctx[3]),
     .lane_save_valid  (lane_save_valid[3]),
@@ -591,6 +599,7 @@ module flathead_pme (
     .load_start       (load_start),
     .load_bytes       (load_bytes),
     .load_state       (load_state),
+    .load_changed     (load_changed),
     .feed_valid       (feed_valid[3]),
     .feed_ctx         (feed_ctx),
     .feed_data        (feed_data),
@@ -689,6 +698,7 @@ module flathead_pme (
   pme_top_egress u_egress (
     .clk         (clk),
     .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
     .egr_valid   (egr_valid),
     .egr_data    (egr_data),
     .egr_sop     (egr_sop),
@@ -712,6 +722,7 @@ module flathead_pme (
   pme_top_dispatch u_dispatch (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .hold            (dispatch_hold),
     .work_valid      (band_work_valid),
     .work_ctx        (band_work_ctx),
@@ -738,6 +749,7 @@ module flathead_pme (
     .load_start      (load_start),
     .load_bytes      (load_bytes),
     .load_state      (load_state),
+    .load_changed    (load_changed),
     .flows_idle      (flows_idle)
   );
 
@@ -768,6 +780,7 @@ module flathead_pme (
   pme_top_regs u_regs (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),

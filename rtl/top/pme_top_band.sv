@@ -3,6 +3,7 @@
 module pme_top_band (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // From the lane
   input  logic         lane_work_valid,
@@ -58,6 +59,7 @@ module pme_top_band (
   input  logic [10:0]  load_start,
   input  logic [13:0]  load_bytes,
   input  logic [33:0]  load_state,
+  input  logic         load_changed,
   input  logic         feed_valid,
   input  logic [1:0]   feed_ctx,
   input  logic [127:0] feed_data,
@@ -68,6 +70,9 @@ module pme_top_band (
   input  logic [9:0]   tbl_addr,
   input  logic [31:0]  tbl_wdata
 );
+
+  logic held_enable;
+  logic held_clk;
 
   // Register strobes
   always_ff @(posedge clk) begin
@@ -105,13 +110,26 @@ module pme_top_band (
     fetch_addr <= lane_fetch_addr;
     span_data <= lane_span_data;
     tbl_rdata <= lane_tbl_rdata;
+    lane_load_state <= load_state;
+    lane_feed_ctx <= feed_ctx;
+    lane_feed_data <= feed_data;
+  end
+
+  // Clock the load and table fields only after their sources change
+  assign held_enable = tbl_valid || load_changed || !rst_n;
+
+  pme_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (held_enable),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     lane_load_ctx <= load_ctx;
     lane_load_tag <= load_tag;
     lane_load_start <= load_start;
     lane_load_bytes <= load_bytes;
-    lane_load_state <= load_state;
-    lane_feed_ctx <= feed_ctx;
-    lane_feed_data <= feed_data;
     lane_tbl_write <= tbl_write;
     lane_tbl_sel <= tbl_sel;
     lane_tbl_addr <= tbl_addr;

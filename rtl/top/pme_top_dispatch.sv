@@ -3,6 +3,7 @@
 module pme_top_dispatch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             hold,
 
   // Lane requests and saves, after the band
@@ -37,6 +38,7 @@ module pme_top_dispatch (
   output logic [10:0]      load_start,
   output logic [13:0]      load_bytes,
   output logic [33:0]      load_state,
+  output logic             load_changed,
 
   output logic             flows_idle
 );
@@ -100,6 +102,15 @@ module pme_top_dispatch (
   logic [10:0]       merge_flow;
   logic [33:0]       merge_state;
 
+  logic              dispatch_enable;
+  logic              dispatch_clk;
+  logic              restore_changed;
+  logic              read_changed;
+  logic              pipe_enable;
+  logic              pipe_clk;
+  logic              writeback_enable;
+  logic              writeback_clk;
+
   // Register descriptors at the partition boundary
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -130,6 +141,7 @@ module pme_top_dispatch (
   pme_top_window u_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .insert_valid   (arrival_valid),
     .insert_tag     (arrival_tag),
     .insert_start   (arrival_start),
@@ -198,7 +210,17 @@ module pme_top_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the context flows and restore fields only when a dispatch can fire
+  assign dispatch_enable = (request_any && select_valid && !hold) || !rst_n;
+
+  pme_clock_gate u_dispatch_gate (
+    .clk       (clk),
+    .enable    (dispatch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
     for (int k = 0; k < CONTEXTS; k++) begin
       if (fire && request_grant[k])
         context_flow[k] <= select_flow;
@@ -215,7 +237,7 @@ module pme_top_dispatch (
       restore_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dispatch_clk) begin
     if (fire) begin
       restore_lane <= grant_lane;
       restore_ctx <= grant_ctx;
@@ -234,7 +256,26 @@ module pme_top_dispatch (
       read_valid <= restore_grant;
   end
 
+  // Mark the edges at which each stage takes new fields. They have no reset,
+  // because a dispatch in the first cycle of a reset still loads the restore
+  // fields, and the stages behind must follow it.
   always_ff @(posedge clk) begin
+    restore_changed <= fire;
+    read_changed <= restore_changed;
+    load_changed <= read_changed;
+  end
+
+  // Clock the read and load fields only after the stage before changed
+  assign pipe_enable = restore_changed || read_changed || !rst_n;
+
+  pme_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     read_lane <= restore_lane;
     read_ctx <= restore_ctx;
     read_tag <= restore_tag;
@@ -254,11 +295,14 @@ module pme_top_dispatch (
   end
 
   // Fields are qualified by load_valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     load_ctx <= read_ctx;
     load_tag <= read_tag;
     load_start <= read_start;
     load_bytes <= read_bytes;
+  end
+
+  always_ff @(posedge clk) begin
     load_state <= restore_state;
   end
 
@@ -267,6 +311,7 @@ module pme_top_dispatch (
     pme_top_save_queue u_save_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (save_valid[lane]),
       .push_ctx   (save_ctx[lane]),
       .push_state (save_state[lane]),
@@ -312,7 +357,17 @@ module pme_top_dispatch (
       writeback_valid <= lane_grant_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the write-back fields only while a save waits
+  assign writeback_enable = (|save_head_valid) || !rst_n;
+
+  pme_clock_gate u_writeback_gate (
+    .clk       (clk),
+    .enable    (writeback_enable),
+    .scan_en   (scan_en),
+    .gated_clk (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
     if (writeback_load && lane_grant_valid) begin
       writeback_context <= merge_context;
       writeback_flow <= merge_flow;

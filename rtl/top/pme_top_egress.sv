@@ -3,6 +3,7 @@
 module pme_top_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Mask partition, one credit a beat
   input  logic         egr_valid,
@@ -37,6 +38,8 @@ module pme_top_egress (
   logic                 push;
   logic                 load;
   logic                 send;
+  logic                 output_enable;
+  logic                 output_clk;
 
   assign push = egr_valid;
   assign send = out_valid && out_ready;
@@ -57,11 +60,27 @@ module pme_top_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  // Clock each entry only for a push into its slot
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic                 entry_enable;
+    logic                 entry_clk;
+    logic [BEAT_BITS-1:0] entry;
+
+    assign entry_enable = (push && write_slot[i]) || !rst_n;
+
+    pme_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (push && write_slot[i])
-        fifo_entry[i] <= {egr_flow, egr_bytes, egr_eop, egr_sop, egr_data};
+        entry <= {egr_flow, egr_bytes, egr_eop, egr_sop, egr_data};
     end
+
+    assign fifo_entry[i] = entry;
   end
 
   always_comb begin
@@ -81,8 +100,18 @@ module pme_top_egress (
       out_valid <= 1'b0;
   end
 
+  // Clock the output fields only while the store holds a beat
+  assign output_enable = (fifo_count != 3'd0) || !rst_n;
+
+  pme_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_enable),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
   // Sideband fields are reset so that no control output is unknown
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       out_sop <= 1'b0;
       out_eop <= 1'b0;
@@ -96,7 +125,7 @@ module pme_top_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (load)
       out_data <= head[127:0];
   end

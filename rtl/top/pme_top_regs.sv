@@ -3,6 +3,7 @@
 module pme_top_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Access from the ring crossing
   input  logic             access_valid,
@@ -112,6 +113,11 @@ module pme_top_regs (
   logic [31:0] status;
   logic [31:0] immediate_data;
 
+  logic [4:0]  count_enable;
+  logic [4:0]  count_clk;
+  logic        access_enable;
+  logic        access_clk;
+
   // Addresses in the register map
   function automatic logic listed(input logic [15:0] address);
     case (address)
@@ -162,21 +168,82 @@ module pme_top_regs (
 
   assign guard_sum = 3'(guard_seen[0]) + 3'(guard_seen[1]) + 3'(guard_seen[2]) + 3'(guard_seen[3]);
 
+  // Clock each counter only for its event
+  assign count_enable[0] = packet_in_seen || !rst_n;
+  assign count_enable[1] = packet_out_seen || !rst_n;
+  assign count_enable[2] = beat_drop_seen || !rst_n;
+  assign count_enable[3] = packet_cut_seen || !rst_n;
+  assign count_enable[4] = (|guard_seen) || !rst_n;
+
+  pme_clock_gate u_packet_in_gate (
+    .clk       (clk),
+    .enable    (count_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk[0])
+  );
+
+  pme_clock_gate u_packet_out_gate (
+    .clk       (clk),
+    .enable    (count_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk[1])
+  );
+
+  pme_clock_gate u_beat_drop_gate (
+    .clk       (clk),
+    .enable    (count_enable[2]),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk[2])
+  );
+
+  pme_clock_gate u_packet_cut_gate (
+    .clk       (clk),
+    .enable    (count_enable[3]),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk[3])
+  );
+
+  pme_clock_gate u_guard_gate (
+    .clk       (clk),
+    .enable    (count_enable[4]),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk[4])
+  );
+
   // Count events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge count_clk[0]) begin
+    if (!rst_n)
       packet_in_count <= '0;
-      packet_out_count <= '0;
-      beat_drop_count <= '0;
-      packet_cut_count <= '0;
-      guard_count <= '0;
-    end else begin
+    else
       packet_in_count <= packet_in_count + 32'(packet_in_seen);
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n)
+      packet_out_count <= '0;
+    else
       packet_out_count <= packet_out_count + 32'(packet_out_seen);
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n)
+      beat_drop_count <= '0;
+    else
       beat_drop_count <= beat_drop_count + 32'(beat_drop_seen);
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!rst_n)
+      packet_cut_count <= '0;
+    else
       packet_cut_count <= packet_cut_count + 32'(packet_cut_seen);
+  end
+
+  always_ff @(posedge count_clk[4]) begin
+    if (!rst_n)
+      guard_count <= '0;
+    else
       guard_count <= guard_count + 32'(guard_sum);
-    end
   end
 
   // CTRL write, LOAD_MODE first and then ENABLE
@@ -229,8 +296,18 @@ module pme_top_regs (
     endcase
   end
 
+  // Clock the sequencer only for an access, and while a strobe is to be cleared
+  assign access_enable = access_valid || access_busy || access_done || tbl_valid || !rst_n;
+
+  pme_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
   // Sequence accesses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       access_state <= IDLE;
       access_done <= 1'b0;

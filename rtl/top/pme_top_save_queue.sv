@@ -3,6 +3,7 @@
 module pme_top_save_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [1:0]  push_ctx,
   input  logic [33:0] push_state,
@@ -21,6 +22,8 @@ module pme_top_save_queue (
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
   logic [2:0]  count;
+  logic        entry_enable;
+  logic        entry_clk;
 
   assign head_valid = (count != 3'd0);
   assign head_ctx = entry_ctx[read_slot];
@@ -42,8 +45,18 @@ module pme_top_save_queue (
     end
   end
 
+  // Clock the entries only for a push
+  assign entry_enable = push || !rst_n;
+
+  pme_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
   // Write entries
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (push) begin
       entry_ctx[write_slot] <= push_ctx;
       entry_state[write_slot] <= push_state;

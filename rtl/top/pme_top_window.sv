@@ -3,6 +3,7 @@
 module pme_top_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // New descriptor
   input  logic        insert_valid,
@@ -44,6 +45,8 @@ module pme_top_window (
   logic [SLOTS-1:0] insert_slot;
   logic [SLOTS-1:0] same_as_select;
   logic [SLOTS-1:0] same_as_release;
+  logic             store_enable;
+  logic             store_clk;
 
   // Pick the oldest eligible entry
   always_comb begin
@@ -109,8 +112,18 @@ module pme_top_window (
     end
   end
 
+  // Clock contents and age only for an insert
+  assign store_enable = insert_valid || !rst_n;
+
+  pme_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (store_enable),
+    .scan_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
   // Store contents and age
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (insert_slot[i]) begin
         entry_tag[i] <= insert_tag;
