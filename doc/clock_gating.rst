@@ -94,11 +94,13 @@ Top registers
 The top gates 3,139 of the 5,022 registers that synthesis gives it, behind
 26 gates. The largest group is the egress store. Each of its seven entries
 is written once every seven beats, and at line rate a beat leaves about
-every fourth cycle, so an entry's gate is closed in about 96% of the cycles. The output register
-behind the store loads only while the store holds a beat, so its gate is
-closed in about 75% of the cycles. Every other group changes a few times for
-each packet, one packet every 380 cycles or so, or only for a register
-access over the ring, and its gate is closed in more than 98% of the cycles.
+every fourth cycle. The output register behind the store loads only while
+the store holds a beat. Every other group changes a few times for each
+packet, one packet every 380 cycles or so, or only for a register access
+over the ring. In the payload window of the bench's workload run the
+entries' gates were open in 3.6% of the cycles, the output register's in
+24.9%, and every other gate in 0.5% or less, so about 3,050 register clock
+pins are stopped in an average cycle.
 
 Every register behind these gates keeps its own load condition, and every
 enable covers each edge at which that condition can load a new value, so
