@@ -45,19 +45,19 @@ holds its last word where release 1.0 left it undefined.
      - Why no read misses a new value
    * - ``u_loop.u_copy0.u_clock_gate`` (lane)
      - transition copy 0
-     - a byte in loop stage 0, or a table write to the copies
+     - a byte in loop stage 0, or a table write or read-back over the ring
      - the copy is read only in the cycle after an access that its enable starts
    * - ``u_loop.u_copy1.u_clock_gate`` (lane)
      - transition copy 1
-     - a byte in loop stage 1, or a table write to the copies
+     - a byte in loop stage 1, or a table write or read-back over the ring
      - the same
    * - ``u_loop.u_associated.u_clock_gate`` (lane)
      - associated entries
-     - a byte in loop stage 0, or a table write to the associated entries
+     - a byte in loop stage 0, or a table write or read-back over the ring
      - the same
    * - ``u_loop.u_root.u_clock_gate`` (lane)
      - root table
-     - a byte in loop stage 0, or a table write to the root table
+     - a byte in loop stage 0, or a table write or read-back over the ring
      - the same
    * - ``u_buffer.*.u_clock_gate`` (mask partition, eight)
      - one buffer bank each
@@ -171,10 +171,10 @@ Mask partition registers
 In the mask partition 33 gates clock 5,142 of the partition's 6,104 register
 bits. The largest groups are the tag table, the input FIFO of ingress and the
 span return queues. At line rate a FIFO entry is written about once in 32
-cycles and a tag entry once in some 380, so these groups hold in almost every
+cycles and a tag entry once in some 24,600 (every 64 packets), so these groups hold in almost every
 cycle. The smaller groups are words and stages that load only with a beat, a
 span or a packet. From the workload's rates (0.25 beats a cycle in and out,
-one span in about 70 payload bytes), about 4,900 of these bits are stopped in
+one span in about 40 payload bytes), about 4,900 of these bits are stopped in
 an average cycle.
 
 Every enable below is a register, or one or two gates on registers, so it is
@@ -267,7 +267,8 @@ keeps its own write select.
 
 The input FIFO has a gate for each entry because it is written in a quarter
 of the cycles. A span return queue has one gate, since at the workload's rate
-of some 0.015 records a cycle on a return a gate for each entry would stop
+of about 0.026 records a cycle on a return (a lane's span queue pops in
+2.6% of the workload's payload cycles) a gate for each entry would stop
 fewer flop clocks than its own clock pin costs. A fetch request queue has one
 gate because its 13-bit entries are too small to pay for a gate each.
 
@@ -408,10 +409,12 @@ crossing is left as it is.
 Resets and test
 ---------------
 
-A core reset holds every register group's gate open for as long as the
-reset lasts, so every reset value is loaded, and a ring reset touches no
-``clk`` gate. The lane's span queue entries are the one exception: they
-have no reset value, and their gates stay closed in reset, so a core reset
-leaves them as release 1.0 did. In the ``shift`` mode ``scan_en`` opens every gate through its
-test enable, so each chain shifts through gated and free registers alike.
+Every gate whose registers have a reset value holds the core reset in its
+enable, so the gate stays open for as long as the reset lasts and every
+reset value is loaded. The gates of registers without a reset value (the
+lane's span queue entries and 32 of the mask partition's 33 gates) follow
+only their functional enables, which stay low in reset, so a core reset
+leaves those registers as release 1.0 did. A ring reset touches no ``clk``
+gate. In the ``shift`` mode ``scan_en`` opens every gate through its test
+enable, so each chain shifts through gated and free registers alike.
 In capture (``scan_en`` low) the gates follow their functional enables.
