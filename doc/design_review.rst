@@ -7,7 +7,9 @@ pins against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. Rows R1 to R15 are that review's
 findings. Rows S1 to S5 come from a second reading of the plan, and all five
-held for it. Every fix is in the specification or the pages it refers to. A
+held for it. Rows G1 to G4 come from the review of the clock gating plan of
+release 1.1, made against the requirements, the specification and that plan
+alone. Every fix is in the specification or the pages it refers to. A
 later change to the architecture is reviewed the same way and adds its rows
 here.
 
@@ -267,3 +269,49 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The model tests, in which the compiler rejects such a table set, the
        root case included.
      - Passes: the model's address-rule tests
+   * - G1
+     - In load mode a ``TABLE_DATA`` read-back of lane 1's root word 5 is
+       issued. The plan listed the lane memories' gate enables as a scanned
+       byte or a table write, so the read would not clock the macro and
+       would return the last word read before load mode.
+     - medium
+     - Each memory's gate takes the wrapper's own chip enable, which every
+       read and write drives, read-back included. The plan's table now says
+       so.
+     - The bench's table read-back in ``+test=reload``, which reads
+       transition rows, associated entries and root words back from every
+       lane after new tables are written and compares them.
+     - Passes: bench run ``reload`` on the RTL
+   * - G2
+     - A register behind a gate, clocked 40 to 80 ps after a free register,
+       takes data straight from a free register (a scan link, or the mask
+       partition's input FIFO without its hold multiplexer). At FF a
+       clock-to-output of about 30 ps is then short of the skew plus the
+       8 ps hold uncertainty by up to 18 ps.
+     - medium
+     - The tree builder balances every gate's branch against the free
+       registers, so gated and free registers are clocked together and the
+       gate's clock input leads by the gate's own delay. Hold is repaired at
+       both corners in both modes, and the chapter gives the measured skew.
+     - Sign-off's hold check at SS and FF in ``func`` and ``shift``, its
+       clock gating check, and the scan shift simulation of every routed
+       netlist.
+     - Not run yet
+   * - G3
+     - The plan said that a core reset holds every register gate open, with
+       one exception, while 32 of the mask partition's gates have no reset
+       term. An assertion written from that sentence fails.
+     - low
+     - The rule now names every gate without a reset term. Registers with a
+       reset value all have the reset in their gate's enable.
+     - ``+test=core_reset`` and ``+test=short_reset``, and the four-state
+       run, in which no control output is unknown after reset.
+     - Passes: bench runs ``core_reset`` and ``short_reset``, four-state run
+   * - G4
+     - The plan gave a tag entry's rewrite as once in some 380 cycles
+       (every 64 packets is about 24,600) and two different span rates.
+     - low
+     - Both figures are corrected, the span rate from the lane's span queue
+       pops in the workload's payload window.
+     - The sign-off's power check on the workload's payload window.
+     - Not run yet
