@@ -78,7 +78,8 @@ it these procedures:
        ``QN``, and stops if it is missing.
    * - ``slot_register STAGE SLOT BIT``
      - Returns a register of the slot ring, with ``BIT`` counted in
-       ``slot_t`` from ``span_ident`` (0) to ``active`` (66).
+       ``slot_t`` from ``span_ident`` (0) to ``active`` (66): bits 0 to 63
+       are the slot's gated body, 64 to 66 its flags.
    * - ``pin_net INST PIN``, ``driver_of NET``
      - Returns the net on a pin, or the pin that drives a net.
    * - ``trace_back NET``

@@ -185,13 +185,17 @@ proc register_cell {name} {
 }
 
 # Bit of a slot in the slot ring, counted in slot_t from span_ident (0) to
-# active (66)
-set slot_bits 67
+# active (66). The low 64 bits are the slot's gated body, the top three its
+# flags.
+set slot_body_bits 64
 
 proc slot_register {stage slot bit} {
-  global slot_bits
-  return [register_cell [format {u_track.slot_ring\[%d\]\[%d\]$_DFF_P_} $stage \
-    [expr {$slot * $slot_bits + $bit}]]]
+  global slot_body_bits
+  if {$bit < $slot_body_bits} {
+    return [register_cell [format {u_track.g_stage\[%d\].g_slot\[%d\].body\[%d\]$_DFF_P_} $stage $slot $bit]]
+  }
+  return [register_cell [format {u_track.g_stage\[%d\].g_slot\[%d\].flags\[%d\]$_DFF_P_} $stage $slot \
+    [expr {$bit - $slot_body_bits}]]]
 }
 
 proc pin_net {inst pin} {
