@@ -19,6 +19,12 @@ synth = "build/flathead_pme/synth.v"
 def = "build/flathead_pme/final.def"
 gds = "build/flathead_pme/final.gds"
 
+# Power at line rate, at least 20% below release 1.0's 244.37 mW in the same
+# window (its layouts, each partition at its own line-rate figure)
+[[goal]]
+figure = "power_mw"
+max = 195.4
+
 # Modes
 [[mode]]
 name = "func"
