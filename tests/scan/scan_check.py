@@ -88,6 +88,10 @@ def is_buffer(master):
     return master.startswith(("BUF", "HB"))
 
 
+def is_clock_gate(master):
+    return master.startswith("ICG")
+
+
 def is_inverter(master):
     return master.startswith(("INV", "CKINV"))
 
@@ -121,14 +125,16 @@ def reach(netlist, net, boxes):
 
 
 def clock_root(netlist, drivers, net):
-    """Follow a clock net back through buffers to its port"""
+    """Follow a clock net back through buffers and clock gates to its port"""
     for _ in range(64):
         if net in netlist.ports:
             return net
         driver = drivers.get(net)
         if driver is None:
             return net
-        net = netlist.pin(driver, "A")
+
+        # A clock gate passes every edge in shift, where scan_en drives its test enable
+        net = netlist.pin(driver, "CLK" if is_clock_gate(netlist.master(driver)) else "A")
     return net
 
 
@@ -277,6 +283,8 @@ def main():
     for name, (master, pins) in netlist.instances.items():
         if is_buffer(master) or is_inverter(master):
             drivers[pins.get("Y")] = name
+        elif is_clock_gate(master):
+            drivers[pins.get("GCLK")] = name
 
     chains = []
     passing = {}
