@@ -475,6 +475,53 @@ latency-check:
 	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency --cells $(GATE_MODEL) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
 
+# Idle power estimate: the idle testbench gives every gate's enable share and
+# every bit's toggle rate with tables loaded and no packets, and each routed
+# level is then analysed at the typical corner with them. IDLE_BUILD names
+# the build folder whose layouts are read and IDLE_RELEASE labels them; the
+# table in build/checks/idle lists every release analysed so far.
+IDLE_DIR      = $(CHECKS_DIR)/idle
+IDLE_BUILD   ?= $(BUILD_DIR)
+IDLE_SDC_DIR ?= $(PROJECT_DIR)/constraints
+IDLE_RELEASE ?= 1.1
+IDLE_NAMED   ?= 0.7
+IDLE_FILES    = $(sort $(wildcard tb/models/*.v)) $(flathead_pme_RTL) tb/pme_tb_pkg.sv \
+                tb/pme_ring_master.sv tests/idle/idle_tb.sv
+IDLE_LIBS     = $(foreach vt,R L SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                  INVBUF_$(vt)VT_TT_nldm_220122.lib.gz AO_$(vt)VT_TT_nldm_211120.lib.gz \
+                  OA_$(vt)VT_TT_nldm_211120.lib.gz SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
+                  SEQ_$(vt)VT_TT_nldm_220123.lib)) $(MACRO_LIBS) \
+                $(wildcard $(foreach part,pme_lane pme_mask,$(IDLE_BUILD)/$(part)/abstract/$(part)_typical.lib))
+
+.PHONY: idle-power idle-activity
+idle-activity:
+	rm -rf $(IDLE_DIR)/run
+	mkdir -p $(IDLE_DIR)/run
+	printf '%s\n' $(GATE_MODEL) $(addprefix $(PROJECT_DIR)/,$(IDLE_FILES)) > $(IDLE_DIR)/run/files.f
+	cd $(IDLE_DIR)/run && $(PROJECT_DIR)/scripts/run_check.sh idle simulation.log 'IDLE RUN DONE' \
+	  $(call SIMULATE,idle_tb,files.f)
+	python3 tests/idle/idle_activity.py $(IDLE_DIR)/run/simulation.log $(IDLE_DIR)/run/idle_window.vcd \
+	  --gates $(IDLE_DIR)/gates.txt --bits $(IDLE_DIR)/bits.txt
+
+idle-power: idle-activity
+	mkdir -p $(IDLE_DIR)/$(IDLE_RELEASE)
+	for level in $(LEVELS); do \
+	  results=$(IDLE_BUILD)/orfs/results/asap7/$$level/base; \
+	  if [ ! -s $$results/6_final.odb ]; then echo "idle power: $$level not routed in $(IDLE_BUILD)"; continue; fi; \
+	  case $$level in pme_lane) prefix=u_lane0. ;; pme_mask) prefix=u_mask. ;; *) prefix= ;; esac; \
+	  IDLE_LEVEL=$$level IDLE_PREFIX=$$prefix IDLE_LIBS="$(IDLE_LIBS)" \
+	    IDLE_DB=$$results/6_final.odb IDLE_SPEF=$$results/6_final.spef \
+	    IDLE_SDC="$$(ls $(IDLE_SDC_DIR)/$$level.sdc $(IDLE_SDC_DIR)/$${level}_budget.sdc 2>/dev/null)" \
+	    IDLE_GATES=$(IDLE_DIR)/gates.txt IDLE_BITS=$(IDLE_DIR)/bits.txt IDLE_NAMED=$(IDLE_NAMED) \
+	    IDLE_REPORT=$(IDLE_DIR)/$(IDLE_RELEASE)/$$level.txt \
+	    $(LAYOUT_EXE) -threads $(THREADS) -no_init -exit $(PROJECT_DIR)/scripts/idle_power.tcl \
+	    > $(IDLE_DIR)/$(IDLE_RELEASE)/$$level.log 2>&1 \
+	    || { tail -5 $(IDLE_DIR)/$(IDLE_RELEASE)/$$level.log; exit 1; }; \
+	  grep '^idle power:' $(IDLE_DIR)/$(IDLE_RELEASE)/$$level.log; \
+	done
+	python3 tests/idle/idle_table.py $(IDLE_DIR) > $(IDLE_DIR)/idle_power.txt
+	cat $(IDLE_DIR)/idle_power.txt
+
 # Constraints, utilization, threshold shares, channels and aspect ratio of
 # every placed level
 floorplan-check:
