@@ -7,6 +7,9 @@ export LEVEL_SDC_FILES = $(PROJECT_DIR)/constraints/flathead_pme.sdc
 # Clock tree. The flow-state memories come off the clock net before the
 # tree and hang on the register tree after it; timing is repaired in the
 # post-tree hook, against the constraints with the tree's latencies.
+# The flow-state memories' gates stay on the clock net: no free register
+# stands within 30 um of their clock pins, across the band
+export MEMORY_GATES_ON_TREE   = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock_post.tcl
 export SHARED_POST_CTS_TCL    = $(COMMON_DIR)/route/post_cts.tcl
