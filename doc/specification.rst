@@ -475,9 +475,64 @@ Clocks and modes
 
 The partitions use ``clk`` alone. The top builds a trunk for ``clk`` from its
 south pin along the band, balanced to each partition's clock pin with the
-latency from the partition's timing views. The flow-table macros are clocked
-from the register tree, and the top's port registers stay within the port
-skew limit of the mean arrival. ``ring_clk`` has a small tree at the west end.
+latency from the partition's timing views. The top's port registers stay
+within the port skew limit of the mean arrival. ``ring_clk`` has a small
+tree at the west end.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree of every level runs through the clock gates of *Clock
+gating*. Each gate is a sink of the tree, placed by placement beside the
+registers it clocks, and the tree builder balances the branch behind each
+gate against the free registers, so a gated register is clocked with the
+free ones and the gate's own clock input leads them by the gate and its
+branch. A memory's gate stands at the memory's clock pin. In the partitions
+it hangs from the input of the leaf buffer of the nearest free register, in
+place of the copy of that buffer that clocked the memory in release 1.0. At
+the top no free register stands within 30 um of a flow-state memory, so
+those gates stay on the clock net and the tree builder balances the
+memories through them.
+
+The table gives the tree on the routed layouts, at SS with the late derate,
+as read from each level's layout with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Registers behind a gate
+     - Gated registers
+     - Free registers
+     - Memories
+     - Gates' clock inputs
+   * - ``pme_lane``
+     - 61
+     - 3,372 of 6,415
+     - 243 to 259 ps
+     - 238 to 278 ps
+     - 270 to 278 ps
+     - 126 to 197 ps
+   * - ``pme_mask``
+     - 42
+     - 5,142 of 6,104
+     - 303 to 322 ps
+     - 308 to 394 ps
+     - 366 to 394 ps
+     - 143 to 296 ps
+   * - ``flathead_pme``
+     - 34
+     - 3,139 of 5,022
+     - 590 to 633 ps
+     - 552 ps on average
+     - 612 to 638 ps
+     - 429 to 553 ps
+
+The memories' clocks arrive up to 80 ps after the mask partition's
+registers, which the paths from its buffer banks' read data absorb. The
+clock arrival at each partition's pin, for the integrator, is in
+*Integration notes*, "Clocks".
 
 Every path between ``clk`` and ``ring_clk`` starts or ends at the ring
 crossing. Such a path is not timed between the clocks for setup or hold, and
