@@ -525,7 +525,7 @@ as read from each level's layout with its extracted parasitics.
      - 34
      - 3,139 of 5,022
      - 590 to 633 ps
-     - 552 ps on average
+     - 595 to 639 ps
      - 612 to 638 ps
      - 429 to 553 ps
 
