@@ -4,11 +4,10 @@ include $(PROJECT_DIR)/flow/flathead_pme/config.mk
 
 export LEVEL_SDC_FILES = $(PROJECT_DIR)/constraints/flathead_pme.sdc
 
-# Clock tree. The flow-state memories come off the clock net before the
-# tree and hang on the register tree after it; timing is repaired in the
-# post-tree hook, against the constraints with the tree's latencies.
-# The flow-state memories' gates stay on the clock net: no free register
-# stands within 30 um of their clock pins, across the band
+# Clock tree. The flow-state memories' gates stay on the clock net, since no
+# free register stands within 30 um of their clock pins, across the band;
+# timing is repaired in the post-tree hook, against the constraints with
+# the tree's latencies.
 export MEMORY_GATES_ON_TREE   = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock_post.tcl
@@ -16,6 +15,7 @@ export SHARED_POST_CTS_TCL    = $(COMMON_DIR)/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/route/scan_enable_slew.tcl
 
 # Routing, with antenna repair after each router
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
