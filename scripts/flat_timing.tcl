@@ -20,11 +20,6 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design flathead_pme
 
-# Read the top's constraints against the built trees
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-
 # Read each level's parasitics under its path
 foreach {path spef} $::env(FLAT_PARASITICS) {
   puts "flat timing: parasitics of [expr {$path eq "-" ? "the top" : $path}] from $spef"
@@ -34,6 +29,14 @@ foreach {path spef} $::env(FLAT_PARASITICS) {
     read_spef -path $path $spef
   }
 }
+
+# Read the top's constraints against the built trees. The port budgets take
+# the register nearest the mean clock arrival as their reference, so the
+# parasitics must be read first: read before them, at FF the reference
+# stood 60 ps ahead of the top's own registers' mean.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
 
 # Level of a pin: the partition instance that holds it, or the top
 proc level_of {pin} {

@@ -4,11 +4,9 @@
 # partitions do
 source $::env(SHARED_POST_CTS_TCL)
 
-# Flat timing reads the top's ports against the whole block's mean clock
-# arrival, which at FF stands up to 15 ps earlier than the top's own, and
-# the gated egress registers behind out_ready are clocked after that mean.
-# Repair hold from the core's input ports with 20 ps more, then return to
-# the budgets.
+# The gated egress registers behind out_ready are clocked after the top's
+# mean arrival, which the port budgets count from. Repair hold from the
+# core's input ports with 20 ps to spare, then return to the budgets.
 set port_inputs [get_ports {in_valid in_data* in_sop in_eop in_bytes* in_flow* out_ready}]
 set_input_delay {*}[at_mean_arrival clk] -min -20 -add_delay $port_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
