@@ -326,7 +326,9 @@ The top has two clocks, ``clk`` (1.0 ns in the functional mode) and
 ``scan_en`` high. The partitions take ``clk`` alone, at one pin in the
 middle of their south edge. The top's tree stands each partition's clock
 pin earlier by the insertion delay that its timing view gives, so that the
-partitions' registers are clocked with the top's:
+partitions' registers are clocked with the top's. Release 1.1 clocks most
+registers and every memory through clock gates (*Clock gating*), and each
+partition's tree, gates included, is inside its views:
 
 .. list-table::
    :header-rows: 1
@@ -334,17 +336,19 @@ partitions' registers are clocked with the top's:
    * - Clock pin, at SS after the top's tree
      - Arrival
    * - ``u_lane0/clk``, ``u_lane1/clk``, ``u_lane2/clk``, ``u_lane3/clk``
-     - 421.4, 398.6, 389.4 and 439.0 ps
+     - 375.4, 342.0, 382.5 and 395.8 ps
    * - ``u_mask/clk``
-     - 357.4 ps
-   * - the top's ``clk`` registers (4,813)
-     - 550.6 to 610.3 ps, 565.7 ps on average
+     - 242.2 ps
+   * - the top's ``clk`` registers (4,816)
+     - 578.6 to 629.3 ps, 600.9 ps on average
    * - the top's ``ring_clk`` registers (214)
-     - 92.9 to 94.3 ps
+     - 91.5 to 92.9 ps
 
-These come from the top's tree report (``clock_arrival.txt`` of the top's
-build) on the layout that was signed off before the ECO. The ECO leaves the
-lane's clock tree as it was, so they hold after it too.
+At FF the same pins see 228.2, 199.0, 236.6, 247.8 and 146.8 ps. These
+come from the top's tree report (``clock_arrival.txt`` of the top's build)
+of release 1.1. Inside the partitions the registers are clocked 225 ps (a
+lane) and 291 ps (the mask partition) after the clock pin at SS, as their
+sign-off runs give it.
 
 Budgets and pins
 ~~~~~~~~~~~~~~~~
@@ -375,8 +379,8 @@ partition.
      - Ring on the west edge, ingress, clock and reset on the south edge,
        egress on the north edge and scan on the east edge.
 
-Power
-~~~~~
+Power grid
+~~~~~~~~~~
 
 The partitions take ``VDD`` and ``VSS`` on M6 straps, 0.288 um wide on a
 5.4 um pitch, over M5 straps and M1 and M2 rails. The top joins them from
@@ -386,6 +390,52 @@ its own grid, which reaches M9. The top is fed from bumps on a 50 um pitch,
 the supply and the top 2.5%. The sign-off runs before the ECO measured
 0.35% (lane), 0.36% and 0.42% (mask) and 0.84% and 0.83% (top) on ``VDD``
 and ``VSS``.
+
+Power
+~~~~~
+
+The table gives each level's power at line rate, from its sign-off run over
+the workload's payload window (1,500-byte packets over 16 flows at 3.968
+bytes a cycle), and at idle (tables loaded, ``ENABLE`` set, no packets),
+from the project's own static idle estimate (``make idle-power``,
+``tests/idle/README.rst``) on the same layouts. A partition's figure covers
+its own cells and memories, and the top's covers the whole block, each
+partition counted at its own figure. Every figure rests on the memories'
+typical-only views, and the memories' share of the saving is an upper
+bound: the kit's views charge a macro's clock pin in every cycle, where a
+compiled memory draws less while disabled. The line-rate figures include
+the fixed figure per memory of the limits (3 mW in a lane, 2 mW in the mask
+partition, 1 mW at the top), and the idle figures leave it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Line rate, 1.0 (mW)
+     - Line rate, 1.1
+     - Idle, 1.0 (own estimate)
+     - Idle, 1.1 (own estimate)
+   * - ``pme_lane``
+     - 37.08
+     - 31.27
+     - 22.15
+     - 6.10
+   * - ``pme_mask``
+     - 55.18
+     - 25.97
+     - 35.33
+     - 3.08
+   * - ``flathead_pme``, the whole block
+     - 244.37
+     - 165.86
+     - 155.10
+     - 32.20
+
+What changed for the integrator in release 1.1 is nothing at the pins: the
+outlines, pin places, macro places, port budgets, scan ports and modes are
+those of release 1.0. The partitions' timing views carry their new clock
+insertion delays, the top's tree is balanced to them, and the block draws
+less power, most of all when idle.
 
 Memories
 ~~~~~~~~

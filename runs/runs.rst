@@ -222,6 +222,87 @@ Layout runs
      - 0
      - 24,009 (3,867.3 um2)
      - :doc:`pme_lane_eco`
+   * - lane 1.1, memory gates only, one-wide gates
+     - GDS
+     - +57.1 (flow's report)
+     - 0
+     - +7.3
+     - not recorded
+     - 0
+     - 24,854 (3,957.5 um2)
+     - :doc:`release_1_1`
+   * - lane 1.1, memory gates only, gates sized to four-wide after the tree
+     - GDS
+     - +71.2 (flow's report)
+     - 0
+     - +1.3
+     - not recorded
+     - 0
+     - 24,201 (3,896.5 um2)
+     - :doc:`release_1_1`
+   * - mask 1.1, memory gates only
+     - GDS
+     - +56.2 (flow's report)
+     - 0
+     - -0.8 (flow's report)
+     - not recorded
+     - 0
+     - 23,644 (3,881.8 um2)
+     - :doc:`release_1_1`
+   * - mask 1.1, 42 gates
+     - GDS, signed off (record run)
+     - +23.0
+     - 0
+     - +4.8
+     - 6 edges, a track over the reserve
+     - 0
+     - 25,393 (3,977.4 um2)
+     - :doc:`release_1_1`
+   * - lane 1.1, 61 gates
+     - GDS, signed off (record run)
+     - +63.8
+     - 0
+     - +7.0
+     - 8 edges, a track over the reserve
+     - 0
+     - 24,640 (3,949.1 um2)
+     - :doc:`release_1_1`
+   * - top 1.1, 34 gates, memory gates on the nearest leaf buffer's input
+     - GDS, slack and power checks
+     - -15.2
+     - -15.2
+     - +9.0
+     - not recorded
+     - 0
+     - 33,257 (4,192.4 um2)
+     - :doc:`release_1_1`
+   * - top 1.1, memory gates left on the clock net
+     - GDS, whole sign-off (record run), electrical failed on scan_en slew
+     - +57.2
+     - 0
+     - +7.3
+     - 92 edges, a track over the reserve
+     - 0
+     - 31,123 (4,011.0 um2)
+     - :doc:`release_1_1`
+   * - top 1.1, hold margin 25 ps on every path
+     - GDS, dropped
+     - -28.3 (flow's report)
+     - -28.3
+     - +20.5
+     - not recorded
+     - 0
+     - 33,632 (4,255.3 um2)
+     - :doc:`release_1_1`
+   * - top 1.1, scan_en slew repaired after global route, 20 ps more hold from the core's inputs
+     - GDS, sign-off of layout and timing groups (record run)
+     - +91.4
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 31,699 (4,071.3 um2)
+     - :doc:`release_1_1`
 
 The last run of each level is the current one. Its placed DEF is
 ``build/LEVEL/placed.def``, its report ``build/LEVEL/placed_timing.txt``,
