@@ -406,6 +406,36 @@ data, which also changes after writes and clears. Slot pointers, counts and
 single strobes are below 16 bits each, and the core half of the ring
 crossing is left as it is.
 
+Enable timing on the routed layouts
+-----------------------------------
+
+The budgets in the tables above are estimates made before layout. On the
+routed layouts of release 1.1, with extracted parasitics, 5% OCV and the
+30 ps setup and 8 ps hold uncertainty, every gate's enable meets its setup
+at SS and its hold at FF with room to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gates
+     - Worst enable setup slack at SS
+     - Worst enable hold slack at FF
+   * - ``pme_lane``
+     - 61
+     - +282.9 ps (``u_track.g_stage[3].g_slot[6]``)
+     - +102.4 ps (``u_track.g_stage[0].u_guard_clock_gate``)
+   * - ``pme_mask``
+     - 42
+     - +110.2 ps (``u_buffer.u_egress_gate``)
+     - +97.1 ps (``u_feed.g_queue[1]``)
+   * - ``flathead_pme``
+     - 34
+     - +120.5 ps (``u_egress.gen_entry[5]``)
+     - +98.7 ps (``u_regs.u_packet_in_gate``)
+
+The sign-off's timing checks time the same pins as clock gating checks.
+
 Resets and test
 ---------------
 
