@@ -296,7 +296,8 @@ run, and a cover that does not exist yet is marked open with the reason.
      - Sign-off's hold check at SS and FF in ``func`` and ``shift``, its
        clock gating check, and the scan shift simulation of every routed
        netlist.
-     - Not run yet
+     - Passes: release 1.1's runs (hold at FF +7.0, +4.8 and +8.3 ps at the
+       three levels, flat +6.8 ps), scan shift on every routed netlist
    * - G3
      - The plan said that a core reset holds every register gate open, with
        one exception, while 32 of the mask partition's gates have no reset
@@ -314,4 +315,4 @@ run, and a cover that does not exist yet is marked open with the reason.
      - Both figures are corrected, the span rate from the lane's span queue
        pops in the workload's payload window.
      - The sign-off's power check on the workload's payload window.
-     - Not run yet
+     - Passes: release 1.1's power checks (31.27, 25.97 and 165.86 mW)

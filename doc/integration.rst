@@ -387,9 +387,9 @@ The partitions take ``VDD`` and ``VSS`` on M6 straps, 0.288 um wide on a
 its own grid, which reaches M9. The top is fed from bumps on a 50 um pitch,
 48 for each rail. Each bump is taken as the six M9 strap points under a
 16 um pad, 288 points a rail. Of the drop, each partition may use 0.5% of
-the supply and the top 2.5%. The sign-off runs before the ECO measured
-0.35% (lane), 0.36% and 0.42% (mask) and 0.84% and 0.83% (top) on ``VDD``
-and ``VSS``.
+the supply and the top 2.5%. Release 1.1's sign-off runs measured 0.35% and
+0.35% (lane), 0.22% and 0.22% (mask) and 0.52% and 0.53% (top) on ``VDD``
+and ``VSS``, at each level's power at line rate.
 
 Power
 ~~~~~
@@ -429,7 +429,7 @@ partition, 1 mW at the top), and the idle figures leave it out.
      - 244.37
      - 165.86
      - 155.10
-     - 32.20
+     - 32.25
 
 What changed for the integrator in release 1.1 is nothing at the pins: the
 outlines, pin places, macro places, port budgets, scan ports and modes are

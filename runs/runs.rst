@@ -13,7 +13,10 @@ checkout of commit ``739c4ab`` (:doc:`clean_signoff`). The lane's ECO and
 the top with the ECO lane have runs of their own (:doc:`pme_lane_eco`,
 :doc:`eco_signoff`). Release 1.0 stands on one ``make signoff`` of commit
 ``2a80943`` from a clean checkout, with every run before and after the ECO
-passing with ``--release`` (:doc:`release_signoff`).
+passing with ``--release`` (:doc:`release_signoff`). Release 1.1, with clock gating and the leading-digits rule in the RTL,
+stands on one ``make signoff`` of commit ``1e5449a`` from a clean checkout,
+every level passing with ``--release`` (:doc:`release_1_1`), against
+release 1.0's power at line rate (:doc:`power_baseline`).
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
