@@ -80,57 +80,78 @@ Verdict, timing and IR drop
    * - Level
      - Verdict
      - Setup func SS (ps)
+     - Setup func FF
      - Hold func SS
      - Hold func FF
      - Setup shift SS
+     - Setup shift FF
+     - Hold shift SS
      - Hold shift FF
      - IR drop (%)
    * - ``pme_lane`` 1.0
      - PASS
      - 66.0
+     - 165.1
      - 16.4
      - 2.4
      - 8597.0
+     - 8933.6
+     - 16.4
      - 2.4
      - 0.35
    * - ``pme_lane`` 1.1
      - PASS
      - 63.8
+     - 167.8
      - 23.1
      - 7.0
      - 8195.8
+     - 8748.7
+     - 23.1
      - 7.0
      - 0.35
    * - ``pme_mask`` 1.0
      - PASS
      - 59.8
+     - 158.2
      - 16.6
      - 5.9
      - 8287.8
+     - 8747.1
+     - 8.2
      - 5.9
      - 0.42
    * - ``pme_mask`` 1.1
      - PASS
      - 23.0
+     - 142.9
      - 24.4
      - 4.8
      - 7730.0
+     - 8527.4
+     - 24.4
      - 4.8
      - 0.22
    * - ``flathead_pme`` 1.0
      - PASS
      - 110.4
+     - 287.1
      - 19.3
      - 7.8
      - 242.7
+     - 615.2
+     - 19.3
      - 5.4
      - 0.84
    * - ``flathead_pme`` 1.1
      - PASS
      - 91.4
+     - 272.9
      - 19.8
      - 8.3
      - 284.8
+     - 638.6
+     - 19.8
      - 8.3
      - 0.53
 

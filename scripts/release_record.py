@@ -145,13 +145,12 @@ def main():
         for level, _ in LEVELS:
             for build, name in zip(builds, (first, second)):
                 report = reports[(build, level)]
-                rows.append([f"``{level}`` {name}", report["verdict"],
-                             figure(report, "setup_slack_func_SS_ns", 1e3), figure(report, "hold_slack_func_SS_ns", 1e3),
-                             figure(report, "hold_slack_func_FF_ns", 1e3), figure(report, "setup_slack_shift_SS_ns", 1e3),
-                             figure(report, "hold_slack_shift_FF_ns", 1e3), figure(report, "ir_drop_pct", 1, 2)])
+                slacks = [figure(report, f"{kind}_slack_{mode}_{corner}_ns", 1e3)
+                          for mode in ("func", "shift") for kind in ("setup", "hold") for corner in ("SS", "FF")]
+                rows.append([f"``{level}`` {name}", report["verdict"], *slacks, figure(report, "ir_drop_pct", 1, 2)])
         table("Verdict, timing and IR drop",
-              ["Level", "Verdict", "Setup func SS (ps)", "Hold func SS", "Hold func FF", "Setup shift SS",
-               "Hold shift FF", "IR drop (%)"], rows)
+              ["Level", "Verdict", "Setup func SS (ps)", "Setup func FF", "Hold func SS", "Hold func FF",
+               "Setup shift SS", "Setup shift FF", "Hold shift SS", "Hold shift FF", "IR drop (%)"], rows)
 
         power_builds = (arguments.before_power or arguments.before, arguments.after)
         power_reports = {(build, level): read_report(build, folder) for build in power_builds for level, folder in LEVELS}
