@@ -78,7 +78,7 @@ order:
       slot whose ``count`` reaches 7 on this digit takes ``p`` as its
       ``first``, so its spans, confirmed or open at the packet end, start at
       its seventh digit and its first six digits stay in clear.
-   c. A card slot with ``count`` from 13 to 19 and ``luhn_a`` of 0 sets a
+   c. A card slot with ``count`` from 12 to 19 and ``luhn_a`` of 0 sets a
       provisional point. An identifier slot with ``count`` 9 sets one if
       ``ti`` is 3. The point's end is the fifth-latest digit address (the
       digit before the last four); ``prov_mask`` is clear if that digit

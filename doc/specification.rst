@@ -7,9 +7,10 @@ one 25GbE port. Packets arrive from the MAC on a 128-bit stream and wait in a
 The lanes return span records, which are patched into a mask of one bit for
 each buffered byte, and every packet then leaves for the traffic manager in
 arrival order with the matched digits replaced by ``*``, except a card's
-first six and every match's last four. The block runs at
-1.0 GHz in ASAP7 and is built as three levels with 33 SRAM macros and about
-113,000 placed cells.
+first six and every match's last four. A card number has 12 to 19 digits
+and passes the Luhn check, and an identifier has nine digits. The block runs
+at 1.0 GHz in ASAP7 and is built as three levels with 33 SRAM macros and
+about 113,000 placed cells.
 
 What you see at the ports and registers is specified in *Flathead-PME
 interface*, the ports between the levels in *Integration notes*, and the work
@@ -168,6 +169,24 @@ and an identifier slot that began with it therefore differ, and the next
 packet starts in guard, as "Packet ends" in *Flathead-PME interface*
 describes.
 
+A card slot sets an accepting point at every digit from its 12th to its 19th
+at which ``luhn_a`` is 0, and an identifier slot sets one at its ninth digit,
+so no candidate sets a point before its ninth digit. The pattern tables
+carry no card length. The slot applies it with one bound on ``count`` and
+closes a card at its 20th digit. A card's span runs from its seventh digit
+to the digit before its last four, so a 12-digit card masks its seventh and
+eighth digits and a 19-digit card its seventh to 15th. Because the earliest
+card point comes at the 12th digit, ``first`` has always moved to the
+seventh digit before a card can match. The span would be empty only for a
+card of fewer than 11 digits.
+
+The carry and guard do not depend on the shortest card length. A card
+open at a packet end is masked from its seventh digit whether or not it has
+reached 12 digits, and its carried count runs from 1 to 19. When the count
+is carried exactly, the restored slot counts on from it, so a 12-digit card
+reaches its point at the same digit as the unsplit card. Guard ends at a
+quiet state, which the tables mark without any card length.
+
 Slot count
 ~~~~~~~~~~
 
@@ -178,11 +197,19 @@ in *Flathead-PME interface* and from the closing rules of *Match tracking*.
 
 - A candidate opens only at the first digit of a group, since it needs a
   non-digit before it.
+- A slot's life does not depend on the shortest card length. A card slot
+  stays open after its first accepting point, because a longer reading can
+  still pass Luhn, and closes only at its 20th digit, at a byte whose type
+  marks no live card (its run ends or its card syntax breaks) or at the
+  packet end, where it is carried. The shortest length, 12 digits, decides
+  only at which digits a point is set.
 - Every group of a card except its last holds at least four digits, so two
   open card candidates began at least four digits apart. A separator after a
   shorter group ends every card candidate at once, because all of them
-  contain that group. A card slot closes at its 20th digit, so at most five
-  card slots are open, with counts such as 17, 13, 9, 5 and 1.
+  contain that group. With n card slots open, the oldest has counted at
+  least 1 + 4(n - 1) digits, and it is still open only up to its 19th
+  digit. From 1 + 4(n - 1) <= 19 follows n <= 5, so at most five card slots
+  are open, with counts such as 17, 13, 9, 5 and 1.
 - An identifier slot closes at its 10th digit, or at a byte after which no
   identifier is live. An identifier has a separator at both of its places or
   at neither, so it is live across a separator only after a group of three
@@ -204,6 +231,13 @@ identifier slots and one card slot make five. A carried candidate adds
 nothing, because a packet starts with at most one card and one identifier
 slot, both begun at the same digit, and continues as an unbroken run would.
 
+Cards of 12 digits leave this count as it is. At the 17th digit of the run
+above, the card slots with 17 and 13 digits have passed their 12th digit
+and may hold a point, but each stays open to its 20th digit or the run's
+end. The slots with 9, 5 and 1 digits have not reached a point. No slot
+opens or closes at a digit that depends on the shortest card length, so
+the worst case is still six, against ``MATCH_SLOTS`` of 11.
+
 .. list-table::
    :header-rows: 1
 
@@ -213,6 +247,10 @@ slot, both begun at the same digit, and continues as an unbroken run would.
      - 6 (five card, one identifier)
    * - The model's search (``model/pme_model.py --slots``, exhaustive over
        DFA state and open slots, packet ends and restores included)
+     - 6
+   * - The same search on the ECO stage's patched model, with the card
+       bound of 12 and the same tables (2,070 nodes in one packet, 2,140
+       with packet ends)
      - 6
    * - ``MATCH_SLOTS`` in this build
      - 11
@@ -808,6 +846,17 @@ Compliance asked after sign-off that a card's first six digits stay in
 clear. Release 1.0 (commit ``2a80943``) made that change as an ECO on the
 lane's routed database, and release 1.1 has it in the RTL, the model and
 the testbench.
+
+Release 1.1 accepted cards of 13 to 19 digits. Release 1.2 accepts 12 to 19,
+because ISO/IEC 7812 allows numbers shorter than 13 digits and some debit
+schemes issue 12-digit ones. The change is one bound of the card point in
+``pme_lane_slot``, a ``count`` of 12 or more in place of 13. Release 1.2 is
+release 1.1's layouts with a metal-only edit in the scan lane. The RTL, the
+model and the testbench in the repository keep release 1.1's function. The
+change to them is a patch that the ECO stage applies to a copy (*ECO
+stage*), and the same change is made in release 1.1's routed lane with its
+spare cells (*ECO layout*). The pattern tables carry no card length, so the table
+compiler and the table images are those of release 1.1.
 
 Tools
 -----
