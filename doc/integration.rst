@@ -279,8 +279,10 @@ Hand-off views
 
 ``make handoff`` writes the views of the lane, the mask partition and the
 top into ``build/handoff/LEVEL/``, each from the level's own layout as
-``make signoff`` builds it. The lane has the leading-digits rule in its RTL
-(*Flathead-PME interface*, "Masking rules"), so no ECO view is handed over.
+``make signoff`` builds it. In release 1.1 the lane has the leading-digits
+rule in its RTL (*Flathead-PME interface*, "Masking rules"), so no ECO view
+is handed over. Release 1.2 hands over the ECO lane's views, as "Release
+1.2" below gives.
 The target takes each level's files only from a sign-off run that passed on
 that very layout: it compares the DEF and GDS with the checksums that the
 run's report lists, and stops when they differ or the run did not pass. In
@@ -446,3 +448,21 @@ derate the macros' cells by 10% early and late, and the partitions' views,
 which hold the lanes' and the mask partition's memories, by the same 10%.
 DRC and LVS take the SRAMs as black boxes with their LEF pins, so their
 insides have not been checked here.
+
+Release 1.2
+-----------
+
+Release 1.2 masks card numbers of 12 digits as well, so that a card has 12
+to 19 digits (*Flathead-PME interface*, "Masking rules"). A valid 12-digit
+card leaves with its seventh and eighth digits masked, and every other
+masking rule is that of release 1.1. For the integrator:
+
+- The table images do not change. The pattern tables carry no card length,
+  so the same images serve release 1.1 and release 1.2, and you load them
+  over the ring as before.
+- Nothing changes at the pins. The ports, the arcs of the timing views, the
+  pin positions, the outlines, the port budgets and the scan ports are
+  those of release 1.1.
+- The lane's hand-off views are those of the ECO lane, which is release
+  1.1's routed lane with a metal-only edit, and the top's are those of the
+  top with the ECO lane in all four places.

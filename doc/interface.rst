@@ -124,7 +124,7 @@ byte the flow has seen since the flow table was cleared). The shipped pattern
 set has two kinds:
 
 Card
-   13 to 19 digits. The first digit is 2 to 6 (the major industry
+   12 to 19 digits. The first digit is 2 to 6 (the major industry
    identifiers of the card schemes). Digit groups between separators hold
    at least four digits, except the last group. A reading of length ``n``
    is valid when the Luhn sum of its ``n`` digits is 0 modulo 10.
@@ -147,7 +147,7 @@ confirmed point decides. If there is one, the digits are masked up to the
 digit before the reading's last four:
 
 - for a card, from its seventh digit, so its first six and last four digits
-  leave in clear (three masked digits in a 13-digit card, nine in a 19-digit
+  leave in clear (two masked digits in a 12-digit card, nine in a 19-digit
   card);
 - for an identifier, from its first digit, so only its last four leave in
   clear.
@@ -167,20 +167,32 @@ reading that fails Luhn is not a match and leaves unchanged.
      - ``4111 11** **** 1111 ok``
    * - ``4222222222222 ok`` (13 digits)
      - ``422222***2222 ok``
+   * - ``411111111117 ok`` (12 digits)
+     - ``411111**1117 ok``
+   * - ``5100-0000-0008 ok`` (12 digits)
+     - ``5100-00**-0008 ok``
    * - ``3782-822463-10005 ok``
      - ``3782-82****-*0005 ok``
    * - ``4000900 090009005 ok``
      - ``400090* *****9005 ok``
    * - ``4000 9000 9000 9006 ok`` (fails Luhn)
      - unchanged
+   * - ``411111111116 ok`` (12 digits, fails Luhn)
+     - unchanged
+   * - ``41111111112 ok`` (11 digits, passes Luhn)
+     - unchanged
+   * - ``4000 0000 0002 123 x``
+     - ``4000 00** 0002 123 x``
    * - ``123-45-6789 ok``
      - ``***-**-6789 ok``
    * - ``412345678 3456 1110 x``
      - ``*****5*** **** 1110 x``
 
-In the last row the identifier ``412345678`` is matched inside the card's
-first group and masks its own first five digits. The card masks its digits 7
-to 13, so of the first group only the card's sixth digit leaves in clear.
+In ``4000 0000 0002 123 x`` only the 12-digit reading passes Luhn, so the
+card ends at ``0002`` and the ``123`` after it leaves in clear. In the last
+row the identifier ``412345678`` is matched inside the card's first group
+and masks its own first five digits. The card masks its digits 7 to 13, so
+of the first group only the card's sixth digit leaves in clear.
 
 Guard
    A scan lane tracks at most ``MATCH_SLOTS`` open candidates per packet
