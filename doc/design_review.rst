@@ -9,7 +9,9 @@ be shown with a failing case were kept. Rows R1 to R15 are that review's
 findings. Rows S1 to S5 come from a second reading of the plan, and all five
 held for it. Rows G1 to G4 come from the review of the clock gating plan of
 release 1.1, made against the requirements, the specification and that plan
-alone. Every fix is in the specification or the pages it refers to. A
+alone. Rows T1 and T2 come from the review of release 1.2's card rule, made
+against the requirements, the specification of release 1.1 and the changed
+rule alone. Every fix is in the specification or the pages it refers to. A
 later change to the architecture is reviewed the same way and adds its rows
 here.
 
@@ -316,3 +318,35 @@ run, and a cover that does not exist yet is marked open with the reason.
        pops in the workload's payload window.
      - The sign-off's power check on the workload's payload window.
      - Passes: release 1.1's power checks (31.27, 25.97 and 165.86 mW)
+   * - T1
+     - The packet ``ref 4111 1111 1117 x`` holds a valid 12-digit card. With
+       the card defined as 13 to 19 digits in the masking rules and in the
+       slot step of *Match tracking*, the slot reaches count 12 without a
+       point and the packet leaves unchanged, where the rule asks for ``ref
+       4111 11** 1117 x``. Split as ``ref 4111 911|1 1110 x``, the carried
+       card leaves its eighth digit in clear (``ref 4111 91*|1 1110 x``).
+     - high
+     - The card definition, its note on masked digits and the slot step say
+       12 to 19 digits. Both cases are rows of the examples in *Flathead-PME
+       interface*, and "RTL freeze" names the change.
+     - The seven twelve-digit cases of the ECO's bench (``make
+       eco-case-check``, each alone on release 1.1's RTL and on the patched
+       RTL) and the patched model's tests.
+     - Not run yet
+   * - T2
+     - 1,500-byte packets of ``4002 4002 ...`` over 16 flows open a card at
+       every group, and each card sends a span: 299 spans in 1,500 bytes, by
+       the model, before and after the change. At 3.6 bytes a cycle that is
+       0.72 spans a cycle, against the bitmap port's 0.45, so the lanes wait
+       on their span queues and the throughput target is not met on this
+       payload (about 2.3 bytes a cycle by the port table, an estimate). No
+       byte is wrong. The specification had taken identifiers every 10 bytes
+       as the densest payload.
+     - medium
+     - The specification states the port's limit: the throughput target
+       holds for payloads of at most 0.125 spans a byte, and a card-dense
+       payload is a measured limit, as random flow order is. The hardware is
+       unchanged, since a span merge in the lane changes base layers.
+     - A card-dense phase of ``+test=adjacent`` that reports payload bytes
+       and spans a cycle.
+     - Open: the phase is not written yet

@@ -238,6 +238,9 @@ Packet ends
    * - ``ref 4000 900|0 9000 9005 ok``
      - ``ref 4000 90*|* **** 9005 ok``
      - Seven digits at the packet end
+   * - ``ref 4111 911|1 1110 x``
+     - ``ref 4111 91*|* 1110 x``
+     - A 12-digit card, its eighth digit masked in the next packet
    * - ``ref 4000 9000 9000 9005| ok``
      - ``ref 4000 90** **** ****| ok``
      - Open at the packet end, the last four masked there

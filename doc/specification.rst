@@ -308,8 +308,18 @@ rotation. A packet-done record marks its packet as scanned only after the
 writes of every span ahead of it on that return have landed.
 
 The bitmap port must sustain at least 0.45 spans a cycle for the four lanes
-together. The need comes from the densest payload that the throughput target
-allows, a 9-digit identifier every 10 bytes at 3.6 bytes per cycle.
+together. The need comes from a 9-digit identifier every 10 bytes at 3.6
+bytes per cycle, and the throughput target holds for payloads of at most
+0.125 spans a byte (0.45 / 3.6).
+
+Card runs can be denser. In digit groups such as ``4002 4002 ...``, whose
+every group adds 10 to the Luhn sum, a card opens at each group and each one
+sends a span when it closes: 299 spans in a 1,500-byte packet by the model,
+0.2 spans a byte. The lanes then wait on their span queues, and the port
+table gives about 2.3 payload bytes per cycle on such a payload. No byte is
+wrong. This is a limit of the block, like random flow order in
+"Throughput", and lifting it needs the lane to merge a packet's overlapping
+card spans, which changes the lane's base layers.
 
 .. list-table::
    :header-rows: 1
