@@ -6,6 +6,11 @@ if {[llength $edits] == 0} {
   utl::error FLW 959 "No edit is listed: put the change in eco/edits or name it in ECO_EDIT."
 }
 
+# A metal-only ECO keeps the base layers: no cell is added, removed, moved
+# or resized, fill and decap included
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+puts "eco: [expr {$metal_only ? {metal-only} : {full}}] mode"
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START_DB)
@@ -36,10 +41,12 @@ proc net_name {iterm} {
 
 # Record every start cell's place, status and connections
 set start_place {}
+set start_master {}
 set start_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set start_place $name [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+  dict set start_master $name [list [[$inst getMaster] getName] [$inst getOrient]]
   if {[is_fill $inst]} {
     continue
   }
@@ -357,6 +364,128 @@ proc qn_of {name} {
   return [pin_net [register_cell $name] QN]
 }
 
+# Drive a new net from a spare gate: taken near a point, or one already taken
+set eco_nets 0
+proc spare_gate {master x y inputs} {
+  global block eco_nets
+  if {[string match spare_* $master]} {
+    set inst [$block findInst $master]
+  } else {
+    set inst [$block findInst [take_spare ${master}_ASAP7_75t_R $x $y]]
+  }
+  set pins {}
+  foreach iterm [signal_pins $inst] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    } else {
+      set output $iterm
+    }
+  }
+  if {[llength $pins] != [llength $inputs]} {
+    utl::error FLW 974 "[$inst getName] has [llength $pins] inputs, not [llength $inputs]."
+  }
+  foreach iterm $pins net $inputs {
+    $iterm connect $net
+  }
+  set net [odb::dbNet_create $block eco_net_[incr eco_nets]]
+  $output connect $net
+  return $net
+}
+
+# Take the two spares next to a pin that the pin's path runs through. An
+# edit that reserves them for every pin first keeps them all close.
+set eco_reserved {}
+proc reserve_pin_gates {name pin operation} {
+  global eco_reserved
+  if {[dict exists $eco_reserved $name/$pin]} {
+    return [dict get $eco_reserved $name/$pin]
+  }
+  lassign [location_of $name] x y
+  if {$operation eq "or"} {
+    set gates [list [take_spare NAND2x1_ASAP7_75t_R $x $y] [take_spare INVx1_ASAP7_75t_R $x $y]]
+  } elseif {$operation eq "andnot"} {
+    set gates [list [take_spare AOI22x1_ASAP7_75t_R $x $y] [take_spare INVx1_ASAP7_75t_R $x $y]]
+  } else {
+    utl::error FLW 977 "Unknown operation $operation."
+  }
+  dict set eco_reserved $name/$pin $gates
+  return $gates
+}
+
+# Add a product of literals to the net on an input pin, ORed in or masked
+# out (andnot), from the spares nearest the pin's cell. Each literal is a
+# net name and 1 where the net is the literal, 0 where it is its complement.
+proc add_product {name pin operation literals} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    utl::error FLW 975 "No pin $name/$pin."
+  }
+  set iterm [$inst findITerm $pin]
+  set net [pin_net $inst $pin]
+  lassign [location_of $name] x y
+
+  lassign [reserve_pin_gates $name $pin $operation] last combine
+  set true {}
+  set false {}
+  foreach literal $literals {
+    lassign $literal literal_name direct
+    set literal_net [$block findNet $literal_name]
+    if {$literal_net eq "NULL"} {
+      utl::error FLW 976 "No net $literal_name."
+    }
+    lappend [expr {$direct ? "true" : "false"}] $literal_net
+  }
+
+  # Fold the literals into at most two nets that each carry a product
+  while {1} {
+    if {[llength $false] >= 2} {
+      lappend true [spare_gate NOR2x1 $x $y [list [lindex $false 0] [lindex $false 1]]]
+      set false [lrange $false 2 end]
+    } elseif {[llength $false] == 1 && [llength $true] >= 2} {
+      lappend false [spare_gate NAND2x1 $x $y [list [lindex $true 0] [lindex $true 1]]]
+      set true [lrange $true 2 end]
+    } elseif {[llength $false] == 1} {
+      lappend true [spare_gate INVx1 $x $y $false]
+      set false {}
+    } elseif {[llength $true] > 2} {
+      lappend false [spare_gate NAND2x1 $x $y [list [lindex $true 0] [lindex $true 1]]]
+      set true [lrange $true 2 end]
+    } else {
+      break
+    }
+  }
+  lassign [concat $true $true] first second
+
+  # Combine with the pin's net and move the pin to the result
+  if {$operation eq "or"} {
+    set product [spare_gate NAND2x1 $x $y [list $first $second]]
+    set inverse [spare_gate $combine $x $y [list $net]]
+    set result [spare_gate $last $x $y [list $inverse $product]]
+  } else {
+    set inverse [spare_gate $combine $x $y [list $net]]
+    set result [spare_gate $last $x $y [list $first $second $inverse $inverse]]
+  }
+  $iterm disconnect
+  $iterm connect $result
+  utl::info FLW 978 "Moved $name/$pin from [$net getName] to [$result getName] ($operation)."
+}
+
+# Refuse every command that would change a cell in a metal-only ECO
+if {$metal_only} {
+  namespace eval eco_refused {}
+  foreach command {make_instance delete_instance replace_cell insert_buffer remove_buffers
+                   repair_design repair_timing repair_antennas detailed_placement filler_placement
+                   remove_fillers odb::dbInst_create odb::dbInst_destroy place_cell add_gate gate_data} {
+    if {[info commands $command] eq "" && [info procs $command] eq ""} {
+      continue
+    }
+    rename $command ::eco_refused::[namespace tail $command]
+    proc $command args [list utl::error FLW 980 \
+      "Metal-only ECO: $command would add, remove, move or resize a cell."]
+  }
+}
+
 # Start the incremental global route, then apply the edits in order
 global_route -start_incremental
 foreach edit $edits {
@@ -407,84 +536,111 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place each new cell that the edit left unplaced at the middle of the
-# pins on its nets
-foreach cell $new_cells {
-  if {[$cell isPlaced]} {
-    continue
+# Hold every cell of the start in a metal-only ECO: same master, place,
+# orientation and status, and no new cell
+proc check_base_layers {} {
+  global block start_place start_master
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_master $name]} {
+      utl::error FLW 981 "Metal-only ECO: cell $name is new."
+    }
+    if {[list [[$inst getMaster] getName] [$inst getOrient]] ne [dict get $start_master $name] ||
+        [list [$inst getPlacementStatus] {*}[$inst getLocation]] ne [dict get $start_place $name]} {
+      utl::error FLW 982 "Metal-only ECO: cell $name changed its master, place or status."
+    }
   }
-  set xs {}
-  set ys {}
-  foreach iterm [signal_pins $cell] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+  if {[llength [$block getInsts]] != [dict size $start_master]} {
+    utl::error FLW 984 "Metal-only ECO: the start had [dict size $start_master] cells, now\
+      [llength [$block getInsts]]."
+  }
+}
+
+if {$metal_only} {
+  check_base_layers
+  dict unset touched_nets ""
+  puts "eco: no new cells, [dict size $touched_cells] start cells reconnected,\
+    [dict size $touched_nets] nets touched"
+} else {
+  # Place each new cell that the edit left unplaced at the middle of the
+  # pins on its nets
+  foreach cell $new_cells {
+    if {[$cell isPlaced]} {
       continue
     }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $cell && [[$other getInst] isPlaced]} {
-        set box [[$other getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xs {}
+    set ys {}
+    foreach iterm [signal_pins $cell] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $cell && [[$other getInst] isPlaced]} {
+          set box [[$other getInst] getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      utl::error FLW 967 "New cell [$cell getName] has no placed neighbour to stand by."
+    }
+    $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $cell setPlacementStatus PLACED
+  }
+  dict unset touched_nets ""
+  puts "eco: [llength $new_cells] new cells, [dict size $touched_cells] start cells reconnected,\
+    [dict size $touched_nets] nets touched"
+
+  # Clear fill from each new cell's place, one row above and below and 2 um
+  # to either side, so legalisation has room close to where it was put
+  set removed 0
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    set x0 [expr {$x - 2 * $dbu}]
+    set x1 [expr {$x + [[$cell getMaster] getWidth] + 2 * $dbu}]
+    set y0 [expr {$y - $row_height}]
+    set y1 [expr {$y + 2 * $row_height}]
+    foreach inst [$block getInsts] {
+      if {![is_fill $inst]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
       }
     }
   }
-  if {[llength $xs] == 0} {
-    utl::error FLW 967 "New cell [$cell getName] has no placed neighbour to stand by."
-  }
-  $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $cell setPlacementStatus PLACED
-}
-dict unset touched_nets ""
-puts "eco: [llength $new_cells] new cells, [dict size $touched_cells] start cells reconnected,\
-  [dict size $touched_nets] nets touched"
+  puts "eco: removed $removed fill cells around the new cells"
 
-# Clear fill from each new cell's place, one row above and below and 2 um
-# to either side, so legalisation has room close to where it was put
-set removed 0
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach cell $new_cells {
-  lassign [$cell getLocation] x y
-  set x0 [expr {$x - 2 * $dbu}]
-  set x1 [expr {$x + [[$cell getMaster] getWidth] + 2 * $dbu}]
-  set y0 [expr {$y - $row_height}]
-  set y1 [expr {$y + 2 * $row_height}]
+  # Legalise the new cells alone: every start cell is locked meanwhile
   foreach inst [$block getInsts] {
-    if {![is_fill $inst]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr removed
+    if {[dict exists $start_place [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-puts "eco: removed $removed fill cells around the new cells"
-
-# Legalise the new cells alone: every start cell is locked meanwhile
-foreach inst [$block getInsts] {
-  if {[dict exists $start_place [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+  if {[llength $new_cells] > 0} {
+    detailed_placement
   }
-}
-if {[llength $new_cells] > 0} {
-  detailed_placement
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_place $name]} {
-    lassign [dict get $start_place $name] status x y
-    $inst setPlacementStatus $status
-    if {[$inst getLocation] ne [list $x $y]} {
-      utl::error FLW 965 "Start cell $name moved in legalisation."
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_place $name]} {
+      lassign [dict get $start_place $name] status x y
+      $inst setPlacementStatus $status
+      if {[$inst getLocation] ne [list $x $y]} {
+        utl::error FLW 965 "Start cell $name moved in legalisation."
+      }
     }
   }
-}
-foreach cell $new_cells {
-  lassign [$cell getLocation] x y
-  puts [format "eco: new cell %s (%s) at (%.3f, %.3f)" [$cell getName] [[$cell getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach cell $new_cells {
+    lassign [$cell getLocation] x y
+    puts [format "eco: new cell %s (%s) at (%.3f, %.3f)" [$cell getName] [[$cell getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
 }
 
 # Destroy the wires of every touched net and route them again
@@ -501,6 +657,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 
 # Repair antennas if the new wires break the rule
 set antennas [check_antennas]
 puts "eco: $antennas antenna violations after routing"
+if {$antennas > 0 && $metal_only} {
+  utl::error FLW 983 "Metal-only ECO: $antennas antenna violations after routing, and diodes\
+    would be new cells."
+}
 if {$antennas > 0} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -509,9 +669,15 @@ if {$antennas > 0} {
 }
 
 # Refill the rows and join the new cells to the grid
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+if {!$metal_only} {
+  filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
+if {$metal_only} {
+  check_base_layers
+  puts "eco: every start cell keeps its master, place, orientation and status"
+}
 
 # Write the database for the final stage, with the start's constraints
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -8,6 +8,9 @@
 # run beside the ECO under its own name, such as make do-lane-eco
 # ECO_VARIANT=trial ECO_EDIT=FILE.
 ECO_THREADS   = 4
+# Metal-only: the edit may only reconnect placed cells and spares, and the
+# stage adds, removes, moves and resizes no cell, fill and decap included
+ECO_METAL_ONLY ?= 1
 ECO_VARIANT  ?= eco
 ECO_BUILD     = $(BUILD_DIR)/eco
 ECO_LANE_JSON = $(ECO_BUILD)/designs/pme_lane.json
@@ -29,7 +32,7 @@ ECO_HOOKS     = eco/layout.mk eco/lane_eco.tcl $(ECO_EDIT) $(call ROUTE_HOOKS,pm
                 scripts/write_gds.py
 
 .PHONY: lane-eco lane-eco-views lane-eco-count lane-eco-synth lane-eco-equivalence
-.PHONY: lane-eco-scan-check lane-eco-signoff eco-count-test
+.PHONY: lane-eco-scan-check lane-eco-signoff eco-count-test eco-metal-test
 .PHONY: do-lane-eco do-lane-eco-views do-lane-eco-synth do-lane-eco-equivalence eco-equivalence-proof
 
 # Stop before any layout work when no edit is listed
@@ -48,7 +51,7 @@ do-lane-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LANE_DIR)
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) \
+	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
 	  ECO_EDIT="$(addprefix $(PROJECT_DIR)/,$(ECO_EDIT))"
 	grep -hE '^eco: .*(cells|fill|antenna)' $(ECO_LOGS)/6_0_eco.log
 	$(ROUTE_SUMMARY) $(ECO_LOGS)/6_0_eco.log | tail -1
@@ -90,6 +93,35 @@ eco-count-test:
 	@echo "eco-count-test: the large edit must fail"
 	! python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_large_edit.v --limit 3
 	@echo "eco-count-test: PASS"
+
+# The edit in eco/edits is generated from the lane's routed netlist and the
+# patched RTL's synthesis. eco-edit writes it again, and eco-edit-check
+# fails when the committed edit differs from what these netlists give.
+ECO_FIND = python3 eco/find_edit.py $(call RESULTS,pme_lane)/6_final.v $(ECO_BUILD)/pme_lane/synth.v
+
+.PHONY: eco-edit eco-edit-check
+eco-edit: lane-final lane-eco-synth
+	$(ECO_FIND) -o eco/edits/twelve_digit.tcl
+
+eco-edit-check: lane-final lane-eco-synth
+	$(ECO_FIND) -o $(ECO_BUILD)/twelve_digit.tcl
+	diff eco/edits/twelve_digit.tcl $(ECO_BUILD)/twelve_digit.tcl
+	@echo "eco-edit-check: the committed edit is the one that the netlists give"
+
+# The metal-only mode must refuse an edit that adds a buffer, and stop on an
+# edit that moves a cell by odb, each before it writes a database
+METAL_TEST_LOGS = $(BUILD_DIR)/orfs/logs/asap7/pme_lane
+
+eco-metal-test: lane-final
+	@echo "eco-metal-test: an edit that adds a buffer must be refused"
+	! $(MAKE) --no-print-directory do-lane-eco ECO_VARIANT=metal_buffer ECO_METAL_ONLY=1 \
+	  ECO_EDIT=tests/cases/eco_metal_added_buffer.tcl > $(BUILD_DIR)/eco-metal-buffer.log 2>&1
+	grep -h 'FLW-0980' $(METAL_TEST_LOGS)/metal_buffer/6_0_eco.log
+	@echo "eco-metal-test: an edit that moves a cell must stop"
+	! $(MAKE) --no-print-directory do-lane-eco ECO_VARIANT=metal_moved ECO_METAL_ONLY=1 \
+	  ECO_EDIT=tests/cases/eco_metal_moved_cell.tcl > $(BUILD_DIR)/eco-metal-moved.log 2>&1
+	grep -h 'FLW-0982' $(METAL_TEST_LOGS)/metal_moved/6_0_eco.log
+	@echo "eco-metal-test: PASS"
 
 # Synthesis of the patched RTL, whose netlist the final one is proved against
 lane-eco-synth: eco-sources
@@ -218,7 +250,7 @@ do-eco-flat-timing:
 eco-signoff:
 	@$(ECO_EDIT_CHECK)
 	status=0; \
-	for target in lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
+	for target in eco-edit-check eco-metal-test lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
 	  lane-eco-signoff top-eco-signoff eco-flat-timing; do \
 	  echo "eco-signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAILED"; status=1; }; \
