@@ -50,6 +50,10 @@ tools-check:
 SIM_EXE := $(shell command -v poppy)
 SIMULATE = $(SIM_EXE) sim --top $(1) -f $(2) --seed 1
 
+# Simulation and its compile held to $(THREADS) threads, for checks that start
+# many short runs
+SIMULATE_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
 # Netlists with the kit's cell models run without specify blocks
 SIMULATE_GATES = $(SIMULATE) -nospecify
 
