@@ -14,6 +14,12 @@ synth = "build/flathead_pme/synth.v"
 def = "build/flathead_pme_eco/final.def"
 gds = "build/flathead_pme_eco/final.gds"
 
+# Power at line rate after the edit, held to release 1.1's goal: at least
+# 20% below release 1.0's 244.37 mW in the same window
+[[goal]]
+figure = "power_mw"
+max = 195.4
+
 # The frozen top's routed netlist, which the ECO leaves as it was. Its
 # DEF is copied for this run, and a start equal to the layout is refused.
 [frozen]

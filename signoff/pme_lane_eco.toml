@@ -9,11 +9,12 @@ synth = "build/eco/pme_lane/synth.v"
 def = "build/pme_lane_eco/final.def"
 gds = "build/pme_lane_eco/final.gds"
 
-# The lane's routed layout before the ECO. Fill and decap cells, which the
-# ECO takes out where it places new cells, are not held.
+# Release 1.1's routed lane. The ECO changes the metal layers only, so every
+# cell keeps its master and place, fill and decap included, and nothing is
+# excepted.
 [frozen]
 start = "build/pme_lane/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
 
 # At most 3% of the lane's instances added, removed or resized. Cells whose
 # pins moved to other nets are not among these figures: make lane-eco-count
