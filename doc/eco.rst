@@ -27,8 +27,8 @@ Sources
      - The change to the sources, applied in name order. None is listed in
        release 1.1.
    * - ``eco/sources.mk``
-     - The make targets ``eco-sources``, ``eco-model-test`` and
-       ``eco-function``
+     - The make targets ``eco-sources``, ``eco-model-test``,
+       ``eco-function`` and ``eco-case-check``
    * - ``eco/designs.py``
      - Writes the sign-off design files that name the patched copy
    * - ``signoff/pme_lane_eco.toml``
@@ -63,19 +63,34 @@ locked, so a change that needs a new bench case patches only the copy.
      - Runs the lane's bench on the patched RTL and vectors
        (``signoff/pme_lane_eco.toml``, checks ``lock``, ``design`` and
        ``bench``).
+   * - ``make eco-case-check``
+     - Runs each bench case of the change alone, once on the release's RTL
+       and once on the patched RTL, both with the patched vectors and
+       bench. Every case must fail on the first and pass on the second.
 
-CI runs ``eco-model-test``, ``eco-function`` and ``eco-count-test`` (*ECO
-layout*, "Checks and sign-off"). With no patch listed, ``eco-function`` runs
-the lane's bench on the same sources as ``make function``. It stays in CI
-because it is the only run of the ECO's configuration and design files, and
-it takes about 45 s.
+CI runs ``eco-model-test``, ``eco-function``, ``eco-case-check`` and
+``eco-count-test`` (*ECO layout*, "Checks and sign-off"). With no patch
+listed, ``eco-function`` runs the lane's bench on the same sources as ``make
+function``. It stays in CI because it is the only run of the ECO's
+configuration and design files, and it takes about 45 s.
+
+``eco-case-check`` runs the cases of ``ECO_CASES`` one at a time, each as
+``RUN:CASE`` (``+test=RUN +case=CASE``), and prints one line for each case
+and RTL. A run on the release's RTL counts as failed only when it ends with
+``BENCH FAIL`` and every error is an egress mismatch, so a missing file or
+a broken build does not pass for a failure. The check fails when a case's
+vectors are missing and when no case is listed, so it is taken off the
+``ci`` list when the change moves into the RTL. It takes about 50 s with
+``THREADS=4``.
 
 Running a change
 ----------------
 
 1. Write the change to the RTL, the model and its tests as one or more
    patches, ``eco/NAME.patch``, and run ``make eco-model-test`` and ``make
-   eco-function`` until both pass.
+   eco-function`` until both pass. List the bench cases that the change
+   adds in ``ECO_CASES`` of ``eco/sources.mk`` and run ``make
+   eco-case-check``.
 2. Write the database edit as ``eco/edits/NAME.tcl`` (*ECO layout*, "Writing
    the edit"), and build it with ``make lane-eco``.
 3. Add an exception to the frozen table of ``signoff/pme_lane_eco.toml`` for

@@ -6,7 +6,7 @@ ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
 
 # Copy the sources, patch the copy and regenerate its vectors. A hunk that
 # does not apply exactly stops the target, so fuzz is off.
-.PHONY: eco-sources eco-model-test eco-function
+.PHONY: eco-sources eco-model-test eco-function eco-case-check
 eco-sources:
 	rm -rf $(ECO_SRC) $(ECO_DIR)/designs
 	mkdir -p $(ECO_SRC)/tests
@@ -37,3 +37,15 @@ eco-model-test: eco-sources
 # The bench on the patched lane
 eco-function: eco-sources
 	signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out $(CI_DIR)/pme_lane_eco-function
+
+# Each bench case of the change alone, as RUN:CASE. Release 1.1's RTL must
+# fail every one on the patched vectors and the patched RTL must pass it.
+ECO_CASES = separators:twelve_alone separators:twelve_grouped split:twelve_split separators:twelve_luhn \
+            separators:twelve_inside separators:twelve_eleven separators:twelve_ident
+
+eco-case-check: eco-sources
+	rm -rf $(ECO_DIR)/cases
+	python3 tests/eco/case_check.py $(ECO_DIR)/cases --cases $(ECO_SRC)/tests/cases \
+	  --bench $(ECO_DIR)/designs/flathead_pme.json --models $(ECO_SRC)/tb/models --cells $(GATE_MODEL) \
+	  --fail designs/flathead_pme.json --pass $(ECO_DIR)/designs/flathead_pme.json $(addprefix --case ,$(ECO_CASES)) \
+	  --simulate "$(call SIMULATE,flathead_pme_tb,files.f) $(SIMULATE_THREADS)"

@@ -68,3 +68,59 @@ The large edit of ``tests/cases`` touches 4 of 45 instances::
 
 A truncated netlist and one with a stray character each ended with
 ``FAIL, ... is not read`` and exit 1.
+
+Bench cases of a change
+=======================
+
+A bench case that a change adds must fail on the release's RTL and pass on
+the patched RTL, or it does not test the change. The sign-off bench plays
+the cases inside its existing runs, where a failure on the release's RTL
+would show only that the run fails as a whole. ``case_check.py`` runs each
+case alone instead.
+
+How it works
+------------
+
+``make eco-case-check`` first runs ``eco-sources``, then hands
+``case_check.py`` the cases of ``ECO_CASES`` in ``eco/sources.mk``, each as
+``RUN:CASE``. For every case the script writes a file list and starts the
+simulator twice with ``+test=RUN +case=CASE +cases=build/eco/src/tests/cases``:
+
+- on the release's RTL (``designs/flathead_pme.json``), where the run must
+  end with ``BENCH FAIL`` with egress mismatches as its only errors;
+- on the patched RTL (``build/eco/designs/flathead_pme.json``), where the
+  run must end with ``BENCH PASS``.
+
+Both sides use the patched copy's testbench and memory models. A run
+without a ``SUMMARY`` line, without ingress beats or with an error of
+another kind is counted as neither. The check fails when a case's vectors
+are missing, when no case is given, or when any run does not end as
+required. Each run's log is kept in ``build/eco/cases/fail/CASE`` or
+``build/eco/cases/pass/CASE``.
+
+Results
+-------
+
+Release 1.2's seven 12-digit cases on release 1.1's RTL and on the patched
+RTL, 14 runs in about 50 s with ``THREADS=4``::
+
+   eco cases: twelve_alone (+test=separators) on rtl: BENCH FAIL, ingress beats 4, mismatched egress beats 2 of 4, errors 2; FAIL required, as required
+   ...
+   eco cases: twelve_ident (+test=separators) on build/eco/src/rtl: BENCH PASS, ingress beats 4, mismatched egress beats 0 of 4, errors 0; PASS required, as required
+   eco cases: 14 of 14 runs as required, logs in build/eco/cases
+   eco cases: PASS
+
+Seen failing
+------------
+
+With the model's hunks of the change applied and its RTL hunk left out,
+the patched RTL is release 1.1's, and all seven runs on it failed::
+
+   eco cases: twelve_alone (+test=separators) on build/eco/src/rtl: BENCH FAIL, ingress beats 4, mismatched egress beats 2 of 4, errors 2; PASS required, NOT as required
+   ...
+   eco cases: 7 of 14 runs as required, logs in build/eco/cases
+   eco cases: FAIL
+
+With the rule's patch alone, and so without the cases, the check stopped
+before any run with ``FAIL, missing in build/eco/src/tests/cases:
+twelve_alone.p0.in.hex, ...`` and exit 1.
