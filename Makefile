@@ -541,8 +541,9 @@ own-checks:
 	exit $$status
 
 # Every level from its sources to GDS, its whole sign-off run, flat timing
-# and the own checks on the routed netlists; outside CI, one run at a time.
-# The ECO stage is not part of it (make eco-signoff). SIGNOFF_MODE = --release
+# and the own checks on the routed netlists, then the metal edit of the lane
+# with its checks, the sign-off runs of the ECO lane and of the top with it,
+# and flat timing after the edit; outside CI, one run at a time. SIGNOFF_MODE = --release
 # (the default) judges every release bar, the record check against
 # runs/signoff.csv included; SIGNOFF_MODE = --record writes the runs'
 # figures to that file instead of comparing them.
@@ -556,6 +557,9 @@ signoff:
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
+	echo "signoff: eco-signoff"; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=$(SIGNOFF_MODE) \
+	  || { echo "signoff: eco-signoff FAILED"; status=1; }; \
 	exit $$status
 
 # ECO sources and model tests

@@ -170,7 +170,7 @@ lane-eco-scan-check: lane-eco
 
 # A whole sign-off run of the ECO lane, one at a time
 lane-eco-signoff: lane-eco-views lane-eco-synth
-	signoff run signoff/pme_lane_eco.toml -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-pme_lane_eco
+	signoff run signoff/pme_lane_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-pme_lane_eco
 
 # The top with the ECO lane. Its own routed layout stays as it is, and its
 # DEF is copied for the ECO's sign-off. Only the merged GDS is made again,
