@@ -570,14 +570,30 @@ include $(PROJECT_DIR)/eco/layout.mk
 
 # Hand-off views of the lane, the mask partition and the top, from the
 # layouts that their sign-off runs passed: GDS, LEF, Liberty and SPEF at SS
-# and FF, netlist, constraints by mode and the partitions' port budgets
+# and FF, netlist, constraints by mode and the partitions' port budgets.
+# Release 1.1's views go to build/handoff/1.1, and release 1.2's, with the
+# ECO lane in the lane's place and the top signed off with it, to
+# build/handoff/1.2.
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
-                  $(BUILD_DIR)/signoff-top/report.json
-HANDOFF         = python3 scripts/handoff.py --root $(PROJECT_DIR) --out $(HANDOFF_DIR)
+                  $(BUILD_DIR)/signoff-top/report.json $(BUILD_DIR)/signoff-pme_lane_eco/report.json \
+                  $(BUILD_DIR)/signoff-top-eco/report.json
+HANDOFF         = python3 scripts/handoff.py --root $(PROJECT_DIR)
 handoff_sdc     = $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
                     HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_$(3).sdc
+HANDOFF_ECO_TOP = $(TOP_LAYOUT) PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask"
+
+# One level's views: release, level, sign-off run, layout folder, LEF and
+# Liberty prefix, then any further --file pairs
+handoff_level = $(HANDOFF) --out $(HANDOFF_DIR)/$(1) --level $(2) --report $(3)/report.json \
+  --layout $(4)/final.def $(4)/final.gds \
+  --file $(2).gds $(4)/final.gds --file $(2).lef $(5).lef \
+  --file $(2)_SS.lib $(5)_slow.lib --file $(2)_FF.lib $(5)_fast.lib \
+  --file $(2).v $(3)/layout/final.v \
+  --file $(2)_SS.spef $(3)/parasitics/SS.spef --file $(2)_FF.spef $(3)/parasitics/FF.spef \
+  --file $(2)_func.sdc $(HANDOFF_WORK)/$(2)_func.sdc --file $(2)_shift.sdc $(HANDOFF_WORK)/$(2)_shift.sdc $(6)
+handoff_budget = --file $(1)_budget.sdc constraints/$(1)_budget.sdc --file $(1).budget.toml signoff/$(1).budget.toml
 
 .PHONY: handoff do-handoff
 $(BUILD_DIR)/signoff-pme_lane/report.json:
@@ -586,13 +602,17 @@ $(BUILD_DIR)/signoff-pme_mask/report.json:
 	$(MAKE) --no-print-directory mask-signoff
 $(BUILD_DIR)/signoff-top/report.json:
 	$(MAKE) --no-print-directory top-signoff
+$(BUILD_DIR)/signoff-pme_lane_eco/report.json:
+	$(MAKE) --no-print-directory lane-eco-signoff
+$(BUILD_DIR)/signoff-top-eco/report.json:
+	$(MAKE) --no-print-directory top-eco-signoff
 
 handoff: $(HANDOFF_REPORTS)
 	$(MAKE) --no-print-directory do-handoff
 
 do-handoff:
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_WORK)/1.1 $(HANDOFF_WORK)/1.2
 	for mode in func shift; do \
 	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_lane),pme_lane,$$mode) || exit 1; \
 	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_mask),pme_mask,$$mode) || exit 1; \
@@ -602,44 +622,22 @@ do-handoff:
 	for corner in slow fast; do \
 	  $(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
-	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK) || exit 1; \
+	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/1.1 || exit 1; \
+	  $(HANDOFF_ECO_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_eco_views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/1.2 || exit 1; \
 	done
-	$(HANDOFF) --level pme_lane --report $(BUILD_DIR)/signoff-pme_lane/report.json \
-	  --layout build/pme_lane/final.def build/pme_lane/final.gds \
-	  --file pme_lane.gds $(BUILD_DIR)/pme_lane/final.gds \
-	  --file pme_lane.lef $(BUILD_DIR)/pme_lane/abstract/pme_lane.lef \
-	  --file pme_lane_SS.lib $(BUILD_DIR)/pme_lane/abstract/pme_lane_slow.lib \
-	  --file pme_lane_FF.lib $(BUILD_DIR)/pme_lane/abstract/pme_lane_fast.lib \
-	  --file pme_lane.v $(BUILD_DIR)/signoff-pme_lane/layout/final.v \
-	  --file pme_lane_SS.spef $(BUILD_DIR)/signoff-pme_lane/parasitics/SS.spef \
-	  --file pme_lane_FF.spef $(BUILD_DIR)/signoff-pme_lane/parasitics/FF.spef \
-	  --file pme_lane_func.sdc $(HANDOFF_WORK)/pme_lane_func.sdc \
-	  --file pme_lane_shift.sdc $(HANDOFF_WORK)/pme_lane_shift.sdc \
-	  --file pme_lane_budget.sdc constraints/pme_lane_budget.sdc \
-	  --file pme_lane.budget.toml signoff/pme_lane.budget.toml
-	$(HANDOFF) --level pme_mask --report $(BUILD_DIR)/signoff-pme_mask/report.json \
-	  --layout build/pme_mask/final.def build/pme_mask/final.gds \
-	  --file pme_mask.gds $(BUILD_DIR)/pme_mask/final.gds \
-	  --file pme_mask.lef $(BUILD_DIR)/pme_mask/abstract/pme_mask.lef \
-	  --file pme_mask_SS.lib $(BUILD_DIR)/pme_mask/abstract/pme_mask_slow.lib \
-	  --file pme_mask_FF.lib $(BUILD_DIR)/pme_mask/abstract/pme_mask_fast.lib \
-	  --file pme_mask.v $(BUILD_DIR)/signoff-pme_mask/layout/final.v \
-	  --file pme_mask_SS.spef $(BUILD_DIR)/signoff-pme_mask/parasitics/SS.spef \
-	  --file pme_mask_FF.spef $(BUILD_DIR)/signoff-pme_mask/parasitics/FF.spef \
-	  --file pme_mask_func.sdc $(HANDOFF_WORK)/pme_mask_func.sdc \
-	  --file pme_mask_shift.sdc $(HANDOFF_WORK)/pme_mask_shift.sdc \
-	  --file pme_mask_budget.sdc constraints/pme_mask_budget.sdc \
-	  --file pme_mask.budget.toml signoff/pme_mask.budget.toml
-	$(HANDOFF) --level flathead_pme --report $(BUILD_DIR)/signoff-top/report.json \
-	  --layout build/flathead_pme/final.def build/flathead_pme/final.gds \
-	  --file flathead_pme.gds $(BUILD_DIR)/flathead_pme/final.gds \
-	  --file flathead_pme.lef $(HANDOFF_WORK)/flathead_pme.lef \
-	  --file flathead_pme_SS.lib $(HANDOFF_WORK)/flathead_pme_slow.lib \
-	  --file flathead_pme_FF.lib $(HANDOFF_WORK)/flathead_pme_fast.lib \
-	  --file flathead_pme.v $(BUILD_DIR)/signoff-top/layout/final.v \
-	  --file flathead_pme_SS.spef $(BUILD_DIR)/signoff-top/parasitics/SS.spef \
-	  --file flathead_pme_FF.spef $(BUILD_DIR)/signoff-top/parasitics/FF.spef \
-	  --file flathead_pme_func.sdc $(HANDOFF_WORK)/flathead_pme_func.sdc \
-	  --file flathead_pme_shift.sdc $(HANDOFF_WORK)/flathead_pme_shift.sdc
+	$(call handoff_level,1.1,pme_lane,$(BUILD_DIR)/signoff-pme_lane,build/pme_lane, \
+	  $(BUILD_DIR)/pme_lane/abstract/pme_lane,$(call handoff_budget,pme_lane))
+	$(call handoff_level,1.1,pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \
+	  $(BUILD_DIR)/pme_mask/abstract/pme_mask,$(call handoff_budget,pme_mask))
+	$(call handoff_level,1.1,flathead_pme,$(BUILD_DIR)/signoff-top,build/flathead_pme, \
+	  $(HANDOFF_WORK)/1.1/flathead_pme)
+	$(call handoff_level,1.2,pme_lane,$(BUILD_DIR)/signoff-pme_lane_eco,build/pme_lane_eco, \
+	  $(ECO_LANE_DIR)/abstract/pme_lane,$(call handoff_budget,pme_lane))
+	$(call handoff_level,1.2,pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \
+	  $(BUILD_DIR)/pme_mask/abstract/pme_mask,$(call handoff_budget,pme_mask))
+	$(call handoff_level,1.2,flathead_pme,$(BUILD_DIR)/signoff-top-eco,build/flathead_pme_eco, \
+	  $(HANDOFF_WORK)/1.2/flathead_pme)
 	rm -rf $(HANDOFF_WORK)
-	@echo "handoff: every level's views are in $(HANDOFF_DIR)"
+	@echo "handoff: the views of releases 1.1 and 1.2 are in $(HANDOFF_DIR)"

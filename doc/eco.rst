@@ -24,8 +24,10 @@ Sources
    * - File
      - Contents
    * - ``eco/*.patch``
-     - The change to the sources, applied in name order. None is listed in
-       release 1.1.
+     - The change to the sources, applied in name order. Release 1.2 lists
+       ``01_twelve_digit_rule.patch`` (the slot's accepting count and the
+       model's card lengths) and ``02_twelve_digit_cases.patch`` (the bench
+       cases and model tests).
    * - ``eco/sources.mk``
      - The make targets ``eco-sources``, ``eco-model-test``,
        ``eco-function`` and ``eco-case-check``
@@ -45,7 +47,8 @@ copied vectors, regenerates all of them from the patched model, and writes
 ECO reads the regenerated vectors through ``+cases``, which the design files
 add to each run. A patch is written against the project root with ``a/``
 and ``b/`` prefixes, as ``git diff`` writes it. The testbench in ``tb/`` is
-locked, so a change that needs a new bench case patches only the copy.
+kept as the bench of the release's function, so a change that needs a new
+bench case patches only the copy.
 
 .. list-table::
    :header-rows: 1
@@ -93,24 +96,46 @@ Running a change
    eco-case-check``.
 2. Write the database edit as ``eco/edits/NAME.tcl`` (*ECO layout*, "Writing
    the edit"), and build it with ``make lane-eco``.
-3. Add an exception to the frozen table of ``signoff/pme_lane_eco.toml`` for
-   every spare flop that the edit renames, under its old and new names,
-   with its reason.
-4. Run ``make eco-signoff``, which runs the touch count, equivalence, the
-   scan check, both sign-off runs and flat timing with the ECO lane.
+3. In the metal-only mode, which is the default, the frozen table of
+   ``signoff/pme_lane_eco.toml`` holds the base layers and lists no
+   exception. A full ECO (``ECO_METAL_ONLY=0``) holds placement instead, and
+   a spare flop that its edit renames needs an exception under its old and
+   new names, with its reason.
+4. Run ``make eco-signoff``, which checks the committed edit against the
+   netlists and the metal-only refusals, then runs the touch count,
+   equivalence, the scan check, both sign-off runs and flat timing with the
+   ECO lane.
 5. Record the runs in ``runs/``, with the figures before and after the ECO.
 
-``make signoff`` and ``make handoff`` build and hand over the levels without
-the ECO. To hand over an ECO, point the hand-off at the ECO lane's views
-and sign-off run, and at the top's run with the ECO lane, as release 1.0's
-Makefile does.
+``make signoff`` builds and signs off the levels, applies the edit and signs
+off the ECO lane and the top with it. ``make handoff`` then writes both
+releases' views, release 1.1's in ``build/handoff/1.1`` and the ECO's in
+``build/handoff/1.2``.
+
+Release 1.2
+-----------
+
+Release 1.2 masks cards of 12 digits as well (*Flathead-PME interface*,
+"Masking rules"). Release 1.1's RTL, vectors and bench stay in ``rtl/``,
+``tests/cases`` and ``tb/``, and the lane's base layers are release 1.1's.
+The two patches change the copy: the slot sets its point from a count of
+12, every card pattern of the model has lengths 12 to 19, and seven cases
+are added to the separators and split runs. Their vectors are regenerated
+with the rest, so 10 existing vector sets also change where random text now
+holds a valid 12-digit reading. The pattern tables carry no card length, so
+the table images are the same for both releases.
+
+The edit of the routed lane is ``eco/edits/twelve_digit.tcl``, made in the
+metal-only mode that *ECO layout* describes. It takes 65 spare gates and
+moves one input pin in each of the 11 match slots, and the sign-off's frozen
+check holds the lane's base layers.
 
 With no change listed
 ---------------------
 
-Release 1.1 lists no patch and no edit. ``eco-sources`` then leaves the copy
-as the project's own sources, and ``eco-model-test`` proves that the copy
-regenerates the committed vectors exactly. Every target that builds or
+Release 1.1 listed no patch and no edit. ``eco-sources`` then leaves the
+copy as the project's own sources, and ``eco-model-test`` proves that the
+copy regenerates the committed vectors exactly. Every target that builds or
 checks the ECO lane (``lane-eco`` and all that follow from it,
 ``eco-signoff`` included) stops before any layout work with::
 

@@ -8,6 +8,13 @@ from it. The ECO may touch at most 3% of the lane's instances and keeps the
 outline, the pins and the memories where they are. The change to the
 sources that goes with it is described in *ECO stage*.
 
+By default the ECO is metal-only: the base layers of the routed lane count
+as committed, so no cell is added, removed, moved, resized or swapped, fill
+and decap included. The edit may only reconnect pins of placed cells and
+take the spare gates that placement left in clusters over the logic, with
+their tie cells. ``ECO_METAL_ONLY=0`` gives the full mode, in which an edit
+may also add cells, which are then legalised into the rows.
+
 How the ECO is built
 --------------------
 
@@ -16,22 +23,36 @@ final database and constraints, with the netlist edits in ``eco/edits``.
 With no edit listed, the target stops before any layout work (*ECO stage*,
 "With no change listed"). The script does the following:
 
-1. It records the place, status and pin connections of every cell.
-2. It starts an incremental global route and sources the edits in name
+1. It records the master, place, orientation, status and pin connections of
+   every cell.
+2. In the metal-only mode it replaces every command that would add, remove,
+   move or resize a cell (``make_instance``, ``delete_instance``,
+   ``replace_cell``, ``insert_buffer``, ``remove_buffers``,
+   ``repair_design``, ``repair_timing``, ``repair_antennas``,
+   ``detailed_placement``, ``filler_placement``, ``remove_fillers``,
+   ``odb::dbInst_create``, ``odb::dbInst_destroy`` and the script's own
+   ``place_cell``, ``add_gate`` and ``gate_data``) by one that stops the
+   run with ``FLW-0980``.
+3. It starts an incremental global route and sources the edits in name
    order.
-3. It stops if the edit removed a cell or left an input open, and places
-   each new cell that the edit left unplaced at the middle of the pins on
-   its nets.
-4. It takes out the fill and decap cells over each new cell, 2 um to either
-   side and one row above and below.
-5. It locks every start cell, fill included, legalises the new cells, and
-   gives the start cells their status back. A start cell that moved stops
-   the run.
+4. It stops if the edit removed a cell or left an input open. In the
+   metal-only mode it also stops (``FLW-0981``, ``FLW-0982``) if any cell is
+   new or changed its master, place, orientation or status, which catches
+   a change made by odb calls that the guards do not see.
+5. In the full mode it places each new cell at the middle of the pins on
+   its nets, takes out the fill and decap cells over it, 2 um to either side
+   and one row above and below, locks every start cell, legalises the new
+   cells, and gives the start cells their status back. A start cell that
+   moved stops the run.
 6. It destroys the wires of every net whose pins changed, ends the
-   incremental global route, and routes in detail. Antennas are repaired
-   and routed again only where the check finds a violation.
-7. It fills the rows again with cells named ``ECO_FILLER_*`` and writes
-   the database as the step before the flow's final report.
+   incremental global route, and routes in detail. In the full mode
+   antennas are repaired and routed again where the check finds a
+   violation. In the metal-only mode a violation stops the run
+   (``FLW-0983``), since diodes would be new cells.
+7. In the full mode it fills the rows again with cells named
+   ``ECO_FILLER_*``. In the metal-only mode it checks every cell against
+   the start once more. It then writes the database as the step before the
+   flow's final report.
 
 The stage then runs the flow's own final report and GDS merge on that
 database, as the variant ``eco`` of the lane, which gives the netlist, DEF,
@@ -46,8 +67,9 @@ rounding in the last digit of a few values. The ECO lane's views are in
 Writing the edit
 ----------------
 
-The edit is a Tcl file in ``eco/edits`` of the router's netlist commands:
-``make_net``, ``make_instance``, ``connect_pin`` and ``disconnect_pin``. A
+The edit is a Tcl file in ``eco/edits`` of the database's connection calls
+(``odb::dbNet_create``, and ``connect`` and ``disconnect`` on a pin) and, in
+the full mode only, the router's ``make_instance``. A
 trial edit can also be named on the command line, such as ``make
 do-lane-eco ECO_VARIANT=trial ECO_EDIT=FILE``, and is then built beside the
 ECO under its own variant. The edit runs inside the ECO script, which gives
@@ -95,6 +117,21 @@ it these procedures:
        (``@data`` in ``PINS``).
    * - ``nearest_tie INST``
      - Returns the tie-low net of the spare cluster nearest to a cell.
+   * - ``spare_gate MASTER X Y INPUTS``
+     - Takes the nearest spare of a gate type (or a spare taken before, by
+       its name), connects its inputs in pin order and returns the new net
+       on its output.
+   * - ``reserve_pin_gates INST PIN OPERATION``
+     - Takes the two spares that ``add_product`` puts on a pin's path, so
+       that an edit can reserve them for every pin before it takes the rest.
+   * - ``add_product INST PIN OPERATION LITERALS``
+     - ORs a product of literals into the net on an input pin (``or``), or
+       masks it out (``andnot``), from spare NAND2, NOR2, INV and AOI22
+       gates. Each literal is a net and whether the net is the literal (1)
+       or its complement (0).
+   * - ``spare_buffer NET LOADS``
+     - Moves the listed load pins of a net to a spare buffer's output, which
+       is the metal-only way to mend a slow net.
 
 Layout repair rebuffers and swaps pins on the nets that synthesis named,
 so reach every point of the edit from a register and prove it with
@@ -108,22 +145,25 @@ outputs and memory inputs whose logic the change alters. The patched RTL's
 netlist in ``build/eco/pme_lane/synth.v`` shows the new logic in front of
 each of them, with registers under their RTL names.
 
-Use the spare cells first. Placement leaves clusters on a 12 um grid over
-the logic, each with a tie cell and two ``NAND2x1``, two ``NOR2x1``, two
-``INVx1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and
-two ``SDFHx1`` (58 clusters in release 1.0's lane). Add new cells only
-where no spare of the right kind is near. Never delete a cell: take it out
-of use by moving its loads, since a removed cell fails the frozen placement
-check.
+Placement leaves clusters on a 12 um grid over the logic, each with a tie
+cell and two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``AOI22x1``, an
+``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and two ``SDFHx1`` (58 clusters,
+754 spares, in release 1.1's lane). A metal-only edit uses these alone, and
+spares of several clusters may be combined. In the full mode, add new cells
+only where no spare of the right kind is near. Never delete a cell: take it
+out of use by moving its loads, since a removed cell fails the frozen check.
 
 A spare flop that takes part in the function must join a scan chain with
 ``join_scan_chain``. Its clock pin is on the clock tree already. A flop
 whose scan input stays tied is counted as a spare by the scan check, so it
 would be left out of every chain without a fault.
 
-The ECO repairs no timing. Check ``build/pme_lane_eco/route_timing.txt``
-after the stage, and add repair commands to the edit only where a path
-fails, because every cell that a repair touches counts against the 3%.
+The ECO repairs no timing on its own, because every cell that a repair
+touches counts against the 3%, and in the metal-only mode repair commands
+would add or resize cells. Check ``build/pme_lane_eco/route_timing.txt``
+after the stage. Where a path fails, mend it in the edit with spares and
+rerouting alone: move loads to a spare buffer with ``spare_buffer``, or take
+a gate on the path from a nearer cluster, as ``reserve_pin_gates`` does.
 
 Checks and sign-off
 -------------------
@@ -133,6 +173,13 @@ Checks and sign-off
 
    * - Target
      - What it checks
+   * - ``make eco-edit-check``
+     - The committed edit against the one that ``eco/find_edit.py`` writes
+       from the lane's routed netlist and the patched RTL's synthesis.
+   * - ``make eco-metal-test``
+     - The metal-only mode on two edits that must fail: one that adds a
+       buffer (``FLW-0980``) and one that moves a spare by odb
+       (``FLW-0982``).
    * - ``make lane-eco-count``
      - The share of the lane's logic instances that the ECO added, removed,
        resized or reconnected, at most 3% (``tests/eco``).
@@ -158,15 +205,12 @@ Checks and sign-off
 
 ``signoff/pme_lane_eco.toml`` takes the lane's locked limits and port
 budget. Its synthesized netlist is the patched RTL's, since the function
-changes. Its frozen table holds the routed lane's ports, clock tree,
-placement, pins and outline. Fill and decap cells are not held, so the
-fill that the ECO takes out needs no exception. A spare flop that the edit
-renames, as release 1.0's edit did, needs an exception under its old and
-new names, with its reason. Its goal bounds the share
-of cells that the sign-off command counts as added, removed or resized
-at 3%. Cells whose pins moved to other nets are not among those figures,
-so ``make lane-eco-count`` counts them as well and fails above the same
-share.
+changes. Its frozen table starts from release 1.1's routed lane and holds
+the base layers, ports, clock tree, pins, pin order and outline, and lists
+no exception. Its goal bounds the share of cells that the sign-off command
+counts as added, removed or resized at 3%, which a metal-only edit leaves at
+0. Cells whose pins moved to other nets are not among those figures, so
+``make lane-eco-count`` counts them as well and fails above the same share.
 
 ``signoff/flathead_pme_eco.toml`` signs off the top with the ECO lane's
 views in all four places. The top's own layout is the one that ``make
@@ -185,3 +229,19 @@ alone. It added 100 cells, took 12 spares and reconnected 211 instances,
 it both said SIGNOFF PASS (*Scan lane ECO in the routed database*, *Sign-off
 before and after the ECO*). Release 1.1 has the change in the RTL, and the
 edit is no longer in ``eco/``.
+
+Release 1.2
+-----------
+
+Release 1.2's edit, ``eco/edits/twelve_digit.tcl``, lets each of the 11
+match slots set its point at a count of 12. ``eco/find_edit.py`` finds where:
+it simulates the routed netlist and the patched RTL's synthesis between
+registers, 64 patterns a word with half of them at a count of 11, and
+tries the term "count is 11" ORed into, or masked out of, each input pin in
+the cone of the slot's points. It writes the first pin at which the whole
+netlist then matches the patched synthesis, with the nets that carry the
+count's bits (the count registers' ``QN``, or for slots 0 and 1 the nets
+after the restore's select). The edit reserves the two gates on each pin's
+path first and then builds each slot's product of five count literals from
+the next spares, so each slot takes six spare gates (five for slot 1), 65
+in all. Its figures are in *Release 1.2*.

@@ -471,6 +471,39 @@ proc add_product {name pin operation literals} {
   utl::info FLW 978 "Moved $name/$pin from [$net getName] to [$result getName] ($operation)."
 }
 
+# Repair a net from a spare buffer: the listed load pins (INST/PIN) move to
+# the buffer's output, which stands near their middle
+proc spare_buffer {name loads} {
+  global block dbu
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 979 "No net $name."
+  }
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach load $loads {
+    set inst [$block findInst [file dirname $load]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $load]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      utl::error FLW 985 "$load is not a load of $name."
+    }
+    lappend pins $iterm
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set output [spare_gate BUFx2 $x $y [list $net]]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  utl::info FLW 986 "Moved [llength $pins] loads of $name to [$output getName]."
+  return $output
+}
+
 # Refuse every command that would change a cell in a metal-only ECO
 if {$metal_only} {
   namespace eval eco_refused {}
