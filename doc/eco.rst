@@ -43,9 +43,10 @@ Sources
 ``tests/cases`` and the model tests to ``build/eco/src``. It applies every
 patch without fuzz and stops if a hunk does not apply. It then deletes the
 copied vectors, regenerates all of them from the patched model, and writes
-``build/eco/designs/`` from the copied design files. Every bench run of the
-ECO reads the regenerated vectors through ``+cases``, which the design files
-add to each run. A patch is written against the project root with ``a/``
+``build/eco/designs/`` from the copied design files. The copied bench's
+default vector folder is set to the regenerated vectors, so every run of the
+ECO keeps its plusargs and its name: the power check finds the workload run
+by the name ``test=workload``. A patch is written against the project root with ``a/``
 and ``b/`` prefixes, as ``git diff`` writes it. The testbench in ``tb/`` is
 kept as the bench of the release's function, so a change that needs a new
 bench case patches only the copy.

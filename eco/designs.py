@@ -20,12 +20,28 @@ def rewrite(design, prefix):
     bench["files"] = [moved(path, prefix) for path in bench["files"]]
     bench["data"] = [moved(path, prefix) for path in bench["data"]]
 
-    # Point every run at the regenerated vectors, since the bench reads them from the project root
     cases = [path for path in bench["data"] if path.endswith("tests/cases")]
     if len(cases) != 1:
         raise SystemExit(f"{design['top']}: expected one vector folder in bench data, found {cases}")
-    bench["plusargs"] = [f"{arguments} +cases={cases[0]}" for arguments in bench["plusargs"]]
-    return design
+    return design, cases[0]
+
+
+# Point the copied bench at the regenerated vectors by default, since it runs
+# from the project root. A +cases plusarg would do the same but rename every
+# run, and the power check finds its workload run by name.
+CASES_DEFAULT = 'string cases_dir   = "tests/cases";'
+
+
+def point_bench(source, cases):
+    path = os.path.join(source, "tb", "flathead_pme_tb.sv")
+    text = open(path).read()
+    if text.count(CASES_DEFAULT) != 1:
+        if text.count(f'string cases_dir   = "{cases}";') == 1:
+            return
+        raise SystemExit(f"eco designs: {path} does not declare the vector folder as expected")
+    with open(path, "w") as target:
+        target.write(text.replace(CASES_DEFAULT, f'string cases_dir   = "{cases}";'))
+    print(f"eco designs: the copied bench reads its vectors from {cases}")
 
 
 def main():
@@ -39,7 +55,8 @@ def main():
     os.makedirs(arguments.target, exist_ok=True)
     for level in LEVELS:
         with open(os.path.join(arguments.source, "designs", f"{level}.json")) as source:
-            design = rewrite(json.load(source), prefix)
+            design, cases = rewrite(json.load(source), prefix)
+        point_bench(arguments.source, cases)
 
         # Refuse a description that names a file the copy does not hold
         named = design["files"] + design["bench"]["files"] + design["bench"]["data"] + [design["model"]]
