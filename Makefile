@@ -475,6 +475,15 @@ latency-check:
 	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency --cells $(GATE_MODEL) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
 
+# Throughput on a card at every digit group, a stated limit of the block
+CARD_DENSE_LIMIT ?= 2.0
+.PHONY: card-dense-check
+card-dense-check:
+	rm -rf $(CHECKS_DIR)/card_dense
+	python3 tests/dense/card_dense_check.py $(CHECKS_DIR)/card_dense --cells $(GATE_MODEL) \
+	  --limit $(CARD_DENSE_LIMIT) \
+	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense/files.f) $(SIMULATE_THREADS)"
+
 # Idle power estimate: the idle testbench gives every gate's enable share and
 # every bit's toggle rate with tables loaded and no packets, and each routed
 # level is then analysed at the typical corner with them. IDLE_BUILD names
