@@ -347,6 +347,10 @@ run, and a cover that does not exist yet is marked open with the reason.
        holds for payloads of at most 0.125 spans a byte, and a card-dense
        payload is a measured limit, as random flow order is. The hardware is
        unchanged, since a span merge in the lane changes base layers.
-     - A card-dense phase of ``+test=adjacent`` that reports payload bytes
-       and spans a cycle.
-     - Open: the phase is not written yet
+     - ``make card-dense-check``: the bench's ``workload`` run on six rounds
+       of such packets at full rate, from vectors of the model, with the
+       payload bytes and spans a cycle over packets 16 to 63. It fails on a
+       mismatched beat and below 2.0 bytes a cycle.
+     - Passes: ``make card-dense-check`` at commit ``c00c94b``, 2.294 payload
+       bytes and 0.459 spans a cycle on release 1.1's RTL. Not run on the
+       ECO's patched RTL

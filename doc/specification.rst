@@ -315,11 +315,15 @@ bytes per cycle, and the throughput target holds for payloads of at most
 Card runs can be denser. In digit groups such as ``4002 4002 ...``, whose
 every group adds 10 to the Luhn sum, a card opens at each group and each one
 sends a span when it closes: 299 spans in a 1,500-byte packet by the model,
-0.2 spans a byte. The lanes then wait on their span queues, and the port
-table gives about 2.3 payload bytes per cycle on such a payload. No byte is
-wrong. This is a limit of the block, like random flow order in
-"Throughput", and lifting it needs the lane to merge a packet's overlapping
-card spans, which changes the lane's base layers.
+0.2 spans a byte. The lanes then wait on their span queues, and by the port
+table below, 0.45 spans a cycle at 0.2 spans a byte allow about 2.3 payload
+bytes per cycle. Measured with ``make card-dense-check`` at commit
+``c00c94b``, on 1,500-byte packets of this payload over sixteen flows at full
+rate, the block gives 2.294 payload bytes and 0.459 spans per cycle over
+packets 16 to 63, with every egress byte as the model gives it. The check
+fails below 2.0 bytes per cycle. This is a limit of the block, like random
+flow order in "Throughput", and lifting it needs the lane to merge a
+packet's overlapping card spans, which changes the lane's base layers.
 
 .. list-table::
    :header-rows: 1
