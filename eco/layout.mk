@@ -172,6 +172,30 @@ lane-eco-scan-check: lane-eco
 lane-eco-signoff: lane-eco-views lane-eco-synth
 	signoff run signoff/pme_lane_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff-pme_lane_eco
 
+# Setup and hold of the ECO lane in both modes at SS and FF, from its
+# sign-off run's netlist and parasitics, overall and through the nets that
+# the edit added. Reports: build/pme_lane_eco/paths/MODE_CORNER.txt
+ECO_PATHS_DIR = $(ECO_LANE_DIR)/paths
+
+define eco_path_run
+	@THROUGH_MODE=$(1) THROUGH_CORNER=$(2) THROUGH_REPORT=$(ECO_PATHS_DIR)/$(1)_$(2).txt \
+	  THROUGH_LIBS="$(call flat_libs,$(2))" THROUGH_TOP=pme_lane THROUGH_NETS='eco_net_*' \
+	  THROUGH_NETLIST=$(ECO_FLAT_RUN)/layout/final.v THROUGH_SPEF=$(ECO_FLAT_RUN)/parasitics/$(2).spef \
+	  THROUGH_SDC="$(addprefix $(PROJECT_DIR)/,$(pme_lane_SDC))" \
+	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/through_timing.tcl \
+	  > $(ECO_PATHS_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_PATHS_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^through timing: ' $(ECO_PATHS_DIR)/$(1)_$(2).log
+endef
+
+.PHONY: lane-eco-paths
+lane-eco-paths:
+	test -s $(ECO_FLAT_RUN)/layout/final.v
+	mkdir -p $(ECO_PATHS_DIR)
+	$(call eco_path_run,func,SS)
+	$(call eco_path_run,func,FF)
+	$(call eco_path_run,shift,SS)
+	$(call eco_path_run,shift,FF)
+
 # The top with the ECO lane. Its own routed layout stays as it is, and its
 # DEF is copied for the ECO's sign-off. Only the merged GDS is made again,
 # from the top's final DEF with the ECO lane's GDS and LEF in place of the
@@ -226,13 +250,14 @@ eco_flat_paths  = - $(call eco_flat_top_spef,$(1)) \
 
 define eco_flat_run
 	@echo "flat timing with the ECO lane: $(1) mode, $(2) corner"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(ECO_FLAT_DIR)/$(1)_$(2).txt FLAT_THROUGH='eco_net_*' \
 	  FLAT_SDC=$(PROJECT_DIR)/$(flathead_pme_SDC) FLAT_LIBS="$(call flat_libs,$(2))" \
 	  FLAT_NETLISTS="$(eco_flat_top) $(eco_flat_lane) $(call flat_netlist,pme_mask)" \
 	  FLAT_PARASITICS="$(call eco_flat_paths,$(2))" \
 	  $(LAYOUT_EXE) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	  > $(ECO_FLAT_DIR)/$(1)_$(2).log 2>&1 || { tail -20 $(ECO_FLAT_DIR)/$(1)_$(2).log; exit 1; }
 	@grep '^flat timing: setup' $(ECO_FLAT_DIR)/$(1)_$(2).log
+	@grep 'worst slack through' $(ECO_FLAT_DIR)/$(1)_$(2).txt
 endef
 
 eco-flat-timing: lane-eco top-final
@@ -251,7 +276,7 @@ eco-signoff:
 	@$(ECO_EDIT_CHECK)
 	status=0; \
 	for target in eco-edit-check eco-metal-test lane-eco-count eco-count-test lane-eco-equivalence lane-eco-scan-check \
-	  lane-eco-signoff top-eco-signoff eco-flat-timing; do \
+	  lane-eco-signoff lane-eco-paths top-eco-signoff eco-flat-timing; do \
 	  echo "eco-signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-signoff: $$target FAILED"; status=1; }; \
 	done; \

@@ -177,6 +177,24 @@ if {[info exists ::env(FLAT_HOPS)] && $::env(FLAT_HOPS) ne ""} {
     puts $out [format "  %8.1f ps  %6.1f um  %s -> %s" $slack $distance $start $end]
   }
 }
+
+# Worst paths through nets of a given name, such as those that an ECO added
+if {[info exists ::env(FLAT_THROUGH)] && $::env(FLAT_THROUGH) ne ""} {
+  set through [get_nets -hierarchical $::env(FLAT_THROUGH)]
+  if {[llength $through] == 0} {
+    error "flat timing: no net matches $::env(FLAT_THROUGH)"
+  }
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay -through $through -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "flat timing: no $kind path through $::env(FLAT_THROUGH)"
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%s worst slack through %d nets %s: %.1f ps, %s -> %s" $kind [llength $through] \
+      $::env(FLAT_THROUGH) [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $out
 
 # The worst paths in full
@@ -184,6 +202,10 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
   -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew capacitance fanout} -digits 1 >> $report
+if {[info exists through]} {
+  report_checks -path_delay max -through $through -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -through $through -fields {slew capacitance fanout} -digits 1 >> $report
+}
 
 set summary [open $report]
 for {set line 0} {$line < 3 && [gets $summary text] >= 0} {incr line} {
