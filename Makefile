@@ -423,7 +423,7 @@ early:
 # Everything CI runs, each part run even when an earlier one fails
 ci:
 	status=0; \
-	for target in model-test function mutants xprop-check latency-check ci-flow lane-scan-check mask-synth top-synth early \
+	for target in model-test function mutants xprop-check latency-check card-dense-check ci-flow lane-scan-check mask-synth top-synth early \
 	  eco-model-test eco-function eco-case-check eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
@@ -543,7 +543,7 @@ floorplan-check:
 # Every own check, each run even when an earlier one fails
 own-checks:
 	status=0; \
-	for target in scan-check xprop-check latency-check floorplan-check; do \
+	for target in scan-check xprop-check latency-check card-dense-check floorplan-check; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
