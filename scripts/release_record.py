@@ -8,6 +8,11 @@ import re
 import sys
 
 LEVELS = (("pme_lane", "signoff-pme_lane"), ("pme_mask", "signoff-pme_mask"), ("flathead_pme", "signoff-top"))
+
+# Sign-off runs and layout folders of the ECO, which replace the lane's and
+# the top's in a release made by a metal edit of the lane
+ECO_RUNS = {"pme_lane": "signoff-pme_lane_eco", "flathead_pme": "signoff-top-eco"}
+ECO_LAYOUTS = {"pme_lane": "pme_lane_eco", "flathead_pme": "flathead_pme_eco"}
 REGISTER = re.compile(r"^(SDFH|DFFH|DFFL)")
 PASSING = re.compile(r"^(BUF|HB|INV|CKINV)")
 
@@ -100,8 +105,8 @@ def clock_network(masters, nets):
     return len(tree), len(gates), len(behind), registers - spares
 
 
-def flat_line(build, mode, corner):
-    path = os.path.join(build, "flathead_pme", "flat", f"{mode}_{corner}.txt")
+def flat_line(build, mode, corner, top="flathead_pme"):
+    path = os.path.join(build, top, "flat", f"{mode}_{corner}.txt")
     if not os.path.isfile(path):
         raise Missing(f"no {path}")
     with open(path) as handle:
@@ -132,13 +137,27 @@ def main():
     parser.add_argument("--after", required=True, help="build folder of the later release")
     parser.add_argument("--before-power", help="build folder whose runs measured the earlier release's power, if not --before")
     parser.add_argument("--names", nargs=2, default=("1.0", "1.1"), help="the two releases' names")
+    parser.add_argument("--after-eco", action="store_true",
+                        help="the later release is the ECO in the --after build: its lane and top runs and layouts")
     arguments = parser.parse_args()
     builds = (arguments.before, arguments.after)
     first, second = arguments.names
+    eco_build = arguments.after if arguments.after_eco else None
+    # Both releases can stand in one build folder: spell the ECO's apart
+    if eco_build and arguments.before == arguments.after:
+        builds = (arguments.before, os.path.join(arguments.after, "."))
+        eco_build = builds[1]
+
+    def run_folder(build, level, folder):
+        return ECO_RUNS.get(level, folder) if build == eco_build else folder
+
+    def layout_folder(build, level):
+        return ECO_LAYOUTS.get(level, level) if build == eco_build else level
 
     try:
-        reports = {(build, level): read_report(build, folder) for build in builds for level, folder in LEVELS}
-        networks = {(build, level): clock_network(*read_def(os.path.join(build, level, "final.def")))
+        reports = {(build, level): read_report(build, run_folder(build, level, folder))
+                   for build in builds for level, folder in LEVELS}
+        networks = {(build, level): clock_network(*read_def(os.path.join(build, layout_folder(build, level), "final.def")))
                     for build in builds for level, _ in LEVELS}
 
         rows = []
@@ -153,7 +172,8 @@ def main():
                "Setup shift SS", "Setup shift FF", "Hold shift SS", "Hold shift FF", "IR drop (%)"], rows)
 
         power_builds = (arguments.before_power or arguments.before, arguments.after)
-        power_reports = {(build, level): read_report(build, folder) for build in power_builds for level, folder in LEVELS}
+        power_reports = {(build, level): read_report(build, run_folder(build, level, folder))
+                         for build in power_builds for level, folder in LEVELS}
         rows = []
         for level, _ in LEVELS:
             for build, name in zip(power_builds, (first, second)):
@@ -179,8 +199,9 @@ def main():
         rows = []
         for mode in ("func", "shift"):
             for build, name in zip(builds, (first, second)):
-                setup_ss, hold_ss = flat_line(build, mode, "SS")
-                setup_ff, hold_ff = flat_line(build, mode, "FF")
+                top = layout_folder(build, "flathead_pme")
+                setup_ss, hold_ss = flat_line(build, mode, "SS", top)
+                setup_ff, hold_ff = flat_line(build, mode, "FF", top)
                 rows.append([f"``{mode}`` {name}", setup_ss, hold_ss, hold_ff])
         table("Flat timing (ps)", ["Mode and release", "Setup SS", "Hold SS", "Hold FF"], rows)
     except Missing as error:
