@@ -282,8 +282,10 @@ eco-signoff:
 	done; \
 	exit $$status
 
-# Picture of the ECO lane's routed layout
+# Pictures of the ECO lane's routed layout, and of the edit's nets alone
 .PHONY: lane-eco-route-picture
 lane-eco-route-picture:
 	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_route.png \
 	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
+	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_edit.png \
+	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 IMAGE_HIGHLIGHT="eco_net_*" $(PICTURE)

@@ -23,6 +23,13 @@ if {[info exists ::env(IMAGE_NO_POWER)]} {
   gui::set_display_controls "Nets/Ground" visible false
 }
 
+# Show only the nets that IMAGE_HIGHLIGHT names, such as an edit's, highlighted
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  select -type Net -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+}
+
 # Size the picture to IMAGE_PIXELS across the die's longer side. The area
 # must be given, since a window that was never drawn has no size.
 set box [[ord::get_db_block] getDieArea]
