@@ -152,6 +152,8 @@ module flathead_pme_tb;
   task automatic finish_run();
     int total;
     total = errors + ring.errors + sink.errors;
+    note($sformatf("egress gaps: %0d beats inside regions with out_ready high, largest gap %0d cycles, limit %0d",
+                   sink.gap_beats, sink.gap_max, sink.GAP_LIMIT));
     $display("SUMMARY %s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy, %0d with a gap), %0d mismatched beats, %0d errors",
              test_name, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames, ring.gap_frames,
              sink.mismatched_beats, total);

@@ -188,6 +188,39 @@ module pme_egress_sink
     return 1'b1;
   endfunction
 
+  // Egress gaps inside a region. Ingress never writes one of banks 1 to 7 of
+  // the buffer in two cycles in a row, and the feed and egress reads take a
+  // bank in turn, so a beat that is not the first of its region waits at most
+  // one cycle for the feed with a write in the cycle before and after it.
+  // Credits never run short while out_ready stays high.
+  localparam int GAP_LIMIT  = 3;
+  localparam int READY_LEAD = 16;
+
+  longint cycle           = 0;
+  longint last_beat_cycle = 0;
+  longint last_not_ready  = 0;
+  int     gap_beats       = 0;
+  int     gap_max         = 0;
+  int     gap_errors      = 0;
+
+  task automatic check_gap();
+    longint gap;
+    if (position == 0 || position >= expected_count || expected[position - 1][BEAT_EOP])
+      return;
+    if (expected_beat[position] % 8 == 0 || last_not_ready >= last_beat_cycle - READY_LEAD)
+      return;
+    gap = cycle - last_beat_cycle - 1;
+    gap_beats++;
+    if (gap > gap_max)
+      gap_max = int'(gap);
+    if (gap > GAP_LIMIT) begin
+      gap_errors++;
+      if (gap_errors <= REPORT_LIMIT)
+        fail($sformatf("beat %0d of packet %0d left %0d idle cycles after the beat before it, with out_ready high, above %0d",
+                       expected_beat[position], expected_packet[position], gap, GAP_LIMIT));
+    end
+  endtask
+
   // Beat held under back-pressure
   bit           held = 0;
   logic [145:0] held_beat;
@@ -201,12 +234,18 @@ module pme_egress_sink
           fail($sformatf("egress beat %0d withdrew or changed before out_ready took it: valid %b, |%s| was |%s|",
                          position, out_valid, beat_text(out_data, 16), beat_text(held_beat[127:0], 16)));
       end
-      if (out_valid && out_ready)
+      if (out_valid && out_ready) begin
+        check_gap();
+        last_beat_cycle = cycle;
         take();
+      end
+      if (!out_ready)
+        last_not_ready = cycle;
       held      = out_valid && !out_ready;
       held_beat = {out_sop, out_eop, out_bytes, out_flow, out_data};
     end
     out_ready <= !stop && (backpressure == 0 || $unsigned($random(random_state)) % 100 >= backpressure);
+    cycle++;
   end
 
 endmodule
