@@ -423,7 +423,7 @@ early:
 # Everything CI runs, each part run even when an earlier one fails
 ci:
 	status=0; \
-	for target in model-test function mutants xprop-check latency-check card-dense-check ci-flow lane-scan-check mask-synth top-synth early \
+	for target in model-test function mutants xprop-check latency-check card-dense-check monitor-check ci-flow lane-scan-check mask-synth top-synth early \
 	  eco-model-test eco-function eco-case-check eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
@@ -484,6 +484,16 @@ card-dense-check:
 	  --limit $(CARD_DENSE_LIMIT) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense/files.f) $(SIMULATE_THREADS)"
 
+# Bound monitors on the lanes' ports and on every clock gate, which the
+# sign-off's bench may not hold
+MONITOR_DIR      = $(CHECKS_DIR)/monitors
+MONITOR_SIMULATE = $(call SIMULATE,flathead_pme_tb,files.f) $(SIMULATE_THREADS)
+.PHONY: monitor-check
+monitor-check:
+	rm -rf $(MONITOR_DIR)/check
+	python3 tests/monitors/monitor_check.py $(MONITOR_DIR)/check --cells $(GATE_MODEL) \
+	  --simulate "$(MONITOR_SIMULATE)"
+
 # Idle power estimate: the idle testbench gives every gate's enable share and
 # every bit's toggle rate with tables loaded and no packets, and each routed
 # level is then analysed at the typical corner with them. IDLE_BUILD names
@@ -543,7 +553,7 @@ floorplan-check:
 # Every own check, each run even when an earlier one fails
 own-checks:
 	status=0; \
-	for target in scan-check xprop-check latency-check card-dense-check floorplan-check; do \
+	for target in scan-check xprop-check latency-check card-dense-check monitor-check floorplan-check; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
