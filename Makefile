@@ -485,13 +485,18 @@ card-dense-check:
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense/files.f) $(SIMULATE_THREADS)"
 
 # Bound monitors on the lanes' ports and on every clock gate, which the
-# sign-off's bench may not hold
+# sign-off's bench may not hold, and the mutants that only they catch
 MONITOR_DIR      = $(CHECKS_DIR)/monitors
 MONITOR_SIMULATE = $(call SIMULATE,flathead_pme_tb,files.f) $(SIMULATE_THREADS)
-.PHONY: monitor-check
+.PHONY: monitor-check monitor-mutant-test
 monitor-check:
 	rm -rf $(MONITOR_DIR)/check
 	python3 tests/monitors/monitor_check.py $(MONITOR_DIR)/check --cells $(GATE_MODEL) \
+	  --simulate "$(MONITOR_SIMULATE)"
+
+monitor-mutant-test:
+	rm -rf $(MONITOR_DIR)/mutants
+	python3 tests/monitors/mutant_test.py $(MONITOR_DIR)/mutants --cells $(GATE_MODEL) \
 	  --simulate "$(MONITOR_SIMULATE)"
 
 # Idle power estimate: the idle testbench gives every gate's enable share and
