@@ -423,7 +423,7 @@ early:
 # Everything CI runs, each part run even when an earlier one fails
 ci:
 	status=0; \
-	for target in model-test function mutants xprop-check latency-check card-dense-check monitor-check ci-flow lane-scan-check mask-synth top-synth early \
+	for target in model-test function mutants xprop-check latency-check card-dense-check monitor-check monitor-mutant-test ci-flow lane-scan-check mask-synth top-synth early \
 	  eco-model-test eco-function eco-case-check eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
