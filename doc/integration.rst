@@ -278,11 +278,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the lane, the mask partition and the
-top into ``build/handoff/LEVEL/``, each from the level's own layout as
-``make signoff`` builds it. In release 1.1 the lane has the leading-digits
-rule in its RTL (*Flathead-PME interface*, "Masking rules"), so no ECO view
-is handed over. Release 1.2 hands over the ECO lane's views, as "Release
-1.2" below gives.
+top of each release into ``build/handoff/RELEASE/LEVEL/``, each from the
+level's own layout as ``make signoff`` builds it: release 1.1's in
+``build/handoff/1.1`` and release 1.2's in ``build/handoff/1.2``, where the
+lane is the ECO lane and the top the top signed off with it (see "Release
+1.2" below). The mask partition's views are the same in both.
 The target takes each level's files only from a sign-off run that passed on
 that very layout: it compares the DEF and GDS with the checksums that the
 run's report lists, and stops when they differ or the run did not pass. In

@@ -49,3 +49,12 @@ eco-case-check: eco-sources
 	  --bench $(ECO_DIR)/designs/flathead_pme.json --models $(ECO_SRC)/tb/models --cells $(GATE_MODEL) \
 	  --fail designs/flathead_pme.json --pass $(ECO_DIR)/designs/flathead_pme.json $(addprefix --case ,$(ECO_CASES)) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,files.f) $(SIMULATE_THREADS)"
+
+# Throughput on a card at every digit group, on the patched RTL, model and
+# bench, as card-dense-check measures release 1.1's
+.PHONY: eco-card-dense-check
+eco-card-dense-check: eco-sources
+	rm -rf $(CHECKS_DIR)/card_dense_eco
+	python3 tests/dense/card_dense_check.py $(CHECKS_DIR)/card_dense_eco --root $(ECO_SRC) \
+	  --cells $(GATE_MODEL) --limit $(CARD_DENSE_LIMIT) \
+	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense_eco/files.f) $(SIMULATE_THREADS)"

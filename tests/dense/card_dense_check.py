@@ -8,7 +8,13 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 PROJECT = os.path.dirname(os.path.dirname(HERE))
-sys.path.insert(0, os.path.join(PROJECT, "model"))
+
+# Take the model, RTL and bench from another copy of the sources, such as
+# the ECO's patched one, when --root names it
+ROOT = PROJECT
+if "--root" in sys.argv[1:-1]:
+    ROOT = os.path.abspath(sys.argv[sys.argv.index("--root") + 1])
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 import tablec  # noqa: E402
@@ -54,14 +60,14 @@ def write_vectors(folder, rounds):
 def bench_sources(cells):
     sources = [os.path.join("rtl", "lane", "pme_lane_pkg.sv")]
     for folder in ("common", "lane", "mask", "top"):
-        names = sorted(os.listdir(os.path.join(PROJECT, "rtl", folder)))
+        names = sorted(os.listdir(os.path.join(ROOT, "rtl", folder)))
         sources += [os.path.join("rtl", folder, name) for name in names
                     if name.endswith(".sv") and os.path.join("rtl", folder, name) not in sources]
-    files = sorted(os.path.join(PROJECT, "tb", "models", name)
-                   for name in os.listdir(os.path.join(PROJECT, "tb", "models")) if name.endswith(".v"))
+    files = sorted(os.path.join(ROOT, "tb", "models", name)
+                   for name in os.listdir(os.path.join(ROOT, "tb", "models")) if name.endswith(".v"))
     files += cells
-    files += [os.path.join(PROJECT, source) for source in sources]
-    files += [os.path.join(PROJECT, "tb", name) for name in BENCH_FILES]
+    files += [os.path.join(ROOT, source) for source in sources]
+    files += [os.path.join(ROOT, "tb", name) for name in BENCH_FILES]
     return files
 
 
@@ -78,6 +84,7 @@ def main():
     parser.add_argument("work", help="folder of the vectors, the file list and the log")
     parser.add_argument("--simulate", required=True, help="simulator command that runs flathead_pme_tb from work/files.f")
     parser.add_argument("--cells", nargs="*", default=[], help="models of the kit's cells that the RTL instantiates")
+    parser.add_argument("--root", default=PROJECT, help="copy of the sources whose model, RTL and bench are run")
     parser.add_argument("--limit", type=float, default=2.0, help="lowest payload bytes per cycle that passes")
     parser.add_argument("--period", type=float, default=1.0, help="clk period in ns")
     parser.add_argument("--rounds", type=int, default=6, help="rounds of sixteen packets")
