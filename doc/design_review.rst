@@ -352,5 +352,5 @@ run, and a cover that does not exist yet is marked open with the reason.
        payload bytes and spans a cycle over packets 16 to 63. It fails on a
        mismatched beat and below 2.0 bytes a cycle.
      - Passes: ``make card-dense-check`` at commit ``c00c94b``, 2.294 payload
-       bytes and 0.459 spans a cycle on release 1.1's RTL. Not run on the
-       ECO's patched RTL
+       bytes and 0.459 spans a cycle on release 1.1's RTL, and ``make
+       eco-card-dense-check`` on the ECO's patched RTL, the same figures
