@@ -594,8 +594,8 @@ include $(PROJECT_DIR)/eco/layout.mk
 
 # Hand-off views of the lane, the mask partition and the top, from the
 # layouts that their sign-off runs passed: GDS, LEF, Liberty and SPEF at SS
-# and FF, netlist, constraints by mode and the partitions' port budgets.
-# Release 1.1's views go to build/handoff/1.1, and release 1.2's, with the
+# and FF, netlist, constraints by mode, the partitions' port budgets and the
+# sign-off run's report. Release 1.1's views go to build/handoff/1.1, and release 1.2's, with the
 # ECO lane in the lane's place and the top signed off with it, to
 # build/handoff/1.2.
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
@@ -616,7 +616,8 @@ handoff_level = $(HANDOFF) --out $(HANDOFF_DIR)/$(1) --level $(2) --report $(3)/
   --file $(2)_SS.lib $(5)_slow.lib --file $(2)_FF.lib $(5)_fast.lib \
   --file $(2).v $(3)/layout/final.v \
   --file $(2)_SS.spef $(3)/parasitics/SS.spef --file $(2)_FF.spef $(3)/parasitics/FF.spef \
-  --file $(2)_func.sdc $(HANDOFF_WORK)/$(2)_func.sdc --file $(2)_shift.sdc $(HANDOFF_WORK)/$(2)_shift.sdc $(6)
+  --file $(2)_func.sdc $(HANDOFF_WORK)/$(2)_func.sdc --file $(2)_shift.sdc $(HANDOFF_WORK)/$(2)_shift.sdc \
+  --file $(2)_signoff.json $(3)/report.json $(6)
 handoff_budget = --file $(1)_budget.sdc constraints/$(1)_budget.sdc --file $(1).budget.toml signoff/$(1).budget.toml
 
 .PHONY: handoff do-handoff

@@ -311,6 +311,10 @@ committed.
    * - ``LEVEL_budget.sdc``, ``LEVEL.budget.toml``
      - A partition's port budgets, as constraints and as the sign-off
        command reads them.
+   * - ``LEVEL_signoff.json``
+     - The report of the sign-off run that passed on this layout: its
+       verdict, figures and every check's items. Release 1.1's folder holds
+       the results before the edit, release 1.2's those after it.
    * - ``MANIFEST``
      - The sign-off run that the files come from, and each file's checksum.
 
