@@ -16,7 +16,11 @@ the top with the ECO lane have runs of their own (:doc:`pme_lane_eco`,
 passing with ``--release`` (:doc:`release_signoff`). Release 1.1, with clock gating and the leading-digits rule in the RTL,
 stands on one ``make signoff`` of commit ``1e5449a`` from a clean checkout,
 every level passing with ``--release`` (:doc:`release_1_1`), against
-release 1.0's power at line rate (:doc:`power_baseline`).
+release 1.0's power at line rate (:doc:`power_baseline`). Release 1.2,
+which masks 12-digit cards with a metal-only edit of release 1.1's routed
+lane, stands on one ``make signoff`` of commit ``6029cc4`` from a clean
+checkout, every level passing with ``--release`` before the edit and the
+ECO lane and the top with it after it (:doc:`release_1_2`).
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
