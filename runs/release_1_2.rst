@@ -65,7 +65,12 @@ four places. Every record check compared the run's figures with
 ``make handoff`` wrote release 1.1's views into ``build/handoff/1.1`` and
 release 1.2's into ``build/handoff/1.2`` (the ECO lane, the mask partition
 and the top signed off with the ECO lane), 11, 11 and 9 files each, every
-one from the passing run of the same layout.
+one from the passing run of the same layout. It ran again at commit
+``9390eda``, which adds each run's sign-off report beside the views, in 26 s
+on the same build without rebuilding anything (12, 12 and 10 files). The
+two releases' LEF views are equal. Their timing views hold the same arcs,
+whose values at the ports differ by 1.6 ps at most, and the lane's minimum
+period at SS rose from 914.4 to 972.0 ps.
 
 The edit
 --------
