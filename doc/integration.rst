@@ -467,9 +467,9 @@ masking rule is that of release 1.1. For the integrator:
 - Nothing changes at the pins. The ports, the pin positions, the outlines,
   the port budgets, the scan ports and the LEF views are those of release
   1.1, and the timing views hold the same arcs. Their values come from the
-  ECO lane's own extraction: at the ports they lie within 1.6 ps of release
-  1.1's, and the lane's minimum period at SS is 972.0 ps, where it was
-  914.4 ps, since the edit lengthens a path inside the lane.
+  ECO lane's own extraction: in the SS view the ports' values lie within
+  1.6 ps of release 1.1's, and the lane's minimum period is 972.0 ps,
+  where it was 914.4 ps, since the edit lengthens a path inside the lane.
 - The lane's hand-off views are those of the ECO lane, which is release
   1.1's routed lane with a metal-only edit, and the top's are those of the
   top with the ECO lane in all four places.

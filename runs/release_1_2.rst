@@ -68,9 +68,11 @@ and the top signed off with the ECO lane), 11, 11 and 9 files each, every
 one from the passing run of the same layout. It ran again at commit
 ``9390eda``, which adds each run's sign-off report beside the views, in 26 s
 on the same build without rebuilding anything (12, 12 and 10 files). The
-two releases' LEF views are equal. Their timing views hold the same arcs,
-whose values at the ports differ by 1.6 ps at most, and the lane's minimum
-period at SS rose from 914.4 to 972.0 ps.
+two releases' LEF views are equal. Their timing views hold the same arcs
+(pins, related pins and timing types compared). In the lane's SS view the
+values at the ports differ by 1.6 ps at most, and the minimum period rose
+from 914.4 to 972.0 ps. The FF view numbers its table templates anew, so
+its values were not compared one by one.
 
 The edit
 --------
