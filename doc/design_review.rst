@@ -332,7 +332,9 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The seven twelve-digit cases of the ECO's bench (``make
        eco-case-check``, each alone on release 1.1's RTL and on the patched
        RTL) and the patched model's tests.
-     - Not run yet
+     - Passes: CI at commit ``6029cc4``, all seven cases fail on release
+       1.1's RTL and pass on the patched RTL; ``make eco-model-test``;
+       release 1.2's sign-off runs of the ECO lane and the top with it
    * - T2
      - 1,500-byte packets of ``4002 4002 ...`` over 16 flows open a card at
        every group, and each card sends a span: 299 spans in 1,500 bytes, by
