@@ -62,6 +62,12 @@ four places. Every record check compared the run's figures with
    SIGNOFF PASS pme_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS flathead_pme_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+The ``final.def`` of the lane, the mask partition, the top and the ECO
+lane, and the ECO lane's GDS, are byte for byte those of the build in which
+the ECO configurations' figures were recorded before the release commit
+(``--record`` runs of ``pme_lane_eco`` and ``flathead_pme_eco``, both
+SIGNOFF PASS).
+
 ``make handoff`` wrote release 1.1's views into ``build/handoff/1.1`` and
 release 1.2's into ``build/handoff/1.2`` (the ECO lane, the mask partition
 and the top signed off with the ECO lane), 11, 11 and 9 files each, every
