@@ -263,7 +263,7 @@ def carried_sum_cases(tables, rng):
 
 
 def split(tables, rng):
-    flows = split_cases(rng) + carried_sum_cases(tables, rng)
+    flows = split_cases(rng) + carried_sum_cases(tables, rng) + TWELVE_DIGIT_CASES["twelve_split"]
     numbers = [(index * 37 + 1) % 2048 for index in range(len(flows))]
     packets = []
     for round_index in range(max(len(f) for f in flows)):
@@ -334,10 +334,46 @@ SLOT8_FILL_TEXTS = [
 ]
 
 
+# Cards of 12 digits, each case a list of flows and each flow a list of
+# packets. Every case holds a valid 12-digit card, so that it fails where
+# only 13 to 19 digits make a card: a 12-digit reading that fails Luhn and
+# an 11-digit run that passes it are each paired with one. The longer
+# readings in twelve_inside fail Luhn, so the 12-digit one decides.
+TWELVE_DIGIT_CASES = {
+    "twelve_alone": [["card 411111111117 ok"], ["pay 601100000004;"]],
+    "twelve_grouped": [["Card 4000 9000 9004 exp 12/25."], ["Card 4000-9000-9004-exp"],
+                       ["Card 411111 111117 ok"], ["Card 5200 00000007."]],
+    "twelve_split": [["ref 4000 90", "00 9004 ok"], ["ref 4000 900", "0 9004 ok"],
+                     ["ref 411111", "111117 ok"]],
+    "twelve_luhn": [["bad 400090009005 ok"], ["bad 4000 9000 9005 ok"], ["good 400090009004 ok"]],
+    "twelve_inside": [["run 4000 9000 9004 1234 ok"], ["run 411111111117 1234567 ok"],
+                      ["run 4111 1111 1117 1111 111 ok"]],
+    "twelve_eleven": [["short 40009000908 ok"], ["short 4000 9000 908 ok"], ["good 5200 0000 0007 ok"]],
+    "twelve_ident": [["both 412345678 012 x"], ["both 412345678-012 ok"]],
+}
+
+# Cases of one packet a flow go into the separators run, the carried one into the split run
+TWELVE_DIGIT_SEPARATORS = ("twelve_alone", "twelve_grouped", "twelve_luhn", "twelve_inside",
+                           "twelve_eleven", "twelve_ident")
+
+
+def twelve_digit(tables):
+    """Each 12-digit case on its own, for runs of a single case."""
+    for name, flows in TWELVE_DIGIT_CASES.items():
+        numbers = [(index * 37 + 1) % 2048 for index in range(len(flows))]
+        packets = []
+        for round_index in range(max(len(f) for f in flows)):
+            packets += [(n, f[round_index].encode()) for n, f in zip(numbers, flows)
+                        if round_index < len(f)]
+        case = Case(name, tables)
+        case.phase(stream(packets))
+
+
 def separators(tables, rng):
     texts = SEPARATOR_TEXTS + SIX_OPEN_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
                                f"{rng.choice(['x', ' 12/25', '-', ' 123 x'])}"
                                for _ in range(16)]
+    texts += [flow[0] for name in TWELVE_DIGIT_SEPARATORS for flow in TWELVE_DIGIT_CASES[name]]
     packets = [((index * 73 + 2) % 2048, t.encode()) for index, t in enumerate(texts)]
     case = Case("separators", tables)
     case.phase(stream(packets))
@@ -541,6 +577,7 @@ def main():
         ("ring_reset", lambda rng: ring_reset(shipped, rng)),
         ("short_reset", lambda rng: short_reset(shipped, rng)),
         ("buffer_empty", lambda rng: buffer_empty(shipped, rng)),
+        ("twelve_digit", lambda rng: twelve_digit(shipped)),
     ]
     for seed, (name, generate) in enumerate(steps):
         print(f"generating {name}")

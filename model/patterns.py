@@ -11,7 +11,7 @@ CARD = {
     "first_digits": "23456",
     "open_inside_run": False,
     "min_group": 4,
-    "lengths": (13, 19),
+    "lengths": (12, 19),
     "luhn": True,
 }
 
@@ -29,7 +29,7 @@ OVERFLOW_CARD = {
     "first_digits": DIGITS,
     "open_inside_run": True,
     "min_group": 1,
-    "lengths": (13, 19),
+    "lengths": (12, 19),
     "luhn": True,
 }
 
@@ -50,7 +50,7 @@ FILL_CARD = {
     "first_digits": "9",
     "open_inside_run": True,
     "min_group": 4,
-    "lengths": (13, 19),
+    "lengths": (12, 19),
     "luhn": True,
 }
 

@@ -175,7 +175,7 @@ class Context:
             if slot.kind == CARD and slot.count == LEADING_DIGITS + 1:
                 slot.first = address
             if slot.kind == CARD:
-                accepting = 13 <= slot.count <= patterns.CARD_DIGITS_MAX and slot.luhn_a == 0
+                accepting = 12 <= slot.count <= patterns.CARD_DIGITS_MAX and slot.luhn_a == 0
             else:
                 accepting = slot.count == patterns.IDENT_DIGITS and ident_part == 3
             if accepting:

@@ -94,7 +94,7 @@ def luhn_sum(digits):
 @test
 def luhn_both_parities():
     rng = random.Random(7)
-    for length in range(13, 20):
+    for length in range(12, 20):
         body = [rng.randint(2, 6)] + [rng.randint(0, 9) for _ in range(length - 2)]
         check = next(c for c in range(10) if luhn_sum(body + [c]) == 0)
         number = "".join(map(str, body + [check]))
@@ -103,6 +103,62 @@ def luhn_both_parities():
         expect(got == expected, f"length {length}: {got!r}")
         wrong = number[:-1] + str((check + 1) % 10)
         expect(masked(f"n {wrong} x") == f"n {wrong} x", f"length {length} bad Luhn masked")
+
+    # Check that a Luhn-valid run of 11 digits is never a card
+    for _ in range(20):
+        body = [rng.randint(2, 6)] + [rng.randint(0, 9) for _ in range(9)]
+        check = next(c for c in range(10) if luhn_sum(body + [c]) == 0)
+        number = "".join(map(str, body + [check]))
+        for text in (f"n {number} x", f"n {number[:4]} {number[4:8]} {number[8:]} x"):
+            expect(masked(text) == text, f"11 digits {text!r} masked as {masked(text)!r}")
+
+
+# Expected egress of every flow of the 12-digit cases, packet by packet
+TWELVE_DIGIT_MASKS = {
+    "twelve_alone": [["card 411111**1117 ok"], ["pay 601100**0004;"]],
+    "twelve_grouped": [["Card 4000 90** 9004 exp 12/25."], ["Card 4000-90**-9004-exp"],
+                       ["Card 411111 **1117 ok"], ["Card 5200 00**0007."]],
+    "twelve_split": [["ref 4000 90", "** 9004 ok"], ["ref 4000 90*", "* 9004 ok"],
+                     ["ref ******", "**1117 ok"]],
+    "twelve_luhn": [["bad 400090009005 ok"], ["bad 4000 9000 9005 ok"], ["good 400090**9004 ok"]],
+    "twelve_inside": [["run 4000 90** 9004 1234 ok"], ["run 411111**1117 1234567 ok"],
+                      ["run 4111 11** 1117 1111 111 ok"]],
+    "twelve_eleven": [["short 40009000908 ok"], ["short 4000 9000 908 ok"], ["good 5200 00** 0007 ok"]],
+    "twelve_ident": [["both *****5**8 012 x"], ["both *****5**8-012 ok"]],
+}
+
+
+@test
+def twelve_digit_cards():
+    expect(sorted(TWELVE_DIGIT_MASKS) == sorted(gen_cases.TWELVE_DIGIT_CASES), "case names differ")
+    release_card = dict(patterns.CARD, lengths=(13, patterns.CARD_DIGITS_MAX))
+    for name, flows in gen_cases.TWELVE_DIGIT_CASES.items():
+        differs = False
+        for parts, expected in zip(flows, TWELVE_DIGIT_MASKS[name]):
+            got, _ = masked_flow(parts)
+            expect(got == expected, f"{name}: {parts} gave {got}")
+
+            # Mask again under the rule of 13 to 19 digits, which must differ somewhere in the case
+            release = pme_model.direct_masks((release_card, patterns.IDENTIFIER), [p.encode() for p in parts])
+            differs |= [r.decode() for r in release] != got
+        expect(differs, f"{name} masks alike with 13 to 19 digits")
+
+    # Check that every reading past 12 digits in twelve_inside fails Luhn
+    for (text,) in gen_cases.TWELVE_DIGIT_CASES["twelve_inside"]:
+        readings = []
+        for group in re.finditer(r"\d+", text):
+            digits = re.sub(r"\D", "", text[:group.end()])
+            if len(digits) >= 12:
+                readings.append(digits)
+        expect(len(readings) >= 2 and len(readings[0]) == 12, f"{text!r}: readings {readings}")
+        expect(luhn_sum([int(d) for d in readings[0]]) == 0, f"{text!r}: 12-digit reading fails Luhn")
+        failing = [r for r in readings[1:] if luhn_sum([int(d) for d in r]) == 0]
+        expect(not failing, f"{text!r}: longer readings {failing} pass Luhn")
+
+    # Check that the split card is carried with six and seven digits
+    for parts, count in zip(gen_cases.TWELVE_DIGIT_CASES["twelve_split"], (6, 7, 6)):
+        _, saved, _ = pme_model.scan_packet(SHIPPED, FlowState(), parts[0].encode())
+        expect(saved.carry and saved.count == count, f"{parts[0]!r}: saved {saved}")
 
 
 @test
@@ -520,7 +576,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 42, f"{len(names)} files generated")
+        expect(len(names) == 56, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
