@@ -11,7 +11,9 @@ held for it. Rows G1 to G4 come from the review of the clock gating plan of
 release 1.1, made against the requirements, the specification and that plan
 alone. Rows T1 and T2 come from the review of release 1.2's card rule, made
 against the requirements, the specification of release 1.1 and the changed
-rule alone. Every fix is in the specification or the pages it refers to. A
+rule alone. Rows C1 and C2 come from the review of release 1.3's span
+combine units, made against the requirements, the specification of release
+1.2 and the change alone. Every fix is in the specification or the pages it refers to. A
 later change to the architecture is reviewed the same way and adds its rows
 here.
 
@@ -356,3 +358,37 @@ run, and a cover that does not exist yet is marked open with the reason.
      - Passes: ``make card-dense-check`` at commit ``c00c94b``, 2.294 payload
        bytes and 0.459 spans a cycle on release 1.1's RTL, and ``make
        eco-card-dense-check`` on the ECO's patched RTL, the same figures
+   * - C1
+     - One lane scans ``4002 4002 ...`` on all four contexts, and a piece
+       that misses always takes the entry at the allocation pointer. The
+       contexts change window in an order that differs from the order of
+       their entries around the pointer, so each change evicts another
+       context's live window, which then misses in turn. A model of the
+       change gave 2.8 to 3.2 write-backs for each 32 bytes, not one, and
+       about 0.66 port slots a cycle at 3.6 bytes a cycle, against the 0.225
+       of the port table. No byte is wrong.
+     - medium
+     - A piece that misses takes an empty entry, else an entry of its own
+       packet, else the pointer's entry ("Bitmap and back-patch"). The port
+       table is stated for this rule.
+     - The testbench's card-dense and densest phases, which fail below 3.6
+       payload bytes a cycle, and ``make span-profile``, which counts the
+       write-backs.
+     - Not run yet
+   * - C2
+     - A flow's text is one run of ``4002 4002 ...`` cut into 1,500-byte
+       packets, so every packet after the first starts in a carried guard
+       that lasts to its end. The guard span covers 47 windows that were
+       written back long before, so each piece waits for a write-back: at
+       least 94 cycles on an idle port, while the lane's queue fills and the
+       lane stops. The old design needed 12 row writes. A model of the change
+       gave 3.41 to 3.44 bytes a cycle with C1 unfixed and 3.71 to 3.75 with
+       C1 fixed. No byte is wrong.
+     - medium
+     - A part of a span that covers a whole row is written as one
+       read-modify-write with every bit set, and only a span's partial first
+       and last windows go to the entries ("Bitmap and back-patch").
+     - The testbench's card-dense and densest phases, whose flows continue
+       their runs across packet ends, so that every later packet starts in
+       guard, and which check every egress byte against the model.
+     - Not run yet

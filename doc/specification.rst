@@ -298,58 +298,170 @@ address bits 14:7 and the bit in bits 6:0. A region's row is cleared when its
 packet's first beat in that region is written. That is before any beat of the
 region can be fed to a lane, so no span reaches a row before it is cleared.
 
-Spans are applied by a pipelined read-modify-write, in arrival order on each
-span return, one for each row that the span covers. A span can cross a region
-boundary, and it wraps past byte address 32,767. Each read-modify-write takes
-two port slots, a read and, two cycles later, a write. The word being written
-is forwarded to a read of the same row that follows it, so back-to-back spans
-in one row keep each other's bits. The four span returns are served in
-rotation. A packet-done record marks its packet as scanned only after the
-writes of every span ahead of it on that return have landed.
+Each span return has its own queue of eight records and its own combine
+unit, which takes the records from the queue's head in order. A span record
+carries its packet's tag, which the unit keeps. The unit splits a span at
+32-byte windows (byte address bits 14:5, stepping modulo 1,024, so a span
+wraps past byte address 32,767 to address 0) and gathers the pieces in four
+entries. An entry holds one window, that is the row and address bits 6:5, a
+32-bit byte mask and the packet's tag. A span can cross a region boundary.
 
-The bitmap port must sustain at least 0.45 spans a cycle for the four lanes
-together. The need comes from a 9-digit identifier every 10 bytes at 3.6
-bytes per cycle, and the throughput target holds for payloads of at most
-0.125 spans a byte (0.45 / 3.6).
+A piece whose window an entry already holds is ORed into that entry.
+Otherwise the piece takes an empty entry if there is one, else the lowest-
+numbered entry that holds a window of its own packet, else the entry at the
+unit's allocation pointer, which then steps on. An entry that still holds a
+window is written back first. A write-back is one read-modify-write of the
+entry's row, which ORs the entry's mask into the window's 32 bits of the
+word. The piece takes the entry in the cycle in which the write-back is
+granted, and a lookup in the next cycle sees it. A context moves on through
+its packet, so a window of its own packet is seldom needed again, and a
+piece takes another context's live window only when no entry is empty and
+none holds its own packet.
 
-Card runs can be denser. In digit groups such as ``4002 4002 ...``, whose
-every group adds 10 to the Luhn sum, a card opens at each group and each one
-sends a span when it closes: 299 spans in a 1,500-byte packet by the model,
-0.2 spans a byte. The lanes then wait on their span queues, and by the port
-table below, 0.45 spans a cycle at 0.2 spans a byte allow about 2.3 payload
-bytes per cycle. Measured with ``make card-dense-check`` at commit
-``c00c94b``, on 1,500-byte packets of this payload over sixteen flows at full
-rate, the block gives 2.294 payload bytes and 0.459 spans per cycle over
-packets 16 to 63, with every egress byte as the model gives it. The check
-fails below 2.0 bytes per cycle. This is a limit of the block, like random
-flow order in "Throughput", and lifting it needs the lane to merge a
-packet's overlapping card spans, which changes the lane's base layers.
+A part of a span that covers a whole row, from its byte 0 to its byte 127,
+does not go through the entries. It is written as one read-modify-write of
+the row with every bit set. A long span, such as a guard span over a whole
+packet, therefore costs one read-modify-write a row, and only its first and
+last windows go to the entries. An entry that holds a window of such a row
+stays, because ORing it in later changes nothing. A unit handles one piece
+or one whole row a cycle, and a piece that needs a write-back waits for its
+grant.
+
+A packet-done record is taken from the queue only after every piece of the
+records ahead of it has joined or taken an entry or has been written. It
+then waits until the unit holds no entry with the packet's tag, and until
+then the unit writes back those entries, one at a time. The packet-done
+record then passes through the read-modify-write pipeline behind every
+write-back that the unit was granted before it, so it marks its packet as
+scanned only after every bit of the packet's spans is in the bitmap. Because
+a row belongs to one packet and one context scans each packet, all the spans
+of a packet arrive on one return, and no entry can hold a packet's window
+once the packet is scanned. A row is therefore never cleared for a new
+packet while an entry holds bits of the old one. Reset empties every entry,
+as it empties the queues, and drops a read-modify-write in flight.
+
+The four units share the port. They request write-backs, whole-row writes
+and packet-done records, and at most one request is granted a cycle, in
+rotation. A write-back or whole-row write is granted only in a cycle whose
+slot is free of a write, a region clear and an egress read, and its read
+takes that slot. A packet-done record needs no slot. Each read-modify-write
+takes two port slots, a read and, two cycles later, a write. The word being
+written is forwarded to a read of the same row that follows it, so back-to-
+back write-backs in one row keep each other's bits. The write of a read-
+modify-write is never moved, so it goes first. The region clear goes before
+the egress read, which goes before a write-back read. Ingress never sends a
+region clear into a write slot.
+
+The port's load then follows the windows and rows that the payload's spans
+touch, not the spans. A context scans its packet in address order, and a
+span leaves the lane within 16 bytes of its first masked byte, so a
+context's spans fall in the window being scanned and the one before it (see
+"Densest payload"). In steady state a context writes back about one entry
+for each 32 bytes that hold spans. The write-backs of a packet-done record
+are those entries' last write-backs, not extra ones.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port use at 3.6 bytes per cycle (estimate)
+   * - Port use at 3.6 bytes per cycle, densest payload (estimate)
      - Per cycle
    * - Row clears, one for each 128 bytes in
      - 0.028 slots
    * - Egress reads, one row for each 128 bytes out
      - 0.028 slots
-   * - Slots left for spans
-     - 0.944 slots
-   * - Spans at two slots each
-     - 0.47 spans
-   * - Spans, with about 4% crossing a region boundary
-     - 0.45 spans
-   * - Need, a 9-digit identifier every 10 bytes
-     - 0.36 spans
+   * - Write-backs, one for each 32 bytes with spans, two slots each
+     - 0.225 slots
+   * - Whole rows of a carried guard, 12 a 1,500-byte packet, two slots each
+     - 0.058 slots
+   * - Slots left
+     - about 0.66 slots
 
-The testbench measures this on the densest such payload, nine-digit
-identifiers closed by commas in 1,500-byte packets over sixteen flows, at
-full rate (*Testbench*, "Span-dense phase"). Its bench run ``test=adjacent``
-gives 3.974 payload bytes and 0.397 spans per cycle, against 3.968 bytes per
-cycle in the workload run, so the spans cost no throughput. The lanes cannot
-return more than 0.40 spans per cycle at this density, so the run shows that
-the port keeps up with the need but does not reach the estimated 0.45.
+Densest payload
+~~~~~~~~~~~~~~~
+
+The span path must carry the densest payload that the shipped pattern set
+allows, because a card-number run is ordinary payload. Its load is counted
+for each payload byte from the model's spans of each packet, as span
+records (a lane's sends, guard spans and spans open at the packet end
+included), as window pieces (each span split at the 32-byte windows of its
+buffer address) and as the rows that the spans cover.
+
+A lane sends a span when a slot closes with a confirmed accepting point,
+when a guard ends, and at the packet end for every open slot and an open
+guard. Each slot sends at most one span, and the rules below bound where
+slots open.
+
+- A candidate opens only at the first digit of a group, and at most one
+  card and one identifier open there.
+- A card that sends a span has a first group of at least four digits,
+  because a separator after a shorter group ends it before its twelfth
+  digit. Such a group and the byte after it take at least 5 bytes.
+- An identifier that sends a span opens at a group of three digits that a
+  group of two follows (7 bytes with their separators) or at a group of
+  nine (10 bytes). A group of nine is the one group that can open both a
+  card and an identifier that send spans, which is 2 spans in 10 bytes.
+
+Groups therefore give at most one span for each 5 bytes. A packet adds at
+most 9 spans to this: the slots open at its end (at most 6, see "Slot
+count"), one carried card and one carried identifier restored at its first
+byte, and one guard span. A guard can only be carried in, because the
+shipped set never fills its 11 slots. A 1,500-byte packet therefore sends at
+most 309 spans, 0.206 a byte, and the rate tends to 0.2 spans a byte as
+packets grow.
+
+A slot's span leaves the lane at most 16 bytes after its first masked byte,
+because a card span starts at its seventh digit and the slot closes by its
+20th digit, with at most three separators between. An identifier span
+leaves within 12 bytes. Every slot span that leaves while byte ``p`` is
+scanned therefore lies in the window of ``p`` or the one before it, which
+the context's entries hold, so slot spans take each window of a packet at
+most once: at most ``ceil(L / 32)`` write-backs for a packet of ``L``
+bytes, 47 for 1,500 bytes. A guard carried into the packet runs from its
+first byte and leaves only when it closes. Its whole rows are written
+directly (12 for 1,500 bytes) and only its two end windows take entries.
+
+``make densest-search`` searches every periodic payload shape up to period
+16 over the digits, the separators and one other byte, and verifies the
+best on 1,500-byte packets with the model. The densest payload found is
+`` 2444`` (the five bytes ``0x20 0x32 0x34 0x34 0x34``, period 5), that is
+``2444 2444 ...`` with the packet starting at the space. After the first
+packet of its flow every packet starts in a carried guard that lasts to its
+end, because a card is always live, and it sends 301 spans. The shapes
+`` 490000000`` (period 10) and `` 414444444 4444`` (period 15) give the
+same 301 spans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload, 1,500-byte packets
+     - Spans a byte
+     - Pieces a byte
+     - Rows a byte
+   * - Workload, 64 packets of the workload case
+     - 0.0258
+     - 0.0295
+     - 0.0266
+   * - Span-dense identifiers (``123456789,`` style)
+     - 0.1000
+     - 0.1127
+     - 0.1027
+   * - Card-dense ``4002 4002 ...``
+     - 0.2000
+     - 0.2673
+     - 0.2167
+   * - Densest found, `` 2444`` (period 5)
+     - 0.2007
+     - 0.2680
+     - 0.2167
+   * - Bound
+     - 0.206
+     -
+     -
+
+The card-dense and densest figures are those of a flow's second and later
+packets. The testbench runs both payloads on 1,500-byte packets over
+sixteen flows at full rate and fails either below 3.6 payload bytes per
+cycle (*Testbench*, "Card-dense and densest phases").
 
 Feed and egress
 ~~~~~~~~~~~~~~~
