@@ -6,6 +6,7 @@
     "rtl/mask/pme_mask.sv",
     "rtl/mask/pme_mask_bitmap.sv",
     "rtl/mask/pme_mask_buffer.sv",
+    "rtl/mask/pme_mask_combine.sv",
     "rtl/mask/pme_mask_descriptor.sv",
     "rtl/mask/pme_mask_egress.sv",
     "rtl/mask/pme_mask_feed.sv",

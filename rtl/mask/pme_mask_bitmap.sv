@@ -26,29 +26,22 @@ module pme_mask_bitmap (
   output logic [5:0]       scanned_tag
 );
 
-  logic         operation_valid;
-  logic         operation_span;
+  logic         operation_write;
   logic         operation_done;
-  logic [5:0]   operation_tag;
   logic [7:0]   operation_row;
-  logic [6:0]   operation_low;
-  logic [6:0]   operation_high;
-  logic         operation_accept;
+  logic [1:0]   operation_window;
+  logic         operation_full;
+  logic [31:0]  operation_mask;
+  logic [5:0]   operation_tag;
   logic         slot_free;
-  logic         span_read;
 
   logic         read_row_valid;
   logic         read_done;
   logic [5:0]   read_tag;
   logic [7:0]   read_row;
-  logic [6:0]   read_low;
-  logic [6:0]   read_high;
-  logic [7:0]   group_above;
-  logic [7:0]   group_first;
-  logic [7:0]   group_below;
-  logic [7:0]   group_last;
-  logic [15:0]  byte_from;
-  logic [15:0]  byte_to;
+  logic [1:0]   read_window;
+  logic         read_full;
+  logic [31:0]  read_window_mask;
   logic [127:0] read_mask;
 
   logic         write_row_valid;
@@ -75,25 +68,23 @@ module pme_mask_bitmap (
     .span_valid       (span_valid),
     .span_record      (span_record),
     .span_credit      (span_credit),
-    .operation_valid  (operation_valid),
-    .operation_span   (operation_span),
+    .slot_free        (slot_free),
+    .operation_write  (operation_write),
     .operation_done   (operation_done),
-    .operation_tag    (operation_tag),
     .operation_row    (operation_row),
-    .operation_low    (operation_low),
-    .operation_high   (operation_high),
-    .operation_accept (operation_accept)
+    .operation_window (operation_window),
+    .operation_full   (operation_full),
+    .operation_mask   (operation_mask),
+    .operation_tag    (operation_tag)
   );
 
   // Port slots
   //
-  // A span write comes two cycles after its read and cannot move, so it goes
-  // first. Ingress never sends a region clear into a span write slot, and the
-  // clear goes before the egress read, which goes before a new span read.
+  // A write comes two cycles after its read and cannot move, so it goes
+  // first. Ingress never sends a region clear into a write slot, and the
+  // clear goes before the egress read, which goes before a write-back read.
   assign slot_free = !write_row_valid && !clear_valid && !egress_request;
   assign egress_grant = egress_request && !write_row_valid && !clear_valid;
-  assign span_read = operation_valid && operation_span && slot_free;
-  assign operation_accept = operation_valid && (!operation_span || slot_free);
   assign write_next = read_row_valid;
 
   always_comb begin
@@ -109,7 +100,7 @@ module pme_mask_bitmap (
       ram_write = 1'b0;
       ram_address = egress_row;
     end else begin
-      ram_enable = span_read;
+      ram_enable = operation_write;
       ram_write = 1'b0;
       ram_address = operation_row;
     end
@@ -132,41 +123,29 @@ module pme_mask_bitmap (
       read_row_valid <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      read_row_valid <= span_read;
-      read_done <= operation_accept && operation_done;
+      read_row_valid <= operation_write;
+      read_done <= operation_done;
     end
   end
 
   always_ff @(posedge clk) begin
     read_tag <= operation_tag;
     read_row <= operation_row;
-    read_low <= operation_low;
-    read_high <= operation_high;
+    read_window <= operation_window;
+    read_full <= operation_full;
+    read_window_mask <= operation_mask;
   end
 
-  // Byte range to mask, decoded by 16-byte group and byte
+  // Place the window's bytes in the row, or set the whole row
   always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      group_above[group] = 3'(group) > read_low[6:4];
-      group_first[group] = 3'(group) == read_low[6:4];
-      group_below[group] = 3'(group) < read_high[6:4];
-      group_last[group] = 3'(group) == read_high[6:4];
-    end
-    for (int index = 0; index < 16; index++) begin
-      byte_from[index] = 4'(index) >= read_low[3:0];
-      byte_to[index] = 4'(index) <= read_high[3:0];
-    end
-    for (int group = 0; group < 8; group++) begin
-      for (int index = 0; index < 16; index++) begin
-        read_mask[16 * group + index] = (group_above[group] || (group_first[group] && byte_from[index]))
-                                        && (group_below[group] || (group_last[group] && byte_to[index]));
-      end
+    for (int window = 0; window < 4; window++) begin
+      read_mask[32 * window +: 32] = read_full ? '1 : (read_window == 2'(window)) ? read_window_mask : '0;
     end
   end
 
   // Write stage
   //
-  // The write of the previous cycle is not yet in the word that this span
+  // The write of the previous cycle is not yet in the word that this
   // read, so it is forwarded when both rows match.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +162,7 @@ module pme_mask_bitmap (
     write_forward <= write_row_valid && (write_row == read_row);
   end
 
-  // Clock the row words only after a span read
+  // Clock the row words only after a write-back read
   pme_clock_gate u_write_gate (
     .clk       (clk),
     .enable    (read_row_valid),
