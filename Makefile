@@ -484,6 +484,21 @@ card-dense-check:
 	  --limit $(CARD_DENSE_LIMIT) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense/files.f) $(SIMULATE_THREADS)"
 
+# Span path profile of the card-dense and workload payloads, with probes bound
+# to the bitmap port, the return queues and the lanes' span queues
+SPAN_PROFILE_DIR      = $(CHECKS_DIR)/span_profile
+SPAN_PROFILE_PAYLOADS = card_dense workload
+SPAN_PROBE            = tests/dense/pme_span_probe.sv
+.PHONY: span-profile
+span-profile:
+	rm -rf $(SPAN_PROFILE_DIR)
+	for payload in $(SPAN_PROFILE_PAYLOADS); do \
+	  python3 tests/dense/span_profile.py $(SPAN_PROFILE_DIR)/$$payload --payload $$payload --cells $(GATE_MODEL) \
+	    --probe $(SPAN_PROBE) \
+	    --simulate "$(call SIMULATE,flathead_pme_tb,$(SPAN_PROFILE_DIR)/$$payload/files.f) $(SIMULATE_THREADS)" \
+	    || exit 1; \
+	done
+
 # Bound monitors on the lanes' ports and on every clock gate, which the
 # sign-off's bench may not hold, and the mutants that only they catch
 MONITOR_DIR      = $(CHECKS_DIR)/monitors
