@@ -499,6 +499,14 @@ span-profile:
 	    || exit 1; \
 	done
 
+# Densest periodic payload for the span path, by the model; the second
+# step fails when the run left no complete log
+.PHONY: densest-search
+densest-search:
+	rm -rf $(CHECKS_DIR)/densest
+	python3 tests/dense/densest_search.py --out $(CHECKS_DIR)/densest --jobs $(THREADS)
+	python3 tests/dense/densest_search.py --check $(CHECKS_DIR)/densest/densest_search.log
+
 # Bound monitors on the lanes' ports and on every clock gate, which the
 # sign-off's bench may not hold, and the mutants that only they catch
 MONITOR_DIR      = $(CHECKS_DIR)/monitors
