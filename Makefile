@@ -52,8 +52,8 @@ flathead_pme_PIXELS = 2400
 # Stage inputs besides the previous stage's result
 FLOORPLAN_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl \
                   flow/$(1)/pdn.tcl) $(wildcard flow/common/*.tcl)
-PLACE_HOOKS     = flow/$(1)/config.mk $(wildcard flow/$(1)/spares.tcl flow/$(1)/regions.tcl) \
-                  flow/common/scan_stitch.tcl
+PLACE_HOOKS     = flow/$(1)/config.mk $(wildcard flow/$(1)/regions.tcl) \
+                  flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 # Synthesis, floorplan and placement of one level
 define level_rules

@@ -59,4 +59,9 @@ export DONT_BUFFER_PORTS             = 0
 export TNS_END_PERCENT               = 100
 export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(LEVEL_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/spares.tcl
+
+# Spare clusters on a 12 um grid, two flops in each
+export SPARE_PITCH = 12.0
+export SPARE_CELLS = $(addsuffix _ASAP7_75t_R,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 \
+                       AOI22x1 OAI22x1 XOR2x1 BUFx2 SDFHx1 SDFHx1)
