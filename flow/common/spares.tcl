@@ -73,7 +73,7 @@ set ::spare_cluster 0
 set ::spare_cells 0
 set ::spare_spots {}
 
-proc add_cluster {x y} {
+proc add_cluster {x y {column 0}} {
   set block $::spare_block
   set db $::spare_db
   set dbu $::spare_dbu
@@ -102,8 +102,12 @@ proc add_cluster {x y} {
         $iterm connect $tie_net
       }
     }
-    $inst setLocation [expr {$x + ($member % 3) * round(1.0 * $dbu)}] \
-      [expr {$y + ($member / 3 + 1) * round(0.27 * $dbu)}]
+    if {$column} {
+      $inst setLocation $x [expr {$y + ($member + 1) * round(0.27 * $dbu)}]
+    } else {
+      $inst setLocation [expr {$x + ($member % 3) * round(1.0 * $dbu)}] \
+        [expr {$y + ($member / 3 + 1) * round(0.27 * $dbu)}]
+    }
     $inst setPlacementStatus PLACED
     if {![string match SDFH* $master_name]} {
       $inst setDoNotTouch 1
@@ -133,22 +137,47 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step}
 }
 set grid_clusters $::spare_cluster
 
-# Fill the gaps: sample the rows every 2 um outside the macros' halo, and
-# put a cluster at the free spot nearest to the sample farthest from any
-# cluster, until none lies beyond the reach. A cluster is about 4 um wide
-# and 5 rows tall, so a spot keeps that clear of the core's top and right
-# edges.
+# Fill the gaps: sample the rows every um, and put a cluster at the free
+# spot nearest to the sample farthest from any cluster, until none lies
+# beyond the reach. A cluster is about 4 um wide and 5 rows tall, so a spot
+# keeps that clear of the core's top and right edges. Where no free spot is
+# near, the cluster goes on the sample itself, in one column if its row is
+# under 4 um wide, as between macros that stand back to back.
 if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
   set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
-  set row_boxes [grown_boxes $::env(MACRO_ROWS_HALO_X)]
-  set sample_step [expr {round(2.0 * $dbu)}]
+
+  # Index the rows' spans by their lower edge
+  set row_spans {}
+  set row_height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [$box dy]
+  }
+  proc in_row {x y} {
+    upvar 1 row_spans row_spans row_height row_height core core
+    set bottom [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    if {![dict exists $row_spans $bottom]} {
+      return 0
+    }
+    foreach span [dict get $row_spans $bottom] {
+      if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+        return [expr {[lindex $span 1] - [lindex $span 0]}]
+      }
+    }
+    return 0
+  }
+
+  set sample_step [expr {round(1.0 * $dbu)}]
+  set narrow [expr {round(4.0 * $dbu)}]
   set spot_right [expr {[$core xMax] - round(4.0 * $dbu)}]
   set spot_top [expr {[$core yMax] - round(1.5 * $dbu)}]
   set samples {}
   set nearest {}
   for {set y [expr {[$core yMin] + $sample_step / 2}]} {$y < [$core yMax]} {incr y $sample_step} {
     for {set x [expr {[$core xMin] + $sample_step / 2}]} {$x < [$core xMax]} {incr x $sample_step} {
-      if {![spot_is_free $x $y $row_boxes]} {
+      set span [in_row $x $y]
+      if {$span == 0} {
         continue
       }
       set distance ""
@@ -160,7 +189,7 @@ if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
         }
       }
       set free [expr {[spot_is_free $x $y $macro_boxes] && $x <= $spot_right && $y <= $spot_top}]
-      lappend samples [list $x $y $free]
+      lappend samples [list $x $y $free [expr {$span < $narrow}]]
       lappend nearest [expr {$distance eq "" ? 1e12 : $distance}]
     }
   }
@@ -180,7 +209,7 @@ if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
     }
 
     # Take the free spot nearest to the worst sample, or the sample itself
-    lassign [lindex $samples $worst_index] wx wy
+    lassign [lindex $samples $worst_index] wx wy free column
     set best ""
     set best_distance ""
     foreach sample $samples {
@@ -195,10 +224,13 @@ if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
       }
     }
     if {$best eq "" || $best_distance > $reach} {
-      set best [list $wx $wy]
+      add_cluster $wx $wy $column
+      set bx $wx
+      set by $wy
+    } else {
+      lassign $best bx by
+      add_cluster $bx $by
     }
-    lassign $best bx by
-    add_cluster $bx $by
 
     # Update each sample's distance with the new cluster alone
     set updated {}
