@@ -50,8 +50,8 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL     = $(LEVEL_DIR)/pdn.tcl
 
-# Placement; chains 0 to 19 run through the partitions, and the
-# synchronizers stay out of the chains
+# Placement; chains 0 to 19 run through the partitions, the synchronizers
+# stay out of the chains, and spares follow the second pass
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
@@ -62,6 +62,14 @@ export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk ring_clk
 export SCAN_EXCLUDE                  = *_sync.stage1* *_sync.q*
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LEVEL_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/spares.tcl
+
+# Spare clusters on a 15 um grid, and more where the grid leaves a spot of
+# the rows over 15 um from any cluster
+export SPARE_PITCH = 15.0
+export SPARE_REACH = 15.0
+export SPARE_CELLS = $(addsuffix _ASAP7_75t_R,NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 \
+                       NAND3x1 OAI21x1 AOI22x1 BUFx2 SDFHx1)
 
 # Inputs bounded by set_max_delay in place of an input delay
 export ASYNC_INPUTS                  = rst_n ring_rst_n

@@ -51,7 +51,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
 export PDN_TCL     = $(COMMON_DIR)/pdn_partition.tcl
 
-# Placement: chains stitched after the first pass
+# Placement: chains stitched after the first pass, spares after the second
 export PLACE_DENSITY                 = 0.66
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
@@ -59,3 +59,11 @@ export DONT_BUFFER_PORTS             = 0
 export TNS_END_PERCENT               = 100
 export SCAN_CHAIN_CLOCKS             = clk clk clk clk clk clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_DIR)/spares.tcl
+
+# Spare clusters on a 15 um grid, and more where the grid leaves a spot of
+# the rows over 15 um from any cluster
+export SPARE_PITCH = 15.0
+export SPARE_REACH = 15.0
+export SPARE_CELLS = $(addsuffix _ASAP7_75t_R,NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 \
+                       NAND3x1 OAI21x1 AOI22x1 BUFx2 SDFHx1)
