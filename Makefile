@@ -173,6 +173,31 @@ $(eval $(call check_rules,lane,pme_lane))
 $(eval $(call check_rules,mask,pme_mask))
 $(eval $(call check_rules,top,flathead_pme))
 
+# Spare cells of each level by type, and the farthest placed cell from a
+# free spare of each type, on the placed database or the one SPARE_STAGE
+# names. Report: build/LEVEL/spares_STAGE.txt
+SPARE_STAGE ?= $(SCAN_STAGE)
+
+define spare_rules
+.PHONY: $(1)-spares
+$(1)-spares:
+	$$(call LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/report_spares.tcl \
+	  RUN_LOG_NAME_STEM=report_spares SPARE_DB=$$(call RESULTS,$(2))/$$(SPARE_STAGE).odb \
+	  SPARE_REPORT=$(BUILD_DIR)/$(2)/spares_$$(SPARE_STAGE).txt
+endef
+
+$(eval $(call spare_rules,lane,pme_lane))
+$(eval $(call spare_rules,mask,pme_mask))
+$(eval $(call spare_rules,top,flathead_pme))
+
+.PHONY: spare-report
+spare-report:
+	status=0; \
+	for level in lane mask top; do \
+	  $(MAKE) --no-print-directory $$level-spares || status=1; \
+	done; \
+	exit $$status
+
 # Clock tree, routing, views and sign-off of a partition. These stages read
 # the level's route.mk, which adds their settings to its config.mk.
 ROUTE_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -581,7 +606,7 @@ floorplan-check:
 # Every own check, each run even when an earlier one fails
 own-checks:
 	status=0; \
-	for target in scan-check xprop-check latency-check card-dense-check monitor-check floorplan-check; do \
+	for target in scan-check xprop-check latency-check card-dense-check monitor-check floorplan-check spare-report; do \
 	  echo "own-checks: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
