@@ -145,11 +145,8 @@ outputs and memory inputs whose logic the change alters. The patched RTL's
 netlist in ``build/eco/pme_lane/synth.v`` shows the new logic in front of
 each of them, with registers under their RTL names.
 
-Placement leaves clusters on a 12 um grid over the logic, each with a tie
-cell and two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``AOI22x1``, an
-``OAI22x1``, an ``XOR2x1``, a ``BUFx2`` and two ``SDFHx1`` (58 clusters,
-754 spares, in release 1.1's lane). A metal-only edit uses these alone, and
-spares of several clusters may be combined. In the full mode, add new cells
+A metal-only edit uses only the spare clusters that placement leaves
+(*Spare cells*), and spares of several clusters may be combined. In the full mode, add new cells
 only where no spare of the right kind is near. Never delete a cell: take it
 out of use by moving its loads, since a removed cell fails the frozen check.
 
@@ -164,6 +161,68 @@ would add or resize cells. Check ``build/pme_lane_eco/route_timing.txt``
 after the stage. Where a path fails, mend it in the edit with spares and
 rerouting alone: move loads to a spare buffer with ``spare_buffer``, or take
 a gate on the path from a nearer cluster, as ``reserve_pin_gates`` does.
+
+Spare cells
+-----------
+
+Every level gets spare clusters after its second global placement, from
+``flow/common/spares.tcl``. A cluster is a ``TIELOx1`` and the level's list
+of cells, stacked in four rows. Every gate input goes to the cluster's tie
+cell (net ``spare_N_low``), and so do the ``D``, ``SI`` and ``SE`` of a
+spare flop, whose ``CLK`` is on ``clk``. The gates and the tie cell are
+dont_touch. The flops are left free, because the tree builder must reach
+them, and they stay out of the scan chains. Clusters stand on a grid over
+the core, but not on a macro or within 3 um of one. Where the level sets a
+reach, more clusters are added until every um of the placement rows lies
+within that distance (x plus y) of a cluster. These fill the pin channels
+between macros, the strip above the mask partition and the rows between
+macros that stand back to back, where a cluster is stacked in one column.
+A cluster in one of the top's placement regions joins that region's group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid (um)
+     - Reach (um)
+     - Cells in a cluster
+   * - ``pme_lane``
+     - 12
+     - none
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``BUFx2``, 2 ``SDFHx1``
+   * - ``pme_mask``, ``flathead_pme``
+     - 15
+     - 15
+     - 3 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx1``, ``NAND3x1``, ``OAI21x1``,
+       ``AOI22x1``, ``BUFx2``, ``SDFHx1``
+
+The mask partition's and the top's mix follows what the lane's two edits
+used. Release 1.2's metal-only edit took 31 NAND2, 22 NOR2, 11 INV and one
+AOI22, and no OAI22, XOR2 or BUF, so the cluster holds three NAND2, two NOR2
+and two INV and drops the OAI22 and the XOR2. Release 1.0's edit took 11
+spare inverters and one spare flop, and added 100 cells, because the lane
+had no three-input spare. Of those, 88 were three-input functions (33
+OA21, 22 NAND3, 11 OAI21, 11 AND3 and 11 OR3). A NAND3 and an OAI21, each
+with a spare inverter where the polarity needs it, give all of them, so
+the cluster holds one of each. The AOI22 and the BUFx2 stay for an and-or
+term and for splitting a load. One spare flop of the lane's 116 was used in
+two edits, so one flop in each cluster is enough.
+
+The cluster count follows from the distance that an edit must wire. On the
+lane's placed database every placed cell has a spare of each type within
+17.6 to 19.5 um, 5.7 to 6.6 um on average. The mask partition and the top
+have more area beside their macros and in narrow strips than the lane, so
+they take a 15 um grid with a reach of 15 um, which holds every gate type
+there closer than in the lane (*Spare cells for release 1.3*).
+
+``make spare-report`` writes, for each level, the spares by type, how many
+of them are still free (output open, inputs on the tie net or the clock)
+and the farthest placed cell from a free spare of each type
+(``build/LEVEL/spares_STAGE.txt``). Taps, fill, decap and the spares
+themselves are not counted as placed cells. It reads the placed database
+unless ``SPARE_STAGE`` names another stage, such as ``6_final``, and it
+fails when a level has no spare or its database is missing.
 
 Checks and sign-off
 -------------------
