@@ -21,10 +21,10 @@ commit ``5eea4f0``:
    * - Before, lane and mask partition
      - ``5eea4f0``
      - ``make top-place``, through the partitions' final layouts and views
-   * - Before, top
-     - ``a357f3d`` with the top's settings of ``5eea4f0``
-     - ``make top-place``, on the views of a mask partition with 94 clusters
-       (an earlier state of the gap fill)
+   * - Before, top, and the mask partition with 94 clusters
+     - ``84aca60`` with the gap fill sampling the rows every 2 um, the mask
+       partition's settings of ``a357f3d`` and the top's of ``5eea4f0``
+     - ``make top-place``
    * - After
      - ``ec53d26``
      - ``make top-place``, then ``make spare-report`` and ``make
