@@ -509,10 +509,10 @@ card-dense-check:
 	  --limit $(CARD_DENSE_LIMIT) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense/files.f) $(SIMULATE_THREADS)"
 
-# Span path profile of the card-dense and workload payloads, with probes bound
-# to the bitmap port, the return queues and the lanes' span queues
+# Span path profile of the card-dense, densest and workload payloads, with probes bound
+# to the bitmap port, the combine units, the return queues and the lanes' span queues
 SPAN_PROFILE_DIR      = $(CHECKS_DIR)/span_profile
-SPAN_PROFILE_PAYLOADS = card_dense workload
+SPAN_PROFILE_PAYLOADS = card_dense densest workload
 SPAN_PROBE            = tests/dense/pme_span_probe.sv
 .PHONY: span-profile
 span-profile:

@@ -25,14 +25,22 @@ LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 BENCH_FILES = ["pme_tb_pkg.sv", "pme_ring_master.sv", "pme_mac_source.sv", "pme_egress_sink.sv",
                "flathead_pme_tb.sv"]
 CARD_GROUP = b"4002 "
+DENSEST_PERIOD = b" 2444"
+WINDOW = 32
 WORKLOAD_SEED = 1000
 
+# Combine unit actions, one a cycle
+ACTIONS = ["idle", "hit", "take_empty", "take_own", "take_pointer", "row", "flush", "done", "wait_slot",
+           "wait_turn"]
+TAKES = ["take_empty", "take_own", "take_pointer"]
+
 # Probe lines and the keys that each must carry
-LINE = re.compile(r"PROBE (window|port|return|lane) ((?:\S+=\S+ ?)+)")
+LINE = re.compile(r"PROBE (window|port|combine|return|lane) ((?:\S+=\S+ ?)+)")
 KEYS = {
     "window": ["first", "last", "from_ns", "to_ns", "cycles"],
-    "port": ["cycles", "span_read", "span_write", "clear", "egress", "idle", "idle_empty", "idle_done",
-             "wait_write", "wait_clear", "wait_egress", "spans_in", "done_in", "faults"],
+    "port": ["cycles", "writeback_read", "row_read", "write", "clear", "egress", "idle", "idle_empty",
+             "idle_done", "wait_write", "wait_clear", "wait_egress", "faults"],
+    "combine": ["lane", "cycles"] + ACTIONS + ["spans_in", "done_in", "faults"],
     "return": ["lane", "cycles", "sum", "hist"],
     "lane": ["name", "cycles", "issue", "end", "span_wait", "pending_wait", "no_byte", "credit_wait", "sum",
              "hist", "faults"],
@@ -65,11 +73,17 @@ def workload_packets(rounds):
     return [(flow, texts[flow][k * size:(k + 1) * size]) for k in range(rounds) for flow in gen_cases.FLOWS16]
 
 
-PAYLOADS = {"card_dense": card_dense_packets, "workload": workload_packets}
+def densest_packets(rounds):
+    """The densest payload of the pattern set, every packet starting at the period's space"""
+    payload = (DENSEST_PERIOD * (gen_cases.PACKET // len(DENSEST_PERIOD) + 1))[:gen_cases.PACKET]
+    return [(flow, payload) for _ in range(rounds) for flow in gen_cases.FLOWS16]
+
+
+PAYLOADS = {"card_dense": card_dense_packets, "densest": densest_packets, "workload": workload_packets}
 
 
 def write_vectors(folder, case, packets):
-    """Shipped tables, one phase of the packets, and the model's spans and rows of each packet"""
+    """Shipped tables, one phase of the packets, and the model's spans, rows and window pieces of each packet"""
     compiled = tablec.compile_set("shipped", "main")
     image = os.path.join(folder, "tables_shipped.hex")
     tablec.write_ring_image(image, tablec.compiled_writes(compiled))
@@ -82,9 +96,11 @@ def write_vectors(folder, case, packets):
     spans = [len(packet_spans) for _, packet_spans in block.spans]
     rows = [sum(last // 128 - first // 128 + 1 for _, first, last in packet_spans)
             for _, packet_spans in block.spans]
+    pieces = [sum(last // WINDOW - first // WINDOW + 1 for _, first, last in packet_spans)
+              for _, packet_spans in block.spans]
     say(f"{len(packets)} packets, {len(beats_in)} ingress beats, {len(beats_out)} egress beats, "
         f"{min(spans)} to {max(spans)} spans a packet by the model")
-    return spans, rows
+    return spans, rows, pieces
 
 
 def bench_sources(cells, probe):
@@ -147,36 +163,54 @@ def parse_probe(lines):
 
     if not any(found.values()):
         raise ProfileError("the probe printed nothing")
-    for kind, count in (("window", 1), ("port", 1), ("return", 4), ("lane", 4)):
+    for kind, count in (("window", 1), ("port", 1), ("combine", 4), ("return", 4), ("lane", 4)):
         if len(found[kind]) != count:
             raise ProfileError(f"{len(found[kind])} probe {kind} lines, not {count}")
-    if sorted(entry["lane"] for entry in found["return"]) != [0, 1, 2, 3]:
-        raise ProfileError("the return lines do not name lanes 0 to 3 once each")
+    for kind in ("combine", "return"):
+        if sorted(entry["lane"] for entry in found[kind]) != [0, 1, 2, 3]:
+            raise ProfileError(f"the {kind} lines do not name lanes 0 to 3 once each")
     if sorted(entry["name"] for entry in found["lane"]) != LANES:
         raise ProfileError(f"the lane lines name {sorted(entry['name'] for entry in found['lane'])}, not {LANES}")
     return found
 
 
 def check_totals(probe):
-    """Every probe counted the window's cycles, and every breakdown adds up to them"""
+    """Every probe counted the window's cycles, every breakdown adds up to them, and the port's
+    reads are the ones that the combine units were granted"""
     cycles = probe["window"][0]["cycles"]
     if cycles <= 0:
         raise ProfileError("the window holds no cycles")
     port = probe["port"][0]
+    combine = probe["combine"]
     problems = []
-    entries = [("port", port)] + [(f"return {e['lane']}", e) for e in probe["return"]] + \
+    entries = [("port", port)] + [(f"combine {e['lane']}", e) for e in combine] + \
+              [(f"return {e['lane']}", e) for e in probe["return"]] + \
               [(f"lane {e['name']}", e) for e in probe["lane"]]
     for name, entry in entries:
         if entry["cycles"] != cycles:
             problems.append(f"{name} counted {entry['cycles']} cycles, the window {cycles}")
-    uses = port["span_read"] + port["span_write"] + port["clear"] + port["egress"] + port["idle"]
+    uses = sum(port[key] for key in ("writeback_read", "row_read", "write", "clear", "egress", "idle"))
     if uses != cycles:
         problems.append(f"port uses add up to {uses} cycles, not {cycles}")
     if port["idle_empty"] + port["idle_done"] != port["idle"]:
         problems.append("idle port cycles do not split into empty and done")
-    if port["span_read"] == 0 or port["spans_in"] == 0:
+    if abs(port["write"] - port["writeback_read"] - port["row_read"]) > 2:
+        problems.append(f"the port wrote {port['write']} rows after {port['writeback_read'] + port['row_read']} reads")
+    for entry in combine:
+        actions = sum(entry[key] for key in ACTIONS)
+        if actions != cycles:
+            problems.append(f"combine {entry['lane']} actions add up to {actions} cycles, not {cycles}")
+    writebacks = sum(entry["take_own"] + entry["take_pointer"] + entry["flush"] for entry in combine)
+    if writebacks != port["writeback_read"]:
+        problems.append(f"the combine units were granted {writebacks} write-backs, the port read {port['writeback_read']}")
+    rows = sum(entry["row"] for entry in combine)
+    if rows != port["row_read"]:
+        problems.append(f"the combine units were granted {rows} whole rows, the port read {port['row_read']}")
+    if port["writeback_read"] + port["row_read"] == 0 or sum(entry["spans_in"] for entry in combine) == 0:
         problems.append("the port saw no span")
-    for name, entry in entries[1:]:
+    for name, entry in entries:
+        if "hist" not in entry:
+            continue
         if sum(entry["hist"]) != cycles:
             problems.append(f"{name} histogram holds {sum(entry['hist'])} cycles, not {cycles}")
         if sum(count * bin for bin, count in enumerate(entry["hist"])) != entry["sum"]:
@@ -223,24 +257,35 @@ def figures(probe, rate, payload_bytes, model):
     """Named figures of one run, in the order of the report"""
     cycles = probe["window"][0]["cycles"]
     port = probe["port"][0]
+    combine = sorted(probe["combine"], key=lambda e: e["lane"])
     values = [("window_cycles", cycles), ("payload_bytes", payload_bytes), ("bytes_per_cycle", rate)]
-    for key in ("span_read", "span_write", "clear", "egress", "idle"):
+    for key in ("writeback_read", "row_read", "write", "clear", "egress", "idle", "idle_empty"):
         values.append((f"port_{key}_share", port[key] / cycles))
-    values.append(("port_idle_empty_share", port["idle_empty"] / cycles))
     wait = port["wait_write"] + port["wait_clear"] + port["wait_egress"]
     values.append(("port_wait_share", wait / cycles))
     for key in ("wait_write", "wait_clear", "wait_egress"):
         values.append((f"port_{key}_share", port[key] / cycles))
-    values.append(("spans_per_cycle", port["spans_in"] / cycles))
-    values.append(("rows_per_cycle", port["span_read"] / cycles))
-    values.append(("done_records", port["done_in"]))
-    if model is not None:
-        values.append(("model_spans_per_cycle", model[0] / cycles))
-        values.append(("model_rows_per_cycle", model[1] / cycles))
+    blocks = payload_bytes / WINDOW
+    writebacks = sum(entry["take_own"] + entry["take_pointer"] + entry["flush"] for entry in combine)
+    values.append(("writebacks_per_32_bytes", writebacks / blocks))
+    values.append(("rows_per_32_bytes", port["row_read"] / blocks))
+    values.append(("spans_per_cycle", sum(entry["spans_in"] for entry in combine) / cycles))
+    values.append(("done_records", sum(entry["done_in"] for entry in combine)))
+    values.append(("model_spans_per_byte", model[0] / payload_bytes))
+    values.append(("model_pieces_per_byte", model[2] / payload_bytes))
+    values.append(("model_rows_per_byte", model[1] / payload_bytes))
+    for entry in combine:
+        lane = entry["lane"]
+        for key in ACTIONS + ["spans_in", "done_in"]:
+            values.append((f"combine{lane}_{key}", entry[key]))
+        pieces = entry["hit"] + sum(entry[key] for key in TAKES)
+        values.append((f"combine{lane}_hit_share_of_pieces", entry["hit"] / pieces if pieces else 0.0))
+        values.append((f"combine{lane}_wait_share", (entry["wait_slot"] + entry["wait_turn"]) / cycles))
     for entry in sorted(probe["return"], key=lambda e: e["lane"]):
         lane = entry["lane"]
         values.append((f"return{lane}_mean", entry["sum"] / cycles))
         values.append((f"return{lane}_full_share", entry["hist"][8] / cycles))
+        values.append((f"return{lane}_hist", ",".join(str(count) for count in entry["hist"])))
     for entry in sorted(probe["lane"], key=lambda e: e["name"]):
         lane = entry["name"].removeprefix("u_")
         values.append((f"{lane}_queue_mean", entry["sum"] / cycles))
@@ -250,20 +295,25 @@ def figures(probe, rate, payload_bytes, model):
     return values
 
 
-def table(probe, payload):
-    """Plain-text table of the port, the return queues and the lanes"""
+def table(probe, payload, payload_bytes):
+    """Plain-text table of the port, the combine units, the queues and the lanes"""
     cycles = probe["window"][0]["cycles"]
     port = probe["port"][0]
-    rows = [f"bitmap port, {payload}, {cycles} cycles",
+    rows = [f"bitmap port, {payload}, {cycles} cycles, {payload_bytes} payload bytes",
             f"  {'use':<34}{'cycles':>8}{'share':>8}"]
-    for label, key in (("span read", "span_read"), ("span write", "span_write"), ("region clear", "clear"),
-                       ("egress read", "egress"), ("idle", "idle"), ("  idle, no record", "idle_empty"),
+    for label, key in (("write-back read", "writeback_read"), ("whole-row read", "row_read"),
+                       ("write", "write"), ("region clear", "clear"), ("egress read", "egress"),
+                       ("idle", "idle"), ("  idle, no record", "idle_empty"),
                        ("  idle, packet-done record", "idle_done"),
-                       ("span waiting, slot to a write", "wait_write"),
-                       ("span waiting, slot to a clear", "wait_clear"),
-                       ("span waiting, slot to egress", "wait_egress")):
+                       ("request waiting, slot to a write", "wait_write"),
+                       ("request waiting, slot to a clear", "wait_clear"),
+                       ("request waiting, slot to egress", "wait_egress")):
         rows.append(f"  {label:<34}{port[key]:>8}{port[key] / cycles:>8.3f}")
-    rows.append(f"  {'spans in, rows read':<34}{port['spans_in']:>8}{port['span_read']:>8}")
+    rows.append("")
+    rows.append(f"  {'unit':<10}" + "".join(f"{key:>13}" for key in ACTIONS[1:]) + f"{'spans in':>10}")
+    for entry in sorted(probe["combine"], key=lambda e: e["lane"]):
+        rows.append(f"  {'combine' + str(entry['lane']):<10}" + "".join(f"{entry[key]:>13}" for key in ACTIONS[1:])
+                    + f"{entry['spans_in']:>10}")
     rows.append("")
     rows.append(f"  {'queue':<10}{'mean':>6}  histogram of count 0..8 (cycles)")
     for entry in sorted(probe["return"], key=lambda e: e["lane"]):
@@ -298,7 +348,7 @@ def run_bench(work, command):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Profile the span path in the card-dense or workload run")
+    parser = argparse.ArgumentParser(description="Profile the span path in the card-dense, densest or workload run")
     parser.add_argument("work", help="folder of the vectors, the file list, the log and the figures")
     parser.add_argument("--payload", choices=sorted(PAYLOADS), default="card_dense")
     parser.add_argument("--simulate", help="simulator command that runs flathead_pme_tb from work/files.f")
@@ -319,11 +369,12 @@ def main():
 
     # Vectors from the model
     say(f"writing {args.rounds} rounds of the {args.payload} payload")
-    spans, rows = write_vectors(work, case, PAYLOADS[args.payload](args.rounds))
+    spans, rows, pieces = write_vectors(work, case, PAYLOADS[args.payload](args.rounds))
     if len(spans) < args.first + args.count + BUFFER_PACKETS + 1:
         say(f"FAIL, {len(spans)} packets leave ingress idle before the window closes")
         return 1
-    model = (sum(spans[args.first:args.first + args.count]), sum(rows[args.first:args.first + args.count]))
+    window = slice(args.first, args.first + args.count)
+    model = (sum(spans[window]), sum(rows[window]), sum(pieces[window]))
 
     # One bench run with the probes bound, or a log from one
     if args.log:
@@ -356,7 +407,7 @@ def main():
         say(f"FAIL, {error}")
         return 1
 
-    for row in table(probe, args.payload):
+    for row in table(probe, args.payload, payload_bytes):
         print(row, flush=True)
     values = figures(probe, rate, payload_bytes, model)
     with open(os.path.join(work, "figures.txt"), "w") as handle:
