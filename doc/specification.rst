@@ -356,25 +356,33 @@ The port's load then follows the windows and rows that the payload's spans
 touch, not the spans. A context scans its packet in address order, and a
 span leaves the lane within 16 bytes of its first masked byte, so a
 context's spans fall in the window being scanned and the one before it (see
-"Densest payload"). In steady state a context writes back about one entry
-for each 32 bytes that hold spans. The write-backs of a packet-done record
-are those entries' last write-backs, not extra ones.
+"Densest payload"). The four contexts of a lane share its four entries,
+about one each, so a span that still falls in a context's previous window
+takes that window back from the current one, which is then written back and
+taken again. On the densest payload the units write back 1.47 windows for
+each 32 bytes. The write-backs of a packet-done record are those entries'
+last write-backs, not extra ones.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port use at 3.6 bytes per cycle, densest payload (estimate)
+   * - Port use at 3.6 bytes per cycle, densest payload
      - Per cycle
    * - Row clears, one for each 128 bytes in
      - 0.028 slots
    * - Egress reads, one row for each 128 bytes out
      - 0.028 slots
-   * - Write-backs, one for each 32 bytes with spans, two slots each
-     - 0.225 slots
-   * - Whole rows of a carried guard, 12 a 1,500-byte packet, two slots each
-     - 0.058 slots
+   * - Write-backs, 1.47 for each 32 bytes, two slots each
+     - 0.331 slots
+   * - Whole rows of a carried guard, 11 a 1,500-byte packet, two slots each
+     - 0.053 slots
    * - Slots left
-     - about 0.66 slots
+     - 0.56 slots
+
+The write-back and whole-row counts are those that ``make span-profile``
+measured on the densest payload at 3.96 bytes per cycle over packets 16 to
+63, at commit ``3261066``, where the port was idle in 51% of the cycles and
+no lane waited on its span queue.
 
 Densest payload
 ~~~~~~~~~~~~~~~
