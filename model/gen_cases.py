@@ -551,6 +551,17 @@ def short_reset(tables, rng):
     case.phase(stream(packets))
 
 
+def image_writes(compiled, every_entry):
+    """Ring writes of a table set. A lane reads an associated entry only at an
+    attach value that a table word holds, so the entries above the highest one
+    are left out, which shortens every load. The alt image keeps all 256, so
+    that the reload run writes every row of the associated table."""
+    words = [w for w in compiled.transition + compiled.root if tablec.word_type(w)]
+    highest = max(tablec.word_attach(w) for w in words)
+    entries = compiled.associated if every_entry else compiled.associated[:highest + 1]
+    return tablec.ring_writes(compiled.transition, entries, compiled.root)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     images = {}
@@ -558,7 +569,7 @@ def main():
                                        ("dense", "dense", "main"), ("fill", "fill", "main")):
         compiled = tablec.compile_set(pattern_set, variant)
         path = os.path.join(CASES, f"tables_{name}.hex")
-        tablec.write_ring_image(path, tablec.compiled_writes(compiled))
+        tablec.write_ring_image(path, image_writes(compiled, every_entry=name == "alt"))
         images[name] = Tables.from_writes(tablec.read_ring_image(path))
         print(f"wrote tables_{name}.hex: " + ", ".join(
             f"{k} {v}" for k, v in compiled.statistics().items()))

@@ -650,6 +650,26 @@ def span_dense_phase_loads_the_bitmap_port():
 
 
 @test
+def bench_images_load_the_compiled_tables():
+    cases = os.path.join(MODEL, "..", "tests", "cases")
+    for name, pattern_set, variant in (("shipped", "shipped", "main"), ("alt", "shipped", "alt"),
+                                       ("dense", "dense", "main"), ("fill", "fill", "main")):
+        compiled = tablec.compile_set(pattern_set, variant)
+        writes = tablec.read_ring_image(os.path.join(cases, f"tables_{name}.hex"))
+        loaded = tablec.apply_ring_writes(writes)
+        expect(loaded == (compiled.transition, compiled.associated, compiled.root),
+               f"tables_{name}.hex does not load the compiled tables")
+
+        # Entries left out must be ones that no word refers to
+        entries = sum(1 for address, _ in writes if address == tablec.REG_TABLE_DATA) - 1024 - 256
+        attach = {tablec.word_attach(w) for w in compiled.transition + compiled.root if tablec.word_type(w)}
+        expect(entries % 2 == 0 and max(attach) < entries // 2, f"tables_{name}.hex leaves out a used entry")
+        if name == "alt":
+            expect(entries == 512, f"tables_alt.hex writes {entries} associated words, not all 512")
+        print(f"    tables_{name}.hex: {len(writes)} writes, {entries // 2} associated entries")
+
+
+@test
 def queue_fill_phase_masks_every_identifier():
     base = os.path.join(MODEL, "..", "tests", "cases", "adjacent.p2")
     ingress = case_packets(base + ".in.hex")
