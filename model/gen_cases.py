@@ -112,10 +112,12 @@ def write_lines(path, values, digits):
             out.write(f"{value:0{digits}x}\n")
 
 
-def write_phase(case, phase, beats_in, beats_out):
+def write_phase(case, phase, beats_in, beats_out, spans=None):
     base = os.path.join(CASES, f"{case}.p{phase}")
     write_lines(base + ".in.hex", [b.pack() for b in beats_in], 40)
     write_lines(base + ".out.hex", [b.pack() for b in beats_out], 40)
+    if spans is not None:
+        write_lines(base + ".spans.hex", spans, 4)
     return len(beats_in), len(beats_out)
 
 
@@ -134,14 +136,18 @@ class Case:
         self.block = Block(tables)
         self.phases = []
 
-    def phase(self, beats, tables=None):
+    def phase(self, beats, tables=None, spans=False):
         if tables is not None:
             self.block.load_tables(tables)
         self.block.clear_flows()
         before = dict(self.block.counters)
+        spans_before = len(self.block.spans)
         egress = self.block.run(beats)
         counted = {k: self.block.counters[k] - before[k] for k in before}
-        sizes = write_phase(self.name, len(self.phases), beats, egress)
+
+        # Span records of each packet, for the bench's span rate
+        counts = [len(records) for _, records in self.block.spans[spans_before:]] if spans else None
+        sizes = write_phase(self.name, len(self.phases), beats, egress, counts)
         self.phases.append((sizes, counted, sum(b.count for b in egress)))
         print(f"  {self.name}.p{len(self.phases) - 1}: {sizes[0]} beats in, {sizes[1]} out, "
               f"{self.phases[-1][2]} bytes, " + " ".join(f"{k}={v}" for k, v in counted.items()))
@@ -399,6 +405,9 @@ def overflow(tables, fill, rng):
     case = Case("overflow", tables)
     case.phase(stream(packets))
 
+    # Full span return queues, on the same tables
+    case.phase(stream(queue_fill_packets(rng)))
+
     # Cards in slot 8 without guard, on the fill tables
     packets = [((index * 91 + 5) % 2048, t.encode()) for index, t in enumerate(SLOT8_FILL_TEXTS)]
     case.phase(stream(packets), fill)
@@ -419,13 +428,22 @@ def adjacent(tables, rng):
     packets.append((501, b"123-45-6789 234-56-7890 345-67-8901 456-78-9012 4111111111111111"))
     case = Case("adjacent", tables)
     case.phase(stream(packets))
-    case.phase(stream(span_rate_packets(rng)))
-    case.phase(stream(queue_fill_packets(rng)), table_image("dense"))
+    case.phase(stream(span_rate_packets(rng)), spans=True)
+    case.phase(stream(group_packets(CARD_DENSE_GROUP)), spans=True)
+    case.phase(stream(group_packets(DENSEST_GROUP)), spans=True)
 
 
-def table_image(name):
-    """A table set that main() has already written."""
-    return Tables.from_writes(tablec.read_ring_image(os.path.join(CASES, f"tables_{name}.hex")))
+# A card opens at every group of the first and is carried as guard into a
+# flow's later packets. The second, from the model's search for the most span
+# records a byte, sends one more record a packet.
+CARD_DENSE_GROUP = b"4002 "
+DENSEST_GROUP = b" 2444"
+
+
+def group_packets(group):
+    """Four rounds of 1,500-byte packets over sixteen flows, each a repeated group."""
+    payload = (group * (PACKET // len(group) + 1))[:PACKET]
+    return [(flow, payload) for _ in range(4) for flow in FLOWS16]
 
 
 def queue_fill_packets(rng):

@@ -422,11 +422,33 @@ module flathead_pme_tb;
     $display("FIGURE %s_to_ns %0.1f", figure, stop);
   endtask
 
-  // Payload bytes and spans per cycle over the second round of sixteen packets.
-  // Every context is busy then, and ingress still waits on the block.
-  task automatic report_span_rate();
+  // Span records of each packet of a phase, as the model counts them. Bit 16
+  // marks the entries that the file did not fill.
+  logic [16:0] packet_spans [MAX_PACKETS];
+
+  task automatic load_spans(int phase, output int count);
+    string path;
+    int    handle;
+    path = vector_path(phase, "spans");
+    count = 0;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return;
+    $fclose(handle);
+    for (int i = 0; i < MAX_PACKETS; i++)
+      packet_spans[i] = 17'd1 << 16;
+    $readmemh(path, packet_spans);
+    while (count < MAX_PACKETS && !packet_spans[count][16])
+      count++;
+  endtask
+
+  // Payload bytes and spans per cycle over the second round of sixteen packets
+  // of a dense phase. Every context is busy then, and ingress still waits on
+  // the block.
+  task automatic report_dense_rate(string name, int phase, string payload);
     int     first;
     int     count;
+    int     listed;
     longint spans;
     real    rate;
     real    cycles;
@@ -436,25 +458,31 @@ module flathead_pme_tb;
       fail($sformatf("%0d packets are too few for three rounds over sixteen flows", sink.expected_packets));
       return;
     end
-    measure_throughput("span_dense_bytes_per_cycle", first, count, rate);
+    load_spans(phase, listed);
+    if (listed != sink.expected_packets) begin
+      fail($sformatf("%s lists spans for %0d packets, the phase has %0d", vector_path(phase, "spans"), listed,
+                     sink.expected_packets));
+      return;
+    end
+    measure_throughput({name, "_bytes_per_cycle"}, first, count, rate);
     spans = 0;
     for (int packet = first; packet < first + count; packet++)
-      spans += sink.packet_masked_runs[packet];
+      spans += packet_spans[packet][15:0];
     cycles = (sink.packet_start[first + count] - sink.packet_start[first]) / period_ns;
-    note($sformatf("span_dense_spans_per_cycle: %0d spans in packets %0d to %0d over the same %0.0f cycles",
-                   spans, first, first + count - 1, cycles));
-    $display("FIGURE span_dense_spans_per_cycle %0.3f", cycles > 0.0 ? real'(spans) / cycles : 0.0);
+    note($sformatf("%s_spans_per_cycle: %0d spans in packets %0d to %0d over the same %0.0f cycles",
+                   name, spans, first, first + count - 1, cycles));
+    $display("FIGURE %s_spans_per_cycle %0.3f", name, cycles > 0.0 ? real'(spans) / cycles : 0.0);
     if (spans == 0)
-      fail("no masked digits in the span-dense packets");
+      fail($sformatf("the model lists no span in the %s packets", payload));
 
     // The block must still be taking packets when the window closes
-    note($sformatf("span-dense window from %0.1f to %0.1f ns, last ingress beat taken at %0.1f ns",
-                   sink.packet_start[first], sink.packet_start[first + count], source.last_taken));
+    note($sformatf("%s window from %0.1f to %0.1f ns, last ingress beat taken at %0.1f ns",
+                   payload, sink.packet_start[first], sink.packet_start[first + count], source.last_taken));
     if (source.last_taken < sink.packet_start[first + count])
-      fail("ingress ended inside the span-dense window, so the block was not loaded throughout it");
+      fail($sformatf("ingress ended inside the %s window, so the block was not loaded throughout it", payload));
     if (rate < TARGET_RATE)
-      fail($sformatf("%0.3f payload bytes per cycle with a span every 10 bytes, below the target of %0.1f",
-                     rate, TARGET_RATE));
+      fail($sformatf("%0.3f payload bytes per cycle on %s packets, below the target of %0.1f",
+                     rate, payload, TARGET_RATE));
   endtask
 
   // Flow table back to the root between phases, through load mode
@@ -464,14 +492,6 @@ module flathead_pme_tb;
     ring.write(REG_CTRL, 32'd1 << CTRL_LOAD_MODE);
     ring.write(REG_CTRL, 32'd0);
     wait_status("CLEAR_DONE after load-done", 32'd1 << STATUS_CLEAR_DONE);
-    set_enable();
-  endtask
-
-  // Load another table set between phases; its load-done also clears the flows
-  task automatic change_tables(string name);
-    ring.write(REG_CTRL, 32'd0);
-    wait_status("BUFFER_EMPTY and FLOWS_IDLE", (32'd1 << STATUS_BUFFER_EMPTY) | (32'd1 << STATUS_FLOWS_IDLE));
-    load_tables(name);
     set_enable();
   endtask
 
@@ -510,6 +530,29 @@ module flathead_pme_tb;
       fail("no flow of the run holds a saved state, so the neighbour check shows nothing");
   endtask
 
+  // Phases 1 to 3 of the adjacent run, and the figure of each
+  function automatic string dense_payload(int phase);
+    case (phase)
+      1:       return "span-dense";
+      2:       return "card-dense";
+      default: return "densest";
+    endcase
+  endfunction
+
+  function automatic string dense_figure(int phase);
+    case (phase)
+      1:       return "span_dense";
+      2:       return "card_dense";
+      default: return "densest";
+    endcase
+  endfunction
+
+  task automatic full_rate(string payload);
+    source.gap        = 0;
+    sink.backpressure = 0;
+    note($sformatf("%s phase at full rate: no idle ingress cycles, no back-pressure", payload));
+  endtask
+
   // Every phase of the case, one after the other, each from cleared flows
   task automatic run_phases();
     bit present;
@@ -519,33 +562,28 @@ module flathead_pme_tb;
       load_phase(phase, present);
       if (!present)
         break;
-      if (phase == 2 && test_name == "adjacent")
-        change_tables("dense");
-      else if (phase > 0)
+      if (phase > 0)
         clear_flows();
 
-      // The span-dense and queue-fill phases run at full rate whatever the run's settings
-      if (phase == 1 && test_name == "adjacent") begin
-        source.gap        = 0;
-        sink.backpressure = 0;
-        note("span-dense phase at full rate: no idle ingress cycles, no back-pressure");
-      end
+      // The dense phases run at full rate whatever the run's settings
+      if (phase > 0 && test_name == "adjacent")
+        full_rate(dense_payload(phase));
       source.start();
       wait_phase(phase);
       if (phase == 0 && test_name == "workload")
         report_throughput("payload_bytes_per_cycle", 1'b1);
       if (phase == 0 && test_name == "random_flows")
         report_throughput("random_flow_bytes_per_cycle", 1'b0);
-      if (phase == 1 && test_name == "adjacent")
-        report_span_rate();
+      if (phase > 0 && test_name == "adjacent")
+        report_dense_rate(dense_figure(phase), phase, dense_payload(phase));
       phase++;
     end
     if (phase == 0) begin
       fail($sformatf("no vectors %s", vector_path(0, "in")));
       return;
     end
-    if (test_name == "adjacent" && phase < 3)
-      fail($sformatf("no vectors %s for the span-dense or queue-fill phase", vector_path(phase, "in")));
+    if (test_name == "adjacent" && phase < 4)
+      fail($sformatf("no vectors %s for the %s phase", vector_path(phase, "in"), dense_payload(phase)));
     final_checks(32'd0);
     if (test_name == "random_flows")
       check_neighbour_flows();
@@ -570,10 +608,23 @@ module flathead_pme_tb;
     if (guard_dense == 0)
       fail("GUARD is 0 after the overflow vectors");
 
-    // Cards in slot 8 on the fill tables, whose load-done also clears the flows
+    // Full span return queues, on the same tables
     load_phase(1, present);
     if (!present) begin
-      fail($sformatf("no vectors %s for the fill tables", vector_path(1, "in")));
+      fail($sformatf("no vectors %s for the queue-fill phase", vector_path(1, "in")));
+      return;
+    end
+    clear_flows();
+    full_rate("queue-fill");
+    source.start();
+    wait_phase(1);
+    ring.read(REG_GUARD, guard_dense);
+    note($sformatf("GUARD %0d after the queue-fill phase", guard_dense));
+
+    // Cards in slot 8 on the fill tables, whose load-done also clears the flows
+    load_phase(2, present);
+    if (!present) begin
+      fail($sformatf("no vectors %s for the fill tables", vector_path(2, "in")));
       return;
     end
     ring.write(REG_CTRL, 32'd0);
@@ -581,7 +632,7 @@ module flathead_pme_tb;
     load_tables("fill");
     set_enable();
     source.start();
-    wait_phase(1);
+    wait_phase(2);
 
     // No candidate may find the slots full on the fill tables
     ring.read(REG_GUARD, guard_fill);

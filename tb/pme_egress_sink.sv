@@ -40,7 +40,6 @@ module pme_egress_sink
   realtime packet_start  [MAX_PACKETS];
   realtime packet_end    [MAX_PACKETS];
   int      packet_length [MAX_PACKETS];
-  int      packet_masked_runs [MAX_PACKETS];
 
   initial
     out_ready = 1'b1;
@@ -55,7 +54,6 @@ module pme_egress_sink
     int handle;
     int packet;
     int beat;
-    bit masked;
     handle = $fopen(path, "r");
     count = 0;
     if (handle == 0)
@@ -67,24 +65,16 @@ module pme_egress_sink
     while (count < MAX_BEATS && !expected[count][BEAT_UNFILLED])
       count++;
 
-    // Number packets and their beats, and count the runs of masked bytes
+    // Number packets and their beats
     packet = -1;
     beat = 0;
     for (int i = 0; i < count; i++) begin
       if (expected[i][BEAT_SOP] || packet < 0) begin
         packet++;
         beat = 0;
-        masked = 1'b0;
-        if (packet < MAX_PACKETS)
-          packet_masked_runs[packet] = 0;
       end
       expected_packet[i] = packet;
       expected_beat[i]   = beat;
-      for (int k = 0; k < beat_bytes(expected[i]); k++) begin
-        if (expected[i][8*k +: 8] == MASK_BYTE && !masked && packet < MAX_PACKETS)
-          packet_masked_runs[packet]++;
-        masked = expected[i][8*k +: 8] == MASK_BYTE;
-      end
       beat++;
     end
     expected_packets = packet + 1;

@@ -57,8 +57,6 @@ package pme_tb_pkg;
 
   localparam int PACKET_LIMIT = 9216;
 
-  localparam logic [7:0] MASK_BYTE = 8'h2a;
-
   function automatic logic [31:0] header(logic [7:0] hops, logic [3:0] command,
                                          logic [15:0] address);
     return {hops, command, 4'b0000, address};

@@ -576,7 +576,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 56, f"{len(names)} files generated")
+        expect(len(names) == 63, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -593,7 +593,7 @@ def vectors_match_direct_rules():
         if not name.endswith(".in.hex"):
             continue
         # The queue-fill phase runs on the dense tables and has a test of its own
-        if name.startswith("adjacent.p2"):
+        if name.startswith("overflow.p1"):
             continue
         base = os.path.join(cases, name[:-len(".in.hex")])
         ingress = case_packets(base + ".in.hex")
@@ -607,7 +607,7 @@ def vectors_match_direct_rules():
             pattern_set = dense if name.startswith("overflow") else shipped
 
             # No identifier of the fill set accepts, so its phase is held to the card alone
-            if name.startswith("overflow.p1"):
+            if name.startswith("overflow.p2"):
                 pattern_set = (patterns.FILL_CARD,)
             direct = pme_model.direct_masks(pattern_set, payloads)
             for i, ideal in zip(indices, direct):
@@ -649,6 +649,29 @@ def span_dense_phase_loads_the_bitmap_port():
     print(f"    {runs} spans in {len(ingress)} packets, one masked run each")
 
 
+def listed_spans(path):
+    with open(path) as lines:
+        return [int(line, 16) for line in lines]
+
+
+@test
+def dense_phases_list_the_model_spans():
+    cases = os.path.join(MODEL, "..", "tests", "cases")
+    for phase, group in ((1, None), (2, gen_cases.CARD_DENSE_GROUP), (3, gen_cases.DENSEST_GROUP)):
+        base = os.path.join(cases, f"adjacent.p{phase}")
+        ingress = case_packets(base + ".in.hex")
+        expect([flow for flow, _ in ingress] == gen_cases.FLOWS16 * 4, f"p{phase}: flows are not four rounds")
+        if group is not None:
+            payload = (group * 301)[:1500]
+            expect(all(p == payload for _, p in ingress), f"p{phase}: a packet is not {group!r} repeated")
+        spans = [len(records) for _, records in case_spans(base + ".in.hex")]
+        listed = listed_spans(base + ".spans.hex")
+        expect(listed == spans, f"p{phase}: listed spans {listed[:4]} differ from the model's {spans[:4]}")
+        window = sum(spans[16:32]) / (16 * 1500)
+        expect(window >= 0.1, f"p{phase}: {window:.4f} spans a byte in the window")
+        print(f"    p{phase}: {min(spans)} to {max(spans)} spans a packet, {window:.4f} a byte in packets 16 to 31")
+
+
 @test
 def bench_images_load_the_compiled_tables():
     cases = os.path.join(MODEL, "..", "tests", "cases")
@@ -671,7 +694,7 @@ def bench_images_load_the_compiled_tables():
 
 @test
 def queue_fill_phase_masks_every_identifier():
-    base = os.path.join(MODEL, "..", "tests", "cases", "adjacent.p2")
+    base = os.path.join(MODEL, "..", "tests", "cases", "overflow.p1")
     ingress = case_packets(base + ".in.hex")
     egress = case_packets(base + ".out.hex")
     expect([flow for flow, _ in ingress] == gen_cases.FLOWS16 * 3, "flows are not three rounds of the workload flows")
