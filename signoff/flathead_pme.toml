@@ -25,6 +25,16 @@ gds = "build/flathead_pme/final.gds"
 figure = "power_mw"
 max = 195.4
 
+# Throughput holds on every payload, so on a card at every digit group too
+[[goal]]
+figure = "bench_card_dense_bytes_per_cycle"
+min = 3.6
+
+# Throughput holds on every payload, so on the payload with the most spans a byte too
+[[goal]]
+figure = "bench_densest_bytes_per_cycle"
+min = 3.6
+
 # Modes
 [[mode]]
 name = "func"
