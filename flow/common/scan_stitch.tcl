@@ -1,7 +1,11 @@
 # Scan chain stitching
 
 # Chains follow the first global placement: the scan flops of each clock are
-# ordered in a serpentine over horizontal bands and cut into equal chains.
+# grouped by the clock gate that drives them, the groups are ordered by their
+# centres and each group's flops in a serpentine over horizontal bands, and
+# the order is cut into equal chains. A scan link between flops of two gates
+# needs hold buffers once the tree is built, so links within a group keep
+# their number down.
 # SCAN_CHAIN_CLOCKS names the clock port of each chain, from chain
 # SCAN_CHAIN_FIRST on (0 unless set), and SCAN_EXCLUDE lists flops
 # (patterns) that stay out of every chain.
@@ -61,6 +65,65 @@ proc ordered {insts band} {
   return $result
 }
 
+# Nearest clock gate above a clock pin, or nothing for the free tree
+proc gate_of {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Gate groups in the serpentine order of their centres, each group's flops
+# in serpentine order
+proc ordered_by_gate {insts band} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [gate_of [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set x [expr {$sum_x / $count}]
+    set row [expr {($sum_y / $count) / $band}]
+    if {$row % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $row $x $gate]
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend result {*}[ordered [dict get $groups [lindex $item 2]] $band]
+  }
+  utl::info FLW 935 "[dict size $groups] clock gate groups in the chains."
+  return $result
+}
+
 # Connect one chain: scan_in, each SI from the previous QN, last QN to scan_out
 proc stitch {block index insts} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -106,7 +169,7 @@ foreach clock [lsort -unique $chain_clocks] {
   if {![dict exists $flops_of $clock]} {
     utl::error FLW 931 "No scan flops on clock $clock."
   }
-  set flops [ordered [dict get $flops_of $clock] $band]
+  set flops [ordered_by_gate [dict get $flops_of $clock] $band]
   set total [llength $flops]
   set parts [llength $indexes]
   for {set part 0} {$part < $parts} {incr part} {
