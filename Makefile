@@ -500,8 +500,8 @@ latency-check:
 	python3 tests/latency/latency_check.py $(CHECKS_DIR)/latency --cells $(GATE_MODEL) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/latency/files.f) +test=workload"
 
-# Throughput on a card at every digit group, a stated limit of the block
-CARD_DENSE_LIMIT ?= 2.0
+# Throughput on a card at every digit group, held to the throughput target
+CARD_DENSE_LIMIT ?= 3.6
 .PHONY: card-dense-check
 card-dense-check:
 	rm -rf $(CHECKS_DIR)/card_dense

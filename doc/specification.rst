@@ -469,7 +469,7 @@ same 301 spans.
 The card-dense and densest figures are those of a flow's second and later
 packets. The testbench runs both payloads on 1,500-byte packets over
 sixteen flows at full rate and fails either below 3.6 payload bytes per
-cycle (*Testbench*, "Card-dense and densest phases").
+cycle (*Testbench*, "Dense phases").
 
 Feed and egress
 ~~~~~~~~~~~~~~~
@@ -962,8 +962,9 @@ cycles, more than the buffer can absorb at 3.6 bytes per cycle.
 The testbench's workload run measures the target on round-robin traffic, and
 its activity gives the power. A second run with random flow order reports
 its figure as a measured limit, not a target. The ``adjacent`` run measures
-the target once more on the same traffic with a span every 10 bytes, and
-fails below it.
+the target once more on the same traffic with a span every 10 bytes, on card
+numbers in digit groups and on the densest payload (see "Densest payload"),
+and fails below it in each.
 
 RTL freeze
 ----------
