@@ -38,6 +38,11 @@ define EQUIVALENCE
 	cd $$(realpath $(BUILD_DIR)/$(1)/equivalence) && $(EQUIV_EXE) --config job.yaml
 endef
 
+# Verdict line of an equivalence run's output, and the test that it proved
+# the netlists different, which an inconclusive run is not
+EQUIVALENCE_VERDICT = grep -ho 'Verdict: [A-Z-]* (exit [0-9]*)'
+EQUIVALENCE_DIFFERS = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)'
+
 # Confirm the team tools are installed
 .PHONY: tools-check
 tools-check:
