@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Twelve-digit edit finder
+# Match slot edit finder
 
 import argparse
 import glob
@@ -16,7 +16,7 @@ ALL = np.uint64(2**64 - 1)
 COUNT_BITS = range(43, 48)
 IDENT_BIT = 63
 ACTIVE_BIT = 66
-SLOTS = 11
+SLOT = re.compile(r"^u_track\.g_stage\[0\]\.g_slot\[(\d+)\]\.")
 
 
 def short(master):
@@ -226,8 +226,8 @@ def register(stage, slot, bit):
     return f"u_track.g_stage[{stage}].g_slot[{slot}].{field}$_DFF_P_"
 
 
-def patterns(keys, slot, width, rng):
-    """Random states, with the slot stepped on a digit at a count of 11 in half of them"""
+def patterns(keys, slot, width, rng, count):
+    """Random states, with the slot stepped on a digit at the given count in half of them"""
     def word():
         return rng.integers(0, 2**63, size=width, dtype=np.uint64) * np.uint64(2) + \
             rng.integers(0, 2, size=width, dtype=np.uint64)
@@ -236,7 +236,7 @@ def patterns(keys, slot, width, rng):
     chosen = word()
     for position, bit in enumerate(COUNT_BITS):
         key = "reg:" + register(0, slot, bit)
-        values[key] = (values[key] & ~chosen) | (chosen if (11 >> position) & 1 else 0)
+        values[key] = (values[key] & ~chosen) | (chosen if (count >> position) & 1 else 0)
     values["reg:" + register(0, slot, IDENT_BIT)] &= word()
     values["reg:" + register(0, slot, ACTIVE_BIT)] |= word()
     for name, wanted in (("event_valid", 1), ("event_end", 0), ("event_is_digit", 1), ("event_first", 0)):
@@ -245,9 +245,9 @@ def patterns(keys, slot, width, rng):
     return values
 
 
-def find_slot(routed, patched, slot, width, seed):
+def find_slot(routed, patched, slot, width, seed, count):
     rng = np.random.default_rng(seed + slot)
-    values = patterns(routed.sources(), slot, width, rng)
+    values = patterns(routed.sources(), slot, width, rng, count)
     before = routed.run(values, width)
     wanted = patched.run(values, width)
     points = routed.observed()
@@ -287,11 +287,11 @@ def find_slot(routed, patched, slot, width, seed):
                 break
         else:
             raise SystemExit(f"find_edit: slot {slot}: no net carries count bit {bit - 43}")
-    eleven = np.full(width, ALL, dtype=np.uint64)
+    term = np.full(width, ALL, dtype=np.uint64)
     for position, (net, direct, value) in enumerate(leaves):
-        eleven &= value if (11 >> position) & 1 else ~value
+        term &= value if (count >> position) & 1 else ~value
 
-    # Try the count-11 term on each input pin in the cone, ORed in or masked out
+    # Try the count term on each input pin in the cone, ORed in or masked out
     found = []
     for net, level in sorted(cone.items(), key=lambda item: (item[1], item[0])):
         for reader in routed.readers.get(net, []):
@@ -306,25 +306,27 @@ def find_slot(routed, patched, slot, width, seed):
             order = sorted(cells, key=routed.position.__getitem__)
             for pin in [pin for pin in inputs if pins[pin] == net]:
                 for operation in ("or", "andnot"):
-                    value = before[net] | eleven if operation == "or" else before[net] & ~eleven
+                    value = before[net] | term if operation == "or" else before[net] & ~term
                     after = routed.evaluate(dict(before), order, width, (reader, pin, value))
                     if all(np.array_equal(after[points[key]], wanted_points[key]) for key in affected):
                         found.append((level, len(routed.readers[net]), name, pin, operation, master))
     if not found:
-        raise SystemExit(f"find_edit: slot {slot}: no single pin takes the count-11 term")
+        raise SystemExit(f"find_edit: slot {slot}: no single pin takes the count-{count} term")
     level, readers, name, pin, operation, master = min(found)
     literals = []
     for position, (net, direct, value) in enumerate(leaves):
-        literal_direct = direct == bool((11 >> position) & 1)
+        literal_direct = direct == bool((count >> position) & 1)
         literals.append((net, int(literal_direct)))
     print(f"find_edit: slot {slot}: {operation} into {name}/{pin} ({len(found)} candidates)")
     return name, pin, operation, literals, master
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Find where each match slot takes a card at 12 digits.")
+    parser = argparse.ArgumentParser(description="Find where each match slot takes a card point at one more count.")
     parser.add_argument("routed", help="routed netlist of the lane")
     parser.add_argument("patched", help="netlist of the patched RTL's synthesis")
+    parser.add_argument("--count", type=int, required=True, choices=range(0, 32), metavar="COUNT",
+                        help="slot count before the step at which the patched RTL adds a card point")
     parser.add_argument("--libs", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                        "platforms/asap7/lib/NLDM"))
     parser.add_argument("--width", type=int, default=64, help="words of 64 patterns")
@@ -337,14 +339,19 @@ def main():
     patched = Logic(arguments.patched, functions)
     print(f"find_edit: {len(routed.cells)} routed and {len(patched.cells)} synthesized gates")
 
-    edits = [find_slot(routed, patched, slot, arguments.width, arguments.seed) for slot in range(SLOTS)]
-    lines = ["# Twelve-digit cards", "",
+    slots = sorted({int(match.group(1)) for match in map(SLOT.match, routed.registers) if match})
+    if not slots:
+        raise SystemExit("find_edit: the routed netlist holds no match slot register")
+    print(f"find_edit: {len(slots)} match slots, card point added at a count of {arguments.count}")
+
+    edits = [find_slot(routed, patched, slot, arguments.width, arguments.seed, arguments.count) for slot in slots]
+    lines = [f"# Card point at a count of {arguments.count}", "",
              "# Generated by eco/find_edit.py from the routed lane's netlist and the patched",
-             "# RTL's synthesis. Each slot takes its count-11 term at one input pin.", "",
+             f"# RTL's synthesis. Each slot takes its count-{arguments.count} term at one input pin.", "",
              "# Take the spares on each pin's path first, so that they are the nearest"]
     lines += [f"reserve_pin_gates {{{name}}} {pin} {operation}" for name, pin, operation, literals, master in edits]
     lines.append("")
-    for slot, (name, pin, operation, literals, master) in enumerate(edits):
+    for slot, (name, pin, operation, literals, master) in zip(slots, edits):
         terms = " ".join("{%s %d}" % (net, direct) for net, direct in literals)
         lines += [f"# Slot {slot}: {short(master)} {name}, pin {pin}",
                   f"add_product {{{name}}} {pin} {operation} {{{terms}}}", ""]

@@ -94,18 +94,28 @@ eco-count-test:
 	! python3 tests/eco/touched_check.py tests/cases/eco_frozen.v tests/cases/eco_large_edit.v --limit 3
 	@echo "eco-count-test: PASS"
 
-# The edit in eco/edits is generated from the lane's routed netlist and the
-# patched RTL's synthesis. eco-edit writes it again, and eco-edit-check
-# fails when the committed edit differs from what these netlists give.
-ECO_FIND = python3 eco/find_edit.py $(call RESULTS,pme_lane)/6_final.v $(ECO_BUILD)/pme_lane/synth.v
+# An edit that adds a card point at one more count in every match slot is
+# found from the lane's routed netlist and the patched RTL's synthesis.
+# ECO_FIND_COUNT is the slot count before the step at which the patched RTL
+# adds the point. eco-edit writes ECO_FIND_EDIT, and eco-edit-check fails
+# when the committed edit differs from what these netlists give.
+ECO_FIND_COUNT ?= 11
+ECO_FIND_EDIT  ?= eco/edits/twelve_digit.tcl
+ECO_FIND = python3 eco/find_edit.py $(call RESULTS,pme_lane)/6_final.v $(ECO_BUILD)/pme_lane/synth.v \
+           --count $(ECO_FIND_COUNT)
+ECO_FIND_CHECK = test -n "$(ECO_FIND_COUNT)" || \
+                 { echo "eco: ECO_FIND_COUNT names no count, so the edit finder has nothing to find"; exit 1; }
 
 .PHONY: eco-edit eco-edit-check
 eco-edit: lane-final lane-eco-synth
-	$(ECO_FIND) -o eco/edits/twelve_digit.tcl
+	@$(ECO_FIND_CHECK)
+	mkdir -p $(dir $(ECO_FIND_EDIT))
+	$(ECO_FIND) -o $(ECO_FIND_EDIT)
 
 eco-edit-check: lane-final lane-eco-synth
-	$(ECO_FIND) -o $(ECO_BUILD)/twelve_digit.tcl
-	diff eco/edits/twelve_digit.tcl $(ECO_BUILD)/twelve_digit.tcl
+	@$(ECO_FIND_CHECK)
+	$(ECO_FIND) -o $(ECO_BUILD)/found_edit.tcl
+	diff $(ECO_FIND_EDIT) $(ECO_BUILD)/found_edit.tcl
 	@echo "eco-edit-check: the committed edit is the one that the netlists give"
 
 # The metal-only mode must refuse an edit that adds a buffer, and stop on an
