@@ -449,7 +449,7 @@ early:
 ci:
 	status=0; \
 	for target in model-test function mutants xprop-check latency-check card-dense-check monitor-check monitor-mutant-test ci-flow lane-scan-check mask-synth top-synth early \
-	  eco-model-test eco-function eco-case-check eco-card-dense-check eco-count-test; do \
+	  eco-model-test eco-function eco-count-test; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
 	done; \
@@ -613,12 +613,12 @@ own-checks:
 	exit $$status
 
 # Every level from its sources to GDS, its whole sign-off run, flat timing
-# and the own checks on the routed netlists, then the metal edit of the lane
-# with its checks, the sign-off runs of the ECO lane and of the top with it,
-# and flat timing after the edit; outside CI, one run at a time. SIGNOFF_MODE = --release
-# (the default) judges every release bar, the record check against
-# runs/signoff.csv included; SIGNOFF_MODE = --record writes the runs'
-# figures to that file instead of comparing them.
+# and the own checks on the routed netlists; outside CI, one run at a time.
+# Release 1.3 applies no ECO, so the ECO stage is not part of this run: a
+# change made as an ECO adds make eco-signoff here and its views to make
+# handoff. SIGNOFF_MODE = --release (the default) judges every release bar,
+# the record check against runs/signoff.csv included; SIGNOFF_MODE =
+# --record writes the runs' figures to that file instead of comparing them.
 SIGNOFF_MODE ?= --release
 .PHONY: signoff
 signoff:
@@ -629,9 +629,7 @@ signoff:
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
-	echo "signoff: eco-signoff"; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=$(SIGNOFF_MODE) \
-	  || { echo "signoff: eco-signoff FAILED"; status=1; }; \
+	echo "signoff: release 1.3 lists no ECO, so no ECO lane is built or signed off"; \
 	exit $$status
 
 # ECO sources and model tests
@@ -643,18 +641,15 @@ include $(PROJECT_DIR)/eco/layout.mk
 # Hand-off views of the lane, the mask partition and the top, from the
 # layouts that their sign-off runs passed: GDS, LEF, Liberty and SPEF at SS
 # and FF, netlist, constraints by mode, the partitions' port budgets and the
-# sign-off run's report. Release 1.1's views go to build/handoff/1.1, and release 1.2's, with the
-# ECO lane in the lane's place and the top signed off with it, to
-# build/handoff/1.2.
+# sign-off run's report, into build/handoff/1.3
+HANDOFF_RELEASE = 1.3
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
-                  $(BUILD_DIR)/signoff-top/report.json $(BUILD_DIR)/signoff-pme_lane_eco/report.json \
-                  $(BUILD_DIR)/signoff-top-eco/report.json
+                  $(BUILD_DIR)/signoff-top/report.json
 HANDOFF         = python3 scripts/handoff.py --root $(PROJECT_DIR)
 handoff_sdc     = $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
                     HANDOFF_MODE=$(3) HANDOFF_SDC=$(HANDOFF_WORK)/$(2)_$(3).sdc
-HANDOFF_ECO_TOP = $(TOP_LAYOUT) PARTITIONS="$(ECO_LANE_DIR)/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask"
 
 # One level's views: release, level, sign-off run, layout folder, LEF and
 # Liberty prefix, then any further --file pairs
@@ -675,17 +670,13 @@ $(BUILD_DIR)/signoff-pme_mask/report.json:
 	$(MAKE) --no-print-directory mask-signoff
 $(BUILD_DIR)/signoff-top/report.json:
 	$(MAKE) --no-print-directory top-signoff
-$(BUILD_DIR)/signoff-pme_lane_eco/report.json:
-	$(MAKE) --no-print-directory lane-eco-signoff
-$(BUILD_DIR)/signoff-top-eco/report.json:
-	$(MAKE) --no-print-directory top-eco-signoff
 
 handoff: $(HANDOFF_REPORTS)
 	$(MAKE) --no-print-directory do-handoff
 
 do-handoff:
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_WORK)/1.1 $(HANDOFF_WORK)/1.2
+	mkdir -p $(HANDOFF_WORK)/$(HANDOFF_RELEASE)
 	for mode in func shift; do \
 	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_lane),pme_lane,$$mode) || exit 1; \
 	  $(call handoff_sdc,$(call ROUTE_LAYOUT,pme_mask),pme_mask,$$mode) || exit 1; \
@@ -695,22 +686,13 @@ do-handoff:
 	for corner in slow fast; do \
 	  $(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
-	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/1.1 || exit 1; \
-	  $(HANDOFF_ECO_TOP) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=handoff_eco_views_$$corner CORNERS=$$corner \
-	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/1.2 || exit 1; \
+	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/$(HANDOFF_RELEASE) || exit 1; \
 	done
-	$(call handoff_level,1.1,pme_lane,$(BUILD_DIR)/signoff-pme_lane,build/pme_lane, \
+	$(call handoff_level,$(HANDOFF_RELEASE),pme_lane,$(BUILD_DIR)/signoff-pme_lane,build/pme_lane, \
 	  $(BUILD_DIR)/pme_lane/abstract/pme_lane,$(call handoff_budget,pme_lane))
-	$(call handoff_level,1.1,pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \
+	$(call handoff_level,$(HANDOFF_RELEASE),pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \
 	  $(BUILD_DIR)/pme_mask/abstract/pme_mask,$(call handoff_budget,pme_mask))
-	$(call handoff_level,1.1,flathead_pme,$(BUILD_DIR)/signoff-top,build/flathead_pme, \
-	  $(HANDOFF_WORK)/1.1/flathead_pme)
-	$(call handoff_level,1.2,pme_lane,$(BUILD_DIR)/signoff-pme_lane_eco,build/pme_lane_eco, \
-	  $(ECO_LANE_DIR)/abstract/pme_lane,$(call handoff_budget,pme_lane))
-	$(call handoff_level,1.2,pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \
-	  $(BUILD_DIR)/pme_mask/abstract/pme_mask,$(call handoff_budget,pme_mask))
-	$(call handoff_level,1.2,flathead_pme,$(BUILD_DIR)/signoff-top-eco,build/flathead_pme_eco, \
-	  $(HANDOFF_WORK)/1.2/flathead_pme)
+	$(call handoff_level,$(HANDOFF_RELEASE),flathead_pme,$(BUILD_DIR)/signoff-top,build/flathead_pme, \
+	  $(HANDOFF_WORK)/$(HANDOFF_RELEASE)/flathead_pme)
 	rm -rf $(HANDOFF_WORK)
-	@echo "handoff: the views of releases 1.1 and 1.2 are in $(HANDOFF_DIR)"
+	@echo "handoff: the views of release $(HANDOFF_RELEASE) are in $(HANDOFF_DIR)/$(HANDOFF_RELEASE)"

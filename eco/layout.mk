@@ -99,8 +99,8 @@ eco-count-test:
 # ECO_FIND_COUNT is the slot count before the step at which the patched RTL
 # adds the point. eco-edit writes ECO_FIND_EDIT, and eco-edit-check fails
 # when the committed edit differs from what these netlists give.
-ECO_FIND_COUNT ?= 11
-ECO_FIND_EDIT  ?= eco/edits/twelve_digit.tcl
+ECO_FIND_COUNT ?=
+ECO_FIND_EDIT  ?= eco/edits/card_point.tcl
 ECO_FIND = python3 eco/find_edit.py $(call RESULTS,pme_lane)/6_final.v $(ECO_BUILD)/pme_lane/synth.v \
            --count $(ECO_FIND_COUNT)
 ECO_FIND_CHECK = test -n "$(ECO_FIND_COUNT)" || \

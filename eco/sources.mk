@@ -38,10 +38,11 @@ eco-model-test: eco-sources
 eco-function: eco-sources
 	signoff run signoff/pme_lane_eco.toml --only lock,design,bench --out $(CI_DIR)/pme_lane_eco-function
 
-# Each bench case of the change alone, as RUN:CASE. Release 1.1's RTL must
+# Each bench case of the change alone, as RUN:CASE. The release's RTL must
 # fail every one on the patched vectors and the patched RTL must pass it.
-ECO_CASES = separators:twelve_alone separators:twelve_grouped split:twelve_split separators:twelve_luhn \
-            separators:twelve_inside separators:twelve_eleven separators:twelve_ident
+# Release 1.3 lists no change, so the list is empty and the check fails if
+# it is run.
+ECO_CASES ?=
 
 eco-case-check: eco-sources
 	rm -rf $(ECO_DIR)/cases
@@ -49,12 +50,3 @@ eco-case-check: eco-sources
 	  --bench $(ECO_DIR)/designs/flathead_pme.json --models $(ECO_SRC)/tb/models --cells $(GATE_MODEL) \
 	  --fail designs/flathead_pme.json --pass $(ECO_DIR)/designs/flathead_pme.json $(addprefix --case ,$(ECO_CASES)) \
 	  --simulate "$(call SIMULATE,flathead_pme_tb,files.f) $(SIMULATE_THREADS)"
-
-# Throughput on a card at every digit group, on the patched RTL, model and
-# bench, as card-dense-check measures release 1.1's
-.PHONY: eco-card-dense-check
-eco-card-dense-check: eco-sources
-	rm -rf $(CHECKS_DIR)/card_dense_eco
-	python3 tests/dense/card_dense_check.py $(CHECKS_DIR)/card_dense_eco --root $(ECO_SRC) \
-	  --cells $(GATE_MODEL) --limit $(CARD_DENSE_LIMIT) \
-	  --simulate "$(call SIMULATE,flathead_pme_tb,$(CHECKS_DIR)/card_dense_eco/files.f) $(SIMULATE_THREADS)"

@@ -9,7 +9,7 @@ synth = "build/eco/pme_lane/synth.v"
 def = "build/pme_lane_eco/final.def"
 gds = "build/pme_lane_eco/final.gds"
 
-# Release 1.1's routed lane. The ECO changes the metal layers only, so every
+# The release's routed lane. The ECO changes the metal layers only, so every
 # cell keeps its master and place, fill and decap included, and nothing is
 # excepted.
 [frozen]
