@@ -449,7 +449,7 @@ early:
 ci:
 	status=0; \
 	for target in model-test function mutants xprop-check latency-check card-dense-check monitor-check monitor-mutant-test ci-flow lane-scan-check mask-synth top-synth early \
-	  eco-model-test eco-function eco-count-test; do \
+	  eco-model-test eco-function eco-count-test eco-trial-sources; do \
 	  echo "ci: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "ci: $$target FAILED"; status=1; }; \
 	done; \

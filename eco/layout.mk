@@ -4,15 +4,15 @@
 # builds as before. Its database is the flow's variant eco, and its views go
 # to build/pme_lane_eco. The edits in eco/edits are applied in name order.
 # The patched RTL, as the patched design description lists it, is built
-# under build/eco as the levels are under build. A trial of another edit can
-# run beside the ECO under its own name, such as make do-lane-eco
-# ECO_VARIANT=trial ECO_EDIT=FILE.
+# under build/eco as the levels are under build. Another edit can run beside
+# the ECO under its own name, such as make do-lane-eco ECO_VARIANT=trial
+# ECO_EDIT=FILE, and make eco-trial runs a whole trial change that way.
 ECO_THREADS   = 4
 # Metal-only: the edit may only reconnect placed cells and spares, and the
 # stage adds, removes, moves and resizes no cell, fill and decap included
 ECO_METAL_ONLY ?= 1
 ECO_VARIANT  ?= eco
-ECO_BUILD     = $(BUILD_DIR)/eco
+ECO_BUILD     = $(ECO_DIR)
 ECO_LANE_JSON = $(ECO_BUILD)/designs/pme_lane.json
 ECO_LANE_RTL  = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json, sys; \
                   print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ECO_LANE_JSON) 2>/dev/null))
@@ -22,6 +22,7 @@ ECO_LOGS      = $(BUILD_DIR)/orfs/logs/asap7/pme_lane/$(ECO_VARIANT)
 ECO_START_DB  = $(BUILD_DIR)/pme_lane/final.odb
 ECO_START_SDC = $(call RESULTS,pme_lane)/6_final.sdc
 ECO_EDIT     ?= $(sort $(wildcard eco/edits/*.tcl))
+ECO_EDIT_PATHS = $(abspath $(ECO_EDIT))
 ECO_LAYOUT    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(ECO_THREADS) \
                 PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) $(LAYOUT_FLOW_VARS) \
@@ -52,7 +53,7 @@ do-lane-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_LANE_DIR)
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/eco/lane_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START_DB=$(ECO_START_DB) ECO_START_SDC=$(ECO_START_SDC) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
-	  ECO_EDIT="$(addprefix $(PROJECT_DIR)/,$(ECO_EDIT))"
+	  ECO_EDIT="$(ECO_EDIT_PATHS)"
 	grep -hE '^eco: .*(cells|fill|antenna)' $(ECO_LOGS)/6_0_eco.log
 	$(ROUTE_SUMMARY) $(ECO_LOGS)/6_0_eco.log | tail -1
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -299,3 +300,64 @@ lane-eco-route-picture:
 	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 $(PICTURE)
 	IMAGE_DEF=$(ECO_LANE_DIR)/final.def IMAGE_PNG=$(PROJECT_DIR)/runs/pme_lane_eco_edit.png \
 	  IMAGE_PIXELS=$(pme_lane_PIXELS) IMAGE_NO_POWER=1 IMAGE_HIGHLIGHT="eco_net_*" $(PICTURE)
+
+# Trial change for the stage itself: the patch in tests/eco lets every card
+# point fall at 11 digits, which spare gates can make in each match slot.
+# The trial builds in folders of its own (build/eco_trial and the variants
+# trial and trial_wrong), so the change in eco/ is never touched. It finds
+# the edit, applies it metal-only on the routed lane, counts the touched
+# instances and proves the ECO netlist against the patched RTL. The same
+# edit followed by the inverted edit of tests/cases must then be proved
+# different. An edit with one count literal inverted is not used for that,
+# because the check ended without an answer on it: the paired registers
+# differed, but no port showed it within the search.
+ECO_TRIAL_DIR   = $(BUILD_DIR)/eco_trial
+ECO_TRIAL_PATCH = tests/eco/trial_eleven_digit.patch
+ECO_TRIAL_COUNT = 10
+ECO_TRIAL_EDIT  = $(ECO_TRIAL_DIR)/card_point.tcl
+ECO_TRIAL_VARS  = ECO_DIR=$(ECO_TRIAL_DIR) ECO_PATCHES=$(PROJECT_DIR)/$(ECO_TRIAL_PATCH)
+ECO_TRIAL_RIGHT = $(ECO_TRIAL_VARS) ECO_VARIANT=trial ECO_METAL_ONLY=1 ECO_EDIT=$(ECO_TRIAL_EDIT)
+ECO_TRIAL_BAD   = $(ECO_TRIAL_VARS) ECO_VARIANT=trial_wrong ECO_METAL_ONLY=1 \
+                  ECO_EDIT="$(ECO_TRIAL_EDIT) tests/cases/eco_inverted_edit.tcl"
+
+.PHONY: eco-trial eco-trial-sources
+
+# The trial patch must still apply to the release's RTL and change the slot
+# alone
+eco-trial-sources:
+	$(MAKE) --no-print-directory eco-sources $(ECO_TRIAL_VARS)
+	@changed=$$(diff -rq rtl $(ECO_TRIAL_DIR)/src/rtl | sed -n 's|^Files rtl/\([^ ]*\) and .*|\1|p'); \
+	lines=$$(diff -rq rtl $(ECO_TRIAL_DIR)/src/rtl | wc -l); \
+	echo "eco-trial-sources: the patched copy differs from rtl/ in $$lines files: $$changed"; \
+	test "$$lines" -eq 1 -a "$$changed" = lane/pme_lane_slot.sv \
+	  || { echo "eco-trial-sources: FAIL, the trial patch must change rtl/lane/pme_lane_slot.sv alone"; exit 1; }
+	@echo "eco-trial-sources: PASS"
+
+eco-trial: lane-final eco-trial-sources
+	@echo "eco-trial: synthesis of the patched RTL and the edit finder"
+	$(MAKE) --no-print-directory eco-edit $(ECO_TRIAL_VARS) ECO_FIND_COUNT=$(ECO_TRIAL_COUNT) \
+	  ECO_FIND_EDIT=$(ECO_TRIAL_EDIT)
+
+	@echo "eco-trial: the edit, metal-only, on the routed lane"
+	$(MAKE) --no-print-directory lane-eco $(ECO_TRIAL_RIGHT)
+	grep -h 'worst slack' $(BUILD_DIR)/pme_lane_trial/route_timing.txt
+	$(MAKE) --no-print-directory lane-eco-count $(ECO_TRIAL_RIGHT)
+	python3 scripts/eco_edit_report.py $(call RESULTS,pme_lane)/6_final.v \
+	  $(BUILD_DIR)/orfs/results/asap7/pme_lane/trial/6_final.v \
+	  $(BUILD_DIR)/orfs/logs/asap7/pme_lane/trial/6_0_eco.log > $(ECO_TRIAL_DIR)/edit_report.txt
+	cat $(ECO_TRIAL_DIR)/edit_report.txt
+
+	@echo "eco-trial: the ECO netlist must be equivalent to the patched RTL"
+	$(MAKE) --no-print-directory do-lane-eco-equivalence $(ECO_TRIAL_RIGHT) \
+	  > $(ECO_TRIAL_DIR)/equivalence_trial.log 2>&1 \
+	  || { tail -20 $(ECO_TRIAL_DIR)/equivalence_trial.log; echo "eco-trial: FAIL, no proof"; exit 1; }
+	$(EQUIVALENCE_VERDICT) $(ECO_TRIAL_DIR)/equivalence_trial.log
+
+	@echo "eco-trial: the edit with one gate input inverted must be proved different"
+	$(MAKE) --no-print-directory lane-eco $(ECO_TRIAL_BAD)
+	! $(MAKE) --no-print-directory do-lane-eco-equivalence $(ECO_TRIAL_BAD) \
+	  > $(ECO_TRIAL_DIR)/equivalence_wrong.log 2>&1
+	$(EQUIVALENCE_VERDICT) $(ECO_TRIAL_DIR)/equivalence_wrong.log
+	$(EQUIVALENCE_DIFFERS) $(ECO_TRIAL_DIR)/equivalence_wrong.log \
+	  || { echo "eco-trial: FAIL, the wrong edit was not proved different"; exit 1; }
+	@echo "eco-trial: PASS"

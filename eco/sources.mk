@@ -1,8 +1,10 @@
 # ECO sources
 
-ECO_DIR     = $(BUILD_DIR)/eco
-ECO_SRC     = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
+# A trial change sets its own folder and patches, so that it never mixes
+# with the change in eco/
+ECO_DIR     ?= $(BUILD_DIR)/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCHES ?= $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
 
 # Copy the sources, patch the copy and regenerate its vectors. A hunk that
 # does not apply exactly stops the target, so fuzz is off.
@@ -23,15 +25,17 @@ eco-sources:
 	python3 $(PROJECT_DIR)/eco/designs.py $(ECO_SRC) $(ECO_DIR)/designs --root $(PROJECT_DIR)
 
 # Model tests on the patched model and its vectors. With no patch listed the
-# copy must regenerate the project's vectors byte for byte, which proves the
-# copy before a change is put through it.
+# copy must hold the project's RTL and model and regenerate its vectors byte
+# for byte, which proves the copy before a change is put through it.
 eco-model-test: eco-sources
 	cd $(ECO_SRC) && python3 tests/test_model.py
 	@if [ -z "$(ECO_PATCHES)" ]; then \
-	  echo "eco-model-test: no patch is listed, so the copy's vectors must equal the project's"; \
-	  diff -rq $(PROJECT_DIR)/tests/cases $(ECO_SRC)/tests/cases \
-	    || { echo "eco-model-test: FAIL, the copy's vectors differ from the project's"; exit 1; }; \
-	  echo "eco-model-test: the copy's vectors equal the project's"; \
+	  echo "eco-model-test: no patch is listed, so the copy's RTL, model and vectors must equal the project's"; \
+	  diff -rq -x __pycache__ $(PROJECT_DIR)/rtl $(ECO_SRC)/rtl \
+	    && diff -rq -x __pycache__ $(PROJECT_DIR)/model $(ECO_SRC)/model \
+	    && diff -rq $(PROJECT_DIR)/tests/cases $(ECO_SRC)/tests/cases \
+	    || { echo "eco-model-test: FAIL, the copy differs from the project"; exit 1; }; \
+	  echo "eco-model-test: the copy's RTL, model and vectors equal the project's"; \
 	fi
 
 # The bench on the patched lane
