@@ -146,9 +146,10 @@ netlist in ``build/eco/pme_lane/synth.v`` shows the new logic in front of
 each of them, with registers under their RTL names.
 
 A metal-only edit uses only the spare clusters that placement leaves
-(*Spare cells*), and spares of several clusters may be combined. In the full mode, add new cells
-only where no spare of the right kind is near. Never delete a cell: take it
-out of use by moving its loads, since a removed cell fails the frozen check.
+(*Spare cells*), and spares of several clusters may be combined. In the full
+mode, add new cells only where no spare of the right kind is near. Never
+delete a cell: take it out of use by moving its loads, since a removed cell
+fails the frozen check.
 
 A spare flop that takes part in the function must join a scan chain with
 ``join_scan_chain``. Its clock pin is on the clock tree already. A flop
@@ -233,8 +234,9 @@ Checks and sign-off
    * - Target
      - What it checks
    * - ``make eco-edit-check``
-     - The committed edit against the one that ``eco/find_edit.py`` writes
-       from the lane's routed netlist and the patched RTL's synthesis.
+     - The committed edit (``ECO_FIND_EDIT``) against the one that
+       ``eco/find_edit.py`` writes from the lane's routed netlist and the
+       patched RTL's synthesis for ``ECO_FIND_COUNT``.
    * - ``make eco-metal-test``
      - The metal-only mode on two edits that must fail: one that adds a
        buffer (``FLW-0980``) and one that moves a spare by odb
@@ -262,9 +264,16 @@ Checks and sign-off
    * - ``make eco-signoff``
      - All of the above in order, each run even when an earlier one fails.
 
+``eco-count-test`` needs no layout and runs in CI. Every other target of
+this table needs the routed lane, which it builds first, and all but
+``eco-metal-test`` also need an edit in ``eco/edits``. ``make eco-trial``
+(*ECO stage*, "Trial change") runs the edit finder, the metal-only stage,
+the touch count, the edit tables and the equivalence check on a trial
+change, with no edit in ``eco/edits``.
+
 ``signoff/pme_lane_eco.toml`` takes the lane's locked limits and port
 budget. Its synthesized netlist is the patched RTL's, since the function
-changes. Its frozen table starts from release 1.1's routed lane and holds
+changes. Its frozen table starts from the release's routed lane and holds
 the base layers, ports, clock tree, pins, pin order and outline, and lists
 no exception. Its goal bounds the share of cells that the sign-off command
 counts as added, removed or resized at 3%, which a metal-only edit leaves at
@@ -276,8 +285,36 @@ views in all four places. The top's own layout is the one that ``make
 signoff`` routed, and its frozen table holds the top's routed netlist. Only
 the merged GDS is new.
 
-Release 1.0
------------
+Finding a card-point edit
+-------------------------
+
+``eco/find_edit.py`` writes the edit for a change that lets every match
+slot set its card point at one more count, as release 1.2's and the trial
+change do. It simulates the routed netlist and the patched RTL's synthesis
+between registers, 64 patterns a word with half of them at the given count
+(``--count``, the count before the step), and tries the term "count is N"
+ORed into, or masked out of, each input pin in the cone of the slot's
+points. It writes the first pin at which the whole netlist then matches the
+patched synthesis, with the nets that carry the count's bits (the count
+registers' ``QN``, or for slots 0 and 1 the nets after the restore's
+select, which equal the count outside a restore). The edit reserves the two
+gates on each pin's path first and then builds each slot's product of five
+count literals from the next spares. It stops when a slot shows no
+difference, since the patterns then miss the change, and when no single pin
+takes the term. ``scripts/eco_edit_report.py`` prints the pins moved and
+the spares taken by type and cluster from the netlists before and after and
+the stage's log.
+
+Earlier releases
+----------------
+
+Release 1.2's edit, ``eco/edits/twelve_digit.tcl`` at commit ``6029cc4``,
+was written by the edit finder for a count of 11. It let each of the 11
+match slots set its point at 12 digits, took 65 spare gates and reconnected
+76 instances of release 1.1's routed lane (0.31%), and the ECO lane and the
+top with it passed sign-off (*Release 1.2: twelve-digit cards as a
+metal-only ECO*). Release 1.3 has the rule in the RTL, and the edit is no
+longer in ``eco/``.
 
 Release 1.0's edit made the leading-digits change in the routed lane: the
 spare scan flop ``spare_41_11`` became ``open_is_digit`` on its own clock
@@ -288,19 +325,3 @@ alone. It added 100 cells, took 12 spares and reconnected 211 instances,
 it both said SIGNOFF PASS (*Scan lane ECO in the routed database*, *Sign-off
 before and after the ECO*). Release 1.1 has the change in the RTL, and the
 edit is no longer in ``eco/``.
-
-Release 1.2
------------
-
-Release 1.2's edit, ``eco/edits/twelve_digit.tcl``, lets each of the 11
-match slots set its point at a count of 12. ``eco/find_edit.py`` finds where:
-it simulates the routed netlist and the patched RTL's synthesis between
-registers, 64 patterns a word with half of them at a count of 11, and
-tries the term "count is 11" ORed into, or masked out of, each input pin in
-the cone of the slot's points. It writes the first pin at which the whole
-netlist then matches the patched synthesis, with the nets that carry the
-count's bits (the count registers' ``QN``, or for slots 0 and 1 the nets
-after the restore's select). The edit reserves the two gates on each pin's
-path first and then builds each slot's product of five count literals from
-the next spares, so each slot takes six spare gates (five for slot 1), 65
-in all. Its figures are in *Release 1.2*.

@@ -35,7 +35,8 @@ From the project root, after ``make lane-eco``:
 
 ``eco-count-test`` passes when the small edit passes and the large edit
 fails. It needs no layout and runs in CI. ``lane-eco-count`` needs an edit
-in ``eco/edits``, and stops at once without one.
+in ``eco/edits`` or named in ``ECO_EDIT``, and stops at once without one.
+``make eco-trial`` runs it on the trial change (below).
 
 Results
 -------
@@ -49,6 +50,13 @@ routed database*)::
    eco touched: 0 resized
    eco touched: 211 reconnected: \u_track.slot_ring[1][135]$_DFF_P_, ...
    eco touched: 313 of 23913 instances touched, 1.309%, limit 3%
+   eco touched: PASS
+
+On the trial change's edit of release 1.3's routed lane (*ECO stage on
+release 1.3*)::
+
+   eco touched: counting logic instances: 24935 frozen, 24935 after the ECO (fill, decap and tap cells left out, spare and tie cells counted)
+   eco touched: 84 of 24935 instances touched, 0.337%, limit 3%
    eco touched: PASS
 
 The spare flop that becomes ``open_is_digit`` takes the register's name, so
@@ -68,6 +76,46 @@ The large edit of ``tests/cases`` touches 4 of 45 instances::
 
 A truncated netlist and one with a stray character each ended with
 ``FAIL, ... is not read`` and exit 1.
+
+Trial change
+============
+
+``trial_eleven_digit.patch`` lets every card point fall at 11 digits, one
+line of ``rtl/lane/pme_lane_slot.sv``. It exercises the ECO stage when no
+change is listed in ``eco/``, and ``make signoff`` never applies it
+(*ECO stage*, "Trial change").
+
+``make eco-trial-sources`` runs ``eco-sources`` with the patch into
+``build/eco_trial`` and passes only when the copy's RTL differs from
+``rtl/`` in ``lane/pme_lane_slot.sv`` and nowhere else. It needs no layout,
+takes about 4 s and runs in CI, so a change of the slot's RTL that breaks
+the patch is seen at once. ``make eco-trial`` then builds the whole trial
+on the routed lane.
+
+Seen failing
+------------
+
+With release 1.2's rule patch (``eco/01_twelve_digit_rule.patch`` of commit
+``6029cc4``) as ``ECO_TRIAL_PATCH``, which release 1.3's sources already
+hold, every hunk was refused and the target stopped::
+
+   eco-sources: /work/hfold/build/old_rule.patch does not apply
+
+With the trial patch and one more hunk that changes the title line of
+``rtl/lane/pme_lane.sv``::
+
+   eco-trial-sources: the patched copy differs from rtl/ in 2 files: lane/pme_lane.sv
+   lane/pme_lane_slot.sv
+   eco-trial-sources: FAIL, the trial patch must change rtl/lane/pme_lane_slot.sv alone
+
+Both runs exited 2 (``ECO_TRIAL_DIR`` set to a folder of its own).
+
+``make eco-model-test`` requires a copy made with no patch to hold the
+project's RTL and model. Run on the copy of that two-file patch with the
+copy step held back (``make -o eco-sources eco-model-test
+ECO_DIR=build/eco_trial_bad ECO_PATCHES=``), it listed both files and
+ended with ``eco-model-test: FAIL, the copy differs from the project``
+and exit 2.
 
 Bench cases of a change
 =======================
@@ -101,8 +149,9 @@ required. Each run's log is kept in ``build/eco/cases/fail/CASE`` or
 Results
 -------
 
-Release 1.2's seven 12-digit cases on release 1.1's RTL and on the patched
-RTL, 14 runs in about 50 s with ``THREADS=4``::
+Release 1.3 lists no change, so ``ECO_CASES`` is empty and the check is
+off the ``ci`` list. Release 1.2's seven 12-digit cases on release 1.1's
+RTL and on the patched RTL, 14 runs in about 50 s with ``THREADS=4``::
 
    eco cases: twelve_alone (+test=separators) on rtl: BENCH FAIL, ingress beats 4, mismatched egress beats 2 of 4, errors 2; FAIL required, as required
    ...
