@@ -628,7 +628,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=$(SIGNOFF_MODE) \
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final SPARE_STAGE=6_final || status=1; \
 	echo "signoff: release 1.3 lists no ECO, so no ECO lane is built or signed off"; \
 	exit $$status
 
