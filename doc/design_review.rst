@@ -356,8 +356,9 @@ run, and a cover that does not exist yet is marked open with the reason.
        payload bytes and spans a cycle over packets 16 to 63. It fails on a
        mismatched beat and below 2.0 bytes a cycle.
      - Passes: ``make card-dense-check`` at commit ``c00c94b``, 2.294 payload
-       bytes and 0.459 spans a cycle on release 1.1's RTL, and ``make
-       eco-card-dense-check`` on the ECO's patched RTL, the same figures
+       bytes and 0.459 spans a cycle on release 1.1's RTL. Release 1.3 lifts
+       the limit with the combine units of rows C1 and C2: 3.963 bytes a
+       cycle at commit ``bf80899``, against the target of 3.6
    * - C1
      - One lane scans ``4002 4002 ...`` on all four contexts, and a piece
        that misses always takes the entry at the allocation pointer. The
@@ -374,7 +375,10 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The testbench's card-dense and densest phases, which fail below 3.6
        payload bytes a cycle, and ``make span-profile``, which counts the
        write-backs.
-     - Not run yet
+     - Passes: bench run ``test=adjacent`` at commit ``ff822b1``, 3.963 and
+       3.960 payload bytes a cycle; ``make span-profile`` at commit
+       ``3261066``, 1.45 and 1.47 write-backs for each 32 bytes, port idle in
+       52% and 51% of the window
    * - C2
      - A flow's text is one run of ``4002 4002 ...`` cut into 1,500-byte
        packets, so every packet after the first starts in a carried guard
@@ -391,4 +395,7 @@ run, and a cover that does not exist yet is marked open with the reason.
      - The testbench's card-dense and densest phases, whose flows continue
        their runs across packet ends, so that every later packet starts in
        guard, and which check every egress byte against the model.
-     - Not run yet
+     - Passes: bench run ``test=adjacent`` at commit ``ff822b1``, every
+       egress byte as the model gives it; ``make span-profile`` at commit
+       ``3261066``, 11 whole rows a guarded packet and no lane waiting on its
+       span queue
