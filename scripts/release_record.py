@@ -117,6 +117,32 @@ def flat_line(build, mode, corner, top="flathead_pme"):
     raise Missing(f"no slack line in {path}")
 
 
+def tree_hold_buffers(build, level):
+    """Buffers of the first hold repair after the tree, from the flow's log"""
+    log = os.path.join(build, "orfs", "logs", "asap7", level, "base", "4_1_cts.log")
+    if not os.path.isfile(log):
+        raise Missing(f"no {log}")
+    with open(log) as handle:
+        for line in handle:
+            match = re.search(r"RSZ-0032\] Inserted (\d+) hold buffers", line)
+            if match:
+                return f"{int(match.group(1)):,}"
+    raise Missing(f"no hold repair line in {log}")
+
+
+def spare_mix(masters):
+    """Spare cells by type, tie cells apart"""
+    counts = {}
+    for instance, master in masters.items():
+        if instance.startswith("spare_") and not master.startswith("TIE"):
+            kind = master.split("_ASAP7")[0]
+            counts[kind] = counts.get(kind, 0) + 1
+    if not counts:
+        return "none"
+    total = sum(counts.values())
+    return f"{total:,}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items()))
+
+
 def table(title, header, rows):
     print(title)
     print("~" * len(title))
@@ -139,10 +165,15 @@ def main():
     parser.add_argument("--names", nargs=2, default=("1.0", "1.1"), help="the two releases' names")
     parser.add_argument("--after-eco", action="store_true",
                         help="the later release is the ECO in the --after build: its lane and top runs and layouts")
+    parser.add_argument("--before-eco", action="store_true",
+                        help="the earlier release is the ECO in the --before build: its lane and top runs and layouts")
     arguments = parser.parse_args()
     builds = (arguments.before, arguments.after)
     first, second = arguments.names
-    eco_build = arguments.after if arguments.after_eco else None
+    if arguments.after_eco and arguments.before_eco:
+        print("release record: only one of the releases can be the ECO", file=sys.stderr)
+        return 1
+    eco_build = arguments.after if arguments.after_eco else arguments.before if arguments.before_eco else None
     # Both releases can stand in one build folder: spell the ECO's apart
     if eco_build and arguments.before == arguments.after:
         builds = (arguments.before, os.path.join(arguments.after, "."))
@@ -195,6 +226,19 @@ def main():
         table("Cells, clock gates and clock tree",
               ["Level", "Placed cells", "Registers", "Clock gates", "Registers behind a gate",
                "Tree buffers and inverters", "Insertion delay (ps)", "Skew (ps)"], rows)
+
+        rows = []
+        for level, _ in LEVELS:
+            for build, name in zip(builds, (first, second)):
+                report = reports[(build, level)]
+                masters = read_def(os.path.join(build, layout_folder(build, level), "final.def"))[0]
+                tree_repair = tree_hold_buffers(build, level)
+                rows.append([f"``{level}`` {name}", tree_repair,
+                             f"{sum(1 for instance in masters if instance.startswith('hold')):,}",
+                             figure(report, "port_skew_ns", 1e3), spare_mix(masters)])
+        table("Hold buffers, port skew and spares",
+              ["Level", "Hold buffers after the tree", "Hold buffers in the layout", "Port skew (ps)",
+               "Spare gates and flops"], rows)
 
         rows = []
         for mode in ("func", "shift"):
