@@ -45,9 +45,9 @@ module pme_mask_combine (
   logic [31:0]             piece_mask;
 
   logic [ENTRIES-1:0]      entry_valid;
-  logic [9:0]              entry_window [ENTRIES];
-  logic [5:0]              entry_tag [ENTRIES];
-  logic [31:0]             entry_mask [ENTRIES];
+  logic [ENTRIES-1:0][9:0]  entry_window;
+  logic [ENTRIES-1:0][5:0]  entry_tag;
+  logic [ENTRIES-1:0][31:0] entry_mask;
   logic [ENTRIES-1:0]      hit;
   logic [ENTRIES-1:0]      owned;
   logic [1:0]              pointer;
