@@ -278,12 +278,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the lane, the mask partition and the
-top of each release into ``build/handoff/RELEASE/LEVEL/``, each from the
-level's own layout as ``make signoff`` builds it: release 1.1's in
-``build/handoff/1.1`` and release 1.2's in ``build/handoff/1.2``, where the
-lane is the ECO lane and the top the top signed off with it (see "Release
-1.2" below). The mask partition's views are the same in both.
-The target takes each level's files only from a sign-off run that passed on
+top into ``build/handoff/1.3/LEVEL/``, each from the level's own layout as
+``make signoff`` builds it. Release 1.2's views, with the ECO lane and the
+top signed off with it, come from ``make handoff`` at its own commit
+(``build/handoff/1.1`` and ``build/handoff/1.2``). The target takes each level's files only from a sign-off run that passed on
 that very layout: it compares the DEF and GDS with the checksums that the
 run's report lists, and stops when they differ or the run did not pass. In
 a clean checkout it runs the sign-off runs first. Nothing it builds is
@@ -313,8 +311,7 @@ committed.
        command reads them.
    * - ``LEVEL_signoff.json``
      - The report of the sign-off run that passed on this layout: its
-       verdict, figures and every check's items. Release 1.1's folder holds
-       the results before the edit, release 1.2's those after it.
+       verdict, figures and every check's items.
    * - ``MANIFEST``
      - The sign-off run that the files come from, and each file's checksum.
 

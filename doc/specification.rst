@@ -985,13 +985,18 @@ the testbench.
 Release 1.1 accepted cards of 13 to 19 digits. Release 1.2 accepts 12 to 19,
 because ISO/IEC 7812 allows numbers shorter than 13 digits and some debit
 schemes issue 12-digit ones. The change is one bound of the card point in
-``pme_lane_slot``, a ``count`` of 12 or more in place of 13. Release 1.2 is
-release 1.1's layouts with a metal-only edit in the scan lane. The RTL, the
-model and the testbench in the repository keep release 1.1's function. The
-change to them is a patch that the ECO stage applies to a copy (*ECO
-stage*), and the same change is made in release 1.1's routed lane with its
-spare cells (*ECO layout*). The pattern tables carry no card length, so the table
-compiler and the table images are those of release 1.1.
+``pme_lane_slot``, a ``count`` of 12 or more in place of 13. Release 1.2
+made it as a metal-only edit of release 1.1's routed lane with its spare
+cells (*ECO layout*). Release 1.3 has it in the RTL, the model and the
+testbench. The pattern tables carry no card length, so the table compiler
+and the table images are those of release 1.1.
+
+Release 1.3 also lifts release 1.2's throughput limit on card runs in digit
+groups, asked for by review row T2, with the combine units of "Bitmap and
+back-patch", and the faults of review rows C1 and C2 were fixed in this
+specification before the RTL. The lanes, the span record and the memories
+are unchanged, and the outline, pin places and macro places are those of
+release 1.1.
 
 Tools
 -----
