@@ -20,3 +20,40 @@ estimate_parasitics -placement
 # the fast corner than the extracted wires do, so its repair would add
 # buffers that only cost setup. Their hold is repaired here alone.
 set_false_path -hold -from $port_inputs
+
+# With hold no longer timed from these ports, the global route's setup
+# repair would take out their input and hold buffers as surplus (it took
+# in_sop's chain from 5 buffers to 1 and out_ready's from 3 to 1, leaving
+# 38 registers short of hold at FF). Keep every buffer between each port and
+# its first gate or register as it stands now.
+proc port_chain_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found $inst
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        lappend found {*}[port_chain_buffers [$pin getNet]]
+      }
+    }
+  }
+  return $found
+}
+set kept 0
+foreach port [get_ports {in_valid in_data* in_sop in_eop in_bytes* in_flow* out_ready}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock_post: port [get_full_name $port] has no net"
+  }
+  foreach inst [port_chain_buffers [$bterm getNet]] {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "clock_post: kept $kept buffers between the core's input ports and their logic"
