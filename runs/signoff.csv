@@ -20,19 +20,19 @@ flathead_pme,bench_span_dense_bytes_per_cycle,3.974
 flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,100480
 flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,106520
 flathead_pme,bench_span_dense_spans_per_cycle,0.397
-flathead_pme,cell_area_um2,4043.65
+flathead_pme,cell_area_um2,4367.76
 flathead_pme,core_area_um2,127208
 flathead_pme,die_area_um2,128995
-flathead_pme,excepted_endpoints,10460
+flathead_pme,excepted_endpoints,10452
 flathead_pme,exceptions,11
-flathead_pme,hold_slack_ns,0.007853
+flathead_pme,hold_slack_ns,0.00724
 flathead_pme,max_delays_ns,19
 flathead_pme,period_ns,1
-flathead_pme,power_mw,167.553
-flathead_pme,setup_slack_ns,0.080076
+flathead_pme,power_mw,167.556
+flathead_pme,setup_slack_ns,0.03674
 flathead_pme,synth_cells,15097
-flathead_pme,timed_endpoints,29074
-flathead_pme,wire_length_um,539140
+flathead_pme,timed_endpoints,29070
+flathead_pme,wire_length_um,550558
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
 pme_lane,bench_after_reset_bytes_per_cycle_from_ns,99912.5
 pme_lane,bench_after_reset_bytes_per_cycle_to_ns,112054
@@ -54,18 +54,18 @@ pme_lane,bench_span_dense_bytes_per_cycle,3.974
 pme_lane,bench_span_dense_bytes_per_cycle_from_ns,100480
 pme_lane,bench_span_dense_bytes_per_cycle_to_ns,106520
 pme_lane,bench_span_dense_spans_per_cycle,0.397
-pme_lane,cell_area_um2,3950.38
+pme_lane,cell_area_um2,3863.1
 pme_lane,core_area_um2,13853.4
 pme_lane,die_area_um2,14398.1
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
-pme_lane,hold_slack_ns,0.00779
+pme_lane,hold_slack_ns,0.009694
 pme_lane,period_ns,1
-pme_lane,power_mw,31.4853
-pme_lane,setup_slack_ns,0.039754
-pme_lane,synth_cells,19182
+pme_lane,power_mw,31.4168
+pme_lane,setup_slack_ns,0.046543
+pme_lane,synth_cells,19253
 pme_lane,timed_endpoints,33310
-pme_lane,wire_length_um,152783
+pme_lane,wire_length_um,156818
 pme_mask,bench_after_reset_bytes_per_cycle,3.954
 pme_mask,bench_after_reset_bytes_per_cycle_from_ns,99912.5
 pme_mask,bench_after_reset_bytes_per_cycle_to_ns,112054
