@@ -23,7 +23,9 @@ checkout, every level passing with ``--release`` before the edit and the
 ECO lane and the top with it after it (:doc:`release_1_2`).
 The card-dense payload's span path is profiled on release 1.2's RTL in
 :doc:`span_profile_1_2`, and with release 1.3's combine units, together with
-the densest payload, in :doc:`span_profile_1_3`. The top's mutant
+the densest payload, in :doc:`span_profile_1_3`. The adjacent run's card-dense and
+densest phases on release 1.2's mask RTL, beside release 1.3's, are in
+:doc:`dense_1_2_rtl`. The top's mutant
 survivors on release 1.3's RTL, and the checks that answer them, are in
 :doc:`mutants_1_3`.
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
