@@ -403,6 +403,7 @@ do-flat-timing:
 	$(call flat_run,func,FF)
 	$(call flat_run,shift,SS)
 	$(call flat_run,shift,FF)
+	python3 $(PROJECT_DIR)/scripts/flat_verdict.py $(FLAT_DIR)
 
 # Continuous integration: the lane from a clean build through placement,
 # then its checks and the RTL check of the placed netlist, all of them run
