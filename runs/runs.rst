@@ -20,7 +20,12 @@ release 1.0's power at line rate (:doc:`power_baseline`). Release 1.2,
 which masks 12-digit cards with a metal-only edit of release 1.1's routed
 lane, stands on one ``make signoff`` of commit ``6029cc4`` from a clean
 checkout, every level passing with ``--release`` before the edit and the
-ECO lane and the top with it after it (:doc:`release_1_2`).
+ECO lane and the top with it after it (:doc:`release_1_2`). Release 1.3,
+with the twelve-digit rule in the RTL, the mask partition's combine units
+and spare cells at every level, stands on one ``make signoff`` of commit
+``8933b2c`` from a clean checkout: every level passes with ``--release``,
+and flat timing misses hold in shift mode at FF by 0.2 ps
+(:doc:`release_1_3`).
 The card-dense payload's span path is profiled on release 1.2's RTL in
 :doc:`span_profile_1_2`, and with release 1.3's combine units, together with
 the densest payload, in :doc:`span_profile_1_3`. The adjacent run's card-dense and
