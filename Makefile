@@ -53,7 +53,8 @@ flathead_pme_PIXELS = 2400
 FLOORPLAN_HOOKS = flow/$(1)/config.mk $(wildcard flow/$(1)/macros.tcl flow/$(1)/pins.tcl \
                   flow/$(1)/pdn.tcl) $(wildcard flow/common/*.tcl)
 PLACE_HOOKS     = flow/$(1)/config.mk $(wildcard flow/$(1)/regions.tcl) \
-                  flow/common/scan_stitch.tcl flow/common/spares.tcl
+                  flow/common/scan_stitch.tcl flow/common/spares.tcl \
+                  flow/$(1)/pin_places.txt flow/common/pin_places.tcl
 
 # Synthesis, floorplan and placement of one level
 define level_rules
@@ -136,6 +137,9 @@ $(1)-check:
 	  RUN_LOG_NAME_STEM=check_constraints CHECK_DB=$$(call RESULTS,$(2))/3_place.odb
 	$$(call LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$$(call RESULTS,$(2))/3_place.odb
+	$$(call LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_pin_places.tcl \
+	  RUN_LOG_NAME_STEM=check_pin_places CHECK_DB=$$(call RESULTS,$(2))/3_place.odb \
+	  PIN_PLACES=$$(or $$(PIN_PLACES_FILE),$(PROJECT_DIR)/flow/$(2)/pin_places.txt)
 
 $(1)-pictures:
 	IMAGE_DEF=$(BUILD_DIR)/$(2)/floorplan.def IMAGE_PNG=$(PROJECT_DIR)/runs/$(2)_floorplan.png \
@@ -151,6 +155,21 @@ $(1)-equivalence:
 	  CHECK_NETLIST=$(BUILD_DIR)/$(2)/equivalence/in/netlist.v
 	$$(call EQUIVALENCE,$(2),$$(addprefix $(PROJECT_DIR)/,$$($(2)_RTL)))
 endef
+
+# Pin places of each level from another build's placed levels, for the flow
+# to place every pin at again: make pin-places PIN_BUILD=<build folder>
+# PIN_RELEASE=<release and commit it was built from>
+PIN_BUILD   ?=
+PIN_RELEASE ?=
+.PHONY: pin-places
+pin-places:
+	test -n "$(PIN_BUILD)" && test -n "$(PIN_RELEASE)"
+	for level in $(LEVELS); do \
+	  $(call LAYOUT,$$level) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_pin_places.tcl \
+	    RUN_LOG_NAME_STEM=write_pin_places PIN_DB=$(PIN_BUILD)/orfs/results/asap7/$$level/base/3_place.odb \
+	    PIN_FILE=$(PROJECT_DIR)/flow/$$level/pin_places.txt \
+	    PIN_SOURCE="the placed layout of $(PIN_RELEASE)" || exit 1; \
+	done
 
 # Global route of the placed top, for its congestion map and the hops
 .PHONY: top-route do-top-route top-congestion

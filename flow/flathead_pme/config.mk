@@ -37,6 +37,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(COMMON_DIR)/routing_layers.tcl
 export POST_FLOORPLAN_TCL    = $(COMMON_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS        = $(LEVEL_DIR)/pins.tcl
+# Every pin at its place in release 1.1, ahead of the pin placer
+export PRE_IO_PLACEMENT_TCL  = $(COMMON_DIR)/pin_places.tcl
+export PIN_PLACES            = $(LEVEL_DIR)/pin_places.txt
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
