@@ -4,6 +4,28 @@
 # partitions do
 source $::env(SHARED_POST_CTS_TCL)
 
+# Flat timing across the hierarchy reads scan_en's hold about 7.4 ps worse
+# than the top's own sign-off does: release 1.3's first clean run met hold
+# at FF in the shift mode by 7.2 ps alone and missed it by 0.2 ps flat, from
+# scan_en through five hold buffers to scan enables of the band's
+# registers. Repair scan_en's hold in the shift mode once more, from an
+# input 15 ps earlier at both clocks, so that flat timing keeps its margin.
+set ::SIGNOFF_MODE shift
+unset_case_analysis [get_ports scan_en]
+foreach sdc $::env(LEVEL_SDC_FILES) {
+  read_sdc $sdc
+}
+set_input_delay {*}[at_mean_arrival clk] -min -15 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min -15 -add_delay [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+set ::SIGNOFF_MODE func
+foreach sdc $::env(LEVEL_SDC_FILES) {
+  read_sdc $sdc
+}
+estimate_parasitics -placement
+
 # The gated egress registers behind out_ready are clocked after the top's
 # mean arrival, which the port budgets count from. Repair hold from the
 # core's input ports with 20 ps to spare, then return to the budgets.
