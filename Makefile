@@ -636,16 +636,16 @@ own-checks:
 # and the own checks on the routed netlists; outside CI, one run at a time.
 # Release 1.3 applies no ECO, so the ECO stage is not part of this run: a
 # change made as an ECO adds make eco-signoff here and its views to make
-# handoff. SIGNOFF_MODE = --release (the default) judges every release bar,
-# the record check against runs/signoff.csv included; SIGNOFF_MODE =
+# handoff. SIGNOFF_RUN = --release (the default) judges every release bar,
+# the record check against runs/signoff.csv included; SIGNOFF_RUN =
 # --record writes the runs' figures to that file instead of comparing them.
-SIGNOFF_MODE ?= --release
+SIGNOFF_RUN ?= --release
 .PHONY: signoff
 signoff:
 	status=0; \
 	for target in lane-signoff mask-signoff top-signoff flat-timing; do \
 	  echo "signoff: $$target"; \
-	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=$(SIGNOFF_MODE) \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_ARGS=$(SIGNOFF_RUN) \
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final SPARE_STAGE=6_final || status=1; \

@@ -8,6 +8,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
+if {$mode ni {func shift}} {
+  error "$mode is no mode of these constraints, which know func and shift"
+}
 
 # Core clock
 if {$mode eq "shift"} {
