@@ -9,6 +9,7 @@ module flathead_pme_tb;
 
   localparam real RING_PERIOD_NS = 8.0;
   localparam real RING_PHASE_NS  = 2.3;
+  localparam real RING_FAST_NS   = 2.0;
   localparam int  STATUS_POLLS   = 64;
   localparam int  ERROR_LIMIT    = 50;
   localparam int  FLOW_MACROS    = 8;
@@ -42,10 +43,23 @@ module flathead_pme_tb;
       release_cycle = cycle;
   end
 
-  // Ring clock edges never meet clk edges
+  // Ring clock edges never meet clk edges. A new period is taken only at a rising
+  // edge of the 8 ns grid, so the ring keeps its phase to clk after a fast stretch.
+  real    ring_period_ns  = RING_PERIOD_NS;
+  real    ring_running_ns = RING_PERIOD_NS;
+  longint ring_time_ps    = 0;
+
   initial begin
     #(RING_PHASE_NS);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      if (ring_time_ps % longint'(RING_PERIOD_NS * 1000.0) == 0)
+        ring_running_ns = ring_period_ns;
+      ring_clk = 1'b1;
+      #(ring_running_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_running_ns / 2.0);
+      ring_time_ps += longint'(ring_running_ns * 1000.0);
+    end
   end
 
   // Design ports
@@ -137,6 +151,7 @@ module flathead_pme_tb;
   string tables_name = "shipped";
   int    seed        = 1;
   real   watchdog_us = 600.0;
+  real   fast_ring_ns = RING_FAST_NS;
   real   stall_us    = 100.0;
   int    errors      = 0;
 
@@ -231,6 +246,28 @@ module flathead_pme_tb;
   bit          shadow_written [3][1024];
   logic [31:0] shadow_index = '0;
 
+  // Change the ring clock between frames and wait until it runs at the new period
+  task automatic set_ring_period(real period);
+    ring_period_ns = period;
+    wait (ring_running_ns == period);
+    @(negedge ring_clk);
+  endtask
+
+  // Table loads and flow-table sweeps run on a fast ring clock, except in the
+  // workload run, which keeps 8 ns throughout. The ring master learns a wider
+  // frame spacing there, so its own spacing is put back afterwards.
+  int nominal_idle_cycles = 1;
+
+  task automatic fast_ring_begin();
+    nominal_idle_cycles = ring.idle_cycles;
+    set_ring_period(fast_ring_ns);
+  endtask
+
+  task automatic fast_ring_end();
+    set_ring_period(RING_PERIOD_NS);
+    ring.idle_cycles = nominal_idle_cycles;
+  endtask
+
   task automatic play_tables(string name);
     string path;
     int    handle;
@@ -255,7 +292,8 @@ module flathead_pme_tb;
     foreach (shadow_written[t, w])
       shadow_written[t][w] = 1'b0;
     words = '{0, 0, 0};
-    note($sformatf("loading tables_%s: %0d ring writes", name, count));
+    note($sformatf("loading tables_%s: %0d ring writes, ring_clk %0.1f ns", name, count, fast_ring_ns));
+    fast_ring_begin();
     for (int i = 0; i < count; i++) begin
       address = table_writes[i][47:32];
       value   = table_writes[i][31:0];
@@ -276,6 +314,7 @@ module flathead_pme_tb;
     end
     note($sformatf("tables_%s loaded: %0d transition, %0d associated, %0d root words; %0d ring frames so far, %0d busy, frames %0d cycles apart",
                    name, words[0], words[1], words[2], ring.frames, ring.busy_frames, 4 + ring.idle_cycles));
+    fast_ring_end();
   endtask
 
   task automatic load_tables(string name);
@@ -506,6 +545,7 @@ module flathead_pme_tb;
     int          checked;
     holding = 0;
     checked = 0;
+    fast_ring_begin();
     for (int flow = 0; flow < 2048; flow++) begin
       if (!source.flow_offered[flow])
         continue;
@@ -524,6 +564,7 @@ module flathead_pme_tb;
         checked++;
       end
     end
+    fast_ring_end();
     note($sformatf("flow table: %0d flows of the run hold a saved state, %0d unused flows one index bit away read 0",
                    holding, checked));
     if (holding == 0)
@@ -670,6 +711,7 @@ module flathead_pme_tb;
     int errors_at_start;
     errors_at_start = errors;
     entries = 9 * FLOW_MACROS;
+    fast_ring_begin();
 
     // Write them all, then read them all
     for (int index = 0; index < entries; index++) begin
@@ -684,6 +726,7 @@ module flathead_pme_tb;
       expect_register($sformatf("FLOW_LO of flow %0d", flow), REG_FLOW_LO, flow_low_value(flow));
       expect_register($sformatf("FLOW_HI of flow %0d", flow), REG_FLOW_HI, flow_high_value(flow));
     end
+    fast_ring_end();
     note($sformatf("flow table: %0d entries over %0d macros written and read back, %0d errors",
                    entries, FLOW_MACROS, errors - errors_at_start));
   endtask
@@ -1434,11 +1477,18 @@ module flathead_pme_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_gap=%d", ring.gap));
+    if (test_name == "workload")
+      fast_ring_ns = RING_PERIOD_NS;
+    void'($value$plusargs("fast_ring_ns=%f", fast_ring_ns));
+    if (fast_ring_ns <= 0.0 || longint'(RING_PERIOD_NS * 1000.0) % longint'(fast_ring_ns * 1000.0) != 0) begin
+      fail($sformatf("+fast_ring_ns=%0.3f must divide the ring period of %0.1f ns", fast_ring_ns, RING_PERIOD_NS));
+      finish_run();
+    end
     source.random_state = 2 * seed + 1;
     sink.random_state   = 2 * seed + 2;
     ring.random_state   = 2 * seed + 3;
-    note($sformatf("test %s, case %s, tables_%s, clk %0.3f ns, gap %0d, back-pressure %0d%%, ring gap %0d",
-                   test_name, case_name, tables_name, period_ns, source.gap, sink.backpressure, ring.gap));
+    note($sformatf("test %s, case %s, tables_%s, clk %0.3f ns, gap %0d, back-pressure %0d%%, ring gap %0d, fast ring_clk %0.1f ns",
+                   test_name, case_name, tables_name, period_ns, source.gap, sink.backpressure, ring.gap, fast_ring_ns));
 
     power_up();
     bring_up(tables_name, test_name != "short_reset");
