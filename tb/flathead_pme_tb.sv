@@ -43,7 +43,7 @@ module flathead_pme_tb;
       release_cycle = cycle;
   end
 
-  // Ring clock edges never meet clk edges. A new period is taken only at a rising
+  // Ring clock edges never meet clk edges. A new period is taken only at a falling
   // edge of the 8 ns grid, so the ring keeps its phase to clk after a fast stretch.
   real    ring_period_ns  = RING_PERIOD_NS;
   real    ring_running_ns = RING_PERIOD_NS;
@@ -54,10 +54,10 @@ module flathead_pme_tb;
     forever begin
       if (ring_time_ps % longint'(RING_PERIOD_NS * 1000.0) == 0)
         ring_running_ns = ring_period_ns;
+      #(ring_running_ns / 2.0);
       ring_clk = 1'b1;
       #(ring_running_ns / 2.0);
       ring_clk = 1'b0;
-      #(ring_running_ns / 2.0);
       ring_time_ps += longint'(ring_running_ns * 1000.0);
     end
   end
@@ -259,11 +259,15 @@ module flathead_pme_tb;
   int nominal_idle_cycles = 1;
 
   task automatic fast_ring_begin();
+    if (fast_ring_ns == RING_PERIOD_NS)
+      return;
     nominal_idle_cycles = ring.idle_cycles;
     set_ring_period(fast_ring_ns);
   endtask
 
   task automatic fast_ring_end();
+    if (fast_ring_ns == RING_PERIOD_NS)
+      return;
     set_ring_period(RING_PERIOD_NS);
     ring.idle_cycles = nominal_idle_cycles;
   endtask
