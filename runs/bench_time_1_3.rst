@@ -184,12 +184,12 @@ What was not checked
 --------------------
 
 The machine was never quiet, so no time here is a quiet machine's, and the
-32 s is an estimate. The after runs of coverage and mutants were not all of
-the final commit ``8a61871``. The lane's ran on ``db44bad``. The mask
-partition's and the top's ran while the follow-up commit was being made,
-so their benches held versions between the two commits. Those differ from
-``db44bad`` only in the ``workload`` run's ring frames after its load, and
-like ``db44bad`` they start the ring clock with its high half, 4 ns earlier
-than before. ``8a61871`` restores the first low half, which puts
-every run's ring edges back where they were, and was checked by the lane's
-bench in the table above. Gate simulation was not run.
+32 s is an estimate. The after runs of coverage and mutants in the table
+were not all of the final commit ``8a61871``. The lane's ran on
+``db44bad``. The mask partition's and the top's ran while the follow-up
+commit was being made, so their benches held versions between the two
+commits, which differ from ``8a61871`` only in the ring clock's first half
+and the ``workload`` run's ring frames. The lane's and the mask partition's
+were then run again on ``8a61871`` (``-j 3`` and ``-j 1``) and gave the same
+figures and survivors as in the table. The top's was not run again on
+``8a61871``. Gate simulation was not run.
