@@ -1,24 +1,24 @@
 name,figure,value
 flathead_pme,bench_after_reset_bytes_per_cycle,3.954
-flathead_pme,bench_after_reset_bytes_per_cycle_from_ns,99912.5
-flathead_pme,bench_after_reset_bytes_per_cycle_to_ns,112054
+flathead_pme,bench_after_reset_bytes_per_cycle_from_ns,44624.5
+flathead_pme,bench_after_reset_bytes_per_cycle_to_ns,56765.5
 flathead_pme,bench_card_dense_bytes_per_cycle,3.963
-flathead_pme,bench_card_dense_bytes_per_cycle_from_ns,127588
-flathead_pme,bench_card_dense_bytes_per_cycle_to_ns,133644
+flathead_pme,bench_card_dense_bytes_per_cycle_from_ns,72284.5
+flathead_pme,bench_card_dense_bytes_per_cycle_to_ns,78340.5
 flathead_pme,bench_card_dense_spans_per_cycle,0.793
 flathead_pme,bench_densest_bytes_per_cycle,3.96
-flathead_pme,bench_densest_bytes_per_cycle_from_ns,154742
-flathead_pme,bench_densest_bytes_per_cycle_to_ns,160802
+flathead_pme,bench_densest_bytes_per_cycle_from_ns,99437.5
+flathead_pme,bench_densest_bytes_per_cycle_to_ns,105498
 flathead_pme,bench_densest_spans_per_cycle,0.795
 flathead_pme,bench_payload_bytes_per_cycle,3.97
 flathead_pme,bench_payload_bytes_per_cycle_from_ns,98348.5
 flathead_pme,bench_payload_bytes_per_cycle_to_ns,110440
 flathead_pme,bench_random_flow_bytes_per_cycle,2.005
-flathead_pme,bench_random_flow_bytes_per_cycle_from_ns,104948
-flathead_pme,bench_random_flow_bytes_per_cycle_to_ns,128890
+flathead_pme,bench_random_flow_bytes_per_cycle_from_ns,49660.5
+flathead_pme,bench_random_flow_bytes_per_cycle_to_ns,73601.5
 flathead_pme,bench_span_dense_bytes_per_cycle,3.974
-flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,100480
-flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,106520
+flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,45176.5
+flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,51216.5
 flathead_pme,bench_span_dense_spans_per_cycle,0.397
 flathead_pme,cell_area_um2,4367.76
 flathead_pme,core_area_um2,127208
@@ -34,25 +34,25 @@ flathead_pme,synth_cells,15097
 flathead_pme,timed_endpoints,29070
 flathead_pme,wire_length_um,550558
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
-pme_lane,bench_after_reset_bytes_per_cycle_from_ns,99912.5
-pme_lane,bench_after_reset_bytes_per_cycle_to_ns,112054
+pme_lane,bench_after_reset_bytes_per_cycle_from_ns,44624.5
+pme_lane,bench_after_reset_bytes_per_cycle_to_ns,56765.5
 pme_lane,bench_card_dense_bytes_per_cycle,3.963
-pme_lane,bench_card_dense_bytes_per_cycle_from_ns,127588
-pme_lane,bench_card_dense_bytes_per_cycle_to_ns,133644
+pme_lane,bench_card_dense_bytes_per_cycle_from_ns,72284.5
+pme_lane,bench_card_dense_bytes_per_cycle_to_ns,78340.5
 pme_lane,bench_card_dense_spans_per_cycle,0.793
 pme_lane,bench_densest_bytes_per_cycle,3.96
-pme_lane,bench_densest_bytes_per_cycle_from_ns,154742
-pme_lane,bench_densest_bytes_per_cycle_to_ns,160802
+pme_lane,bench_densest_bytes_per_cycle_from_ns,99437.5
+pme_lane,bench_densest_bytes_per_cycle_to_ns,105498
 pme_lane,bench_densest_spans_per_cycle,0.795
 pme_lane,bench_payload_bytes_per_cycle,3.97
 pme_lane,bench_payload_bytes_per_cycle_from_ns,98348.5
 pme_lane,bench_payload_bytes_per_cycle_to_ns,110440
 pme_lane,bench_random_flow_bytes_per_cycle,2.005
-pme_lane,bench_random_flow_bytes_per_cycle_from_ns,104948
-pme_lane,bench_random_flow_bytes_per_cycle_to_ns,128890
+pme_lane,bench_random_flow_bytes_per_cycle_from_ns,49660.5
+pme_lane,bench_random_flow_bytes_per_cycle_to_ns,73601.5
 pme_lane,bench_span_dense_bytes_per_cycle,3.974
-pme_lane,bench_span_dense_bytes_per_cycle_from_ns,100480
-pme_lane,bench_span_dense_bytes_per_cycle_to_ns,106520
+pme_lane,bench_span_dense_bytes_per_cycle_from_ns,45176.5
+pme_lane,bench_span_dense_bytes_per_cycle_to_ns,51216.5
 pme_lane,bench_span_dense_spans_per_cycle,0.397
 pme_lane,cell_area_um2,3863.1
 pme_lane,core_area_um2,13853.4
@@ -67,25 +67,25 @@ pme_lane,synth_cells,19253
 pme_lane,timed_endpoints,33310
 pme_lane,wire_length_um,156818
 pme_mask,bench_after_reset_bytes_per_cycle,3.954
-pme_mask,bench_after_reset_bytes_per_cycle_from_ns,99912.5
-pme_mask,bench_after_reset_bytes_per_cycle_to_ns,112054
+pme_mask,bench_after_reset_bytes_per_cycle_from_ns,44624.5
+pme_mask,bench_after_reset_bytes_per_cycle_to_ns,56765.5
 pme_mask,bench_card_dense_bytes_per_cycle,3.963
-pme_mask,bench_card_dense_bytes_per_cycle_from_ns,127588
-pme_mask,bench_card_dense_bytes_per_cycle_to_ns,133644
+pme_mask,bench_card_dense_bytes_per_cycle_from_ns,72284.5
+pme_mask,bench_card_dense_bytes_per_cycle_to_ns,78340.5
 pme_mask,bench_card_dense_spans_per_cycle,0.793
 pme_mask,bench_densest_bytes_per_cycle,3.96
-pme_mask,bench_densest_bytes_per_cycle_from_ns,154742
-pme_mask,bench_densest_bytes_per_cycle_to_ns,160802
+pme_mask,bench_densest_bytes_per_cycle_from_ns,99437.5
+pme_mask,bench_densest_bytes_per_cycle_to_ns,105498
 pme_mask,bench_densest_spans_per_cycle,0.795
 pme_mask,bench_payload_bytes_per_cycle,3.97
 pme_mask,bench_payload_bytes_per_cycle_from_ns,98348.5
 pme_mask,bench_payload_bytes_per_cycle_to_ns,110440
 pme_mask,bench_random_flow_bytes_per_cycle,2.005
-pme_mask,bench_random_flow_bytes_per_cycle_from_ns,104948
-pme_mask,bench_random_flow_bytes_per_cycle_to_ns,128890
+pme_mask,bench_random_flow_bytes_per_cycle_from_ns,49660.5
+pme_mask,bench_random_flow_bytes_per_cycle_to_ns,73601.5
 pme_mask,bench_span_dense_bytes_per_cycle,3.974
-pme_mask,bench_span_dense_bytes_per_cycle_from_ns,100480
-pme_mask,bench_span_dense_bytes_per_cycle_to_ns,106520
+pme_mask,bench_span_dense_bytes_per_cycle_from_ns,45176.5
+pme_mask,bench_span_dense_bytes_per_cycle_to_ns,51216.5
 pme_mask,bench_span_dense_spans_per_cycle,0.397
 pme_mask,cell_area_um2,4661.23
 pme_mask,core_area_um2,31733.6
