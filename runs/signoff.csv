@@ -20,19 +20,19 @@ flathead_pme,bench_span_dense_bytes_per_cycle,3.974
 flathead_pme,bench_span_dense_bytes_per_cycle_from_ns,45176.5
 flathead_pme,bench_span_dense_bytes_per_cycle_to_ns,51216.5
 flathead_pme,bench_span_dense_spans_per_cycle,0.397
-flathead_pme,cell_area_um2,4367.76
+flathead_pme,cell_area_um2,4338.51
 flathead_pme,core_area_um2,127208
 flathead_pme,die_area_um2,128995
 flathead_pme,excepted_endpoints,10452
 flathead_pme,exceptions,11
-flathead_pme,hold_slack_ns,0.00724
+flathead_pme,hold_slack_ns,0.007403
 flathead_pme,max_delays_ns,19
 flathead_pme,period_ns,1
-flathead_pme,power_mw,167.556
-flathead_pme,setup_slack_ns,0.03674
+flathead_pme,power_mw,168.204
+flathead_pme,setup_slack_ns,0.027111
 flathead_pme,synth_cells,15097
 flathead_pme,timed_endpoints,29070
-flathead_pme,wire_length_um,550558
+flathead_pme,wire_length_um,541414
 pme_lane,bench_after_reset_bytes_per_cycle,3.954
 pme_lane,bench_after_reset_bytes_per_cycle_from_ns,44624.5
 pme_lane,bench_after_reset_bytes_per_cycle_to_ns,56765.5
@@ -87,15 +87,15 @@ pme_mask,bench_span_dense_bytes_per_cycle,3.974
 pme_mask,bench_span_dense_bytes_per_cycle_from_ns,45176.5
 pme_mask,bench_span_dense_bytes_per_cycle_to_ns,51216.5
 pme_mask,bench_span_dense_spans_per_cycle,0.397
-pme_mask,cell_area_um2,4661.23
+pme_mask,cell_area_um2,4637.3
 pme_mask,core_area_um2,31733.6
 pme_mask,die_area_um2,32539.8
 pme_mask,excepted_endpoints,0
 pme_mask,exceptions,1
-pme_mask,hold_slack_ns,0.00239
+pme_mask,hold_slack_ns,0.00991
 pme_mask,period_ns,1
-pme_mask,power_mw,26.6115
-pme_mask,setup_slack_ns,0.029149
+pme_mask,power_mw,26.6126
+pme_mask,setup_slack_ns,0.01097
 pme_mask,synth_cells,22068
 pme_mask,timed_endpoints,39473
-pme_mask,wire_length_um,321495
+pme_mask,wire_length_um,308842
