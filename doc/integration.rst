@@ -481,15 +481,12 @@ back-patch" and "Densest payload"). The mask partition combines the lanes'
 span records in window entries before it writes the bitmap, and the
 twelve-digit rule of release 1.2 is now in the RTL. For the integrator:
 
-- The ports, the outlines, the macro places, the port budgets, the scan
-  ports, the modes, the table images and the register map are those of
-  releases 1.1 and 1.2, and every pin stays on its edge, layer and region.
-  The pin placer sets each pin's position within its region from the
-  placement, however, so 325 of the top's 439 pins stand elsewhere along
-  their edge than in release 1.2 (1.92 um at the median, 46.08 um at most,
-  for ``rst_n``), compared between release 1.2's placed top, rebuilt at
-  commit ``6029cc4``, and release 1.3's routed top. Route to release 1.3's
-  LEF view, not to release 1.2's.
+- Nothing changes at the pins. The ports, the pin positions, the outlines,
+  the macro places, the port budgets, the scan ports, the modes, the table
+  images and the register map are those of releases 1.1 and 1.2. Every pin
+  of every level is placed from release 1.1's placement, to the database
+  unit, and each level's floorplan check compares them
+  (``runs/pin_places.rst``).
 - Card runs in digit groups (``4002 4002 ...``) now run at 3.963 payload
   bytes per cycle and the densest payload that the pattern set allows at
   3.960, against 2.294 and 2.176 in release 1.2. Your buffer budget upstream
@@ -501,12 +498,13 @@ twelve-digit rule of release 1.2 is now in the RTL. For the integrator:
   pin and timing type with ``scripts/compare_views.py`` against release
   1.2's views rebuilt at commit ``6029cc4`` with ``make lane-eco-views
   mask-views``, whose lane view gives release 1.2's minimum period of 972.0
-  ps again). At SS the lane's minimum period fell from 972.0 to 933.3 ps
-  and the mask partition's rose from 918.5 to 956.0 ps, both inside the
-  1,000 ps period. The largest change of a value is an output transition at
-  the tables' largest load: the lane's ``tbl_rdata[14]`` fell from 1,187 to
-  472 ps behind a stronger driver, and the mask partition's ``egr_flow[0]``
-  moved by 296.9 ps. The top's own views were not compared with release
-  1.2's, whose top was not rebuilt.
+  ps again). At SS the lane's minimum period fell from 972.0 to 921.6 ps
+  and the mask partition's rose from 918.5 to 973.7 ps, both inside the
+  1,000 ps period. The largest change of a value is an output transition
+  at the largest load: the lane's ``tbl_rdata[29]`` moved by 420.2 ps and
+  the mask partition's ``span3_credit`` by 588.8 ps. The partitions' LEF
+  views have the same pins as release 1.2's, to the database unit. The
+  top's own views were not compared with release 1.2's, whose top was not
+  rebuilt.
 - Spare cells now stand in the mask partition and at the top as well as in
   the lane, for a later metal-only change (*ECO layout*, "Spare cells").

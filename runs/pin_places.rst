@@ -59,3 +59,19 @@ each case). The clock moved by 96 nm gave::
 The clock's line left out gave ``port clk has no place`` and the same
 verdict, and an extra unreadable line stopped the check with
 ``FLW-0965 ... line 395 is not read: garbage line``.
+
+Routed levels
+-------------
+
+The check was also run on the routed databases (``6_final.odb``) of
+release 1.3's release run (commit ``a8c8d8b``), since the router could in
+principle move a pin. Every pin was at its place::
+
+   PIN PLACES PASS: 390 ports at their places
+   PIN PLACES PASS: 716 ports at their places
+   PIN PLACES PASS: 439 ports at their places
+
+The partitions' LEF views from that run have the same pin shapes as
+release 1.2's views rebuilt at commit ``6029cc4`` (``make lane-eco-views
+mask-views``), whose lane is release 1.1's routed lane with a metal-only
+edit: all 390 and 716 signal pins agree in layer and rectangle.

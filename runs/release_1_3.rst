@@ -162,66 +162,76 @@ partition routed with 3,649 fewer buffers (4,468 against 8,117), the ``rtl`` che
 the drop fell to 0.263% (``signoff run signoff/pme_mask.toml --only
 rtl,ir`` on that layout) with no flow change.
 
+The first clean run of release 1.3 (commit ``8933b2c``) left two faults
+that the release run below no longer has. Flat timing missed hold in shift
+mode at FF by 0.2 ps, from ``scan_en`` through five hold buffers to the
+scan-enable pins of three of ``u_band3``'s registers, which the top's own
+sign-off passed with +7.2 ps. The tree stage now repairs ``scan_en``'s hold
+in the shift mode once more, from an input 15 ps earlier at both clocks
+(``flow/flathead_pme/clock_post.tcl``). And the pin placer had set each
+pin's position within its region from release 1.3's placement, so 325 of
+the top's 439 pins stood elsewhere along their edge than in release 1.1.
+Every pin of every level is now placed from release 1.1's placement
+(``runs/pin_places.rst``), and the floorplan check compares them.
+
 The release run
 ---------------
 
-Release 1.3 stands on one ``make signoff`` of commit ``8933b2c`` in a
-fresh clone whose ``build/`` was an empty link to a folder under
-``/var/cache``, with ``THREADS=8`` and the default
-``SIGNOFF_MODE=--release``. It ran from 15:37 to 17:43 on this machine
-(2 h 6 min), then ``make handoff``, and both exited 0. Make built the three
-levels from their sources, signed each off, timed the block flat and ran
-the own checks. Every record check compared the run's figures with
-``runs/signoff.csv`` and passed, and ``signoff/pending`` is empty::
+Release 1.3 is to stand on one ``make signoff`` of commit ``a8c8d8b`` in
+a fresh clone whose ``build/`` was an empty link to a folder under
+``/var/cache``, with ``THREADS=8`` and the default ``SIGNOFF_RUN=--release``,
+started at 23:31. Its lane and mask partition passed; its top was still in
+sign-off when this record was written. The figures below come from the
+clean run of commit ``84a54c8`` (the last item of the list below), whose
+design and flow are the same, and which passed everything except the
+record check of the mask partition and, through it, the top's ``levels``::
 
    SIGNOFF PASS pme_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pme_mask: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS flathead_pme: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Flat timing met setup in every run and hold in three of four::
+Flat timing met setup and hold in both modes at SS and FF::
 
-   flat timing: func mode, SS corner
-   flat timing: setup worst slack 7.1 ps, hold worst slack 9.3 ps
-   flat timing: func mode, FF corner
-   flat timing: setup worst slack 290.8 ps, hold worst slack 4.5 ps
-   flat timing: shift mode, SS corner
-   flat timing: setup worst slack 166.6 ps, hold worst slack 9.3 ps
-   flat timing: shift mode, FF corner
-   flat timing: setup worst slack 598.9 ps, hold worst slack -0.2 ps
-
-``make flat-timing`` printed these figures without judging them, so the
-run exited 0 with a miss. The miss is from ``scan_en`` through its five
-hold buffers to the scan-enable pins of three of ``u_band3``'s registers
-(``lane_load_bytes[1]``, ``lane_tbl_wdata[14]``, ``lane_load_tag[0]``),
-0.2, 0.2 and 0.0 ps short at FF. The top's own sign-off times the same pins
-against the port's budget and passes them (hold +7.2 ps at FF). Since
-commit ``0831191`` the target ends with ``scripts/flat_verdict.py``, which
-fails on a missing report, an unread summary or a negative slack, and it
-fails this build::
-
-   flat verdict: shift FF: setup 598.9 ps, hold -0.2 ps, FAIL
-   flat verdict: FAIL, 1 of 4 runs miss or are missing
-
-The worst flat setup path at SS (+7.1 ps, func mode) runs from the last
-flop of one of lane 1's scan chains through the top to ``scan_out[8]``.
+   flat verdict: func SS: setup 31.8 ps, hold 8.6 ps, pass
+   flat verdict: func FF: setup 261.0 ps, hold 4.4 ps, pass
+   flat verdict: shift SS: setup 262.9 ps, hold 8.6 ps, pass
+   flat verdict: shift FF: setup 638.1 ps, hold 4.4 ps, pass
+   flat verdict: PASS, setup and hold met in both modes at SS and FF
 
 The own checks all passed: scan shift through every chain of every level
 with the gates in test mode (``SCAN PASS`` three times), the four-state run
 (``xprop: PASS``), the restore latency (6 cycles, limit 9), the card-dense
 check (3.963 bytes a cycle, limit 3.6), the monitors on ``workload`` and
-``core_reset`` (0 faults), the floorplan and scan targets at every level,
-and the spare reports. ``make handoff`` wrote release 1.3's views into
-``build/handoff/1.3`` (13 files for the lane, 13 for the mask partition and
-11 for the top), each with its level's sign-off report.
+``core_reset`` (0 faults), the floorplan, scan and pin place targets at
+every level, and the spare reports. ``make handoff`` wrote release 1.3's
+views into ``build/handoff/1.3``, each level with its sign-off report.
 
-Before the release run, the lane's row of ``runs/signoff.csv`` had come
-from a development build and failed the record check in a first clean
-run (cell area 3,863.1 against 3,950.4 um2, wire length 156,820 against
-152,780 um). The clean build's synthesis gives 19,253 cells, as release
-1.2's patched RTL did. The lane was recorded again by a whole ``--record``
-run of the clean build's lane (SIGNOFF PASS), and the top's layout,
-routing, timing, endpoint and power figures by ``--record`` runs of those
-checks on the top with its port buffers kept.
+Four clean runs came before it. Each led to a change of the project, not
+of the design:
+
+- A clean run of commit ``e6d91e1`` was stopped in the top's layout. It
+  had been started as ``make signoff SIGNOFF_MODE=--record``, and make
+  passes a variable from its command line to every tool's environment,
+  where the constraints read ``SIGNOFF_MODE`` as their mode. Every level
+  was therefore built with neither mode's settings, ``scan_en`` left free.
+  The make variable is now ``SIGNOFF_RUN``, and the constraints refuse a
+  mode other than ``func`` and ``shift``.
+- A clean run of commit ``732afc3`` was stopped after the lane had passed,
+  to take in the bench's faster table loads.
+- A clean run of commit ``3608791``, with the bench's faster table loads
+  (``runs/bench_time_1_3.rst``), failed the lane's record check on the bench's measurement windows, which
+  start about 55 us earlier. Every rate figure was unchanged. The windows
+  were recorded again with ``signoff run --record --only bench`` at every
+  level.
+- A clean run of commit ``84a54c8`` passed the lane and flat timing, and
+  failed only the mask partition's record check: with its pins back at
+  release 1.1's places, its wire length fell 3.9% to 308,842 um, past the
+  record's 2%. That failure also failed the top's ``levels`` check, which
+  reads the mask partition's verdict. The mask partition's and the top's
+  layout, timing, endpoint and power figures were recorded again on that
+  build (``signoff run --record --only
+  design,placement,routing,power,slack,constrained,exceptions``). The
+  lane's rows stay those of the first clean run of release 1.3, and the
+  release run's lane figures lie within 2% of them.
 
 Level by level
 --------------
@@ -257,14 +267,14 @@ the ECO lane and the top with it. Release 1.3's are printed by
      - 0.35
    * - ``pme_lane`` 1.3
      - PASS
-     - 46.5
-     - 156.2
-     - 31.2
-     - 9.7
-     - 8123.7
-     - 8695.3
-     - 31.2
-     - 9.7
+     - 52.7
+     - 160.8
+     - 5.1
+     - 1.4
+     - 8160.9
+     - 8704.9
+     - 5.1
+     - 1.4
      - 0.35
    * - ``pme_mask`` 1.2
      - PASS
@@ -279,15 +289,15 @@ the ECO lane and the top with it. Release 1.3's are printed by
      - 0.22
    * - ``pme_mask`` 1.3
      - PASS
-     - 29.1
-     - 144.7
-     - 26.4
-     - 2.4
-     - 8028.8
-     - 8642.3
-     - 26.4
-     - 2.4
-     - 0.26
+     - 11.0
+     - 141.9
+     - 31.4
+     - 9.9
+     - 8057.8
+     - 8650.8
+     - 31.4
+     - 9.9
+     - 0.48
    * - ``flathead_pme`` 1.2
      - PASS
      - 91.4
@@ -301,15 +311,15 @@ the ECO lane and the top with it. Release 1.3's are printed by
      - 0.53
    * - ``flathead_pme`` 1.3
      - PASS
-     - 36.7
-     - 278.1
-     - 30.2
-     - 7.2
-     - 175.0
-     - 598.9
-     - 30.2
-     - 7.2
-     - 0.66
+     - 27.1
+     - 243.9
+     - 33.1
+     - 7.4
+     - 266.9
+     - 638.0
+     - 33.1
+     - 7.4
+     - 0.54
 
 Power at line rate in mW:
 
@@ -329,11 +339,11 @@ Power at line rate in mW:
      - 1.04
      - 23.25
    * - ``pme_lane`` 1.3
-     - 31.42
-     - 2.12
-     - 4.95
-     - 1.08
-     - 23.26
+     - 19,253
+     - 23,498
+     - 1,144
+     - 8.9
+     - 696, all free
    * - ``pme_mask`` 1.2
      - 25.97
      - 1.04
@@ -341,11 +351,11 @@ Power at line rate in mW:
      - 1.04
      - 21.91
    * - ``pme_mask`` 1.3
-     - 26.61
-     - 1.42
-     - 2.31
-     - 1.06
-     - 21.82
+     - 22,068
+     - 28,734
+     - 1,423
+     - 16.2
+     - 1,272
    * - ``flathead_pme`` 1.2
      - 165.89
      - 1.69
@@ -353,11 +363,11 @@ Power at line rate in mW:
      - 1.72
      - 160.11
    * - ``flathead_pme`` 1.3
-     - 167.56
-     - 1.90
-     - 2.54
-     - 1.78
-     - 161.32
+     - 15,097
+     - 34,185
+     - 2,317
+     - 54.6 (shift mode; 24.7 in func mode)
+     - 1,764
 
 Cells, hold buffers, port skew and spares. Release 1.2's hold buffers and
 port skew are release 1.1's layouts, which it kept.
@@ -429,17 +439,17 @@ Flat timing, in ps:
      - 19.7
      - 6.8
    * - ``func`` 1.3
-     - 7.1
-     - 9.3
-     - 4.5
+     - 31.8
+     - 8.6
+     - 4.4
    * - ``shift`` 1.2
      - 276.8
      - 19.7
      - 6.8
    * - ``shift`` 1.3
-     - 166.6
-     - 9.3
-     - -0.2 (missed)
+     - 262.9
+     - 8.6
+     - 4.4
 
 Figures that moved in runs/signoff.csv
 --------------------------------------
@@ -464,59 +474,60 @@ with the ECO lane):
      - its row was release 1.1's RTL, and the run now has the twelve-digit rule and the combine units
    * - Lane cell area, wire length
      - 3,949.1 um2, 154,503 um
-     - 3,863.1 um2, 156,818 um
-     - built again from the sources: 1,082 hold buffers after the tree against 2,296, scan chains ordered by clock gate group
+     - 3,875.1 um2, 159,844 um
+     - built again from the sources: 1,144 hold buffers after the tree against 2,296, scan chains ordered by clock gate group
    * - Lane setup, hold, power
      - +42.5 ps, +7.0 ps, 31.28 mW
-     - +46.5 ps, +9.7 ps, 31.42 mW
-     - the same layout change; the worst setup path no longer runs through the edit's spare gates
+     - +52.7 ps, +1.4 ps, 31.57 mW
+     - the same layout change; the worst setup path no longer runs through the edit's spare gates, and the hold figure is the ``tbl_wdata`` input ports against their 0 ps budget
    * - Mask cells at synthesis, timed endpoints
      - 18,171, 33,800
      - 22,068, 39,473
      - the combine units' 16 window entries and their control
    * - Mask cell area, wire length, power
      - 3,977.4 um2, 289,881 um, 25.97 mW
-     - 4,661.2 um2, 321,495 um, 26.61 mW
+     - 4,637.3 um2, 308,842 um, 26.61 mW
      - the combine units and 1,272 spare cells
    * - Mask setup, hold
      - +23.0, +4.8 ps
-     - +29.1, +2.4 ps
-     - new layout; the hold figure is the ``ing_data`` input ports against their 0 ps budget
+     - +11.0, +9.9 ps
+     - new layout; the worst setup path runs from the ``ing_bytes`` input ports through the four hold buffers that their 0 ps hold budget at FF needs
    * - Top cell area, wire length
      - 4,071.3 um2, 542,032 um
-     - 4,367.8 um2, 550,558 um
-     - 1,764 spare cells and the 609 port buffers kept
+     - 4,338.5 um2, 541,414 um
+     - 1,764 spare cells and the port buffers kept
    * - Top setup, hold
      - +91.4, +8.3 ps
-     - +36.7, +7.2 ps
-     - worst path from ``in_sop`` through the hold buffers kept for its budget at FF
+     - +27.1, +7.4 ps
+     - worst path from the mask partition's ``egr_valid`` through seven hold buffers to the egress entries, which the partition's clock-to-output at FF needs
    * - Top power
      - 165.89 mW
-     - 167.56 mW
-     - the mask partition's +0.64 mW, the four lanes' +0.54 mW and the top's own +0.48 mW
+     - 168.20 mW
+     - the mask partition's +0.64 mW, the four lanes' +1.16 mW and the top's own +0.51 mW
 
 
 Open
 ----
 
-- Flat timing misses hold in shift mode at FF by 0.2 ps (see above). One
-  more hold delay on that branch of ``scan_en``, made as an ECO on the
-  routed top, then the top's sign-off and flat timing again, would close
-  it. It was not made.
-- Pins keep their edges, layers and regions, but not release 1.1's exact
-  positions: the pin placer sets each position from the placement, and 325
-  of the top's 439 pins moved along their edge against release 1.2's
-  placed top, rebuilt at ``6029cc4`` (median 1.92 um, at most 46.08 um for
-  ``rst_n``). The partitions' pins moved likewise inside the block.
-- The top's setup at SS (+36.7 ps) is below release 1.1's +91.4 ps, for the
-  reason above. The lane (+46.5 ps) is above release 1.2's +42.5 ps, below
-  release 1.1's +63.8 ps, where the worst path is the lane's ``feed_valid``,
-  ``load_valid`` and ``tbl_valid`` inputs through their synchronous-reset
-  gates and hold buffers.
-- The top's port skew rose from 38.4 to 49.0 ps, within its 50 ps.
-- The bench's runs took 61 s together for the lane's configuration on a
-  quiet machine (``signoff run --only lock,design,bench``, load average
-  0.0 before it), over the 40 s that the sign-off notes.
+- Hold buffers after the tree at the top are 2,317, over release 1.1's
+  1,627 (release 1.3's first clean run had 1,469). The first hold repair
+  after the tree found 1,553 endpoints short, the worst the scan links
+  into ``u_band3`` (-81.9 ps), then the ingress data registers (-48.4 ps)
+  and the band's span registers (-29.9 ps). The lane (1,144) and the mask
+  partition (1,423) stay below release 1.1's. What raised the top's count
+  from the first clean run, whose layout differed in its pin positions
+  and in ``scan_en``'s second repair, which comes after this count, was
+  not isolated.
+- The lane's hold at FF is +1.4 ps, on its ``tbl_wdata`` input ports
+  against their 0 ps budget. Flat timing, which times those ports from the
+  top's real drivers, keeps +4.4 ps of hold everywhere.
+- The mask partition's setup at SS (+11.0 ps) and the top's (+27.1 ps)
+  are below release 1.1's (+23.0 ps and +91.4 ps). Both worst paths run
+  through hold buffers that a hold budget at FF needs: in the mask
+  partition from the ``ing_bytes`` ports with 700 ps of outside delay, at
+  the top from the mask partition's ``egr_valid``.
+- The top's port skew figure (54.6 ps) is the shift mode's, where the
+  limit is 500 ps. In the functional mode it is 24.7 ps against 50 ps.
 - Lane mutants 3, 100 and 106 and top mutants 16, 99 and 104 survived the
   sign-off's mutant check in this run. Lane 3 and 106 and top 16, 99 and
   104 are caught by ``make monitor-check`` (``make monitor-mutant-test``,
