@@ -511,13 +511,14 @@ Open
 
 - Hold buffers after the tree at the top are 2,317, over release 1.1's
   1,627 (release 1.3's first clean run had 1,469). The first hold repair
-  after the tree found 1,553 endpoints short, the worst the scan links
-  into ``u_band3`` (-81.9 ps), then the ingress data registers (-48.4 ps)
-  and the band's span registers (-29.9 ps). The lane (1,144) and the mask
-  partition (1,423) stay below release 1.1's. What raised the top's count
-  from the first clean run, whose layout differed in its pin positions
-  and in ``scan_en``'s second repair, which comes after this count, was
-  not isolated.
+  after the tree found 1,553 endpoints short (-13.0 ns in all), the worst
+  the scan links into ``u_band3`` (-81.9 ps), then the ingress data
+  registers (-48.4 ps) and the band's span registers (-29.9 ps). The pin
+  places cause it: the same commit with the pin places taken out of the
+  top's flow, on the release build's partition views, gave 848 buffers in
+  that repair (506 endpoints, -1.9 ns). Which of the top's pins at release
+  1.1's places bring the rest was not traced. The lane (1,144) and the mask
+  partition (1,423) stay below release 1.1's.
 - The lane's hold at FF is +1.4 ps, on its ``tbl_wdata`` input ports
   against their 0 ps budget. Flat timing, which times those ports from the
   top's real drivers, keeps +4.4 ps of hold everywhere.
