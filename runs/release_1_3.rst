@@ -516,8 +516,12 @@ Open
   registers (-48.4 ps) and the band's span registers (-29.9 ps). The pin
   places cause it: the same commit with the pin places taken out of the
   top's flow, on the release build's partition views, gave 848 buffers in
-  that repair (506 endpoints, -1.9 ns). Which of the top's pins at release
-  1.1's places bring the rest was not traced. The lane (1,144) and the mask
+  that repair (506 endpoints, -1.9 ns). Traced from each chain's first
+  buffer to the pins it feeds, the extra chains end on the four bands'
+  data inputs (121 to 127 chains a band, against 0 to 52) and the
+  dispatcher's (85 against 27), the registers that take the lanes'
+  outputs; the ingress registers have about 145 in both. Why the pin places
+  move the clock or the placement of those registers was not traced. The lane (1,144) and the mask
   partition (1,423) stay below release 1.1's.
 - The lane's hold at FF is +1.4 ps, on its ``tbl_wdata`` input ports
   against their 0 ps budget. Flat timing, which times those ports from the
