@@ -517,7 +517,8 @@ Open
   places cause it: the same commit with the pin places taken out of the
   top's flow, on the release build's partition views, gave 848 buffers in
   that repair (506 endpoints, -1.9 ns). Traced from each chain's first
-  buffer to the pins it feeds, the extra chains end on the four bands'
+  buffer to the pins it feeds (``scripts/trace_hold_chains.tcl`` on each
+  build's ``4_1_cts.odb``), the extra chains end on the four bands'
   data inputs (121 to 127 chains a band, against 0 to 52) and the
   dispatcher's (85 against 27), the registers that take the lanes'
   outputs; the ingress registers have about 145 in both. Why the pin places
