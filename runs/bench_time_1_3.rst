@@ -193,3 +193,19 @@ and the ``workload`` run's ring frames. The lane's and the mask partition's
 were then run again on ``8a61871`` (``-j 3`` and ``-j 1``) and gave the same
 figures and survivors as in the table. The top's was not run again on
 ``8a61871``. Gate simulation was not run.
+
+On the release
+--------------
+
+Release 1.3's clean run (commit ``a8c8d8b``, ``runs/release_1_3.rst``) ran
+the final bench in every level's whole sign-off run. Coverage, mutants and
+gate simulation passed at every level with the figures and survivors of
+the table above (lane 3, 100 and 106, top 16, 99 and 104). After that run,
+on a quiet machine (load average 0.45), ``signoff run
+signoff/pme_lane.toml --only lock,design,bench`` reported::
+
+   note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+
+with ``rtl_simulation_s`` 46.4 s, against 61 s before the change. The
+estimate of 32 s above did not hold: the runs are still over the 40 s
+that the sign-off notes.

@@ -177,17 +177,18 @@ Every pin of every level is now placed from release 1.1's placement
 The release run
 ---------------
 
-Release 1.3 is to stand on one ``make signoff`` of commit ``a8c8d8b`` in
-a fresh clone whose ``build/`` was an empty link to a folder under
-``/var/cache``, with ``THREADS=8`` and the default ``SIGNOFF_RUN=--release``,
-started at 23:31. Its lane and mask partition passed; its top was still in
-sign-off when this record was written. The figures below come from the
-clean run of commit ``84a54c8`` (the last item of the list below), whose
-design and flow are the same, and which passed everything except the
-record check of the mask partition and, through it, the top's ``levels``::
+Release 1.3 stands on one ``make signoff`` of commit ``a8c8d8b`` in a
+fresh clone whose ``build/`` was an empty link to a folder under
+``/var/cache``, with ``THREADS=8`` and the default ``SIGNOFF_RUN=--release``.
+It ran from 23:31 to 01:52 on this machine (2 h 20 min, beside other
+work for its first hour), then ``make handoff`` (43 s), and both exited 0. Make built the three levels from their
+sources, signed each off, timed the block flat and ran the own checks.
+Every record check compared the run's figures with ``runs/signoff.csv``
+and passed, and ``signoff/pending`` is empty::
 
    SIGNOFF PASS pme_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pme_mask: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS flathead_pme: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Flat timing met setup and hold in both modes at SS and FF::
 
@@ -204,6 +205,8 @@ check (3.963 bytes a cycle, limit 3.6), the monitors on ``workload`` and
 ``core_reset`` (0 faults), the floorplan, scan and pin place targets at
 every level, and the spare reports. ``make handoff`` wrote release 1.3's
 views into ``build/handoff/1.3``, each level with its sign-off report.
+The figures of every level's report are the same as those of the run of
+commit ``84a54c8`` below, to the last digit.
 
 Four clean runs came before it. Each led to a change of the project, not
 of the design:
@@ -538,6 +541,11 @@ Open
   sign-off's mutant check in this run. Lane 3 and 106 and top 16, 99 and
   104 are caught by ``make monitor-check`` (``make monitor-mutant-test``,
   CI), lane 100 and top 26 and 98 are equivalent (``runs/mutants_1_3.rst``).
+- The bench's runs took 46.4 s together for the lane's configuration on
+  a quiet machine after the release run (``signoff run --only
+  lock,design,bench``, load average 0.45 before it), against 61 s before
+  the faster table loads and the 40 s that the sign-off notes
+  (``runs/bench_time_1_3.rst``).
 - The top's own timing views were not compared with release 1.2's, whose
   top was not rebuilt for this record.
 - The idle power estimate was not made again for 1.3.

@@ -23,8 +23,8 @@ checkout, every level passing with ``--release`` before the edit and the
 ECO lane and the top with it after it (:doc:`release_1_2`). Release 1.3,
 with the twelve-digit rule in the RTL, the mask partition's combine units
 and spare cells at every level, stands on one ``make signoff`` of commit
-``a8c8d8b`` from a clean checkout, whose lane and mask partition pass
-with ``--release`` (:doc:`release_1_3`).
+``a8c8d8b`` from a clean checkout: every level passes with ``--release``,
+and flat timing passes in both modes at SS and FF (:doc:`release_1_3`).
 Every pin is placed at its place in release 1.1 (:doc:`pin_places`), and
 the bench's table loads run on a faster ring clock (:doc:`bench_time_1_3`).
 The card-dense payload's span path is profiled on release 1.2's RTL in
