@@ -30,7 +30,7 @@ flathead_pme_RTL   = $(pme_lane_RTL) $(sort $(wildcard rtl/mask/*.sv)) $(sort $(
 flathead_pme_BOXES = pme_lane pme_mask
 flathead_pme_PARTS = lane-views mask-views
 flathead_pme_VIEWS = $(foreach part,pme_lane pme_mask,$(addprefix $(BUILD_DIR)/$(part)/abstract/$(part), \
-                       .lef _slow.lib _fast.lib))
+                       .lef _shift_slow.lib _shift_fast.lib))
 flathead_pme_CLOCKS = clk ring_clk
 pme_lane_SDC       = constraints/pme_lane.sdc constraints/pme_lane_budget.sdc
 pme_mask_SDC       = constraints/pme_mask.sdc constraints/pme_mask_budget.sdc
@@ -278,12 +278,12 @@ $(1)-views: $(1)-final $(1)-abstract
 do-$(1)-views:
 	mkdir -p $(BUILD_DIR)/$(2)/abstract
 	grep -hv set_driving_cell $$($(2)_SDC) > $(BUILD_DIR)/$(2)/abstract/views.sdc
-	for corner in slow fast typical; do \
+	for mode in func shift; do for corner in slow fast typical; do \
 	  $$(call ROUTE_LAYOUT,$(2)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
+	    RUN_LOG_NAME_STEM=views_$$$${mode}_$$$$corner CORNERS=$$$$corner VIEW_MODE=$$$$mode \
 	    VIEW_SDC=$(BUILD_DIR)/$(2)/abstract/views.sdc VIEW_DIR=$(BUILD_DIR)/$(2)/abstract \
 	    || exit 1; \
-	done
+	done; done
 
 # A whole sign-off run takes over 20 minutes and much memory: one at a time
 $(1)-signoff: $(1)-views
@@ -583,7 +583,8 @@ IDLE_LIBS     = $(foreach vt,R L SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                   INVBUF_$(vt)VT_TT_nldm_220122.lib.gz AO_$(vt)VT_TT_nldm_211120.lib.gz \
                   OA_$(vt)VT_TT_nldm_211120.lib.gz SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz \
                   SEQ_$(vt)VT_TT_nldm_220123.lib)) $(MACRO_LIBS) \
-                $(wildcard $(foreach part,pme_lane pme_mask,$(IDLE_BUILD)/$(part)/abstract/$(part)_typical.lib))
+                $(wildcard $(foreach part,pme_lane pme_mask,$(addprefix $(IDLE_BUILD)/$(part)/abstract/$(part), \
+                  _typical.lib _func_typical.lib)))
 
 .PHONY: idle-power idle-activity
 idle-activity:
@@ -634,7 +635,7 @@ own-checks:
 
 # Every level from its sources to GDS, its whole sign-off run, flat timing
 # and the own checks on the routed netlists; outside CI, one run at a time.
-# Release 1.3 applies no ECO, so the ECO stage is not part of this run: a
+# Release 1.4 applies no ECO, so the ECO stage is not part of this run: a
 # change made as an ECO adds make eco-signoff here and its views to make
 # handoff. SIGNOFF_RUN = --release (the default) judges every release bar,
 # the record check against runs/signoff.csv included; SIGNOFF_RUN =
@@ -649,7 +650,7 @@ signoff:
 	    || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks SCAN_STAGE=6_final SPARE_STAGE=6_final || status=1; \
-	echo "signoff: release 1.3 lists no ECO, so no ECO lane is built or signed off"; \
+	echo "signoff: release 1.4 lists no ECO, so no ECO lane is built or signed off"; \
 	exit $$status
 
 # ECO sources and model tests
@@ -659,10 +660,10 @@ include $(PROJECT_DIR)/eco/sources.mk
 include $(PROJECT_DIR)/eco/layout.mk
 
 # Hand-off views of the lane, the mask partition and the top, from the
-# layouts that their sign-off runs passed: GDS, LEF, Liberty and SPEF at SS
-# and FF, netlist, constraints by mode, the partitions' port budgets and the
-# sign-off run's report, into build/handoff/1.3
-HANDOFF_RELEASE = 1.3
+# layouts that their sign-off runs passed: GDS, LEF, Liberty by mode and
+# SPEF at SS and FF, netlist, constraints by mode, the partitions' port
+# budgets and the sign-off run's report, into build/handoff/1.4
+HANDOFF_RELEASE = 1.4
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_REPORTS = $(BUILD_DIR)/signoff-pme_lane/report.json $(BUILD_DIR)/signoff-pme_mask/report.json \
@@ -676,7 +677,8 @@ handoff_sdc     = $(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_mode_sdc.tcl 
 handoff_level = $(HANDOFF) --out $(HANDOFF_DIR)/$(1) --level $(2) --report $(3)/report.json \
   --layout $(4)/final.def $(4)/final.gds \
   --file $(2).gds $(4)/final.gds --file $(2).lef $(5).lef \
-  --file $(2)_SS.lib $(5)_slow.lib --file $(2)_FF.lib $(5)_fast.lib \
+  --file $(2)_func_SS.lib $(5)_func_slow.lib --file $(2)_func_FF.lib $(5)_func_fast.lib \
+  --file $(2)_shift_SS.lib $(5)_shift_slow.lib --file $(2)_shift_FF.lib $(5)_shift_fast.lib \
   --file $(2).v $(3)/layout/final.v \
   --file $(2)_SS.spef $(3)/parasitics/SS.spef --file $(2)_FF.spef $(3)/parasitics/FF.spef \
   --file $(2)_func.sdc $(HANDOFF_WORK)/$(2)_func.sdc --file $(2)_shift.sdc $(HANDOFF_WORK)/$(2)_shift.sdc \
@@ -703,11 +705,11 @@ do-handoff:
 	  $(call handoff_sdc,$(TOP_LAYOUT),flathead_pme,$$mode) || exit 1; \
 	done
 	grep -hv set_driving_cell $(flathead_pme_SDC) > $(HANDOFF_WORK)/views.sdc
-	for corner in slow fast; do \
+	for mode in func shift; do for corner in slow fast; do \
 	  $(TOP_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=handoff_views_$$corner CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=handoff_views_$${mode}_$$corner CORNERS=$$corner VIEW_MODE=$$mode \
 	    VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_DIR=$(HANDOFF_WORK)/$(HANDOFF_RELEASE) || exit 1; \
-	done
+	done; done
 	$(call handoff_level,$(HANDOFF_RELEASE),pme_lane,$(BUILD_DIR)/signoff-pme_lane,build/pme_lane, \
 	  $(BUILD_DIR)/pme_lane/abstract/pme_lane,$(call handoff_budget,pme_lane))
 	$(call handoff_level,$(HANDOFF_RELEASE),pme_mask,$(BUILD_DIR)/signoff-pme_mask,build/pme_mask, \

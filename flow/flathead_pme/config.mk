@@ -13,16 +13,17 @@ export SYNTH_NETLIST_FILES = $(BUILD_DIR)/flathead_pme/synth.v
 export SDC_FILE            = $(BUILD_DIR)/flathead_pme/synth.sdc
 export FLOW_SDC            = $(BUILD_DIR)/flathead_pme/synth.sdc
 
-# Libraries, with the placed partitions' abstracts at each corner
+# Libraries, with the partitions' shift-mode views at each corner, which hold
+# the functional arcs and the scan arcs
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 PARTITIONS             = $(BUILD_DIR)/pme_lane/abstract/pme_lane $(BUILD_DIR)/pme_mask/abstract/pme_mask
 MACRO_LIBS             = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(addsuffix .lef,$(PARTITIONS))
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(addsuffix _slow.lib,$(PARTITIONS))
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _slow.lib,$(PARTITIONS))
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _fast.lib,$(PARTITIONS))
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(addsuffix _shift_slow.lib,$(PARTITIONS))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _shift_slow.lib,$(PARTITIONS))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(addsuffix _shift_fast.lib,$(PARTITIONS))
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
 # DFFHQx4 has no scan twin, so no repair may bring it back
