@@ -278,7 +278,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the lane, the mask partition and the
-top into ``build/handoff/1.3/LEVEL/``, each from the level's own layout as
+top into ``build/handoff/1.4/LEVEL/``, each from the level's own layout as
 ``make signoff`` builds it. Release 1.2's views, with the ECO lane and the
 top signed off with it, come from ``make handoff`` at its own commit
 (``build/handoff/1.1`` and ``build/handoff/1.2``). The target takes each level's files only from a sign-off run that passed on
@@ -296,9 +296,16 @@ committed.
      - Layout. The top's GDS holds the lanes' and the mask partition's.
    * - ``LEVEL.lef``
      - Abstract, with the pins and the routing blockage of each layer.
-   * - ``LEVEL_SS.lib``, ``LEVEL_FF.lib``
-     - Timing views at the slow and fast sign-off corners, each written in
-       a session of its own, from constraints without ``set_driving_cell``.
+   * - ``LEVEL_func_SS.lib``, ``LEVEL_func_FF.lib``
+     - Timing views of the functional mode at the slow and fast sign-off
+       corners, each written in a session of its own, from constraints
+       without ``set_driving_cell``. ``scan_en`` is held low, so these views
+       have no ``scan_en`` arcs.
+   * - ``LEVEL_shift_SS.lib``, ``LEVEL_shift_FF.lib``
+     - Timing views written alike from the shift mode's constraints, which
+       leave ``scan_en`` free. They hold every arc of the functional views,
+       with the same values, and the setup and hold arcs of ``scan_en`` at
+       ``clk`` besides.
    * - ``LEVEL.v``
      - Routed netlist, as the sign-off run read it.
    * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
@@ -317,7 +324,11 @@ committed.
 
 To place a partition, read its LEF and the Liberty of the corner, and time
 the top with the partition's Liberty (the flow's ``ADDITIONAL_LEFS`` and
-``ADDITIONAL_LIBS``). For flat timing, link the routed netlists of all
+``ADDITIONAL_LIBS``). Time both modes with the shift-mode views, as the
+top's flow and sign-off do: in the functional mode the top's case analysis
+holds ``scan_en`` low, which takes its arcs out, and a functional view
+would leave the shift mode's ``scan_en`` paths into the partitions
+untimed. For flat timing, link the routed netlists of all
 levels and read each instance's SPEF under its path (``read_spef -path
 u_lane0``), as ``make flat-timing`` does.
 
