@@ -40,8 +40,10 @@ Clocks and resets
      - Scan chains. In the RTL ``scan_out`` is tied low; chains are stitched
        in the layout.
 
-The synchronized core reset is held for two ``clk`` cycles after ``rst_n``
-rises, and the synchronized ring reset for two ``ring_clk`` cycles after
+``rst_n`` may be low for any time, however short, and need not span a
+``clk`` edge. The synchronized core reset is asserted as soon as ``rst_n``
+falls and is held for three ``clk`` cycles after ``rst_n`` rises. The
+synchronized ring reset is held for two ``ring_clk`` cycles after
 ``ring_rst_n`` rises.
 
 Packet streams
@@ -530,9 +532,11 @@ Reset behaviour
 ---------------
 
 Core reset alone
-   Every packet in the block is dropped, ``in_ready`` is held low,
-   ``out_valid`` is low, ``ENABLE`` and every core register clear, and the
-   flow table is cleared (256 cycles) once the reset is released.
+   Every packet in the block is dropped, and no beat of a dropped packet
+   leaves afterwards, so egress starts again with a ``sop`` beat.
+   ``in_ready`` is held low, ``out_valid`` is low, ``ENABLE`` and every core
+   register clear, and the flow table is cleared (256 cycles) once the reset
+   is released.
    ``in_ready`` stays low and an ``ENABLE`` write is refused until
    ``CLEAR_DONE`` is set. The ring keeps passing frames; a frame for this
    block returns with ``error`` while the core is in reset or its half of

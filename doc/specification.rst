@@ -580,7 +580,17 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a synchronizer in their own clock. Functional flops use the synchronized
 reset synchronously, because the kit's scan flops have no asynchronous reset.
-The top registers the core reset once more in the band for each partition.
+The top registers the core reset once more in the band for each partition,
+and each partition registers it again for its internal logic, so the
+partitions' port registers take it one edge after the top and their internal
+logic two edges after. The core reset synchronizer therefore has three
+stages, two for the crossing and one to cover that lag. A pulse on ``rst_n``
+of any width, however short, holds the top in reset at three rising edges at
+least, and every level is in reset at the third of them. Without the third
+stage, a pulse between two edges would release the top at the edge at which
+the partitions' internal logic first takes the reset, and the top would act
+on outputs that the partitions launched from their state before it. The ring
+reset synchronizer keeps two stages, since the ring domain has no partition.
 Each domain can be reset alone. What you see at the ports is given in "Reset
 behaviour" of *Flathead-PME interface*, and the table gives what each reset
 does inside the block.

@@ -103,7 +103,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asserted asynchronously, released through a two-flop reset synchronizer in each clock that uses them"
+reason = "asserted asynchronously, released through a reset synchronizer in each clock that uses them: three flops for rst_n in clk, so that the top is still in reset when the partitions take it, and two flops otherwise"
 
 # Ring crossing handshake
 [[crossing]]

@@ -1,22 +1,23 @@
 // Reset synchronizer
 
-module pme_reset_sync (
+module pme_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic async_rst_n,
   output logic sync_rst_n
 );
 
-  logic stage1;
+  logic [STAGES-1:0] stage;
 
-  // Assert at once, release after two clock edges
+  // Assert at once, release after STAGES clock edges
   always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1     <= 1'b0;
-      sync_rst_n <= 1'b0;
-    end else begin
-      stage1     <= 1'b1;
-      sync_rst_n <= stage1;
-    end
+    if (!async_rst_n)
+      stage <= '0;
+    else
+      stage <= {stage[STAGES-2:0], 1'b1};
   end
+
+  assign sync_rst_n = stage[STAGES-1];
 
 endmodule

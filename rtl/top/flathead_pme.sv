@@ -180,7 +180,13 @@ module flathead_pme (
   logic         cross_core_waiting;
 
   // Synchronize each reset into both clocks
-  pme_reset_sync u_core_reset_sync (
+  //
+  // Hold the core reset for three edges, so that the top is still in reset at
+  // the first edge at which the partitions' internal logic is. The partitions
+  // take it two edges after the top, through the band register and their own.
+  pme_reset_sync #(
+    .STAGES (3)
+  ) u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (core_reset_n)
@@ -861,7 +867,8 @@ module flathead_pme (
   // flight, no ring access to the flow table waits, dispatch is not held, and
   // the window holds a descriptor whose flow is idle.  Its context must then
   // see load_valid at the lane's port within 9 cycles.  The reset is sampled
-  // every other cycle only, since the synchronized reset lasts two cycles.
+  // every other cycle only, since the synchronized reset lasts at least three
+  // cycles.
   let dispatch_quiet = (band_work_valid == '0) && (lane_save_valid == '0) && (band_save_valid == '0) &&
     (u_dispatch.request_pending == '0) && (u_dispatch.save_head_valid == '0) && !writeback_valid &&
     !restore_valid && !u_dispatch.read_valid && (load_valid == '0) && !flow_valid && !dispatch_hold &&
