@@ -46,6 +46,11 @@ falls and is held for three ``clk`` cycles after ``rst_n`` rises. The
 synchronized ring reset is held for two ``ring_clk`` cycles after
 ``ring_rst_n`` rises.
 
+``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and
+``ring_out_valid`` as soon as ``ring_rst_n`` falls, without waiting for a
+clock edge. No transfer therefore takes place at a clock edge at which the
+reset of its domain is low.
+
 Packet streams
 --------------
 
@@ -544,9 +549,10 @@ Core reset alone
    their contents.
 
 Ring reset alone
-   The frame in the node is dropped, both halves of the ring crossing
-   return to idle, and the core domain, ``ENABLE`` and traffic go on. An
-   access in flight may or may not have taken effect. The sender must
+   The frame in the node is dropped, ``ring_out_valid`` is low, both halves
+   of the ring crossing return to idle, and the core domain, ``ENABLE`` and
+   traffic go on. An access in flight may or may not have taken effect. The
+   sender must
    hold ``ring_in_valid`` low while ``ring_rst_n`` is low and for the next
    two ``ring_clk`` cycles; the word in the third cycle is taken as a
    header.

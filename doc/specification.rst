@@ -616,7 +616,14 @@ does inside the block.
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` stays low from the core reset until ``CLEAR_DONE``, the ring's
 sender holds ``ring_in_valid`` low as the interface requires, and between the
-levels the credits are restored by the same reset on both sides.
+levels the credits are restored by the same reset on both sides. The
+handshake outputs ``in_ready``, ``out_valid`` and ``ring_out_valid`` are
+their registers ANDed with the synchronized reset of their domain, so they
+fall with its asynchronous assertion, before the next clock edge. The
+register is already low when the reset is released, so the output cannot rise
+then. A reset that falls just as the register rises can leave a short pulse
+right after that edge, which has settled low long before the next edge at
+which the port is sampled.
 
 Scan
 ----

@@ -35,15 +35,21 @@ module pme_top_egress (
   logic [DEPTH-1:0]     write_slot;
   logic [DEPTH-1:0]     read_slot;
   logic [2:0]           fifo_count;
+  logic                 beat_valid;
   logic                 push;
   logic                 load;
   logic                 send;
   logic                 output_enable;
   logic                 output_clk;
 
+  // Gate valid with the reset, which is asserted asynchronously, so that no
+  // beat is sent at a clk edge at which the core reset is low. The register
+  // alone would fall only at the edge after the assertion.
+  assign out_valid = beat_valid && rst_n;
+
   assign push = egr_valid;
   assign send = out_valid && out_ready;
-  assign load = (fifo_count != 3'd0) && (!out_valid || out_ready);
+  assign load = (fifo_count != 3'd0) && (!beat_valid || out_ready);
 
   // Advance one-hot slot pointers
   always_ff @(posedge clk) begin
@@ -93,11 +99,11 @@ module pme_top_egress (
   // Fill the output register
   always_ff @(posedge clk) begin
     if (!rst_n)
-      out_valid <= 1'b0;
+      beat_valid <= 1'b0;
     else if (load)
-      out_valid <= 1'b1;
+      beat_valid <= 1'b1;
     else if (send)
-      out_valid <= 1'b0;
+      beat_valid <= 1'b0;
   end
 
   // Clock the output fields only while the store holds a beat

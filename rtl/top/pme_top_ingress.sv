@@ -30,6 +30,7 @@ module pme_top_ingress (
 
   localparam int CREDITS = 8;
 
+  logic       ready;
   logic       take;
   logic [3:0] credit_count;
   logic [3:0] credit_count_next;
@@ -37,6 +38,10 @@ module pme_top_ingress (
   logic       packet_open_next;
   logic       admit_next;
 
+  // Gate ready with the reset, which is asserted asynchronously, so that no
+  // beat is taken at a clk edge at which the core reset is low. The register
+  // alone would fall only at the edge after the assertion.
+  assign in_ready = ready && rst_n;
   assign take = in_valid && in_ready;
   assign credit_count_next = credit_count + {3'b0, ing_credit} - {3'b0, take};
 
@@ -58,13 +63,13 @@ module pme_top_ingress (
   // taken goes on to the mask partition in the next cycle without a skid buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready <= 1'b0;
       credit_count <= 4'(CREDITS);
       packet_open <= 1'b0;
       packet_taken <= 1'b0;
       ing_valid <= 1'b0;
     end else begin
-      in_ready <= admit_next && (credit_count_next != 4'd0);
+      ready <= admit_next && (credit_count_next != 4'd0);
       credit_count <= credit_count_next;
       packet_open <= packet_open_next;
       packet_taken <= take && !packet_open && in_sop;

@@ -40,6 +40,7 @@ module pme_top_ring_node (
   logic        launch_header;
   logic        read_valid_flag;
   logic [31:0] out_word;
+  logic        out_valid;
 
   logic        frame_acted;
   logic        frame_launch;
@@ -116,10 +117,15 @@ module pme_top_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n)
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     else
-      ring_out_valid <= word_valid;
+      out_valid <= word_valid;
   end
+
+  // Gate valid with the reset, which is asserted asynchronously, so that no
+  // word leaves at a ring_clk edge at which the ring reset is low. The
+  // register alone would fall only at the edge after the assertion.
+  assign ring_out_valid = out_valid && rst_n;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= out_word;
