@@ -40,9 +40,16 @@ Clocks and resets
      - Scan chains. In the RTL ``scan_out`` is tied low; chains are stitched
        in the layout.
 
-The synchronized core reset is held for two ``clk`` cycles after ``rst_n``
-rises, and the synchronized ring reset for two ``ring_clk`` cycles after
+``rst_n`` may be low for any time, however short, and need not span a
+``clk`` edge. The synchronized core reset is asserted as soon as ``rst_n``
+falls and is held for three ``clk`` cycles after ``rst_n`` rises. The
+synchronized ring reset is held for two ``ring_clk`` cycles after
 ``ring_rst_n`` rises.
+
+``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls, and
+``ring_out_valid`` as soon as ``ring_rst_n`` falls, without waiting for a
+clock edge. No transfer therefore takes place at a clock edge at which the
+reset of its domain is low.
 
 Packet streams
 --------------
@@ -530,9 +537,11 @@ Reset behaviour
 ---------------
 
 Core reset alone
-   Every packet in the block is dropped, ``in_ready`` is held low,
-   ``out_valid`` is low, ``ENABLE`` and every core register clear, and the
-   flow table is cleared (256 cycles) once the reset is released.
+   Every packet in the block is dropped, and no beat of a dropped packet
+   leaves afterwards, so egress starts again with a ``sop`` beat.
+   ``in_ready`` is held low, ``out_valid`` is low, ``ENABLE`` and every core
+   register clear, and the flow table is cleared (256 cycles) once the reset
+   is released.
    ``in_ready`` stays low and an ``ENABLE`` write is refused until
    ``CLEAR_DONE`` is set. The ring keeps passing frames; a frame for this
    block returns with ``error`` while the core is in reset or its half of
@@ -540,9 +549,10 @@ Core reset alone
    their contents.
 
 Ring reset alone
-   The frame in the node is dropped, both halves of the ring crossing
-   return to idle, and the core domain, ``ENABLE`` and traffic go on. An
-   access in flight may or may not have taken effect. The sender must
+   The frame in the node is dropped, ``ring_out_valid`` is low, both halves
+   of the ring crossing return to idle, and the core domain, ``ENABLE`` and
+   traffic go on. An access in flight may or may not have taken effect. The
+   sender must
    hold ``ring_in_valid`` low while ``ring_rst_n`` is low and for the next
    two ``ring_clk`` cycles; the word in the third cycle is taken as a
    header.
