@@ -95,6 +95,40 @@ class Slot:
     conf_valid: bool = False
     conf_end: int = 0
     conf_mask: bool = False
+    grouped: bool = False
+    form_unknown: bool = False
+
+
+def ident_form_breaks(count, grouped, form_unknown, digit):
+    """True when an identifier's byte breaks its own form.
+
+    Separators stand only after the third and fifth digits, both or neither.
+    A restored slot does not know whether a separator followed its third
+    digit, so its form is unknown and its kind part alone decides.
+    """
+    if digit:
+        return count == 5 and grouped
+    if count == 3:
+        return grouped
+    if count == 5:
+        return not grouped and not form_unknown
+    return True
+
+
+def ident_form_step(count, grouped, form_unknown, digit, ident_part):
+    """Form after a byte that the identifier survives: (grouped, form_unknown).
+
+    An identifier that opens at a digit shows that the byte before it was not
+    a digit. At a restored slot's first byte, that byte was a separator after
+    the carried digits.
+    """
+    if not digit and count == 3:
+        return True, False
+    if not digit and count == 5:
+        return False, False
+    if digit and ident_part == 2 and form_unknown:
+        return count == 3, False
+    return grouped, form_unknown
 
 
 class Context:
@@ -117,12 +151,12 @@ class Context:
             if entry_card_live(entry) and saved.count <= patterns.CARD_DIGITS_MAX:
                 self.open_slot(CARD, 0, saved.count, saved.luhn_a, saved.luhn_b)
             if entry_ident_live(entry) and saved.count <= patterns.IDENT_DIGITS:
-                self.open_slot(IDENT, 0, saved.count, saved.luhn_a, saved.luhn_b)
+                self.open_slot(IDENT, 0, saved.count, saved.luhn_a, saved.luhn_b, form_unknown=True)
 
-    def open_slot(self, kind, first, count, luhn_a, luhn_b):
+    def open_slot(self, kind, first, count, luhn_a, luhn_b, form_unknown=False):
         for index, slot in enumerate(self.slots):
             if slot is None:
-                self.slots[index] = Slot(kind, first, count, luhn_a, luhn_b)
+                self.slots[index] = Slot(kind, first, count, luhn_a, luhn_b, form_unknown=form_unknown)
                 return True
         return False
 
@@ -149,10 +183,16 @@ class Context:
                     slot.conf_mask = slot.prov_mask
                 slot.prov_valid = False
 
-        # Kind ends
+        # Kind ends, and identifiers whose own form breaks
         for index, slot in self.active():
-            if (slot.kind == CARD and card_part == 0) or (slot.kind == IDENT and ident_part == 0):
+            if slot.kind == CARD:
+                if card_part == 0:
+                    self.close_slot(index)
+            elif ident_part == 0 or ident_form_breaks(slot.count, slot.grouped, slot.form_unknown, digit):
                 self.close_slot(index)
+            else:
+                slot.grouped, slot.form_unknown = ident_form_step(
+                    slot.count, slot.grouped, slot.form_unknown, digit, ident_part)
 
         # Guard end. A guard that ends at its own first byte masks nothing.
         if self.guard and card_part == 0 and ident_part == 0:
@@ -433,15 +473,18 @@ def direct_masks(pattern_set, payloads):
         for position in candidate.alive:
             live[candidate.kind][position] = True
 
-    # A candidate stays open until its kind is nowhere live or it outgrows its length
+    # An identifier stays open while its own reading holds. A card stays open
+    # until no card is live or it outgrows its length, since the tables do not
+    # count card digits.
     def open_until(candidate):
-        limit = patterns.CARD_DIGITS_MAX if candidate.kind == CARD else patterns.IDENT_DIGITS
+        if candidate.kind == IDENT:
+            return max(candidate.alive)
         digits = 0
         for position in range(candidate.start, len(text)):
             digits += is_digit(text[position])
-            if position > candidate.start and not live[candidate.kind][position]:
+            if position > candidate.start and not live[CARD][position]:
                 return position - 1
-            if digits > limit:
+            if digits > patterns.CARD_DIGITS_MAX:
                 return position - 1
         return len(text) - 1
 
@@ -531,41 +574,50 @@ def reachable_states(tables):
 
 
 def slot_step(tables, node, byte):
-    """One byte on (state, attach, open slots as (kind, digits)), slots unlimited."""
+    """One byte on (state, attach, open slots), slots unlimited.
+
+    A slot is held as (kind, digits, grouped, form unknown); cards keep both
+    form flags clear.
+    """
     state, attach, slots = node
     state, code, attach = tables.step(state, attach, byte)
     card_part, ident_part = type_parts(code)
+    digit = is_digit(byte)
     kept = []
-    for kind, count in slots:
-        if (kind == CARD and card_part == 0) or (kind == IDENT and ident_part == 0):
+    for kind, count, grouped, form_unknown in slots:
+        if kind == CARD and card_part == 0:
             continue
-        if is_digit(byte):
+        if kind == IDENT:
+            if ident_part == 0 or ident_form_breaks(count, grouped, form_unknown, digit):
+                continue
+            grouped, form_unknown = ident_form_step(count, grouped, form_unknown, digit, ident_part)
+        if digit:
             count += 1
             limit = patterns.CARD_DIGITS_MAX if kind == CARD else patterns.IDENT_DIGITS
             if count > limit:
                 continue
-        kept.append((kind, count))
-    if is_digit(byte):
+        kept.append((kind, count, grouped, form_unknown))
+    if digit:
         if card_part == 2:
-            kept.append((CARD, 1))
+            kept.append((CARD, 1, False, False))
         if ident_part == 2:
-            kept.append((IDENT, 1))
+            kept.append((IDENT, 1, False, False))
     return state, attach, tuple(sorted(kept))
 
 
 def packet_end_node(tables, node):
     """Carry at a packet end as the flow state holds it, then restore."""
     state, attach, slots = node
-    counts = {count for _, count in slots}
+    counts = {count for _, count, _, _ in slots}
     if len(counts) != 1:
         return state, attach, ()
     count = counts.pop()
     entry = tables.associated[attach]
     restored = []
     if entry_card_live(entry) and count <= patterns.CARD_DIGITS_MAX:
-        restored.append((CARD, count))
+        restored.append((CARD, count, False, False))
     if entry_ident_live(entry) and count <= patterns.IDENT_DIGITS:
-        restored.append((IDENT, count))
+        restored.append((IDENT, count, False, True))
     return state, attach, tuple(sorted(restored))
 
 

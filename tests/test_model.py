@@ -216,6 +216,33 @@ def carried_card_and_identifier_at_packet_start():
 
 
 @test
+def identifier_broken_before_packet_end():
+    # Check each flow from a cleared flow table, every egress byte
+    for parts, expected in (
+            (["x 052-309", "-45-6789 x"], ["x 052-***", "-**-6789 x"]),
+            (["x 123 456", " 78-9012 x"], ["x 123 ***", " **-9012 x"]),
+            (["x 052-", "309", "-45-6789 x"], ["x ***-", "***", "-**-6789 x"]),
+            (["x 052", "-309", "-45-6789 x"], ["x ***", "-***", "-**-6789 x"])):
+        got, block = masked_flow(parts)
+        expect(got == expected, f"{parts} gave {got}")
+        expect(block.counters["GUARD"] == 0, f"{parts}: guard entered")
+
+    # Check that only the identifier that began at the 3 is carried
+    for first in ("x 052-309", "x 123 456"):
+        _, saved, _ = pme_model.scan_packet(SHIPPED, FlowState(), first.encode())
+        expect(saved.carry == 1 and saved.count == 3, f"{first!r}: saved {saved}")
+
+    # Cut identifiers beside broken ones after every byte
+    for text in ("x 052-309-45-6789 x", "x 123 456 78-9012 x", "id 12-345 678 90-1234 x"):
+        for cut in range(1, len(text)):
+            parts = [text[:cut].encode(), text[cut:].encode()]
+            got, _ = mask_flow_packets(SHIPPED, parts)
+            direct = pme_model.direct_masks(patterns.PATTERN_SETS["shipped"], parts)
+            expect(got == direct, f"cut at {cut}:\n model  {got}\n direct {direct}")
+    expect(masked("x 052-309-45-6789 x") == "x 052-***-**-6789 x", "unsplit identifier")
+
+
+@test
 def leading_six_digits_in_clear():
     for text, expected in (
             ("thirteen 4222222222222 ok", "thirteen 422222***2222 ok"),
