@@ -38,6 +38,10 @@ package pme_lane_pkg;
   // nine digits before it sets a point, and its context stops issuing after
   // one more byte while a span waits.
   //
+  // An identifier slot holds its form in grouped (a separator followed its
+  // third digit, so one must follow its fifth) and form_unknown (a restored
+  // slot, which cannot tell whether a separator followed its third digit).
+  //
   // The three flags lead, so that the rest (the body) is one field range
   // that the tracking ring clocks only while the slot is in use.
   typedef struct packed {
@@ -49,6 +53,8 @@ package pme_lane_pkg;
     logic [4:0]  count;
     logic [3:0]  luhn_a;
     logic [3:0]  luhn_b;
+    logic        grouped;
+    logic        form_unknown;
     logic        prov_valid;
     logic [14:0] prov_end;
     logic        prov_mask;

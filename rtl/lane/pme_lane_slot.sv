@@ -31,6 +31,8 @@ module pme_lane_slot
   logic [14:0] conf_end;
   logic        conf_mask;
   logic        kind_end;
+  logic        separator_fits;
+  logic        form_break;
   logic [4:0]  count;
   logic [3:0]  luhn_a;
   logic [3:0]  luhn_b;
@@ -62,8 +64,15 @@ module pme_lane_slot
   assign point       = is_digit && !kind_end && (card_point || ident_point);
   assign limit       = is_digit && (slot.ident ? count == 5'd10 : count == 5'd20);
 
+  // End an identifier whose own form breaks. It takes a separator only after
+  // its third and fifth digits, both or neither. A restored slot whose form
+  // is unknown leaves the fifth digit to the byte's identifier part, which
+  // then covers no other identifier.
+  assign separator_fits = slot.count == 5'd3 ? !slot.grouped : slot.count == 5'd5 && (slot.grouped || slot.form_unknown);
+  assign form_break     = slot.ident && (is_digit ? slot.count == 5'd5 && slot.grouped : !separator_fits);
+
   // Close, with a span when a confirmed point lies in the packet
-  assign close = kind_end || limit;
+  assign close = kind_end || limit || form_break;
   assign send  = close && conf_valid && conf_mask;
 
   // Find a card that still has only leading digits, none of which it masks
@@ -96,10 +105,22 @@ module pme_lane_slot
         next.luhn_b = luhn_b;
       end
 
-      if (point) begin
-        next.prov_valid = 1'b1;
-        next.prov_end   = fifth_address;
-        next.prov_mask  = fifth_valid;
+      // Follow the identifier's form
+      if (!is_digit && slot.count == 5'd3) begin
+        next.grouped      = 1'b1;
+        next.form_unknown = 1'b0;
+      end
+      if (!is_digit && slot.count == 5'd5) begin
+        next.grouped      = 1'b0;
+        next.form_unknown = 1'b0;
+      end
+
+      // An identifier opens only after a byte that is not a digit, so one
+      // that opens at a restored slot's first byte shows that a separator
+      // followed the carried digits
+      if (is_digit && ident_part == 2'd2 && slot.form_unknown) begin
+        next.grouped      = slot.count == 5'd3;
+        next.form_unknown = 1'b0;
       end
 
       if (close) begin
@@ -111,6 +132,14 @@ module pme_lane_slot
         next.span_open    = 1'b0;
         next.span_ident   = slot.ident;
         next.prov_end     = slot.first;
+      end
+
+      // Set the point last. It never falls on a byte that closes the slot,
+      // and it is the latest select of prov_end, through the Luhn sums.
+      if (point) begin
+        next.prov_valid = 1'b1;
+        next.prov_end   = fifth_address;
+        next.prov_mask  = fifth_valid;
       end
     end
   end

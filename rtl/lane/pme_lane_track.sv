@@ -86,12 +86,14 @@ module pme_lane_track
       start_slots[1].active     = restore_ident;
       start_slots[1].ident      = 1'b1;
       for (int i = 0; i < 2; i++) begin
-        start_slots[i].first      = event_address;
-        start_slots[i].count      = restore.count;
-        start_slots[i].luhn_a     = restore.luhn_a;
-        start_slots[i].luhn_b     = restore.luhn_b;
-        start_slots[i].prov_valid = 1'b0;
-        start_slots[i].conf_valid = 1'b0;
+        start_slots[i].first        = event_address;
+        start_slots[i].count        = restore.count;
+        start_slots[i].luhn_a       = restore.luhn_a;
+        start_slots[i].luhn_b       = restore.luhn_b;
+        start_slots[i].grouped      = 1'b0;
+        start_slots[i].form_unknown = 1'b1;
+        start_slots[i].prov_valid   = 1'b0;
+        start_slots[i].conf_valid   = 1'b0;
       end
     end
   end
@@ -285,14 +287,16 @@ module pme_lane_track
 
     for (int i = 0; i < MATCH_SLOTS; i++) begin
       if ((open_card && card_select[i]) || (open_ident && ident_select[i])) begin
-        opened_slots[i].active     = 1'b1;
-        opened_slots[i].ident      = !(open_card && card_select[i]);
-        opened_slots[i].first      = open_address;
-        opened_slots[i].count      = 5'd1;
-        opened_slots[i].luhn_a     = open_digit;
-        opened_slots[i].luhn_b     = open_doubled;
-        opened_slots[i].prov_valid = 1'b0;
-        opened_slots[i].conf_valid = 1'b0;
+        opened_slots[i].active       = 1'b1;
+        opened_slots[i].ident        = !(open_card && card_select[i]);
+        opened_slots[i].first        = open_address;
+        opened_slots[i].count        = 5'd1;
+        opened_slots[i].luhn_a       = open_digit;
+        opened_slots[i].luhn_b       = open_doubled;
+        opened_slots[i].grouped      = 1'b0;
+        opened_slots[i].form_unknown = 1'b0;
+        opened_slots[i].prov_valid   = 1'b0;
+        opened_slots[i].conf_valid   = 1'b0;
       end
     end
 
