@@ -34,6 +34,14 @@ Slot contents
      - 4 + 4
      - Luhn sums modulo 10: ``luhn_a`` if the last digit is the check
        digit, ``luhn_b`` if it is doubled.
+   * - ``grouped``
+     - 1
+     - An identifier took a separator after its third digit and must take
+       one after its fifth.
+   * - ``form_unknown``
+     - 1
+     - A restored identifier cannot tell whether a separator followed its
+       third digit.
    * - ``prov_valid``, ``prov_end``, ``prov_mask``
      - 1 + 15 + 1
      - Provisional accepting point: the last byte to mask, and whether that
@@ -65,8 +73,11 @@ order:
 1. Points: in every active slot with ``prov_valid``, if ``b`` is a digit the
    provisional point is dropped; otherwise it becomes the confirmed point
    and ``prov_valid`` clears.
-2. Kind ends: every active card slot closes if ``tc`` is 0, and every active
-   identifier slot closes if ``ti`` is 0.
+2. Kind ends: every active card slot closes if ``tc`` is 0. Every active
+   identifier slot closes if ``ti`` is 0 or if ``b`` breaks its own form
+   (see `Identifier form`_), so a slot whose reading has failed closes even
+   while another identifier is live. A surviving identifier slot then
+   updates its form.
 3. Guard end: if the context is in guard and both ``tc`` and ``ti`` are 0,
    it sends a guard span from the guard's first address to ``p - 1`` and
    leaves guard. A guard carried into the packet that ends at its first
@@ -94,6 +105,52 @@ order:
 Slots freed in steps 2 and 4d can be used again by step 4e of the same
 byte.
 
+Identifier form
+---------------
+
+An identifier takes a separator after its third and its fifth digit, or at
+neither place. The slot reads its form from ``count``, which is the number
+of digits before ``b``, and from its two form bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte ``b``
+     - ``count``
+     - The slot closes when
+     - Otherwise the form becomes
+   * - not a digit
+     - 3
+     - ``grouped`` is set
+     - ``grouped`` set, ``form_unknown`` clear
+   * - not a digit
+     - 5
+     - ``grouped`` and ``form_unknown`` are both clear
+     - both clear
+   * - not a digit
+     - any other
+     - always
+     - none
+   * - digit
+     - 5
+     - ``grouped`` is set
+     - unchanged, except as below
+   * - digit
+     - any other
+     - never
+     - unchanged, except as below
+
+A slot that opens has both bits clear, and a restored slot has
+``form_unknown`` set. While ``form_unknown`` is set, the slot cannot judge
+a separator or a digit after its fifth digit, and ``ti`` alone ends it
+there. This is exact, because another identifier can open beside a
+restored one only after a byte that is not a digit, and the restored slot
+either closes at that byte or learns its form from it. The one exception
+is an identifier that opens at the packet's first byte. It shows that the
+earlier packet ended with a separator after the carried digits, so when
+``b`` is a digit and ``ti`` is 2, a slot with ``form_unknown`` set clears
+it and sets ``grouped`` if its ``count`` is 3.
+
 Packet start
 ------------
 
@@ -104,7 +161,8 @@ equal to the packet's first byte. With carry set and a count below 31, it
 opens a card slot if the saved state's associated entry has ``card_live``
 and the count is at most 19, and an identifier slot if it has
 ``ident_live`` and the count is at most 9, each with ``first`` at the
-packet's first byte and the saved count and sums. A restored card slot
+packet's first byte and the saved count and sums. The restored identifier
+slot has ``form_unknown`` set. A restored card slot
 with a count of 7 or more therefore keeps the packet's first byte as
 ``first``, and one with a count of 6 or less moves ``first`` when its
 seventh digit arrives. The digit history starts empty, so a point whose
@@ -118,7 +176,9 @@ After the packet's last byte (address ``e``):
 1. Every active slot is marked open (``span_open``) and closes. Each
    sends a span of kind 3 from ``first`` to ``e``, except a card slot with
    a ``count`` of 6 or less, which sends none because it holds only
-   leading digits.
+   leading digits. An identifier whose own form broke has closed at that
+   byte, so it is not open here and its first digit does not take part in
+   step 3.
 2. A context in guard sends a guard span from the guard's first address to
    ``e``.
 3. The saved state gets the DFA state and attach. Carry is set when any

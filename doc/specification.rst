@@ -210,15 +210,15 @@ in *Flathead-PME interface* and from the closing rules of *Match tracking*.
   least 1 + 4(n - 1) digits, and it is still open only up to its 19th
   digit. From 1 + 4(n - 1) <= 19 follows n <= 5, so at most five card slots
   are open, with counts such as 17, 13, 9, 5 and 1.
-- An identifier slot closes at its 10th digit, or at a byte after which no
-  identifier is live. An identifier has a separator at both of its places or
-  at neither, so it is live across a separator only after a group of three
-  digits, or after a group of two that follows one of three. Every completed
-  group that an open identifier slot spans therefore holds two or three
-  digits, and at most four identifier slots began within nine digits (groups
-  of three, two and three, then the current digit). Note that such a slot can
-  stay open after its own reading has failed, while another identifier is
-  live, and the bound counts it.
+- An identifier slot closes at its 10th digit, at a byte after which no
+  identifier is live, or at a byte that breaks its own form, even while
+  another identifier is live. An identifier has a separator after its third
+  and its fifth digit or at neither place, so an open identifier slot spans
+  completed groups of three and then two digits. If two identifier slots
+  began in earlier groups, the later one's first group would be the earlier
+  one's second, which must hold three digits for one and two for the other.
+  At most one identifier slot therefore began before the current group, and
+  at most two are open, as in ``000 0``.
 - A card slot that began before the current group needs completed groups of
   at least four digits, and an identifier slot that began before it needs
   completed groups of two or three. Slots from earlier groups are therefore
@@ -226,10 +226,11 @@ in *Flathead-PME interface* and from the closing rules of *Match tracking*.
   the current group's first digit.
 
 The most is six, reached by five card slots and the identifier slot that
-opens with the fifth, at the 17th digit of ``4111 4111 4111 4111 4``. Four
-identifier slots and one card slot make five. A carried candidate adds
-nothing, because a packet starts with at most one card and one identifier
-slot, both begun at the same digit, and continues as an unbroken run would.
+opens with the fifth, at the 17th digit of ``4111 4111 4111 4111 4``. Two
+identifier slots and one card slot make three, as in ``000 2``. A carried
+candidate adds nothing, because a packet starts with at most one card and
+one identifier slot, both begun at the same digit, and continues as an
+unbroken run would.
 
 Cards of 12 digits leave this count as it is. At the 17th digit of the run
 above, the card slots with 17 and 13 digits have passed their 12th digit
