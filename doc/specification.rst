@@ -250,7 +250,7 @@ the worst case is still six, against ``MATCH_SLOTS`` of 11.
        DFA state and open slots, packet ends and restores included)
      - 6
    * - The same search on the ECO stage's patched model, with the card
-       bound of 12 and the same tables (2,070 nodes in one packet, 2,140
+       bound of 12 and the same tables (1,995 nodes in one packet, 2,091
        with packet ends)
      - 6
    * - ``MATCH_SLOTS`` in this build
