@@ -376,12 +376,20 @@ A write starts the write of the data word to the register, and returns the
 frame with ``done`` set. A read starts a read of the register; its result
 arrives later in the ring's read buffer. Every frame that the block acts on
 returns the read buffer in its data word. To read a register, send a read and
-then status frames until ``read_valid`` is set. An access takes about five
-``ring_clk`` cycles. A frame that arrives while one is pending, or while
-the crossing is still held after a core reset (about three ``ring_clk``
-cycles after the core half is released), returns with ``error`` and changes
-nothing; this holds for status frames too. Frames that pass through the block are
-untouched apart from ``hops``.
+then status frames until ``read_valid`` is set. A status frame starts no
+access. After a write or read that the block starts, with ``clk`` at 1.0 GHz,
+a header that arrives 8 ``ring_clk`` cycles or more after that frame's header
+is always acted on, at any phase of the two clocks, and one that arrives 7
+cycles after it is refused. After a ``TABLE_DATA`` read, a ``FLOW_LO`` or
+``FLOW_HI`` read or a ``FLOW_HI`` write the bound is 9 cycles, and a
+flow-table read also waits while the flow table is cleared (256 ``clk``
+cycles) or serves restores and write-backs. These counts hold when the data
+word follows its header directly, and idle cycles between the two add to
+them. A frame that arrives while one is pending, or while the crossing is
+still held after a core reset (about three ``ring_clk`` cycles after the core
+half is released), returns with ``error`` and changes nothing; this holds for
+status frames too. Frames that pass through the block are untouched apart
+from ``hops``.
 
 Registers
 ---------
