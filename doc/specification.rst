@@ -44,8 +44,8 @@ Levels
 
 Every macro is reached through a wrapper (``pme_sram_256x128``,
 ``pme_sram_256x64``, ``pme_sram_256x32``, ``pme_sram_256x34``), and so are
-the synchronizers (``pme_sync``, ``pme_reset_sync``). This build has no
-clock gates. The partitions are hardened once and placed as
+the synchronizers (``pme_sync``, ``pme_reset_sync``) and the clock gates
+(``pme_clock_gate``). The partitions are hardened once and placed as
 abstracts, so they take no parameter override. The lane's one sizing
 parameter, ``MATCH_SLOTS``, is set to 11 in the lane's own source (see "Slot
 count" below).
@@ -279,10 +279,12 @@ over the eight banks by beat address bits 2:0, with the row in bits 10:3.
 Every packet starts on a 128-byte (eight-beat) boundary, so each 128-byte
 region, and each bitmap row, belongs to one packet. A 1,500-byte packet
 therefore takes 1,536 bytes, and 21 such packets fit. The tag is the
-packet's arrival number modulo 64, so at most 64 packets are held. While 64
-packets are held, or while the next beat would reach the oldest packet's
-first beat, ingress waits and its credits hold the top back. No beat is
-dropped for lack of room.
+packet's arrival number modulo 64, so at most 64 packets are held. The
+egress path behind the buffer holds at most 8 beats more, one for each
+egress credit. While 64 packets are held, or while the next beat would reach
+the oldest packet's first beat, ingress waits with at most 8 beats in its
+queue, and its credits hold the top back. No beat is dropped for lack of
+room.
 
 Each bank serves one access a cycle among the ingress write, the egress read
 and the feed read. At 3.6 bytes per cycle, ingress and egress each need
@@ -956,8 +958,9 @@ cycles, more than the buffer can absorb at 3.6 bytes per cycle.
      - about 6,500 cycles
    * - Buffer held at the target (estimate)
      - about 16 packets, 24 KB of 32 KB
-   * - Random order over 16 flows (estimate)
-     - about 12 busy contexts, about 3.0 bytes per cycle
+   * - Random order over 16 flows, measured by the testbench's
+       ``random_flows`` run (*Testbench*, "Runs")
+     - 2.005 bytes per cycle
 
 The testbench's workload run measures the target on round-robin traffic, and
 its activity gives the power. A second run with random flow order reports
