@@ -435,7 +435,8 @@ Registers
    * - 0x008
      - ``GUARD``
      - read
-     - Guard entries, all lanes.
+     - Slot overflows that start a guard, all lanes. A packet that starts
+       in a carried guard is not counted.
    * - 0x010
      - ``FLOW_INDEX``
      - read, write
@@ -452,16 +453,19 @@ Registers
      - ``TABLE_INDEX``
      - read, write
      - bits 9:0 word index, bits 13:12 table (0 transition, 1
-       associated, 2 root), bits 17:16 lane for read-back.
+       associated, 2 root), bits 17:16 lane for read-back. Table field 3,
+       and a word index above a table's last word (511 in the associated
+       table, 255 in the root table), are not allowed.
    * - 0x021
      - ``TABLE_DATA``
      - read, write
-     - Table word at ``TABLE_INDEX``; every access increments the word
-       index by one.
+     - Table word at ``TABLE_INDEX``. Every access increments the word
+       index by one, from 1,023 to 0, and leaves the table field as it is.
 
 Counters are 32 bits, wrap, and clear on a core reset. Every register clears
 on a core reset. A read of an unlisted address returns 0; a write to one
-sets ``BAD_ADDRESS``.
+sets ``BAD_ADDRESS``. A write to a read-only register changes nothing and
+sets no ``ERROR`` bit.
 
 Control and load mode
 ~~~~~~~~~~~~~~~~~~~~~
