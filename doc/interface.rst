@@ -107,7 +107,8 @@ Malformed input
 - A beat with ``sop`` while a packet is open is taken as a plain beat of
   the open packet and counted in ``BEAT_DROP``; its flow is ignored.
 - A packet is cut at 9,216 bytes. Its first 9,216 bytes are kept and leave
-  as a packet of that length, the rest up to its ``eop`` is dropped, and
+  as a packet of that length, the rest up to its ``eop`` is dropped,
+  without a count in ``BEAT_DROP`` other than for a beat with ``sop``, and
   the cut is counted in ``PKT_CUT``.
 - ``in_bytes`` of 0 or above 16 on an ``eop`` beat counts as 16.
 
@@ -470,16 +471,17 @@ sets no ``ERROR`` bit.
 Control and load mode
 ~~~~~~~~~~~~~~~~~~~~~
 
-Packets are taken only while ``ENABLE`` is set. Clearing ``ENABLE`` stops
+Packets are taken only while ``ENABLE`` is set. While ``ENABLE`` is clear,
+``in_ready`` is low outside a packet. Clearing ``ENABLE`` stops
 ingress at the next packet boundary, and the packets in the buffer drain.
 
 A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
 
 - ``LOAD_MODE`` 0 to 1 is taken only when ``ENABLE`` is clear and stays
   clear in this write, ``BUFFER_EMPTY`` and ``FLOWS_IDLE`` are set, and no
-  flow-table clear runs. Otherwise ``LOAD_MODE`` stays clear,
-  ``LOAD_REFUSED`` is set, and of the ``ENABLE`` field only a clear is
-  taken.
+  flow-table clear runs. Otherwise ``LOAD_MODE`` stays clear and
+  ``LOAD_REFUSED`` is set, of the ``ENABLE`` field only a clear is taken,
+  and ``ENABLE_REFUSED`` is not set.
 - ``LOAD_MODE`` 1 to 0 is the load-done command: ``CLEAR_DONE`` falls and
   the flow table is cleared, which takes 256 ``clk`` cycles, after which
   ``CLEAR_DONE`` rises.
@@ -491,9 +493,10 @@ A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
 ``BUFFER_EMPTY`` is set when the buffer holds no packet and no beat is on its
 way from ingress to the buffer. It clears by the second ``clk`` cycle after
 ingress takes the first beat of a packet, and then stays clear, without a
-break, until that packet has left the buffer for egress or was dropped. A
+break, until that packet's last beat has left the buffer for egress or the
+packet was dropped. Beats can then still wait in the egress registers. A
 ``STATUS`` read therefore never sees it set while a packet is between
-ingress and egress.
+ingress and the buffer's last read for egress.
 
 Dispatch is held in load mode. A write to ``TABLE_DATA``, ``FLOW_LO`` or
 ``FLOW_HI`` outside load mode changes nothing and sets ``TABLE_REFUSED`` or
