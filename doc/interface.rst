@@ -114,7 +114,8 @@ Malformed input
 - A beat with ``sop`` while a packet is open is taken as a plain beat of
   the open packet and counted in ``BEAT_DROP``; its flow is ignored.
 - A packet is cut at 9,216 bytes. Its first 9,216 bytes are kept and leave
-  as a packet of that length, the rest up to its ``eop`` is dropped, and
+  as a packet of that length, the rest up to its ``eop`` is dropped,
+  without a count in ``BEAT_DROP`` other than for a beat with ``sop``, and
   the cut is counted in ``PKT_CUT``.
 - ``in_bytes`` of 0 or above 16 on an ``eop`` beat counts as 16.
 
@@ -383,12 +384,20 @@ A write starts the write of the data word to the register, and returns the
 frame with ``done`` set. A read starts a read of the register; its result
 arrives later in the ring's read buffer. Every frame that the block acts on
 returns the read buffer in its data word. To read a register, send a read and
-then status frames until ``read_valid`` is set. An access takes about five
-``ring_clk`` cycles. A frame that arrives while one is pending, or while
-the crossing is still held after a core reset (about three ``ring_clk``
-cycles after the core half is released), returns with ``error`` and changes
-nothing; this holds for status frames too. Frames that pass through the block are
-untouched apart from ``hops``.
+then status frames until ``read_valid`` is set. A status frame starts no
+access. After a write or read that the block starts, with ``clk`` at 1.0 GHz,
+a header that arrives 8 ``ring_clk`` cycles or more after that frame's header
+is always acted on, at any phase of the two clocks, and one that arrives 7
+cycles after it is refused. After a ``TABLE_DATA`` read, a ``FLOW_LO`` or
+``FLOW_HI`` read or a ``FLOW_HI`` write the bound is 9 cycles, and a
+flow-table read also waits while the flow table is cleared (256 ``clk``
+cycles) or serves restores and write-backs. These counts hold when the data
+word follows its header directly, and idle cycles between the two add to
+them. A frame that arrives while one is pending, or while the crossing is
+still held after a core reset (about three ``ring_clk`` cycles after the core
+half is released), returns with ``error`` and changes nothing; this holds for
+status frames too. Frames that pass through the block are untouched apart
+from ``hops``.
 
 Registers
 ---------
@@ -434,7 +443,8 @@ Registers
    * - 0x008
      - ``GUARD``
      - read
-     - Guard entries, all lanes.
+     - Slot overflows that start a guard, all lanes. A packet that starts
+       in a carried guard is not counted.
    * - 0x010
      - ``FLOW_INDEX``
      - read, write
@@ -451,30 +461,34 @@ Registers
      - ``TABLE_INDEX``
      - read, write
      - bits 9:0 word index, bits 13:12 table (0 transition, 1
-       associated, 2 root), bits 17:16 lane for read-back.
+       associated, 2 root), bits 17:16 lane for read-back. Table field 3,
+       and a word index above a table's last word (511 in the associated
+       table, 255 in the root table), are not allowed.
    * - 0x021
      - ``TABLE_DATA``
      - read, write
-     - Table word at ``TABLE_INDEX``; every access increments the word
-       index by one.
+     - Table word at ``TABLE_INDEX``. Every access increments the word
+       index by one, from 1,023 to 0, and leaves the table field as it is.
 
 Counters are 32 bits, wrap, and clear on a core reset. Every register clears
 on a core reset. A read of an unlisted address returns 0; a write to one
-sets ``BAD_ADDRESS``.
+sets ``BAD_ADDRESS``. A write to a read-only register changes nothing and
+sets no ``ERROR`` bit.
 
 Control and load mode
 ~~~~~~~~~~~~~~~~~~~~~
 
-Packets are taken only while ``ENABLE`` is set. Clearing ``ENABLE`` stops
+Packets are taken only while ``ENABLE`` is set. While ``ENABLE`` is clear,
+``in_ready`` is low outside a packet. Clearing ``ENABLE`` stops
 ingress at the next packet boundary, and the packets in the buffer drain.
 
 A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
 
 - ``LOAD_MODE`` 0 to 1 is taken only when ``ENABLE`` is clear and stays
   clear in this write, ``BUFFER_EMPTY`` and ``FLOWS_IDLE`` are set, and no
-  flow-table clear runs. Otherwise ``LOAD_MODE`` stays clear,
-  ``LOAD_REFUSED`` is set, and of the ``ENABLE`` field only a clear is
-  taken.
+  flow-table clear runs. Otherwise ``LOAD_MODE`` stays clear and
+  ``LOAD_REFUSED`` is set, of the ``ENABLE`` field only a clear is taken,
+  and ``ENABLE_REFUSED`` is not set.
 - ``LOAD_MODE`` 1 to 0 is the load-done command: ``CLEAR_DONE`` falls and
   the flow table is cleared, which takes 256 ``clk`` cycles, after which
   ``CLEAR_DONE`` rises.
@@ -486,9 +500,10 @@ A write to ``CTRL`` acts on ``LOAD_MODE`` first and then on ``ENABLE``:
 ``BUFFER_EMPTY`` is set when the buffer holds no packet and no beat is on its
 way from ingress to the buffer. It clears by the second ``clk`` cycle after
 ingress takes the first beat of a packet, and then stays clear, without a
-break, until that packet has left the buffer for egress or was dropped. A
+break, until that packet's last beat has left the buffer for egress or the
+packet was dropped. Beats can then still wait in the egress registers. A
 ``STATUS`` read therefore never sees it set while a packet is between
-ingress and egress.
+ingress and the buffer's last read for egress.
 
 Dispatch is held in load mode. A write to ``TABLE_DATA``, ``FLOW_LO`` or
 ``FLOW_HI`` outside load mode changes nothing and sets ``TABLE_REFUSED`` or
