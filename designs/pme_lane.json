@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random_flows",
-      "+test=split +backpressure=30 +ring_gap=2",
+      "+test=split +backpressure=30 +ring_gap=2 +then=identifier_break",
       "+test=separators +gap=3",
       "+test=overflow",
       "+test=adjacent +gap=2 +backpressure=50",
@@ -79,7 +79,7 @@
       "+test=reload",
       "+test=core_reset +gap=1",
       "+test=ring_reset +backpressure=25 +ring_gap=1",
-      "+test=short_reset",
+      "+test=short_reset +then=reset_pulse,reset_assertion",
       "+test=buffer_empty"
     ],
     "instance": "dut.u_lane0"

@@ -153,11 +153,13 @@ module flathead_pme_tb;
   real   watchdog_us = 600.0;
   real   fast_ring_ns = RING_FAST_NS;
   real   stall_us    = 100.0;
+  string follow_ons  = "";
+  string run_label   = "";
   int    errors      = 0;
 
   task automatic fail(string message);
     errors++;
-    $display("ERROR [%0.3f ns] %s: %s", $realtime, test_name, message);
+    $display("ERROR [%0.3f ns] %s: %s", $realtime, run_label, message);
   endtask
 
   task automatic note(string message);
@@ -169,8 +171,8 @@ module flathead_pme_tb;
     total = errors + ring.errors + sink.errors;
     note($sformatf("egress gaps: %0d beats inside regions with out_ready high, largest gap %0d cycles, limit %0d",
                    sink.gap_beats, sink.gap_max, sink.GAP_LIMIT));
-    $display("SUMMARY %s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy, %0d with a gap), %0d mismatched beats, %0d errors",
-             test_name, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames, ring.gap_frames,
+    $display("SUMMARY %s%s: %0d ingress beats, %0d egress beats, %0d ring frames (%0d busy, %0d with a gap), %0d mismatched beats, %0d errors",
+             test_name, follow_ons == "" ? "" : {" then ", follow_ons}, source.beats_taken, sink.beats_received, ring.frames, ring.busy_frames, ring.gap_frames,
              sink.mismatched_beats, total);
     if (total == 0)
       $display("BENCH PASS");
@@ -1461,6 +1463,334 @@ module flathead_pme_tb;
     final_checks(32'd0);
   endtask
 
+  // Packets that a run writes itself, with their egress as the masking rules give it
+  function automatic string filler(int length);
+    string text;
+    text = "";
+    while (text.len() < length)
+      text = {text, "payload text without any numbers in it, "};
+    return text.substr(0, length - 1);
+  endfunction
+
+  task automatic add_packet(int flow, string text, string egress);
+    if (text.len() != egress.len())
+      fail($sformatf("packet for flow %0d has %0d bytes and its egress %0d", flow, text.len(), egress.len()));
+    source.add_packet(flow, text);
+    sink.add_packet(flow, egress);
+  endtask
+
+  task automatic clear_streams();
+    source.clear_stream();
+    sink.clear_stream();
+  endtask
+
+  // Highest flow at or below start that no packet of the run has used
+  function automatic int unused_flow(int start);
+    for (int flow = start; flow >= 0; flow--)
+      if (!source.flow_offered[flow])
+        return flow;
+    return -1;
+  endfunction
+
+  task automatic wait_stream(string what);
+    while (!source.finished() || !sink.finished())
+      repeat (16) @(posedge clk);
+    note($sformatf("%s done: %0d egress beats, %0d mismatched in this run so far", what, sink.expected_count,
+                   sink.mismatched_beats));
+  endtask
+
+  // Identifiers whose own reading breaks before a packet end. Only the
+  // identifier and the card that begin at the last group are open there, so
+  // both began at one digit and are carried exactly into the next packet.
+  task automatic run_identifier_break();
+    int first_flow;
+    int second_flow;
+    first_flow = unused_flow(1500);
+    second_flow = unused_flow(first_flow - 9);
+    if (second_flow < 0) begin
+      fail("no unused flow left for the identifier packets");
+      return;
+    end
+    source.gap = 0;
+    clear_streams();
+    add_packet(first_flow, "x 052-309", "x 052-***");
+    add_packet(second_flow, "x 123 456", "x 123 ***");
+    add_packet(first_flow, "-45-6789 x", "-**-6789 x");
+    add_packet(second_flow, " 78-9012 x", " **-9012 x");
+    note($sformatf("identifier break: 052-309|-45-6789 on flow %0d and 123 456| 78-9012 on flow %0d, both unused so far",
+                   first_flow, second_flow));
+    source.start();
+    wait_stream("identifier break");
+    final_checks(32'd0);
+  endtask
+
+  // Ports around a core reset. From the first clk edge after rst_n falls until
+  // ENABLE is written again, in_ready and out_valid must be low.
+  localparam int PORT_REPORTS = 4;
+
+  bit      port_check  = 0;
+  string   port_case   = "";
+  realtime reset_fall  = 0.0;
+  int      port_faults = 0;
+
+  always @(posedge clk) begin
+    string level;
+    string moved;
+    if (port_check && (in_ready || out_valid)) begin
+      port_faults++;
+      level = "low";
+      if (rst_n)
+        level = "high again";
+      moved = "";
+      if (in_valid && in_ready)
+        moved = {moved, ", so an ingress beat was taken"};
+      if (out_valid && out_ready)
+        moved = {moved, ", so an egress beat left"};
+      if (port_faults <= PORT_REPORTS)
+        fail($sformatf("%s: at the clk edge %0.0f ps after rst_n fell, with rst_n %s, in_ready %b (in_valid %b) and out_valid %b (out_ready %b)%s",
+                       port_case, 1000.0 * ($realtime - reset_fall), level, in_ready, in_valid, out_valid, out_ready,
+                       moved));
+    end
+  end
+
+  task automatic fall_core_reset(string what);
+    rst_n = 1'b0;
+    reset_fall = $realtime;
+    port_case = what;
+    port_faults = 0;
+    port_check = 1'b1;
+    sink.closed = 1'b1;
+    sink.hold_check = 1'b0;
+  endtask
+
+  // Checked traffic after a core reset, from cleared flows, offered at once
+  task automatic start_check_traffic(int flow);
+    source.abort();
+    source.clear_counts();
+    sink.clear_counts();
+    clear_streams();
+    add_packet(flow, "card 4111 1111 1111 1111 ok", "card 4111 11** **** 1111 ok");
+    add_packet(flow + 1, {filler(150), " id 123-45-6789 ok ", filler(150)},
+               {filler(150), " id ***-**-6789 ok ", filler(150)});
+    add_packet(flow + 2, "4222222222222 ok", "422222***2222 ok");
+    add_packet(flow, "id 123 45-6789, ok", "id *** **-6789, ok");
+    source.start();
+  endtask
+
+  // Wait for CLEAR_DONE, set ENABLE and check the traffic
+  task automatic recover_from_reset();
+    wait (rst_n);
+    wait_status("CLEAR_DONE after the core reset", 32'd1 << STATUS_CLEAR_DONE);
+    port_check = 1'b0;
+    sink.closed = 1'b0;
+    if (port_faults > 0)
+      fail($sformatf("%s: %0d clk edges with in_ready or out_valid high between the core reset and the ENABLE write, %0d egress beats left in that time",
+                     port_case, port_faults, sink.closed_beats));
+    sink.closed_beats = 0;
+    sink.hold_check = 1'b1;
+    set_enable();
+    wait_stream(port_case);
+    final_checks(32'd0);
+  endtask
+
+  // Core reset pulses between two rising clk edges: rst_n falls 50 ps after
+  // the edge and rises again before the next one
+  localparam real PULSE_DELAY_NS = 0.050;
+  localparam real PULSE_WIDTHS_NS [3] = '{0.100, 0.300, 0.500};
+  localparam int  PULSE_LAGS [3] = '{0, 1, 0};
+  localparam int  PULSE_PACKET_BYTES = 1500;
+  localparam int  OPEN_PACKET_BEATS = 12;
+
+  task automatic pulse_core_reset(real width_ns, string what);
+    #(PULSE_DELAY_NS);
+    fall_core_reset(what);
+    #(width_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Case a: a 1,500-byte packet half sent at egress
+  task automatic pulse_at_egress(real width_ns);
+    string what;
+    int    flow;
+    int    prefix;
+    what = $sformatf("pulse of %0.0f ps at egress", 1000.0 * width_ns);
+    flow = 40;
+    source.clear_counts();
+    sink.clear_counts();
+    clear_streams();
+    add_packet(flow, filler(PULSE_PACKET_BYTES), filler(PULSE_PACKET_BYTES));
+    source.start();
+    wait (sink.position >= sink.expected_count / 2);
+    @(posedge clk);
+    pulse_core_reset(width_ns, what);
+    prefix = sink.position;
+    note($sformatf("%s: rst_n fell 50 ps after the clk edge of egress beat %0d of %0d and rose %0.0f ps later",
+                   what, prefix, sink.expected_count, 1000.0 * width_ns));
+    if (prefix >= sink.expected_count)
+      fail($sformatf("%s: the packet had left before the pulse", what));
+
+    start_check_traffic(flow);
+    recover_from_reset();
+  endtask
+
+  // Case b: a packet open at ingress, lag cycles after its last beat was taken
+  task automatic pulse_at_ingress(real width_ns, int lag);
+    string what;
+    int    flow;
+    what = $sformatf("pulse of %0.0f ps at ingress, %0d cycles after a beat", 1000.0 * width_ns, lag);
+    flow = 48;
+    source.clear_counts();
+    sink.clear_counts();
+    clear_streams();
+    source.add_packet(flow, filler(PULSE_PACKET_BYTES));
+    source.limit = OPEN_PACKET_BEATS;
+    source.start();
+    wait (source.position == OPEN_PACKET_BEATS);
+    repeat (lag) @(posedge clk);
+    pulse_core_reset(width_ns, what);
+    source.limit = MAX_BEATS;
+    note($sformatf("%s: %0d beats of a packet taken, rst_n fell 50 ps after the clk edge %0d cycles after the last and rose %0d ps later",
+                   what, source.position, lag, int'(1000.0 * width_ns)));
+    start_check_traffic(flow);
+    recover_from_reset();
+  endtask
+
+  task automatic run_reset_pulse();
+    int errors_at_start;
+    source.gap = 0;
+    sink.backpressure = 0;
+    for (int width = 0; width < $size(PULSE_WIDTHS_NS); width++) begin
+      if (PULSE_DELAY_NS + PULSE_WIDTHS_NS[width] >= period_ns) begin
+        fail($sformatf("a pulse of %0.0f ps does not fit between two clk edges %0.3f ns apart",
+                       1000.0 * PULSE_WIDTHS_NS[width], period_ns));
+        return;
+      end
+    end
+    for (int width = 0; width < $size(PULSE_WIDTHS_NS); width++) begin
+      errors_at_start = errors + sink.errors;
+      pulse_at_egress(PULSE_WIDTHS_NS[width]);
+      note($sformatf("reset pulse at egress, %0.0f ps: %0d errors", 1000.0 * PULSE_WIDTHS_NS[width],
+                     errors + sink.errors - errors_at_start));
+    end
+    for (int width = 0; width < $size(PULSE_WIDTHS_NS); width++) begin
+      errors_at_start = errors + sink.errors;
+      pulse_at_ingress(PULSE_WIDTHS_NS[width], PULSE_LAGS[width]);
+      note($sformatf("reset pulse at ingress, %0.0f ps, %0d cycles after a beat: %0d errors",
+                     1000.0 * PULSE_WIDTHS_NS[width], PULSE_LAGS[width], errors + sink.errors - errors_at_start));
+    end
+  endtask
+
+  // Core reset asserted shortly before a clk edge at which a beat would move
+  localparam real ASSERT_LEADS_NS [3] = '{0.030, 0.250, 0.480};
+  localparam real SETTLE_NS = 0.010;
+  localparam int  ASSERT_HOLD_EDGES = 3;
+
+  task automatic assert_before_edge(real lead_ns, string what);
+    #(period_ns - SETTLE_NS - lead_ns);
+    fall_core_reset(what);
+    repeat (ASSERT_HOLD_EDGES) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // A beat offered and ready at ingress
+  task automatic assert_at_ingress(real lead_ns);
+    string what;
+    int    flow;
+    what = $sformatf("rst_n falling %0.0f ps before a clk edge with an ingress beat offered", 1000.0 * lead_ns);
+    flow = 56;
+    source.clear_counts();
+    sink.clear_counts();
+    clear_streams();
+    source.add_packet(flow, filler(PULSE_PACKET_BYTES));
+    source.start();
+    wait (source.position >= OPEN_PACKET_BEATS);
+    do begin
+      @(posedge clk);
+      #(SETTLE_NS);
+    end while (!(in_valid && in_ready));
+    fork
+      assert_before_edge(lead_ns, what);
+      begin
+        @(posedge clk);
+        #(SETTLE_NS);
+        note($sformatf("%s: %0d beats taken up to the edge", what, source.position));
+        start_check_traffic(flow);
+      end
+    join
+    recover_from_reset();
+  endtask
+
+  // A beat leaving at egress with out_ready high
+  task automatic assert_at_egress(real lead_ns);
+    string what;
+    int    flow;
+    what = $sformatf("rst_n falling %0.0f ps before a clk edge with an egress beat leaving", 1000.0 * lead_ns);
+    flow = 64;
+    source.clear_counts();
+    sink.clear_counts();
+    clear_streams();
+    add_packet(flow, filler(256), filler(256));
+    source.start();
+    wait (sink.position >= 4);
+    do begin
+      @(posedge clk);
+      #(SETTLE_NS);
+    end while (!(out_valid && out_ready));
+    note($sformatf("%s: egress beat %0d of %0d offered", what, sink.position, sink.expected_count));
+
+    fork
+      assert_before_edge(lead_ns, what);
+      begin
+        @(posedge clk);
+        #(SETTLE_NS);
+        start_check_traffic(flow);
+      end
+    join
+    recover_from_reset();
+  endtask
+
+  task automatic run_reset_assertion();
+    int errors_at_start;
+    source.gap = 0;
+    sink.backpressure = 0;
+    for (int lead = 0; lead < $size(ASSERT_LEADS_NS); lead++) begin
+      errors_at_start = errors + sink.errors;
+      assert_at_ingress(ASSERT_LEADS_NS[lead]);
+      note($sformatf("reset assertion at ingress, %0.0f ps before the edge: %0d errors",
+                     1000.0 * ASSERT_LEADS_NS[lead], errors + sink.errors - errors_at_start));
+    end
+    for (int lead = 0; lead < $size(ASSERT_LEADS_NS); lead++) begin
+      errors_at_start = errors + sink.errors;
+      assert_at_egress(ASSERT_LEADS_NS[lead]);
+      note($sformatf("reset assertion at egress, %0.0f ps before the edge: %0d errors",
+                     1000.0 * ASSERT_LEADS_NS[lead], errors + sink.errors - errors_at_start));
+    end
+  endtask
+
+  // Runs that can follow another run's checks, named by +then
+  task automatic run_follow_ons();
+    string name;
+    string rest;
+    int    comma;
+    rest = follow_ons;
+    while (rest.len() > 0) begin
+      comma = 0;
+      while (comma < rest.len() && rest[comma] != ",")
+        comma++;
+      name = rest.substr(0, comma - 1);
+      rest = comma < rest.len() ? rest.substr(comma + 1, rest.len() - 1) : "";
+      run_label = name;
+      note($sformatf("follow-on run %s", name));
+      case (name)
+        "identifier_break": run_identifier_break();
+        "reset_pulse":      run_reset_pulse();
+        "reset_assertion":  run_reset_assertion();
+        default:            fail($sformatf("+then=%s: only identifier_break, reset_pulse and reset_assertion can follow a run", name));
+      endcase
+    end
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1469,6 +1799,7 @@ module flathead_pme_tb;
       finish_run();
     end
     case_name = test_name;
+    run_label = test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("cases=%s", cases_dir));
     if (test_name == "overflow")
@@ -1481,6 +1812,7 @@ module flathead_pme_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_gap=%d", ring.gap));
+    void'($value$plusargs("then=%s", follow_ons));
     if (test_name == "workload")
       fast_ring_ns = RING_PERIOD_NS;
     void'($value$plusargs("fast_ring_ns=%f", fast_ring_ns));
@@ -1504,8 +1836,12 @@ module flathead_pme_tb;
       "overflow":     run_overflow();
       "malformed":    run_malformed();
       "buffer_empty": run_buffer_empty();
+      "identifier_break": run_identifier_break();
+      "reset_pulse":      run_reset_pulse();
+      "reset_assertion":  run_reset_assertion();
       default:        run_phases();
     endcase
+    run_follow_ons();
     if (ring.gap > 0 && ring.gap_frames == 0)
       fail("no ring frame had a gap between header and data word");
     finish_run();

@@ -36,6 +36,11 @@ module pme_egress_sink
   bit  hold_check       = 1;
   bit  stop             = 0;
 
+  // Beats that leave while a run expects none, around a core reset, are
+  // counted here and not taken from the expected stream. The run reports them.
+  bit  closed           = 0;
+  int  closed_beats     = 0;
+
   // Per packet of the current stream
   realtime packet_start  [MAX_PACKETS];
   realtime packet_end    [MAX_PACKETS];
@@ -80,6 +85,26 @@ module pme_egress_sink
     expected_packets = packet + 1;
     expected_count   = count;
     position         = 0;
+  endtask
+
+  // Empty the expected stream, for packets that a run adds itself
+  task automatic clear_stream();
+    expected_count   = 0;
+    expected_packets = 0;
+    position         = 0;
+  endtask
+
+  task automatic add_packet(int flow, string text);
+    int beat;
+    beat = 0;
+    for (int first = 0; first < text.len(); first += 16) begin
+      expected[expected_count]        = text_beat(text, first, flow);
+      expected_packet[expected_count] = expected_packets;
+      expected_beat[expected_count]   = beat;
+      expected_count++;
+      beat++;
+    end
+    expected_packets++;
   endtask
 
   function automatic bit finished();
@@ -224,7 +249,9 @@ module pme_egress_sink
           fail($sformatf("egress beat %0d withdrew or changed before out_ready took it: valid %b, |%s| was |%s|",
                          position, out_valid, beat_text(out_data, 16), beat_text(held_beat[127:0], 16)));
       end
-      if (out_valid && out_ready) begin
+      if (out_valid && out_ready && closed) begin
+        closed_beats++;
+      end else if (out_valid && out_ready) begin
         check_gap();
         last_beat_cycle = cycle;
         take();

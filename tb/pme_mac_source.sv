@@ -69,6 +69,21 @@ module pme_mac_source
     running    = 1'b0;
   endtask
 
+  // Empty the stream, for packets that a run adds itself
+  task automatic clear_stream();
+    beat_count = 0;
+    position   = 0;
+    running    = 1'b0;
+  endtask
+
+  task automatic add_packet(int flow, string text);
+    for (int first = 0; first < text.len(); first += 16) begin
+      beats[beat_count] = text_beat(text, first, flow);
+      beat_count++;
+    end
+    flow_offered[flow] = 1'b1;
+  endtask
+
   task automatic start();
     running = 1'b1;
   endtask

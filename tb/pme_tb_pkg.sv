@@ -80,6 +80,21 @@ package pme_tb_pkg;
     return count;
   endfunction
 
+  // Beat of a packet given as text: bytes first to first + 15, or up to its end
+  function automatic logic [159:0] text_beat(string text, int first, int flow);
+    logic [159:0] beat;
+    int count;
+    count = text.len() - first < 16 ? text.len() - first : 16;
+    beat = '0;
+    for (int i = 0; i < count; i++)
+      beat[8*i +: 8] = text[first + i];
+    beat[BEAT_FLOW_LSB +: 11] = 11'(flow);
+    beat[BEAT_BYTES_LSB +: 5] = 5'(count);
+    beat[BEAT_SOP] = first == 0;
+    beat[BEAT_EOP] = first + count == text.len();
+    return beat;
+  endfunction
+
   function automatic string printable(logic [7:0] value);
     if (value >= 8'h20 && value < 8'h7f)
       return $sformatf("%c", value);
