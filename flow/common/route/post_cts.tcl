@@ -120,6 +120,7 @@ foreach sdc $::env(LEVEL_SDC_FILES) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/common/route/chain_ends.tcl
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
