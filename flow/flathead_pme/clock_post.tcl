@@ -27,10 +27,13 @@ foreach sdc $::env(LEVEL_SDC_FILES) {
 estimate_parasitics -placement
 
 # The gated egress registers behind out_ready are clocked after the top's
-# mean arrival, which the port budgets count from. Repair hold from the
-# core's input ports with 20 ps to spare, then return to the budgets.
+# mean arrival, which the port budgets count from. Flat timing counts that
+# mean over the partitions' registers as well, which stand earlier, and it
+# read in_data's hold at SS 14.6 ps short with 20 ps to spare here. Repair
+# hold from the core's input ports with 40 ps to spare, then return to the
+# budgets.
 set port_inputs [get_ports {in_valid in_data* in_sop in_eop in_bytes* in_flow* out_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min -20 -add_delay $port_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -40 -add_delay $port_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 foreach sdc $::env(LEVEL_SDC_FILES) {

@@ -15,11 +15,11 @@ export SHARED_POST_CTS_TCL    = $(COMMON_DIR)/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
-# The global route's hold repair buffers the scan_in ports' paths into the
-# lanes up to the setup margin of its own estimate, and sign-off's
-# extraction then missed one by 10 ps at SS in the functional mode. Keep
-# 20 ps of setup in hand through every repair.
-export SETUP_SLACK_MARGIN     = 20
+# The scan_in ports' paths into the lanes cross the die within the
+# functional mode's token budget, and sign-off's extraction read them up to
+# 26 ps slower at SS than the repairs' estimate. Keep 40 ps of setup in
+# hand through every repair.
+export SETUP_SLACK_MARGIN     = 40
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/route/scan_enable_slew.tcl
 
