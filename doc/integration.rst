@@ -519,3 +519,36 @@ twelve-digit rule of release 1.2 is now in the RTL. For the integrator:
   rebuilt.
 - Spare cells now stand in the mask partition and at the top as well as in
   the lane, for a later metal-only change (*ECO layout*, "Spare cells").
+
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3 and gives the partitions'
+shift-mode timing views. For the integrator:
+
+- Nothing changes at the pins. The ports, the pin positions, the outlines,
+  the macro places, the port budgets, the scan ports, the modes, the table
+  images and the register map are those of release 1.3.
+- ``rst_n`` may now be low for any time, however short, and the
+  synchronized core reset is held for three ``clk`` cycles after
+  ``rst_n`` rises, where it was two. ``in_ready`` and ``out_valid`` fall as
+  soon as ``rst_n`` falls, and ``ring_out_valid`` as soon as ``ring_rst_n``
+  falls, so no transfer takes place at an edge at which the reset is low
+  (*Flathead-PME interface*, "Clocks and resets"). The paths from the
+  synchronized resets to these three outputs are timed as before, within
+  the ports' output budgets.
+- An identifier whose own digit grouping breaks no longer counts as open at
+  a packet end, so ``x 052-309`` followed by ``-45-6789 x`` on one flow now
+  leaves as ``x 052-***`` and ``-**-6789 x`` (*Match tracking*, "Identifier
+  form").
+- Each level's hand-off holds functional and shift-mode Liberty views at SS
+  and FF (`Hand-off views`_). The shift-mode views hold every arc of the
+  functional ones, with the same values, and the setup and hold arcs of
+  ``scan_en`` besides (``scripts/compare_views.py``, 645 against 647 arcs
+  in the lane, 1,078 against 1,080 in the mask partition). Time the top
+  with them in both modes.
+- Against release 1.3's views, rebuilt at commit ``7caddab``, the arcs are
+  the same. The mask partition's views are unchanged to the last digit.
+  At SS the lane's minimum period rose from 921.6 to 949.9 ps, and the
+  largest change of a value is the lane's ``tbl_rdata[1]`` output
+  transition at the largest load, by 337.0 ps.
