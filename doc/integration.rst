@@ -547,7 +547,8 @@ shift-mode timing views. For the integrator:
   ``scan_en`` besides (``scripts/compare_views.py``, 645 against 647 arcs
   in the lane, 1,078 against 1,080 in the mask partition). Time the top
   with them in both modes.
-- Against release 1.3's views, rebuilt at commit ``7caddab``, the arcs are
+- Against the views of release 1.3's layouts, rebuilt at commit
+  ``7caddab`` and written with this release's view scripts, the arcs are
   the same. The mask partition's views are unchanged to the last digit.
   At SS the lane's minimum period rose from 921.6 to 949.9 ps, and the
   largest change of a value is the lane's ``tbl_rdata[1]`` output
