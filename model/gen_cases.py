@@ -375,6 +375,28 @@ def twelve_digit(tables):
         case.phase(stream(packets))
 
 
+# Runs of 9 to 26 digits without a 9 on the fill tables. Each digit opens
+# an identifier in the lowest free slot and the tenth digit frees it again,
+# so slot k holds the identifier at its ninth digit at the end of every run
+# of 9 + k or 18 + k digits. No identifier is masked, because no word of the
+# fill set marks one as accepting.
+NINTH_DIGIT_LENGTHS = range(9, 27)
+
+
+def ninth_digit(tables, rng):
+    packets = []
+    runs = 0
+    for flow in FLOWS16:
+        text = ""
+        while len(text) < PACKET - 40:
+            length = NINTH_DIGIT_LENGTHS[runs % len(NINTH_DIGIT_LENGTHS)]
+            text += "x " + "".join(rng.choice("012345678") for _ in range(length)) + " "
+            runs += 1
+        packets.append((flow, text.encode()))
+    case = Case("ninth_digit", tables)
+    case.phase(stream(packets))
+
+
 def separators(tables, rng):
     texts = SEPARATOR_TEXTS + SIX_OPEN_TEXTS + [f"rand {card(rng, valid=rng.random() < 0.7)} "
                                f"{rng.choice(['x', ' 12/25', '-', ' 123 x'])}"
@@ -607,6 +629,7 @@ def main():
         ("short_reset", lambda rng: short_reset(shipped, rng)),
         ("buffer_empty", lambda rng: buffer_empty(shipped, rng)),
         ("twelve_digit", lambda rng: twelve_digit(shipped)),
+        ("ninth_digit", lambda rng: ninth_digit(images["fill"], rng)),
     ]
     for seed, (name, generate) in enumerate(steps):
         print(f"generating {name}")
