@@ -93,7 +93,8 @@ def run_bench(work, simulate, arguments, name, echo):
 
 
 def check(work, simulate, rtl, cells, echo=True, stop_on_fault=False, runs=RUNS):
-    """Every run: its verdict, the monitors' faults and their activity. Returns (passed, fault lines)"""
+    """Every run: its verdict, the monitors' faults and their activity. Returns (passed, fault lines), the
+    monitors' faults and the bench's error lines"""
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(work, "files.f"), "w") as handle:
         handle.write("\n".join(bench_sources(rtl, cells)) + "\n")
@@ -108,15 +109,19 @@ def check(work, simulate, rtl, cells, echo=True, stop_on_fault=False, runs=RUNS)
         # bench in the four-state simulator fails one assertion while reset is X
         bench_passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines
         run_faults = [line for line in lines if line.startswith("MONITOR FAIL")]
+        bench_errors = [line for line in lines if line.startswith("ERROR")]
         problems = activity(lines)
         verdict = "passed" if bench_passed else "did not pass"
-        say(f"{arguments}: bench {verdict}, {len(run_faults)} monitor faults, {seconds:.1f} s")
+        say(f"{arguments}: bench {verdict}, {len(bench_errors)} bench errors, {len(run_faults)} monitor faults, "
+            f"{seconds:.1f} s")
         for problem in problems:
             say(f"{arguments}: {problem}")
         if not bench_passed or run_faults or problems:
             passed = False
-        faults += run_faults
-        if stop_on_fault and run_faults:
+
+        # Monitor faults first, then the bench's own error lines
+        faults += run_faults + bench_errors
+        if stop_on_fault and (run_faults or bench_errors):
             break
     return passed, faults
 

@@ -29,6 +29,18 @@ def expectation(patch):
     return None
 
 
+def runs(patch):
+    """The bench runs that the patch's Run lines name, else the monitor check's own"""
+    named = []
+    with open(patch) as handle:
+        for line in handle:
+            if line.startswith("diff ") or line.startswith("--- "):
+                break
+            if line.startswith("Run: "):
+                named.append(line[len("Run: "):].strip())
+    return named or monitor_check.RUNS
+
+
 def main():
     parser = argparse.ArgumentParser(description="Require the monitor check to fail on each mutant patch")
     parser.add_argument("work", help="folder of the mutated copies and their logs")
@@ -61,7 +73,7 @@ def main():
             continue
         say(f"{name}: patched copy in {copy}")
         passed, faults = monitor_check.check(os.path.join(copy, "run"), args.simulate, os.path.join(copy, "rtl"),
-                                             args.cells, echo=False, stop_on_fault=True)
+                                             args.cells, echo=False, stop_on_fault=True, runs=runs(patch))
         matching = [line for line in faults if expected.search(line)]
         if passed:
             results.append((name, False, "monitor check passed"))
@@ -71,10 +83,14 @@ def main():
         else:
             results.append((name, True, matching[0]))
 
-    # Unmutated RTL
+    # Unmutated RTL, on every run that a patch names
+    clean_runs = []
+    for patch in patches:
+        clean_runs += [run for run in runs(patch) if run not in clean_runs]
     say("unmutated RTL")
     clean_passed, clean_faults = monitor_check.check(os.path.join(work, "unmutated"), args.simulate,
-                                                     os.path.join(PROJECT, "rtl"), args.cells, echo=False)
+                                                     os.path.join(PROJECT, "rtl"), args.cells, echo=False,
+                                                     runs=clean_runs)
 
     for name, caught, detail in results:
         say(f"{name}: {'caught' if caught else 'MISSED'}, {detail}")
