@@ -33,7 +33,8 @@ the densest payload, in :doc:`span_profile_1_3`. The adjacent run's card-dense a
 densest phases on release 1.2's mask RTL, beside release 1.3's, are in
 :doc:`dense_1_2_rtl`. The top's mutant
 survivors on release 1.3's RTL, and the checks that answer them, are in
-:doc:`mutants_1_3`.
+:doc:`mutants_1_3`. Lane mutant 16 of release 1.4 and the case that catches it
+are in :doc:`mutants_1_4`.
 Timing at placement and global route is with ideal clocks at SS (0.63 V,
 100 C) and FF, with 5% OCV, 10% on the memories' typical-only views, 30 ps
 setup and 8 ps hold uncertainty, and wires estimated from placement or from
