@@ -84,6 +84,10 @@ are unchanged, and so is every other generated case file.
    * - ``make monitor-check THREADS=4``
      - ``PASS``, no bench error or monitor fault
      - 18 s
+   * - ``make model-test``
+     - ``37 passed, 0 failed``, ``ninth_digit`` among the current vectors
+       and held to the ``fill`` card's direct rules
+     - 121 s
 
 The mutant's line in that test::
 

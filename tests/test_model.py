@@ -603,7 +603,7 @@ def vectors_are_current():
                 sys.stdout = stdout
                 gen_cases.CASES = kept_folder
         names = sorted(n for n in os.listdir(folder) if n.endswith(".hex"))
-        expect(len(names) == 63, f"{len(names)} files generated")
+        expect(len(names) == 65, f"{len(names)} files generated")
         for name in names:
             with open(os.path.join(folder, name)) as fresh:
                 with open(os.path.join(cases, name)) as kept:
@@ -633,8 +633,8 @@ def vectors_match_direct_rules():
             payloads = [ingress[i][1] for i in indices]
             pattern_set = dense if name.startswith("overflow") else shipped
 
-            # No identifier of the fill set accepts, so its phase is held to the card alone
-            if name.startswith("overflow.p2"):
+            # No identifier of the fill set accepts, so its cases are held to the card alone
+            if name.startswith("overflow.p2") or name.startswith("ninth_digit"):
                 pattern_set = (patterns.FILL_CARD,)
             direct = pme_model.direct_masks(pattern_set, payloads)
             for i, ideal in zip(indices, direct):
