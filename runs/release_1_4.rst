@@ -93,3 +93,56 @@ ports now keeps 40 ps to spare, where it kept 20.
 Hold buffers after the tree fell to 1,043 in the lane, 1,423 in the mask
 partition and 989 at the top, against release 1.1's 2,296, 2,885 and
 1,627.
+
+The release run
+---------------
+
+Release 1.4 stands on one ``make signoff`` of commit ``cf1d5e9`` in a
+fresh clone whose ``build/`` was an empty link to a folder under
+``/var/cache``, with ``THREADS=8`` and the default ``SIGNOFF_RUN=--release``.
+It ran from 20:06 to 21:13 on this machine (66 min, beside other work),
+then ``make handoff`` (36 s), and both exited 0. Every record check
+compared the run's figures with ``runs/signoff.csv`` and passed, and
+``signoff/pending`` is empty::
+
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_mask: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS flathead_pme: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing met setup and hold in both modes at SS and FF::
+
+   flat verdict: func SS: setup 31.8 ps, hold 22.1 ps, pass
+   flat verdict: func FF: setup 268.1 ps, hold 7.7 ps, pass
+   flat verdict: shift SS: setup 185.5 ps, hold 22.1 ps, pass
+   flat verdict: shift FF: setup 611.3 ps, hold 7.7 ps, pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (lane, mask, top)
+     - Release 1.3
+     - Release 1.4
+   * - Setup at SS
+     - +52.7, +11.0, +27.1 ps
+     - +31.5, +11.0, +66.7 ps
+   * - Hold at FF
+     - +1.4, +9.9, +7.4 ps
+     - +7.0, +9.9, +7.6 ps
+   * - Power at line rate
+     - 31.57, 26.61, 168.20 mW
+     - 31.11, 26.61, 166.26 mW
+   * - Static IR drop
+     - 0.35%, 0.48%, 0.54%
+     - 0.35%, 0.48%, 0.61%
+   * - Hold buffers after the tree
+     - 1,144, 1,423, 2,317
+     - 1,043, 1,423, 989
+   * - Cells at synthesis
+     - 19,253, 22,068, 15,097
+     - 19,527, 22,068, 15,143
+   * - Mutants caught (all, control)
+     - 96.7/90, 100/100, 96.7/90%
+     - 93.3/90, 100/100, 96.7/90%
+
+Not checked here: the bench time on a quiet machine, the ECO stage's trial
+change on release 1.4's lane, and idle power.
